@@ -1,0 +1,438 @@
+Interface
+=========
+
+Namchilo-SCU is seen from outside through five port groups: the ingress
+bus, the result bus, the register ring, the resets and clocks, and the
+test ports. This page gives each port, each ring register and the outcome
+of every case in which two requests meet on one resource. Everything that
+a testbench needs to check the cluster from its ports is stated here. The
+reasons behind the numbers are in the specification.
+
+Data format
+-----------
+
+A page is 4,096 unsigned 32-bit codes. Code ``n`` belongs to block
+``n / 64`` and lane ``n % 64``. A page arrives as exactly 256 ingress
+words. Word ``w`` (0 to 255, in order) holds byte column ``w / 64`` of
+block ``w % 64``. Byte column 0 is bits 31:24 of each code, column 3 is
+bits 7:0. Byte ``i`` of the word (bits ``8i+7:8i``) belongs to lane ``i``.
+
+A query is two range predicates over the code ``c``::
+
+    p0    = en0 ? (lo0 <= c && c <= hi0) : 1
+    p1    = en1 ? (lo1 <= c && c <= hi1) : 1
+    match = (op ? (p0 || p1) : (p0 && p1)) && (n < count)
+
+Bounds are unsigned and inclusive. ``count`` is the page's number of valid
+codes (1 to 4,096). The words of a page beyond ``count`` are still
+delivered, and their codes never match.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 666.67 ps. In shift mode the 400 MHz tester clock.
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Ring clock, 8 ns, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core-domain reset, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - Ring-domain reset, active low
+   * - ``ingress_valid``
+     - in
+     - 1
+     - clk
+     - An ingress word is offered
+   * - ``ingress_ready``
+     - out
+     - 1
+     - clk
+     - The cluster takes the word offered in this cycle
+   * - ``ingress_data``
+     - in
+     - 512
+     - clk
+     - Ingress word
+   * - ``result_valid``
+     - out
+     - 1
+     - clk
+     - A result word is offered
+   * - ``result_ready``
+     - in
+     - 1
+     - clk
+     - The DMA engine takes the word offered in this cycle
+   * - ``result_data``
+     - out
+     - 512
+     - clk
+     - Bits ``64t+63:64t`` are tile ``t``'s bitmap of the block
+   * - ``result_tag``
+     - out
+     - 16
+     - clk
+     - Tag of the page
+   * - ``result_block``
+     - out
+     - 6
+     - clk
+     - Block number within the page
+   * - ``result_mask``
+     - out
+     - 8
+     - clk
+     - Tile mask of the page
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring_clk
+     - A flit is on ``ring_in_flit``
+   * - ``ring_in_flit``
+     - in
+     - 48
+     - ring_clk
+     - Request flit
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring_clk
+     - A flit is on ``ring_out_flit``
+   * - ``ring_out_flit``
+     - out
+     - 48
+     - ring_clk
+     - Response, or a request that no node served
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional mode, 1 in shift mode
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 0 in functional mode, 1 in shift mode
+   * - ``scan_in``
+     - in
+     - 36
+     - shift
+     - Chain inputs, bit ``k`` for chain ``k``
+   * - ``scan_out``
+     - out
+     - 36
+     - shift
+     - Chain outputs, 0 in functional mode
+   * - ``scan_clk_out``
+     - out
+     - 1
+     - shift
+     - Shift phase 0, the tester's reference for every chain. 0 in functional mode.
+
+Ingress and result transfers follow the usual valid/ready rule: a word
+moves on a rising edge of ``clk`` at which both signals are high. Once
+``result_valid`` is high, the word and its side-band signals stay unchanged
+until it is taken. ``ingress_valid`` may rise and fall freely. Both
+``ingress_ready`` and ``result_valid`` are low while ``rst_n`` is low.
+
+Pages and descriptors
+---------------------
+
+A page is announced before its data by a descriptor written over the ring.
+A descriptor holds a 16-bit tag, the count of valid codes and an 8-bit tile
+mask. The host writes tag and mask to ``DESC_STAGE`` and then writes the
+count to ``DESC_PUSH``, which pushes the whole descriptor into a four-entry
+FIFO. The response to that write says whether the push was accepted.
+
+Pages are taken in push order. The cluster accepts a page's 256 words only
+once every tile in its mask has a free page buffer and is not running BIST.
+``ingress_ready`` is low whenever no descriptor is queued or a masked tile
+has no free buffer. The data of a page may arrive at any pace, and the
+cluster never takes a word of the next page before the last word of the
+current one. Every masked tile scans the page with its own query.
+
+A tile returns a page buffer to the distributor once every block of the
+page has been handed to the scan engine, and the next page into that
+buffer is written only after the last read of the old page. With skips
+disabled and ``result_ready`` high, each tile scans 16 codes per core cycle
+in steady state, which matches one ingress word per cycle.
+
+Result words
+------------
+
+Every page gives exactly 64 result words, one for each block, in block
+order, and pages leave in push order. Bit ``64t + i`` of the word for block
+``b`` is the match of code ``64b + i`` in tile ``t``. Slots of tiles outside
+the mask are zero. ``result_tag``, ``result_block`` and ``result_mask`` give
+the page's tag, ``b`` and the page's mask.
+
+``result_ready`` may be held low for any time. A tile that is held up
+stops scanning, and no bitmap is lost. Tiles in one mask may skip at very
+different rates, and the result words still leave in order.
+
+Match counts
+------------
+
+For each tile the top keeps a 48-bit count, which adds the number of set
+bits in that tile's slot of every result word taken on the result bus.
+Counts are free running, wrap at 2^48 and are cleared only by ``rst_n``.
+The host reads a count as two ring reads, low half first. The core domain
+copies all 48 bits of a count into the ring domain at once, at least once
+every 64 core cycles. A read of ``MATCH_LO`` returns bits 31:0 of the latest
+copy and latches its bits 47:32, which the next read of that tile's
+``MATCH_HI`` returns. A pair read in this order is never torn, however the
+count moves between the two reads. A count read reflects all result words
+taken more than 200 core cycles plus 4 ring cycles before the read reaches
+node 0.
+
+Ring
+----
+
+The ring carries 48-bit flits, one per ring cycle, with no flow control.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47
+     - ``response``
+     - 0 in a request, 1 in a response
+   * - 46
+     - ``write``
+     - 1 for a write, 0 for a read
+   * - 45:40
+     - ``hop``
+     - Node that serves the request, counted from node 0
+   * - 39:32
+     - ``address``
+     - Register byte address
+   * - 31:0
+     - ``data``
+     - Write data in a request; read data or the write outcome in a response
+
+Node 0 is the top and nodes 1 to 8 are tiles 0 to 7. A flit entering on
+``ring_in`` passes every node in that order and leaves on ``ring_out``. A
+node that receives a request with ``hop`` equal to 0 serves it and sends
+on a response with ``response`` set and the same ``write``, ``hop`` and
+``address``. Every other node passes a request on with ``hop`` decreased
+by one, and passes a response unchanged. A request for a node above 8
+leaves ``ring_out`` as a request with its ``hop`` decreased by nine. Each
+flit leaves ``ring_out`` a fixed number of ring cycles after it entered,
+the same for every flit, and flits never overtake each other.
+
+A read response carries the register's value, with unused bits 0. A write
+response carries 1 in bit 0 if the write took effect and 0 if it was
+refused, with the other bits 0. Reads of unlisted addresses return 0.
+Writes to read-only or unlisted addresses are refused.
+
+Node 0 (top) registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x5343_5501
+     - Identification
+   * - 0x04
+     - ``DESC_STAGE``
+     - RW
+     - 0
+     - Bits 15:0 tag, bits 23:16 tile mask of the next descriptor
+   * - 0x08
+     - ``DESC_PUSH``
+     - W
+     -
+     - Bits 12:0 count. Pushes {tag, mask, count}. Refused when the FIFO is full, when either reset is active at node 0, or when the count is 0 or over 4,096 or the staged mask is 0.
+   * - 0x0C
+     - ``DESC_FREE``
+     - R
+     - 4
+     - Free FIFO entries, 0 to 4
+   * - 0x10
+     - ``STATUS``
+     - R
+     - 0
+     - Bits 7:0 ``load_hold`` of tiles 7 to 0
+   * - 0x20 + 8t
+     - ``MATCH_LO[t]``
+     - R
+     - 0
+     - Bits 31:0 of tile ``t``'s count copy, and latches bits 47:32
+   * - 0x24 + 8t
+     - ``MATCH_HI[t]``
+     - R
+     - 0
+     - Bits 15:0: bits 47:32 latched by the last ``MATCH_LO[t]`` read
+
+Nodes 1 to 8 (tiles) registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``LO0``
+     - RW
+     - 0
+     - Lower bound of predicate 0 (shadow)
+   * - 0x04
+     - ``HI0``
+     - RW
+     - 0
+     - Upper bound of predicate 0 (shadow)
+   * - 0x08
+     - ``LO1``
+     - RW
+     - 0
+     - Lower bound of predicate 1 (shadow)
+   * - 0x0C
+     - ``HI1``
+     - RW
+     - 0
+     - Upper bound of predicate 1 (shadow)
+   * - 0x10
+     - ``CTRL``
+     - RW
+     - 0
+     - Bit 0 ``en0``, bit 1 ``en1``, bit 2 ``op`` (0 AND, 1 OR), bit 3 ``skip_en`` (shadow)
+   * - 0x14
+     - ``COMMIT``
+     - W
+     -
+     - Any write hands the shadow query to the scan engine. Refused while a commit is pending.
+   * - 0x18
+     - ``STATUS``
+     - R
+     - 0
+     - Bit 0 commit pending, bit 1 BIST running, bit 2 BIST done, bit 3 BIST failed, bit 4 ``load_hold``, bits 31:16 tag of the first page scanned with the active query
+   * - 0x1C
+     - ``BIST``
+     - W
+     -
+     - Writing 1 to bit 0 starts BIST. Refused while BIST runs or while a start is on its way.
+   * - 0x20
+     - ``PAGES``
+     - R
+     - 0
+     - Pages whose last bitmap has left the tile, modulo 2^32
+
+Shadow writes (``LO0`` to ``CTRL``) are refused while a commit is pending,
+so the query that a commit hands over is the one that was written. A read
+of a shadow register returns the shadow value.
+
+Query commit
+------------
+
+A commit is pending from the write to ``COMMIT`` until the scan engine
+takes the query. The engine takes it at a page boundary: immediately if
+no block is in flight and no page has started, else after the last block
+of the page in scan has been evaluated and before the first block of the
+next page starts. The first page that starts after the commit reaches the
+core domain therefore uses the new query in full, and every earlier page
+uses the old one in full. ``STATUS`` bits 31:16 give the tag of the first
+page scanned with the query now active. After ``rst_n`` the active query
+is the reset value (both predicates disabled, AND, skips disabled), so
+every valid code matches.
+
+BIST
+----
+
+A BIST start raises the tile's ``load_hold``. From then on the distributor
+gives that tile no new page, and a page whose mask names it waits at the
+distributor. The tile finishes loading a page that the distributor had
+already committed to it, scans all pages it holds, runs March C- over all
+eight macros through the page buffer's own write and read paths, and then
+drops ``load_hold``. Result words of the pages scanned before the march are
+complete and correct. ``STATUS`` shows BIST running until the march ends,
+and then BIST done with the outcome. The march leaves the buffers' contents
+undefined, which no later page can see. Pages whose masks do not name the
+tile go on during the march.
+
+Resets
+------
+
+Both resets are asynchronous and active low, and each must stay low for at
+least 64 ns (8 ring cycles, 96 core cycles). Either may be applied alone, at
+any time, with the other domain running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - Pages in flight and their result words, tile buffers and credits, active queries (to the reset query), match counts, BIST in progress, the descriptor FIFO, every pending commit and BIST start
+     - Shadow queries, ``DESC_STAGE``, flits on the ring
+   * - ``ring_rst_n``
+     - Flits on the ring, shadow queries, ``DESC_STAGE``, the descriptor FIFO, every pending commit and BIST start, BIST status, the ring copies of the match counts, the latched high halves
+     - Pages in flight and their result words, active queries, match counts, a running march (it completes, but its outcome is not reported)
+
+While ``rst_n`` is low, ``ingress_ready`` and ``result_valid`` are low from
+the moment it falls. While ``ring_rst_n`` is low, ``ring_out_valid`` is low
+and ``ring_in`` is ignored. A descriptor push is refused from the moment
+either reset falls until that reset has ended at node 0. After
+``ring_rst_n`` rises, flits sampled on the first three rising edges of
+``ring_clk`` may be dropped, and flits from the fourth edge on are served.
+After ``rst_n`` rises, ``ingress_ready`` and ``result_valid`` stay low for
+at least two ``clk`` cycles, and a push in the first ring cycle in which it
+is accepted pairs with the first page taken after it, like any other.
+
+The match-count copies, the descriptor FIFO, the commit and the BIST
+handshakes cross between the two domains. Each is cleared by either reset.
+The side whose reset is not applied first stops using the crossing, and
+both sides clear their half only after that, so a crossing never shows a
+transfer that did not happen.
+
+Test
+----
+
+In shift mode (``test_mode`` and ``scan_en`` high) the tester drives
+``clk`` at 400 MHz. A two-bit Johnson counter divides it into four 100 MHz
+phases, 2.5 ns apart. Phase ``g`` rises on the rising ``clk`` edges
+``4m + g`` counted from the first edge after ``rst_n`` is released with
+``test_mode`` high. Phase 0 is driven on ``scan_clk_out``. Group ``g`` is
+tile column ``g`` (tiles ``g`` and ``7 - g``), and the top's own registers
+join group 0. Every register of a group, core and ring alike, is clocked by
+that group's phase. The counter is held at zero while ``rst_n`` is low and
+while ``test_mode`` is low.
+
+There are 36 chains: chains 0 to 3 in the top (group 0) and chains
+``4t + 4`` to ``4t + 7`` in tile ``t``. Each chain shifts on the rising edge
+of its group's phase. A ``scan_in`` bit is sampled by its chain's first
+flop on that edge, and ``scan_out`` changes after it. Chain lengths are
+in the specification. A chain's flops hold inverted and non-inverted
+data in a fixed pattern, which the chain flush test shows.
