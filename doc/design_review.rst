@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+and a second review of the plan followed. Each fault below was shown with a
+concrete failing case. The table gives the case, its severity, the fix in
+the design and the test or run that covers it. Bench runs are named by
+their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A tile that skips every block after column 0 finishes blocks far
+       faster than a tile in the same mask that never skips. With the rule
+       "start block b + 8 once b has ended", block b + 8 overwrote b's
+       unsent bitmap once the landing FIFO stopped taking bitmaps. Holding
+       ``result_ready`` low did the same in every tile.
+     - High
+     - A context starts block b + 8 only after block b's bitmap has left
+       the reorder buffer, so bitmap credits throttle the scan.
+     - ``backpressure``, ``skew``
+   * - R2
+     - Returning a buffer credit after the page's last read added the
+       credit round trip to every page, about 261 cycles a page or 15.7
+       codes per cycle.
+     - High
+     - The credit returns once every block of the page has started (with
+       the delay of R10).
+     - ``workload`` (codes_per_cycle), RTL assertion that no write reaches
+       a buffer with a read still to issue
+   * - R3
+     - A descriptor needs two writes. A fifth push into a full FIFO was
+       dropped with a normal-looking response, and later pages paired with
+       the wrong descriptors. A push in the first ring cycle after a core
+       reset was lost the same way.
+     - High
+     - Tag and mask go to a staging register, the count write pushes the
+       whole descriptor, the response says accepted or refused, and
+       ``DESC_FREE`` gives the free entries.
+     - ``descriptors``, ``reset_core``
+   * - R4
+     - ``rst_n`` fell just after an edge while ``ingress_ready`` was high.
+       The synchronous reset acted two edges later, and the memory
+       controller completed two transfers that were thrown away.
+     - Medium
+     - Each port's handshake outputs are gated by the reset synchronizer's
+       asynchronously asserted output.
+     - ``reset_core``, ``reset_ring``, ``reset_both``
+   * - R5
+     - The low half of a match count read 0xFFFF_FFC0, and 64 matches came
+       before the high read, so the host built a value 2^32 too high. A
+       clear written over the ring lost thousands of matches.
+     - Medium
+     - Counts are free running and cleared only by ``rst_n``. All 48 bits
+       are copied at once, and a low-half read latches the high half.
+     - ``counts``
+   * - R6
+     - BIST started in an idle tile while a descriptor that named it was
+       queued. The distributor sent the page into buffers under test.
+     - Medium
+     - ``load_hold`` counts as zero credits at the distributor. The tile
+       waits for the hold to arrive, loads and scans what it holds, runs
+       the march and drops the hold.
+     - ``bist``
+   * - R7
+     - The clock trunk was planned east along the spine on M7, which is
+       vertical in this kit.
+     - High
+     - The trunk runs north on M7 in the west strip and east on M6 with a
+       non-default rule, then as balanced legs to the stops and column
+       taps.
+     - Clock insertion and skew script on the flat design (after clock
+       tree synthesis)
+   * - R8
+     - The top's flop count moves by about 800 for each spine stage, so
+       scan balance reached by adding stages is logic added to reach a
+       size.
+     - Medium
+     - Spine stages are set by timing alone. Balance comes from the
+       landing, skid and reorder depths within their useful ranges.
+     - Chain balance script at the first synthesis and on every stitched
+       netlist
+   * - R9
+     - One strap under a whole bump row reached both rails, and with one
+       feed point per bump the top's drop was estimated at 2.4 to 3.4%.
+     - High
+     - M8 and M9 straps run in VDD and VSS pairs, several feed points sit
+       under each bump, and the split is 2.0% for the top and 0.4% for a
+       tile.
+     - IR estimate on the first floorplan, then the sign-off drop check
+   * - R10
+     - With both buffers full, scanning resumed and the last block's
+       column 0 read released the credit. The next page's writes reached
+       the buffer while that block's columns 1 to 3 were still to be read
+       from the same single-port macros.
+     - High
+     - The credit leaves 10 cycles after the last block's first read, and
+       the top takes at least 3 cycles to the next write, so the last read
+       comes first.
+     - ``backpressure``, RTL assertion that no macro is read and written
+       in one cycle
+   * - R11
+     - A commit switched the query while the last blocks of one page and
+       the first of the next were both in scan, so both pages mixed two
+       queries.
+     - Medium
+     - A pending commit is taken only at a page boundary, after the last
+       block of the page in scan is evaluated. The next page to start uses
+       it, and ``STATUS`` reports that page's tag.
+     - ``commit``
+   * - R12
+     - A page of 64 codes released its buffer after block 0 started,
+       while 63 no-read blocks were still waiting for reorder entries. The
+       next load into that buffer replaced the count that those blocks
+       used.
+     - High
+     - A no-read block counts as started only when it takes its reorder
+       entry, and every started block keeps its own count.
+     - ``descriptors`` (short pages under held results)
+   * - R13
+     - The shift clock divider could power up in any of four states, and
+       no port showed its phase, so the tester could not know when a chain
+       shifts.
+     - Medium
+     - The divider is cleared by ``rst_n`` through a synchronizer on the
+       undivided clock, and phase 0 leaves on ``scan_clk_out``.
+     - Shift simulation through all chains (after stitching)
+   * - R14
+     - A ring reset alone asserted asynchronously into the descriptor
+       FIFO's core side. Some pointer bits were cleared and others not, so
+       the FIFO looked non-empty and a stale descriptor was popped.
+     - High
+     - Each crossing side brings the other reset in through a synchronizer
+       on assertion too, stops at once, and clears its half only after the
+       other side has stopped.
+     - ``reset_ring``, ``reset_core``
+   * - R15
+     - The distributor committed to a page for a tile before BIST raised
+       ``load_hold``, and the first word came 1,000 cycles later, while the
+       march was using the buffers.
+     - Medium
+     - ``load_start`` is sent when the distributor commits, before
+       ``ingress_ready`` rises. The tile waits 16 cycles after raising the
+       hold, and loads and scans a committed page before the march.
+     - ``bist``

@@ -1,0 +1,306 @@
+Specification
+=============
+
+Namchilo-SCU is the predicate scan cluster of a columnar-database offload
+chip. Pages of a 32-bit dictionary-coded column arrive byte-sliced on a
+512-bit ingress bus, are copied into eight identical tiles, and each tile
+evaluates its own two-range query over the page. The top merges the tiles'
+64-bit match bitmaps onto a 512-bit result bus and counts matches for each
+tile. The cluster is built in the ASAP7 kit and runs at 1.5 GHz
+(666.67 ps) at the SS corner (0.63 V, 100 C).
+
+What the ports and registers do is given in the interface page. This page
+gives the structure, the clocking and floorplan, and the main sizes and
+margins with their derivations.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top level
+     - ``scu_top``
+   * - Hardened tile
+     - ``scu_tile``, instances ``u_tile_0`` to ``u_tile_7``
+   * - Sizing parameter
+     - ``LANES`` on ``scu_tile`` (accepted range 32 to 64; 64 is built)
+   * - Modes
+     - ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift`` (both 1)
+   * - Functional clocks
+     - ``clk`` (666.67 ps) and ``ring_clk`` (8 ns, asynchronous)
+   * - Shift clocks, top
+     - ``test_clk`` on port ``clk`` (2.5 ns), generated ``shift_clk0`` to ``shift_clk3`` (10 ns)
+   * - Shift clock, tile
+     - ``shift_clk`` on ports ``clk`` and ``ring_clk`` (10 ns)
+
+Tiles are numbered in ring order. Tiles 0 to 3 form the north row from west
+to east, and tiles 4 to 7 the south row from east to west, so column ``g``
+holds tiles ``g`` and ``7 - g``.
+
+Data flow
+---------
+
+A page descriptor is pushed over the ring into a four-entry asynchronous
+FIFO in the top. The distributor pops it, waits until every tile in its
+mask holds a buffer credit and has ``load_hold`` low, takes one credit from
+each, sends ``load_start`` with the tag and count, and only then raises
+``ingress_ready`` for the page's 256 words. Every masked tile writes each
+word at row ``w`` of its idle page buffer, where the row address is
+``{column[1:0], block[5:0]}``.
+
+A tile scans a loaded buffer block by block. Four block contexts are served
+round robin. Each read returns one 64-byte row, which is one byte column of
+one block, and each of the 64 lanes compares its byte with the matching
+byte of the four bounds. For each code and bound the lane keeps an equal
+bit and a less-than bit. When no code of the block is still equal to a bound
+of an enabled predicate, the block's remaining columns are skipped. A block
+ends after column 3 or after a skip, and its match bitmap is evaluated from
+the final masks. Blocks end out of order, so an eight-entry reorder buffer
+restores block order before the bitmap link to the top.
+
+The merge lands each tile's bitmaps in a two-entry FIFO, returns a bitmap
+credit for each one it consumes, and assembles one result word per block
+from every masked tile. Result words leave through an output register and a
+skid buffer, because ``result_ready`` is registered at the boundary.
+
+The skip loop
+-------------
+
+A context issues a read every four cycles, and its next address must be
+ready four cycles after its previous one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+     - Budget at SS
+   * - 1
+     - Address register to the four macros of the active buffer, address setup
+     - 45 ps clock-to-output, 150 ps of wire and buffers over 100 um, 50 ps setup
+   * - 2
+     - Macro clock-to-output, buffer select in the macro channel, read data register
+     - 240 ps (218 ps typical view with 10% derate), 150 ps of select and wire
+   * - 3
+     - Byte compares against four bound bytes, mask update, OR of the new equal bits in each 16-lane group
+     - About 12 gate levels, 450 ps
+   * - 4
+     - OR of the four group flags, skip or next column, next block, next row address
+     - About 8 gate levels, 300 ps
+
+Each stage leaves at least 150 ps of the 626 ps that remain after the
+20 ps uncertainty and 5% derate. The skip decision of a block is therefore
+ready exactly when its context's next slot comes round, and a block never
+waits for its own decision.
+
+Throughput
+----------
+
+Without skips, every slot issues and a tile reads one row per cycle, which
+is 64 codes per four cycles for each context, or 16 codes per cycle. The
+ingress bus delivers one word, 16 codes of every tile's page, per cycle, so
+the two rates match.
+
+Both page buffers are busy every cycle at that rate, so the buffer credit
+loop must be hidden. A tile returns a buffer's credit once every block of
+the page has started, and 10 cycles after the last block's first read. The
+top needs at least 3 cycles from the credit at the tile's port to the next
+``load_valid`` there, and the load register adds one more, so the first
+write of the next page comes at least 14 cycles after the last block's
+first read. That block's last read is 12 cycles after its first, so a
+single-port macro is never read and written in one cycle.
+
+In steady state the last block of a page starts 243 cycles after the
+page's first read, so the next page into that buffer can start at cycle
+257 for a near tile and cycle 259 for a far one, against 256 for a gapless
+stream. The workload therefore runs at about 16 x 512 / 515, or 15.9 codes
+per cycle for each tile. The specification's floor is 15.2.
+
+Reorder depth
+-------------
+
+A context may start block ``b + 8`` only after block ``b``'s bitmap has left
+the reorder buffer, so a slow bitmap link stalls the scan instead of
+overwriting a bitmap. Eight entries cover the four contexts in flight and
+four more blocks that can end early by skipping, which is enough for a tile
+that skips after column 0 to keep one block per cycle while the link keeps
+up.
+
+Clocks
+------
+
+The core clock enters at the southwest corner and is built as one tree for
+the whole cluster. A designed trunk runs north along the west strip on M7
+(vertical in this kit) to the spine, then east along the spine on M6
+(horizontal) with a non-default rule on reserved tracks to the spine's
+midpoint. From there, balanced legs of matched wire and cells feed stop A,
+stop B and one tap for each tile column, which drives the clock pins of both
+tiles of that column. The non-common part of any two paths stays short, so
+on-chip variation and corner spread use little of the skew budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core clock budget
+     - ps
+   * - Port ``clk`` to a tile's clock pin (trunk and legs)
+     - 430
+   * - Inside a tile
+     - 170
+   * - Margin
+     - 50
+   * - Insertion delay, at most
+     - 650
+   * - Skew across all core registers of the flat design, at most
+     - 120
+
+The ring clock has its own tree of the same shape. ``clk`` and
+``ring_clk`` are asynchronous, and every crossing between them uses a
+two-stage synchronizer on a toggle, a level or a Gray-coded pointer, with
+the data it qualifies held stable.
+
+Resets
+------
+
+Each domain has its own reset synchronizer at each level. Resets assert
+asynchronously and release on the second clock edge. Every other flop has a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+handshake outputs of each port are gated by the synchronizer's
+asynchronously asserted output, so a port closes in the cycle its reset
+asserts.
+
+Every crossing unit brings the other domain's reset in through its own
+two-stage synchronizer, on assertion as well as release. Either reset first
+stops transfers on the side that sees it, and each side clears its pointers
+and toggles only after its reset has been seen for a set time, so the other
+side has stopped first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Ring side sees a core reset (two-stage synchronizer)
+     - 3 ring cycles, 24 ns
+   * - Core side clears its half (48 core cycles after it sees a reset)
+     - 32 ns
+   * - Core side sees a ring reset
+     - 3 core cycles, 2 ns
+   * - Ring side clears its half (2 ring cycles after it sees a reset)
+     - 8 to 16 ns
+   * - Minimum length of either reset, covering both steps and the release
+     - 64 ns (8 ring cycles, 96 core cycles)
+
+Scan
+----
+
+In shift mode the tester drives ``clk`` at 400 MHz, and a two-bit Johnson
+counter divides it into four 100 MHz phases 2.5 ns apart. The counter is
+cleared by ``rst_n`` through a synchronizer on the undivided clock, so it
+starts from a known state, and phase 0 leaves on ``scan_clk_out`` as the
+tester's reference. Group ``g`` is tile column ``g``, and the top joins
+group 0. Each group's two clock muxes select its phase for the core and the
+ring clock.
+
+There are 36 chains, four in the top and four in each tile. Every chain
+stays inside one level and so inside one group, so no chain crosses a group
+and no lockup latch is needed. The divider flops and the reset
+synchronizers are outside the chains. Clock gates are the kit's ICG behind
+``scu_clock_gate``, with SE tied to ``scan_en``.
+
+The chains balance within 5% when the top's scan flops and a tile's agree
+within 5%. The plan's budget is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Tile
+     - Top
+   * - Mask banks
+     - 2,048
+     -
+   * - Read data register
+     - 512
+     -
+   * - Load register (data, tag, count)
+     - 542
+     -
+   * - Reorder buffer (8 x 64 and state)
+     - 530
+     -
+   * - Address generator, BIST, bitmap link, pipeline tags
+     - 300
+     -
+   * - Configuration, ring node, status
+     - 370
+     - 200
+   * - Ingress registers at stop A and stop B
+     -
+     - 1,028
+   * - Bitmap links and credits of the far tiles at stop B
+     -
+     - 290
+   * - Landing FIFOs (8 tiles x 2 entries x 70)
+     -
+     - 1,120
+   * - Result output register and skid buffer
+     -
+     - 550 to 1,100
+   * - Match counts and their ring-domain copies
+     -
+     - 800
+   * - Descriptor FIFO and distributor
+     -
+     - 210
+
+The landing FIFO depth (two or more), the output skid depth (one or two
+words) and the reorder depth (eight or more) are set from the first
+synthesis's counts, each within its useful range, so that the two counts
+agree.
+
+Floorplan
+---------
+
+::
+
+  +-------+------------+------------+------------+------------+
+  |       |   tile 0   |   tile 1   |   tile 2   |   tile 3   |  R0, spine edge south
+  | west  +------------+------------+------------+------------+
+  | strip | stop A        spine              stop B           |
+  | ports +------------+------------+------------+------------+
+  |       |   tile 7   |   tile 6   |   tile 5   |   tile 4   |  MX, spine edge north
+  +-------+------------+------------+------------+------------+
+  clk, ring_clk
+
+A tile places its eight macros (16.72 x 84 um each) in one row along its far
+edge, as four facing pairs. Buffer 0's macro ``j`` is mirrored so that its
+pins face east, buffer 1's macro ``j`` faces west, and the channel between
+them holds that pair's buffer select and read register bits. The logic band
+along the spine edge holds the lanes under their macro pair, the address
+generator at the centre, and the ring node, BIST and bitmap unit. All tile
+pins sit on the spine edge.
+
+Tile signals route on M1 to M6 and the top's on M1 to M7. M8 and M9 carry
+power only.
+
+Power
+-----
+
+Bumps on a 50 um pitch cover the die, with VDD and VSS alternating along
+every row and column, so each rail has one bump in every 5,000 um2. M9
+(vertical) and M8 (horizontal) straps run in VDD and VSS pairs, so that
+every bump lands on a strap of its own net. M7 straps drop into the tiles'
+M6 straps and into the spine's rows. A tile's grid is M1 rails with M5 and
+M6 straps, and M5 crosses the macros' M4 supply pins.
+
+The drop limit is 3% at 1.25 times the heaviest functional load, which is
+2.4% at that load. It is shared out as 2.0% for the top and 0.4% for a
+tile, since their drops add. The heaviest load is every tile scanning
+random codes with skips disabled while ingress delivers a word every cycle.
+Every macro is accessed in every cycle of that load and counts 2.5 mW in
+the IR analysis. Shift-mode drop with every chain toggling is held to the
+same 3%.
