@@ -1,0 +1,312 @@
+// Result merge, output stage and match counts
+
+module scu_merge #(
+    parameter int LANDING_DEPTH = 2,
+    parameter int SKID_DEPTH    = 1,
+    parameter int PAGE_DEPTH    = 4
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             ring_rst_n,
+    // page information from the distributor
+    input  logic             page_push,
+    input  logic [15:0]      page_tag,
+    input  logic [7:0]       page_mask,
+    output logic             page_full,
+    // bitmap links from the tile ports or stop B
+    input  logic [7:0]       bitmap_valid,
+    input  logic [7:0][63:0] bitmap_data,
+    input  logic [7:0][5:0]  bitmap_block,
+    output logic [7:0]       bitmap_credit,
+    // result port
+    output logic             result_valid,
+    input  logic             result_ready,
+    output logic [511:0]     result_data,
+    output logic [15:0]      result_tag,
+    output logic [5:0]       result_block,
+    output logic [7:0]       result_mask,
+    // match count copy, core side
+    output logic [7:0][47:0] count_hold,
+    output logic             count_request,
+    input  logic             count_acknowledge
+);
+
+    localparam int LandingPointer = (LANDING_DEPTH > 1) ? $clog2(LANDING_DEPTH) : 1;
+    localparam int LandingUsed    = $clog2(LANDING_DEPTH + 1);
+    localparam int PagePointer    = (PAGE_DEPTH > 1) ? $clog2(PAGE_DEPTH) : 1;
+    localparam int PageUsed       = $clog2(PAGE_DEPTH + 1);
+    localparam int SkidPointer    = (SKID_DEPTH > 1) ? $clog2(SKID_DEPTH) : 1;
+    localparam int SkidUsed       = $clog2(SKID_DEPTH + 1);
+    localparam int WordWidth      = 16 + 6 + 8 + 512;
+
+    // Popcount of one tile slot, as a balanced adder tree
+    function automatic logic [6:0] popcount(input logic [63:0] bits);
+        logic [1:0] sum2 [32];
+        logic [2:0] sum4 [16];
+        logic [3:0] sum8 [8];
+        logic [4:0] sum16 [4];
+        logic [5:0] sum32 [2];
+        for (int i = 0; i < 32; i++) begin
+            sum2[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i+1]};
+        end
+        for (int i = 0; i < 16; i++) begin
+            sum4[i] = {1'b0, sum2[2*i]} + {1'b0, sum2[2*i+1]};
+        end
+        for (int i = 0; i < 8; i++) begin
+            sum8[i] = {1'b0, sum4[2*i]} + {1'b0, sum4[2*i+1]};
+        end
+        for (int i = 0; i < 4; i++) begin
+            sum16[i] = {1'b0, sum8[2*i]} + {1'b0, sum8[2*i+1]};
+        end
+        for (int i = 0; i < 2; i++) begin
+            sum32[i] = {1'b0, sum16[2*i]} + {1'b0, sum16[2*i+1]};
+        end
+        return {1'b0, sum32[0]} + {1'b0, sum32[1]};
+    endfunction
+
+    logic [69:0]               landing       [8][LANDING_DEPTH];
+    logic [LandingPointer-1:0] landing_write [8];
+    logic [LandingPointer-1:0] landing_read  [8];
+    logic [LandingUsed-1:0]    landing_used  [8];
+    logic [7:0]                landing_pop;
+    logic [7:0]                tile_waiting;
+
+    logic [23:0]               page_info [PAGE_DEPTH];
+    logic [PagePointer-1:0]    page_write;
+    logic [PagePointer-1:0]    page_read;
+    logic [PageUsed-1:0]       page_used;
+    logic                      page_pop;
+    logic [15:0]               head_tag;
+    logic [7:0]                head_mask;
+
+    logic [5:0]                block_q;
+    logic                      output_room;
+    logic                      assemble;
+    logic [511:0]              assembled_data;
+    logic [WordWidth-1:0]      assembled;
+    logic [7:0]                credit_q;
+
+    logic [WordWidth-1:0]      skid [SKID_DEPTH];
+    logic [SkidPointer-1:0]    skid_write;
+    logic [SkidPointer-1:0]    skid_read;
+    logic [SkidUsed-1:0]       skid_used;
+    logic                      skid_empty;
+    logic                      skid_push;
+    logic                      skid_pop;
+    logic                      output_valid;
+    logic [WordWidth-1:0]      output_word;
+    logic                      output_free;
+    logic                      taken;
+
+    logic [6:0]                taken_ones [8];
+    logic [47:0]               count [8];
+    logic                      count_stop;
+    logic                      count_clear;
+    logic                      acknowledge_sync;
+
+    // Land each tile's bitmaps in block order
+    for (genvar t = 0; t < 8; t++) begin : gen_landing
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                landing_write[t] <= '0;
+                landing_read[t]  <= '0;
+                landing_used[t]  <= '0;
+                for (int d = 0; d < LANDING_DEPTH; d++) begin
+                    landing[t][d] <= '0;
+                end
+            end else begin
+                if (bitmap_valid[t]) begin
+                    landing[t][landing_write[t]] <= {bitmap_block[t], bitmap_data[t]};
+                    if (landing_write[t] == LandingPointer'(LANDING_DEPTH - 1)) begin
+                        landing_write[t] <= '0;
+                    end else begin
+                        landing_write[t] <= landing_write[t] + 1'b1;
+                    end
+                end
+                if (landing_pop[t]) begin
+                    if (landing_read[t] == LandingPointer'(LANDING_DEPTH - 1)) begin
+                        landing_read[t] <= '0;
+                    end else begin
+                        landing_read[t] <= landing_read[t] + 1'b1;
+                    end
+                end
+                landing_used[t] <= landing_used[t] + LandingUsed'(bitmap_valid[t])
+                                                   - LandingUsed'(landing_pop[t]);
+            end
+        end
+    end
+
+    // Queue the page information in commit order
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            page_write <= '0;
+            page_read  <= '0;
+            page_used  <= '0;
+            for (int p = 0; p < PAGE_DEPTH; p++) begin
+                page_info[p] <= '0;
+            end
+        end else begin
+            if (page_push) begin
+                page_info[page_write] <= {page_tag, page_mask};
+                if (page_write == PagePointer'(PAGE_DEPTH - 1)) begin
+                    page_write <= '0;
+                end else begin
+                    page_write <= page_write + 1'b1;
+                end
+            end
+            if (page_pop) begin
+                if (page_read == PagePointer'(PAGE_DEPTH - 1)) begin
+                    page_read <= '0;
+                end else begin
+                    page_read <= page_read + 1'b1;
+                end
+            end
+            page_used <= page_used + PageUsed'(page_push) - PageUsed'(page_pop);
+        end
+    end
+
+    assign page_full = page_used == PageUsed'(PAGE_DEPTH);
+    assign head_tag  = page_info[page_read][23:8];
+    assign head_mask = page_info[page_read][7:0];
+
+    // Assemble a word once every masked tile has the block
+    for (genvar t = 0; t < 8; t++) begin : gen_assemble
+        assign tile_waiting[t] = head_mask[t] & (landing_used[t] == '0);
+        assign assembled_data[64*t +: 64] = head_mask[t] ? landing[t][landing_read[t]][63:0] : 64'h0;
+        assign landing_pop[t] = assemble & head_mask[t];
+    end
+
+    assign output_room = skid_used != SkidUsed'(SKID_DEPTH);
+    assign assemble    = (page_used != '0) & ~|tile_waiting & output_room;
+    assign page_pop    = assemble & (block_q == 6'd63);
+    assign assembled   = {head_tag, block_q, head_mask, assembled_data};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            block_q  <= '0;
+            credit_q <= '0;
+        end else begin
+            if (assemble) begin
+                block_q <= block_q + 6'd1;
+            end
+            credit_q <= landing_pop;
+        end
+    end
+
+    assign bitmap_credit = credit_q & {8{rst_n}};
+
+    // Hold the result word, with a skid for the registered ready
+    // result_ready only loads the output register. The assembly sees the skid's
+    // fill level, so a word already on its way always finds room.
+    assign output_free = ~output_valid | result_ready;
+    assign skid_empty  = skid_used == '0;
+    assign skid_push   = assemble & ~(output_free & skid_empty);
+    assign skid_pop    = output_free & ~skid_empty;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            output_valid <= 1'b0;
+            output_word  <= '0;
+        end else if (output_free) begin
+            output_valid <= ~skid_empty | assemble;
+            output_word  <= skid_empty ? assembled : skid[skid_read];
+        end
+    end
+
+    // Write the skid slot on every word, and keep it only when the output is busy
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            skid_write <= '0;
+            skid_read  <= '0;
+            skid_used  <= '0;
+            for (int s = 0; s < SKID_DEPTH; s++) begin
+                skid[s] <= '0;
+            end
+        end else begin
+            if (assemble) begin
+                skid[skid_write] <= assembled;
+            end
+            if (skid_push) begin
+                if (skid_write == SkidPointer'(SKID_DEPTH - 1)) begin
+                    skid_write <= '0;
+                end else begin
+                    skid_write <= skid_write + 1'b1;
+                end
+            end
+            if (skid_pop) begin
+                if (skid_read == SkidPointer'(SKID_DEPTH - 1)) begin
+                    skid_read <= '0;
+                end else begin
+                    skid_read <= skid_read + 1'b1;
+                end
+            end
+            skid_used <= skid_used + SkidUsed'(skid_push) - SkidUsed'(skid_pop);
+        end
+    end
+
+    assign result_valid = output_valid & rst_n;
+    assign result_tag   = output_word[541:526];
+    assign result_block = output_word[525:520];
+    assign result_mask  = output_word[519:512];
+    assign result_data  = output_word[511:0];
+
+    // Count the matches of every taken word, one stage for the popcount
+    assign taken = result_valid & result_ready;
+
+    for (genvar t = 0; t < 8; t++) begin : gen_count
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                taken_ones[t] <= '0;
+                count[t]      <= '0;
+            end else begin
+                taken_ones[t] <= taken ? popcount(output_word[64*t +: 64]) : 7'd0;
+                count[t]      <= count[t] + 48'(taken_ones[t]);
+            end
+        end
+    end
+
+    // Copy the counts towards the ring with a toggle handshake
+    scu_xing_reset #(
+        .CLEAR_DELAY (48)
+    ) u_count_reset (
+        .clk        (clk),
+        .own_rst_n  (rst_n),
+        .peer_rst_n (ring_rst_n),
+        .stop       (count_stop),
+        .clear      (count_clear)
+    );
+
+    scu_sync #(
+        .WIDTH  (1),
+        .STAGES (2)
+    ) u_acknowledge_sync (
+        .clk      (clk),
+        .async_in (count_acknowledge),
+        .sync_out (acknowledge_sync)
+    );
+
+    // Hold the copy steady from the request toggle until it is acknowledged
+    always_ff @(posedge clk) begin
+        if (count_clear) begin
+            count_request <= 1'b0;
+            count_hold    <= '0;
+        end else if (!count_stop && count_request == acknowledge_sync) begin
+            count_request <= ~count_request;
+            for (int t = 0; t < 8; t++) begin
+                count_hold[t] <= count[t];
+            end
+        end
+    end
+
+    // Check link order and fill levels
+    always @(posedge clk) begin
+        if (rst_n) begin
+            for (int t = 0; t < 8; t++) begin
+                assert (!(bitmap_valid[t] && landing_used[t] == LandingUsed'(LANDING_DEPTH)));
+                assert (!(assemble && head_mask[t] && landing[t][landing_read[t]][69:64] != block_q));
+            end
+            assert (!(page_push && page_full));
+        end
+    end
+
+endmodule
