@@ -1,0 +1,276 @@
+// Address generator and block contexts
+
+module scu_addr_gen #(
+    parameter int ROB_DEPTH = 8,
+    localparam int SlotWidth = $clog2(ROB_DEPTH)
+) (
+    input  logic                 clk,
+    input  logic                 rst_n,
+    // load register and write path
+    input  logic                 load_start,
+    input  logic [15:0]          load_tag,
+    input  logic [12:0]          load_count,
+    input  logic                 write_last,
+    input  logic                 write_buffer,
+    // query and holds
+    input  logic                 skip_en,
+    input  logic                 commit_waiting,
+    input  logic                 march,
+    // lane array
+    input  logic [3:0]           group_equal,
+    output logic [1:0]           read_column,
+    output logic                 update_valid,
+    output logic [1:0]           update_context,
+    output logic [1:0]           update_column,
+    // page buffer read port
+    output logic                 read_valid,
+    output logic                 read_buffer,
+    output logic [7:0]           read_row,
+    output logic [1:0]           read_pending,
+    // reorder buffer
+    input  logic                 rob_space,
+    input  logic [SlotWidth-1:0] rob_slot,
+    output logic                 block_alloc,
+    output logic                 eval_valid,
+    output logic [1:0]           eval_context,
+    output logic [SlotWidth-1:0] eval_slot,
+    output logic [6:0]           eval_lanes,
+    // page events and idle states
+    output logic                 page_start,
+    output logic [15:0]          page_tag,
+    output logic                 scan_idle,
+    output logic                 drain_idle,
+    output logic                 load_credit
+);
+
+    localparam logic [1:0] BufferFree    = 2'd0;
+    localparam logic [1:0] BufferLoading = 2'd1;
+    localparam logic [1:0] BufferReady   = 2'd2;
+
+    localparam int CreditDelay = 10;
+
+    // Block contexts
+    logic [3:0]           context_active;
+    logic [5:0]           context_block  [4];
+    logic [1:0]           context_column [4];
+    logic                 context_buffer [4];
+    logic [6:0]           context_lanes  [4];
+    logic [SlotWidth-1:0] context_slot   [4];
+    logic [1:0]           turn;
+
+    // Page buffers
+    logic [1:0]  buffer_state [2];
+    logic [12:0] buffer_count [2];
+    logic [15:0] buffer_tag   [2];
+    logic        start_pointer;
+    logic        scan_pointer;
+    logic [5:0]  next_block;
+
+    // Pipeline tags
+    logic [1:0] read_context;
+    logic       fetch_valid;
+    logic [1:0] fetch_context;
+    logic [1:0] fetch_column;
+
+    logic [CreditDelay-1:0] credit_delay;
+
+    // Decision of the context in its fourth cycle
+    logic       turn_active;
+    logic [5:0] turn_block;
+    logic [1:0] turn_column;
+    logic       turn_has_read;
+    logic       group_empty;
+    logic       turn_continue;
+    logic       turn_done;
+    logic       buffer_ready;
+    logic       may_start;
+    logic       start_block;
+    logic       page_end;
+    logic [6:0] count_blocks;
+    logic [6:0] start_lanes;
+
+    assign turn_active   = context_active[turn];
+    assign turn_block    = context_block[turn];
+    assign turn_column   = context_column[turn];
+    assign turn_has_read = context_lanes[turn] != 7'd0;
+
+    // Skip once no code of the block equals an enabled bound
+    assign group_empty   = ~|group_equal;
+    assign turn_continue = turn_active & turn_has_read & (turn_column != 2'd3) & ~(skip_en & group_empty);
+    assign turn_done     = turn_active & ~turn_continue;
+
+    // Start a block when the scanned buffer is loaded and an entry is free
+    assign buffer_ready = (buffer_state[scan_pointer] == BufferReady) | (write_last & (write_buffer == scan_pointer));
+    assign may_start    = buffer_ready & rob_space & ~march & ~(commit_waiting & (next_block == 6'd0));
+    assign start_block  = (~turn_active | turn_done) & may_start;
+    assign page_end     = start_block & (next_block == 6'd63);
+    assign block_alloc  = start_block;
+
+    // Count the valid codes of the block being started
+    assign count_blocks = buffer_count[scan_pointer][12:6];
+
+    always_comb begin
+        if (count_blocks > {1'b0, next_block}) begin
+            start_lanes = 7'd64;
+        end else if (count_blocks == {1'b0, next_block}) begin
+            start_lanes = {1'b0, buffer_count[scan_pointer][5:0]};
+        end else begin
+            start_lanes = 7'd0;
+        end
+    end
+
+    assign page_start = start_block & (next_block == 6'd0);
+    assign page_tag   = buffer_tag[scan_pointer];
+
+    // Advance the round robin
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            turn <= '0;
+        end else begin
+            turn <= turn + 2'd1;
+        end
+    end
+
+    // Update the deciding context
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            context_active <= '0;
+            for (int k = 0; k < 4; k++) begin
+                context_block[k]  <= '0;
+                context_column[k] <= '0;
+                context_buffer[k] <= '0;
+                context_lanes[k]  <= '0;
+                context_slot[k]   <= '0;
+            end
+        end else if (turn_continue) begin
+            context_column[turn] <= turn_column + 2'd1;
+        end else if (start_block) begin
+            context_active[turn] <= 1'b1;
+            context_block[turn]  <= next_block;
+            context_column[turn] <= 2'd0;
+            context_buffer[turn] <= scan_pointer;
+            context_lanes[turn]  <= start_lanes;
+            context_slot[turn]   <= rob_slot;
+        end else if (turn_done) begin
+            context_active[turn] <= 1'b0;
+        end
+    end
+
+    // Load the address register
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_valid   <= 1'b0;
+            read_buffer  <= 1'b0;
+            read_row     <= '0;
+            read_context <= '0;
+        end else begin
+            read_context <= turn;
+            if (turn_continue) begin
+                read_valid  <= 1'b1;
+                read_buffer <= context_buffer[turn];
+                read_row    <= {turn_column + 2'd1, turn_block};
+            end else if (start_block) begin
+                read_valid  <= start_lanes != 7'd0;
+                read_buffer <= scan_pointer;
+                read_row    <= {2'd0, next_block};
+            end else begin
+                read_valid  <= 1'b0;
+            end
+        end
+    end
+
+    // Carry the read's tags to the lanes
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            fetch_valid    <= 1'b0;
+            fetch_context  <= '0;
+            fetch_column   <= '0;
+            update_valid   <= 1'b0;
+            update_context <= '0;
+            update_column  <= '0;
+        end else begin
+            fetch_valid    <= read_valid;
+            fetch_context  <= read_context;
+            fetch_column   <= read_row[7:6];
+            update_valid   <= fetch_valid;
+            update_context <= fetch_context;
+            update_column  <= fetch_column;
+        end
+    end
+
+    assign read_column = fetch_column;
+
+    // Hand a finished block to the evaluation
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            eval_valid   <= 1'b0;
+            eval_context <= '0;
+            eval_slot    <= '0;
+            eval_lanes   <= '0;
+        end else begin
+            eval_valid   <= turn_done;
+            eval_context <= turn;
+            eval_slot    <= context_slot[turn];
+            eval_lanes   <= context_lanes[turn];
+        end
+    end
+
+    // Track the two page buffers
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            buffer_state[0] <= BufferFree;
+            buffer_state[1] <= BufferFree;
+            buffer_count[0] <= '0;
+            buffer_count[1] <= '0;
+            buffer_tag[0]   <= '0;
+            buffer_tag[1]   <= '0;
+            start_pointer   <= 1'b0;
+            scan_pointer    <= 1'b0;
+            next_block      <= '0;
+        end else begin
+            if (load_start) begin
+                buffer_state[start_pointer] <= BufferLoading;
+                buffer_count[start_pointer] <= load_count;
+                buffer_tag[start_pointer]   <= load_tag;
+                start_pointer               <= ~start_pointer;
+            end
+            if (write_last) begin
+                buffer_state[write_buffer] <= BufferReady;
+            end
+            if (start_block) begin
+                next_block <= next_block + 6'd1;
+            end
+            if (page_end) begin
+                buffer_state[scan_pointer] <= BufferFree;
+                scan_pointer               <= ~scan_pointer;
+            end
+        end
+    end
+
+    // Release the buffer ten cycles after its last block's first read
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            credit_delay <= '0;
+            load_credit  <= 1'b0;
+        end else begin
+            credit_delay <= {credit_delay[CreditDelay-2:0], page_end};
+            load_credit  <= credit_delay[CreditDelay-1];
+        end
+    end
+
+    // Flag buffers that still have a read to issue
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            read_pending[b] = buffer_state[b] == BufferReady;
+            for (int k = 0; k < 4; k++) begin
+                if (context_active[k] && (context_buffer[k] == 1'(b)) && (context_column[k] != 2'd3) && (context_lanes[k] != 7'd0)) begin
+                    read_pending[b] = 1'b1;
+                end
+            end
+        end
+    end
+
+    assign scan_idle  = ~|context_active & ~eval_valid & (next_block == 6'd0);
+    assign drain_idle = scan_idle & (buffer_state[0] == BufferFree) & (buffer_state[1] == BufferFree) & ~load_start & ~|credit_delay & ~load_credit;
+
+endmodule

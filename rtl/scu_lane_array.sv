@@ -1,0 +1,109 @@
+// Lane array and mask banks
+
+module scu_lane_array #(
+    parameter int LANES = 64
+) (
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic               scan_en,
+    input  logic [LANES*8-1:0] read_data,
+    input  logic [1:0]         read_column,
+    input  logic               update_valid,
+    input  logic [1:0]         update_context,
+    input  logic [1:0]         update_column,
+    input  logic [1:0]         final_context,
+    input  logic [31:0]        lo0,
+    input  logic [31:0]        hi0,
+    input  logic [31:0]        lo1,
+    input  logic [31:0]        hi1,
+    input  logic               en0,
+    input  logic               en1,
+    output logic [3:0]         group_equal,
+    output logic [3:0]         final_equal [LANES],
+    output logic [3:0]         final_less  [LANES]
+);
+
+    localparam int GroupLanes = LANES / 4;
+
+    logic [7:0]       bound_byte [4];
+    logic [3:0]       update_onehot;
+    logic [3:0]       final_onehot;
+    logic [3:0]       bank_enable;
+    logic [3:0]       bank_clk;
+    logic [3:0]       bound_enable;
+    logic [LANES-1:0] still_equal;
+
+    // Column 0 is the most significant byte
+    function automatic logic [7:0] column_byte(input logic [31:0] value, input logic [1:0] column);
+        case (column)
+            2'd0:    column_byte = value[31:24];
+            2'd1:    column_byte = value[23:16];
+            2'd2:    column_byte = value[15:8];
+            default: column_byte = value[7:0];
+        endcase
+    endfunction
+
+    // Pick the bound bytes of the column being read
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int j = 0; j < 4; j++) begin
+                bound_byte[j] <= '0;
+            end
+        end else begin
+            bound_byte[0] <= column_byte(lo0, read_column);
+            bound_byte[1] <= column_byte(hi0, read_column);
+            bound_byte[2] <= column_byte(lo1, read_column);
+            bound_byte[3] <= column_byte(hi1, read_column);
+        end
+    end
+
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            update_onehot[k] = update_valid & (update_context == 2'(k));
+            final_onehot[k]  = final_context == 2'(k);
+        end
+    end
+
+    // Run a bank's clock only while its context updates, and in reset
+    for (genvar k = 0; k < 4; k++) begin : g_gate
+        assign bank_enable[k] = update_onehot[k] | ~rst_n;
+
+        scu_clock_gate u_gate (
+            .clk       (clk),
+            .enable    (bank_enable[k]),
+            .scan_en   (scan_en),
+            .gated_clk (bank_clk[k])
+        );
+    end
+
+    // Leave a disabled predicate's bounds out of the skip test
+    assign bound_enable = {en1, en1, en0, en0};
+
+    for (genvar i = 0; i < LANES; i++) begin : g_lane
+        scu_lane u_lane (
+            .rst_n          (rst_n),
+            .bank_clk       (bank_clk),
+            .code_byte      (read_data[8*i +: 8]),
+            .bound_byte     (bound_byte),
+            .bound_enable   (bound_enable),
+            .update_context (update_onehot),
+            .first_column   (update_column == 2'd0),
+            .final_context  (final_onehot),
+            .still_equal    (still_equal[i]),
+            .final_equal    (final_equal[i]),
+            .final_less     (final_less[i])
+        );
+    end
+
+    // Register one equal flag per group of lanes
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            group_equal <= '0;
+        end else begin
+            for (int g = 0; g < 4; g++) begin
+                group_equal[g] <= |still_equal[g*GroupLanes +: GroupLanes];
+            end
+        end
+    end
+
+endmodule
