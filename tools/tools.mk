@@ -1,0 +1,32 @@
+# How each step is run
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+SYNTH_TOOL  := gatesyn
+LAYOUT_TOOL := $(shell command -v laypnr)
+SIM_TOOL    := poppy
+EQUIV_TOOL  := eqcheck
+
+# Synthesis
+# tools/synth.tcl takes its inputs from the environment: DESIGN_NAME,
+# RTL_FILES, SYNTH_SDC, SYNTH_LIB_FILES, SYNTH_LEF_FILES, SYNTH_DONT_USE,
+# SYNTH_TIEHI, SYNTH_TIELO, SYNTH_EFFORT, SYNTH_NETLIST, SYNTH_REPORTS and
+# THREADS. An SDC that sources the sign-off helper may read /opt/signoff.
+SYNTH_EFFORT ?= medium
+SYNTHESIZE = $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl
+
+# Place and route
+# The stock flow runs with the router as its OpenROAD, from our own
+# netlist. Each stage is called by its do- target, so that the stock
+# flow's own dependencies never redo synthesis.
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS)
+
+# A layout session of our own, for reports and checks on saved stages
+LAYOUT_SHELL = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# Simulation: compiles and runs in one go, $(SIMULATE) -f FILES.f --top TB
+SIMULATE = $(SIM_TOOL) sim
+
+# Equivalence: $(EQUIVALENCE) JOB.yaml
+EQUIVALENCE = $(EQUIV_TOOL) --config
