@@ -1,0 +1,139 @@
+# Namchilo-SCU build
+#
+#   make scu_tile-place          synthesis, floorplan and placement of the tile
+#   make scu_tile-place-timing   slack of the placed tile at SS, func and shift
+#   make scu_tile-place-image    picture of the placed tile
+#   make check-floorplan         the placed tile against the floorplan targets
+#   make check-floorplan-cases   the same check on bad floorplans, which must fail
+#
+# Stages are synth, floorplan, place, cts, route and final, each with a
+# target LEVEL-STAGE. A stage is redone only when the content of what it
+# reads has changed, and the database of every stage stays in build/.
+
+THREADS ?= 4
+BUILD   := build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+include flow/common/asap7.mk
+
+LEVELS := scu_tile
+STAGES := synth floorplan place cts route final
+
+RTL := $(sort $(wildcard rtl/*.sv))
+
+# Tile inputs
+scu_tile_SYNTH_SDC := constraints/scu_tile_flow.sdc
+scu_tile_SDC       := constraints/scu_tile_flow.sdc constraints/scu_tile_func.sdc
+scu_tile_MODES     := func shift
+
+.PHONY: all clean check-floorplan check-floorplan-cases FORCE
+all: $(foreach level,$(LEVELS),$(level)-place)
+
+# Content sums
+# A stage's sum file holds the sums of all that the stage reads. It is
+# rewritten only when that content changes, so its date moves only then, and
+# make redoes the stage exactly when one of its inputs has changed.
+define write_sum
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Rules of one level
+# $(1) is the level. Its flow settings are flow/LEVEL/config.mk, which
+# includes one settings file for each stage; hooks are named after their stage.
+define level_rules
+$(1)_RESULTS := $(BUILD)/$(1)/results/asap7/$(1)/base
+$(1)_FLOW     = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+    WORK_HOME=$(CURDIR)/$(BUILD)/$(1) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+# Synthesis
+$(BUILD)/$(1)/synth.sum: FORCE
+	$$(call write_sum,$(RTL) $($(1)_SDC) tools/synth.tcl flow/common/asap7.mk,$(SYNTH_EFFORT))
+
+$(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.sum
+	@mkdir -p $(BUILD)/$(1)/synth $$($(1)_RESULTS)
+	DESIGN_NAME=$(1) RTL_FILES="$(RTL)" SYNTH_SDC=$($(1)_SYNTH_SDC) \
+	SYNTH_LIB_FILES="$(SLOW_LIBS)" SYNTH_LEF_FILES="$(KIT_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_TIEHI="$(TIE_HIGH)" SYNTH_TIELO="$(TIE_LOW)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+	SYNTH_REPORTS=$(BUILD)/$(1)/synth THREADS=$(THREADS) \
+	$(SYNTHESIZE) > $(BUILD)/$(1)/synth/synth.log 2>&1
+	cp $(BUILD)/$(1)/synth/$(1).v $$($(1)_RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/$($(1)_SYNTH_SDC)" > $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_FLOW) do-1_synth
+	touch $$@
+
+# Floorplan, with pins, macros, taps, power grid and the scan swap
+$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.done FORCE
+	$$(call write_sum,$(BUILD)/$(1)/synth/$(1).v $($(1)_SDC) flow/common/asap7.mk \
+	    flow/$(1)/config.mk flow/$(1)/floorplan.mk \
+	    $(wildcard flow/$(1)/floorplan_*.tcl flow/common/floorplan_*.tcl))
+
+$(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.sum
+	$$($(1)_FLOW) do-floorplan
+	touch $$@
+
+# Later stages
+$(call later_stage,$(1),place,floorplan)
+$(call later_stage,$(1),cts,place)
+$(call later_stage,$(1),route,cts)
+$(call later_stage,$(1),final,route)
+
+# Targets by name
+$(foreach stage,$(STAGES),$(eval $(1)-$(stage): $(BUILD)/$(1)/$(stage).done))
+.PHONY: $(foreach stage,$(STAGES),$(1)-$(stage))
+endef
+
+# $(1) level, $(2) stage, $(3) the stage before it
+define later_stage
+$(BUILD)/$(1)/$(2).sum: $(BUILD)/$(1)/$(3).done FORCE
+	$$(call write_sum,$(BUILD)/$(1)/$(3).sum flow/$(1)/$(2).mk \
+	    $(wildcard flow/$(1)/$(2)_*.tcl flow/common/$(2)_*.tcl))
+
+$(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).sum
+	$$($(1)_FLOW) do-$(if $(filter final,$(2)),finish,$(2))
+	touch $$@
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Placed tile: DEF, slack and picture
+scu_tile_PLACED := $(scu_tile_RESULTS)/3_place
+.PHONY: scu_tile-place-timing scu_tile-place-image
+
+$(scu_tile_PLACED).def: $(BUILD)/scu_tile/place.done
+	DB=$(scu_tile_PLACED).odb DEF=$@ $(LAYOUT_SHELL) flow/common/write_def.tcl
+
+scu_tile-place-timing: $(BUILD)/scu_tile/place.done
+	@for mode in $(scu_tile_MODES); do \
+	    DB=$(scu_tile_PLACED).odb SDC=constraints/scu_tile_$$mode.sdc LIBS="$(SLOW_LIBS)" \
+	    $(LAYOUT_SHELL) flow/common/report_timing.tcl > $(BUILD)/scu_tile/place_timing_$$mode.txt 2>&1; \
+	    echo "$$mode:"; grep '^wns\|^tns\|^flavour' $(BUILD)/scu_tile/place_timing_$$mode.txt || true; \
+	done
+
+scu_tile-place-image: $(scu_tile_PLACED).def
+	DEF=$< LEFS="$(KIT_LEFS)" PNG=$(CURDIR)/doc/images/scu_tile_place.png QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash flow/common/save_image.tcl
+	magick doc/images/scu_tile_place.png -colors 16 doc/images/scu_tile_place.png
+
+check-floorplan: $(scu_tile_PLACED).def
+	python3 scripts/check_floorplan.py $< flow/scu_tile $(KIT_LEFS)
+
+# Each case edits a copy of the placed tile into a bad floorplan, which the
+# check must reject
+check-floorplan-cases: $(scu_tile_PLACED).def
+	@for case in tests/cases/check_floorplan_*.sed; do \
+	    sed -f $$case $< > $(BUILD)/scu_tile/case.def; \
+	    if python3 scripts/check_floorplan.py $(BUILD)/scu_tile/case.def flow/scu_tile $(KIT_LEFS) \
+	        > $(BUILD)/scu_tile/case.log; then \
+	        echo "$$case: the check passed a bad floorplan"; exit 1; \
+	    fi; \
+	    echo "$$case: rejected"; grep '  FAIL' $(BUILD)/scu_tile/case.log; \
+	done
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
