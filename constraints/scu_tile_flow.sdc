@@ -1,0 +1,16 @@
+# Tile constraints for the layout flow
+
+# Read the functional constraints with test_mode and scan_en left free, so
+# that repair also works on the scan paths and on the test bypass of the
+# reset synchronizers.
+set free_test_pins 1
+source [file join [file dirname [info script]] scu_tile_func.sdc]
+
+# Test pins
+# Both hold still within a mode, and sign-off holds them by case analysis.
+# Here their paths to registers get a bound of two core periods and no
+# clock, so that scan_en and test_mode get buffer trees, every scan enable
+# pin is timed, and no hold buffers go on them. Their paths to outputs pass
+# only the reset gates of the handshake outputs, which the resets' own
+# bounds cover.
+set_max_delay [expr {2 * $core_period}] -from [get_ports {test_mode scan_en}] -to [all_registers -data_pins]
