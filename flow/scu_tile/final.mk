@@ -1,0 +1,3 @@
+# Final stage settings
+
+# The stock settings of this stage serve the tile so far.

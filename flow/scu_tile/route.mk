@@ -1,0 +1,3 @@
+# Routing settings
+
+# The stock settings of this stage serve the tile so far.
