@@ -36,8 +36,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # every 50 um (about 150 ps) and the clock skew between the levels (about
 # 60 ps), 265 ps in all. Each side of the boundary therefore gets 40% of the
 # period, 267 ps, and the tile keeps 400 ps for its own port register paths.
-# The fastest arrival is the spine register's clock to output at FF, 20 ps.
-# Ring ports are registered the same way and get 40% of the ring period.
+# For hold an input may change right at the clock edge, so the tile's input
+# registers hold without help from the top. Ring ports are registered the
+# same way and get 40% of the ring period.
 set core_period 666.67
 set ring_period 8000
 set core_inputs [get_ports {load_valid load_data* load_start load_tag* load_count* bitmap_credit scan_in*}]
@@ -50,14 +51,14 @@ source /opt/signoff/sdc.tcl
 # Core clock ports
 set core_edge [at_mean_arrival clk]
 set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] $core_inputs
-set_input_delay {*}$core_edge -min 20 $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
 set_output_delay {*}$core_edge -max [expr {0.4 * $core_period}] $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
 # Ring clock ports
 set ring_edge [at_mean_arrival ring_clk]
 set_input_delay {*}$ring_edge -max [expr {0.4 * $ring_period}] $ring_inputs
-set_input_delay {*}$ring_edge -min 20 $ring_inputs
+set_input_delay {*}$ring_edge -min 0 $ring_inputs
 set_output_delay {*}$ring_edge -max [expr {0.4 * $ring_period}] $ring_outputs
 set_output_delay {*}$ring_edge -min 0 $ring_outputs
 

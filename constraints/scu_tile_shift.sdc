@@ -36,6 +36,6 @@ source /opt/signoff/sdc.tcl
 
 set shift_edge [at_mean_arrival shift_clk]
 set_input_delay {*}$shift_edge -max [expr {0.4 * $shift_period}] $inputs
-set_input_delay {*}$shift_edge -min 20 $inputs
+set_input_delay {*}$shift_edge -min 0 $inputs
 set_output_delay {*}$shift_edge -max [expr {0.4 * $shift_period}] $outputs
 set_output_delay {*}$shift_edge -min 0 $outputs
