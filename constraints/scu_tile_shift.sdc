@@ -25,11 +25,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Port budgets
-# Ports keep the functional split, 40% of the period on each side. In shift
-# the resets are driven by the tester on the shift clock like any other
-# input, and reach every register through the synchronizers' test bypass.
+# Ports keep the functional split, 40% of the period on each side.
 set shift_period 10000
-set inputs [get_ports {rst_n ring_rst_n load_valid load_data* load_start load_tag* load_count* bitmap_credit ring_in_valid ring_in_flit* scan_in*}]
+set inputs [get_ports {load_valid load_data* load_start load_tag* load_count* bitmap_credit ring_in_valid ring_in_flit* scan_in*}]
 set outputs [get_ports {load_credit load_hold bitmap_valid bitmap_data* bitmap_block* ring_out_valid ring_out_flit* scan_out*}]
 
 source /opt/signoff/sdc.tcl
@@ -39,3 +37,11 @@ set_input_delay {*}$shift_edge -max [expr {0.4 * $shift_period}] $inputs
 set_input_delay {*}$shift_edge -min 0 $inputs
 set_output_delay {*}$shift_edge -max [expr {0.4 * $shift_period}] $outputs
 set_output_delay {*}$shift_edge -min 0 $outputs
+
+# Resets
+# Both stay asynchronous, and in this mode they bypass the synchronizers
+# into every register. Bound each to one shift period, within which every
+# register takes one shift edge, and leave out hold, as the tester holds the
+# resets still while it shifts.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
