@@ -60,8 +60,11 @@ module scu_distributor (
     assign hold = hold_q;
 
     // Check every masked tile for a credit and no hold
+    // A credit still in its return register already counts, which saves a cycle
+    // of the credit loop and gives exactly three cycles from a near tile's credit
+    // to its first load_valid.
     for (genvar t = 0; t < 8; t++) begin : gen_tile_ready
-        assign tile_ready[t] = ~desc_mask[t] | ((credits[t] != 2'd0) & ~hold_q[t]);
+        assign tile_ready[t] = ~desc_mask[t] | (((credits[t] != 2'd0) | credit_q[t]) & ~hold_q[t]);
     end
 
     // Commit the next page when idle or as the last word of this one is taken
