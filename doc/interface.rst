@@ -403,8 +403,10 @@ any time, with the other domain running.
 
 While ``rst_n`` is low, ``ingress_ready`` and ``result_valid`` are low from
 the moment it falls. While ``ring_rst_n`` is low, ``ring_out_valid`` is low
-and ``ring_in`` is ignored. A descriptor push is refused from the moment
-either reset falls until that reset has ended at node 0. After
+and ``ring_in`` is ignored. A descriptor push is refused from at most three
+ring cycles after either reset falls until that reset has ended at node 0.
+Descriptors in the FIFO when a reset takes effect are cleared, including a
+push accepted in those three cycles. After
 ``ring_rst_n`` rises, flits sampled on the first three rising edges of
 ``ring_clk`` may be dropped, and flits from the fourth edge on are served.
 After ``rst_n`` rises, ``ingress_ready`` and ``result_valid`` stay low for

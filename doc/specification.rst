@@ -199,9 +199,11 @@ Scan
 
 In shift mode the tester drives ``clk`` at 400 MHz, and a two-bit Johnson
 counter divides it into four 100 MHz phases 2.5 ns apart. The counter is
-cleared by ``rst_n`` through a synchronizer on the undivided clock, so it
-starts from a known state, and phase 0 leaves on ``scan_clk_out`` as the
-tester's reference. Group ``g`` is tile column ``g``, and the top joins
+cleared by ``rst_n`` on the undivided clock, so it starts from a known
+state, and phase 0 leaves on ``scan_clk_out`` as the tester's reference.
+In shift mode every reset synchronizer passes its reset straight through,
+and the tester releases ``rst_n`` in step with ``clk``, so the divider needs
+no synchronizer of its own. Group ``g`` is tile column ``g``, and the top joins
 group 0. Each group's two clock muxes select its phase for the core and the
 ring clock.
 

@@ -83,12 +83,11 @@ module scu_top_ring (
     // Take the pending push into account before it reaches the FIFO
     assign free_now = (desc_free == 3'd0) ? 3'd0 : desc_free - {2'b00, push_q};
 
-    // Refuse a push from the moment either reset asserts
-    // The raw core reset is sampled here, so a push that meets its falling edge is
-    // refused. The FIFO write follows one cycle later from push_q, so the write
-    // and the response bit come from the same flop.
+    // Refuse a push while either reset is seen at node 0
+    // The FIFO write follows one cycle later from push_q, so the write and the
+    // response bit come from the same flop.
     assign push_accept = serve & write & (address == AddressPush)
-                         & (free_now != 3'd0) & ~desc_stop & rst_n
+                         & (free_now != 3'd0) & ~desc_stop
                          & (write_data[12:0] != 13'd0) & (write_data[12:0] <= 13'd4096)
                          & (stage_mask != 8'h00);
     assign stage_write = serve & write & (address == AddressStage);
