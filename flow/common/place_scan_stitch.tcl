@@ -125,8 +125,10 @@ proc tail_pin {block k} {
 
 # Split the flops by place into chains of equal length
 # Chain k takes the k-th quarter from the west, the quarter of its pins.
-# Within a chain the flops of other clocks come first, so that each chain
-# crosses between clock trees at most once and ends on a core flop.
+# Within a chain the core flops come first and the flops of other clocks
+# after them, so that each chain crosses between clock trees once, from the
+# core tree to the smaller one. Its clock arrives earlier in shift, so that
+# step keeps its hold without a delay cell.
 for {set k 0} {$k < $chains} {incr k} {
     set members [lrange $flops [expr {$k * $count / $chains}] [expr {($k + 1) * $count / $chains - 1}]]
     set groups [dict create]
@@ -134,13 +136,13 @@ for {set k 0} {$k < $chains} {incr k} {
         dict lappend groups [lindex $entry 2] [lindex $entry 0]
     }
     set order {}
+    if {[dict exists $groups clk]} {
+        lappend order {*}[serpentine [dict get $groups clk] $dbu $column_width]
+    }
     foreach port [lsort [dict keys $groups]] {
         if {$port ne "clk"} {
             lappend order {*}[serpentine [dict get $groups $port] $dbu $column_width]
         }
-    }
-    if {[dict exists $groups clk]} {
-        lappend order {*}[serpentine [dict get $groups clk] $dbu $column_width]
     }
 
     # Keep a synchronizer's first stage off the chain's end
