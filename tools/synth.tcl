@@ -28,7 +28,14 @@ set_keep_registers
 set_design_rules -same_polarity -keep_cells
 
 # Read the design and its constraints
-read_rtl -top $design {*}$::env(RTL_FILES)
+# Modules named in SYNTH_BLACKBOXES, such as a hardened block, stay boxes.
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+    foreach module $::env(SYNTH_BLACKBOXES) {
+        lappend boxes -blackbox $module
+    }
+}
+read_rtl -top $design {*}$boxes {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -effort $::env(SYNTH_EFFORT)

@@ -11,7 +11,8 @@ EQUIV_TOOL  := eqcheck
 # tools/synth.tcl takes its inputs from the environment: DESIGN_NAME,
 # RTL_FILES, SYNTH_SDC, SYNTH_LIB_FILES, SYNTH_LEF_FILES, SYNTH_DONT_USE,
 # SYNTH_TIEHI, SYNTH_TIELO, SYNTH_EFFORT, SYNTH_NETLIST, SYNTH_REPORTS and
-# THREADS. An SDC that sources the sign-off helper may read /opt/signoff.
+# THREADS, and SYNTH_BLACKBOXES if some modules stay boxes. An SDC that
+# sources the sign-off helper may read /opt/signoff.
 SYNTH_EFFORT ?= medium
 SYNTHESIZE = $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl
 
