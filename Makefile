@@ -50,13 +50,16 @@ $(1)_FLOW     = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
     WORK_HOME=$(CURDIR)/$(BUILD)/$(1) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
 # Synthesis
+# A level may add libraries and LEFs (LEVEL_EXTRA_LIBS, LEVEL_EXTRA_LEFS) and
+# name modules that stay boxes (LEVEL_BLACKBOXES), such as a hardened block.
 $(BUILD)/$(1)/synth.sum: FORCE
-	$$(call write_sum,$(RTL) $($(1)_SDC) tools/synth.tcl flow/common/asap7.mk,$(SYNTH_EFFORT))
+	$$(call write_sum,$(RTL) $($(1)_SDC) $($(1)_EXTRA_LIBS) $($(1)_EXTRA_LEFS) \
+	    tools/synth.tcl flow/common/asap7.mk,$(SYNTH_EFFORT) $($(1)_BLACKBOXES))
 
 $(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.sum
 	@mkdir -p $(BUILD)/$(1)/synth $$($(1)_RESULTS)
-	DESIGN_NAME=$(1) RTL_FILES="$(RTL)" SYNTH_SDC=$($(1)_SYNTH_SDC) \
-	SYNTH_LIB_FILES="$(SLOW_LIBS)" SYNTH_LEF_FILES="$(KIT_LEFS)" \
+	DESIGN_NAME=$(1) RTL_FILES="$(RTL)" SYNTH_SDC=$($(1)_SYNTH_SDC) SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
+	SYNTH_LIB_FILES="$(SLOW_LIBS) $($(1)_EXTRA_LIBS)" SYNTH_LEF_FILES="$(KIT_LEFS) $($(1)_EXTRA_LEFS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_TIEHI="$(TIE_HIGH)" SYNTH_TIELO="$(TIE_LOW)" \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
 	SYNTH_REPORTS=$(BUILD)/$(1)/synth THREADS=$(THREADS) \
