@@ -1,0 +1,2429 @@
+// Top-level testbench of the scan cluster
+
+module scu_tb;
+
+    import scu_model_pkg::*;
+
+    // Ports
+    logic         clk = 1'b0;
+    logic         ring_clk = 1'b0;
+    logic         rst_n = 1'b1;
+    logic         ring_rst_n = 1'b1;
+    logic         ingress_valid = 1'b0;
+    logic         ingress_ready;
+    logic [511:0] ingress_data = '0;
+    logic         result_valid;
+    logic         result_ready = 1'b0;
+    logic [511:0] result_data;
+    logic [15:0]  result_tag;
+    logic [5:0]   result_block;
+    logic [7:0]   result_mask;
+    logic         ring_in_valid = 1'b0;
+    logic [47:0]  ring_in_flit = '0;
+    logic         ring_out_valid;
+    logic [47:0]  ring_out_flit;
+    logic         test_mode = 1'b0;
+    logic         scan_en = 1'b0;
+    logic [35:0]  scan_in = '0;
+    logic [35:0]  scan_out;
+    logic         scan_clk_out;
+
+    scu_top dut (
+        .clk            (clk),
+        .ring_clk       (ring_clk),
+        .rst_n          (rst_n),
+        .ring_rst_n     (ring_rst_n),
+        .ingress_valid  (ingress_valid),
+        .ingress_ready  (ingress_ready),
+        .ingress_data   (ingress_data),
+        .result_valid   (result_valid),
+        .result_ready   (result_ready),
+        .result_data    (result_data),
+        .result_tag     (result_tag),
+        .result_block   (result_block),
+        .result_mask    (result_mask),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_flit   (ring_in_flit),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_flit  (ring_out_flit),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out),
+        .scan_clk_out   (scan_clk_out)
+    );
+
+    // Run settings
+    localparam real RING_PERIOD_NS = 8.0;
+    localparam real RING_OFFSET_NS = 3.3;
+    localparam real RESET_NS       = 64.0;
+    localparam int  MAX_ERRORS     = 20;
+
+    string        test_name = "workload";
+    int           seed = 1;
+    real          period_ns = 0.6667;
+    real          watchdog_ns = 200000.0;
+    int           errors = 0;
+    bit           stopping = 1'b0;
+    cluster_state model = new();
+    rng           gen = new(1);
+    rng           noise = new(2);
+
+    function automatic void fail(string msg);
+        errors++;
+        if (errors <= MAX_ERRORS) begin
+            $display("BENCH FAIL at %0.3f ns: %s", $realtime, msg);
+        end
+    endfunction
+
+    function automatic void note(string msg);
+        $display("[%0.3f ns] %s", $realtime, msg);
+    endfunction
+
+    // Core clock from +period_ns, rounded edge by edge so the mean period is exact
+    initial begin : core_clock
+        real    half_ps;
+        real    edge_ps;
+        longint done_ps;
+        longint target_ps;
+        if (!$value$plusargs("period_ns=%f", period_ns)) begin
+            period_ns = 0.6667;
+        end
+        half_ps = period_ns * 500.0;
+        edge_ps = 0.0;
+        done_ps = 0;
+        forever begin
+            edge_ps   = edge_ps + half_ps;
+            target_ps = longint'(edge_ps);
+            #((target_ps - done_ps) * 1ps);
+            done_ps = target_ps;
+            clk = ~clk;
+        end
+    end
+
+    // Ring clock, asynchronous to the core clock
+    initial begin : ring_clock
+        #(RING_OFFSET_NS);
+        forever begin
+            ring_clk = 1'b1;
+            #(RING_PERIOD_NS / 2.0);
+            ring_clk = 1'b0;
+            #(RING_PERIOD_NS / 2.0);
+        end
+    end
+
+    // Reset tracking
+
+    int      core_falls = 0;
+    int      core_rises = 0;
+    int      ring_falls = 0;
+    bit      core_low_seen = 1'b1;
+    bit      ring_low_seen = 1'b1;
+    realtime last_core_fall = 0;
+    realtime last_ring_fall = 0;
+    realtime last_core_rise = 0;
+    realtime last_ring_rise = 0;
+    bit      powered_up = 1'b0;
+
+    // Pulse either reset or both; a positive delay starts ring_rst_n later
+    task automatic pulse_resets(bit core, bit ring, real core_ns, real ring_ns, real ring_delay_ns);
+        real core_start;
+        real ring_start;
+        core_start = ring_delay_ns < 0.0 ? -ring_delay_ns : 0.0;
+        ring_start = ring_delay_ns > 0.0 ? ring_delay_ns : 0.0;
+        fork
+            if (core) begin
+                #(core_start);
+                rst_n = 1'b0;
+                #(core_ns);
+                rst_n = 1'b1;
+            end
+            if (ring) begin
+                #(ring_start);
+                ring_rst_n = 1'b0;
+                #(ring_ns);
+                ring_rst_n = 1'b1;
+            end
+        join
+    endtask
+
+    // Descriptors, ingress words and results
+
+    descriptor    dlist[$];
+    int           live_pruned = 0;
+    int           attr_ptr = 0;
+    int           words_taken = 0;
+    int           results_checked = 0;
+    int           results_fired = 0;
+    descriptor    cur_desc = null;
+    page_words    slot_img[int];
+    realtime      slot_loaded[int];
+    realtime      slot_first_word[int];
+    result_beat   res_q[$];
+    int           next_id = 0;
+    int           unstarted_survivors = 0;
+    int           pages_done[TILES];
+    int           pages_total = 0;
+    int           skip_hist[5];
+    realtime      block0_time[int];
+
+    function automatic int live_count();
+        int n;
+        n = live_pruned;
+        foreach (dlist[i]) begin
+            if (dlist[i].live()) begin
+                n++;
+            end
+        end
+        return n;
+    endfunction
+
+    function automatic void check_capacity(string when);
+        int live;
+        live = live_count();
+        if (words_taken > WORDS * live) begin
+            fail($sformatf("%s: %0d ingress words taken but only %0d descriptors were pushed",
+                           when, words_taken, live));
+        end
+    endfunction
+
+    // Descriptor that the next ingress word most likely belongs to
+    function automatic descriptor offer_for(int slot);
+        int k;
+        k = live_pruned;
+        foreach (dlist[i]) begin
+            if (dlist[i].live()) begin
+                if (k == slot) begin
+                    return dlist[i];
+                end
+                k++;
+            end
+        end
+        return null;
+    endfunction
+
+    function automatic void prune_dlist();
+        while (dlist.size() > 0 && attr_ptr > 0 && (dlist[0].finished || !dlist[0].live())) begin
+            if (dlist[0].live()) begin
+                live_pruned++;
+            end
+            dlist[0].image = null;
+            void'(dlist.pop_front());
+            attr_ptr--;
+        end
+    endfunction
+
+    // Check one result word against the model
+    function automatic void check_beat(result_beat r, descriptor d, int slot, int block);
+        page_words img;
+        img = slot_img.exists(slot) ? slot_img[slot] : null;
+        if (r.tag !== d.tag || r.mask !== d.mask || r.block !== 6'(block)) begin
+            fail($sformatf("result word %0d of page slot %0d: tag %04h mask %02h block %0d, expected tag %04h mask %02h block %0d",
+                           results_checked, slot, r.tag, r.mask, r.block, d.tag, d.mask, block));
+        end
+        if (img == null || img.taken != WORDS || slot_loaded[slot] >= r.time_taken) begin
+            fail($sformatf("result word for page %04h block %0d left before the page's 256 ingress words were taken",
+                           d.tag, block));
+            return;
+        end
+        for (int t = 0; t < TILES; t++) begin
+            logic [63:0] got;
+            got = r.data[64 * t +: 64];
+            if (!d.mask[t]) begin
+                if (got !== 64'd0) begin
+                    fail($sformatf("page %04h block %0d: slot of tile %0d outside the mask is %016h", d.tag, block, t, got));
+                end
+            end else begin
+                tile_query tq;
+                bit [63:0] expect_old;
+                bit [63:0] expect_new;
+                bit        old_ok;
+                bit        new_ok;
+                tq = model.query[t];
+                expect_old = block_bitmap(tq.active, img, block, d.count);
+                old_ok = (got === expect_old);
+                new_ok = 1'b0;
+                if (tq.pending) begin
+                    expect_new = block_bitmap(tq.next, img, block, d.count);
+                    new_ok = (got === expect_new);
+                end
+                if (!tq.note_block(slot, d.tag, block, old_ok, new_ok, r.time_taken, slot_loaded[slot])) begin
+                    if (tq.pending) begin
+                        fail($sformatf("page %04h block %0d tile %0d: got %016h, old query gives %016h, new query gives %016h (count %0d)",
+                                       d.tag, block, t, got, expect_old, expect_new, d.count));
+                    end else begin
+                        fail($sformatf("page %04h block %0d tile %0d: got %016h, expected %016h (count %0d, %s)",
+                                       d.tag, block, t, got, expect_old, d.count, query_text(tq.active)));
+                    end
+                end
+                skip_hist[block_columns(tq.active, img, block)]++;
+            end
+        end
+    endfunction
+
+    // Attribute result words to descriptors in push order and check them
+    function automatic void process_results();
+        while (res_q.size() > 0) begin
+            result_beat r;
+            int slot;
+            int block;
+            r     = res_q[0];
+            slot  = results_checked / BLOCKS;
+            block = results_checked % BLOCKS;
+            if (cur_desc == null) begin
+                int idx;
+                idx = attr_ptr;
+                forever begin
+                    if (idx >= dlist.size()) begin
+                        fail($sformatf("result word (tag %04h block %0d) with no descriptor left to pair with", r.tag, r.block));
+                        void'(res_q.pop_front());
+                        results_checked++;
+                        return;
+                    end
+                    if (!dlist[idx].live()) begin
+                        idx++;
+                        continue;
+                    end
+                    if (dlist[idx].state == DESC_TENTATIVE) begin
+                        return;
+                    end
+                    if (dlist[idx].state == DESC_UNCERTAIN && dlist[idx].tag !== r.tag) begin
+                        dlist[idx].state = DESC_DROPPED;
+                        idx++;
+                        continue;
+                    end
+                    break;
+                end
+                if (dlist[idx].state == DESC_UNCERTAIN) begin
+                    dlist[idx].state = DESC_ACCEPTED;
+                    if (dlist[idx].unstarted_at_ring_reset) begin
+                        unstarted_survivors++;
+                        if (unstarted_survivors > 1) begin
+                            fail($sformatf("page %04h had no word taken at the ring reset, yet it is the second such page to survive the cleared descriptor FIFO",
+                                           dlist[idx].tag));
+                        end
+                    end
+                end
+                cur_desc = dlist[idx];
+                attr_ptr = idx + 1;
+            end
+            check_beat(r, cur_desc, slot, block);
+            void'(res_q.pop_front());
+            results_checked++;
+            if (block == BLOCKS - 1) begin
+                cur_desc.finished = 1'b1;
+                for (int t = 0; t < TILES; t++) begin
+                    if (cur_desc.mask[t]) begin
+                        pages_done[t]++;
+                    end
+                end
+                pages_total++;
+                if (slot_img.exists(slot)) begin
+                    slot_img.delete(slot);
+                end
+                cur_desc = null;
+                prune_dlist();
+            end
+        end
+    endfunction
+
+    // Core domain: ingress driver, result monitor, port checks
+
+    longint  ccyc = 0;
+    int      since_core_rise = 0;
+    int      ingress_gap_pct = 0;
+    bit      ingress_enable = 1'b1;
+    bit      ingress_junk = 1'b0;
+    int      ready_pct = 100;
+    bit      stall_seen = 1'b0;
+    logic [511:0] stall_data;
+    logic [15:0]  stall_tag;
+    logic [5:0]   stall_block;
+    logic [7:0]   stall_mask;
+    longint  last_progress_cycle = 0;
+
+    always @(negedge rst_n) begin
+        if (powered_up) begin
+            core_falls++;
+            last_core_fall = $realtime;
+            core_low_seen = 1'b1;
+            process_results();
+            if (res_q.size() > 0) begin
+                fail($sformatf("%0d result words could not be paired with a descriptor before the core reset", res_q.size()));
+            end
+            res_q.delete();
+            dlist.delete();
+            live_pruned = 0;
+            attr_ptr = 0;
+            words_taken = 0;
+            results_checked = 0;
+            cur_desc = null;
+            slot_img.delete();
+            slot_loaded.delete();
+            slot_first_word.delete();
+            model.core_reset($realtime);
+            stall_seen = 1'b0;
+            #(0.01);
+            if (ingress_ready !== 1'b0 || result_valid !== 1'b0) begin
+                fail($sformatf("ingress_ready %b result_valid %b just after rst_n fell", ingress_ready, result_valid));
+            end
+        end
+    end
+
+    always @(posedge rst_n) begin
+        if (powered_up) begin
+            core_rises++;
+            last_core_rise = $realtime;
+        end
+    end
+
+    always @(posedge clk) begin : core_side
+        bit low_any;
+        ccyc++;
+        low_any = core_low_seen || (rst_n !== 1'b1);
+        core_low_seen = (rst_n !== 1'b1);
+        if (low_any) begin
+            since_core_rise = 0;
+        end else if (since_core_rise < 1000000) begin
+            since_core_rise++;
+        end
+
+        // Ports closed in reset and in the two cycles after it
+        if (powered_up && (low_any || since_core_rise <= 2)) begin
+            if (ingress_ready !== 1'b0 || result_valid !== 1'b0) begin
+                fail($sformatf("ingress_ready %b result_valid %b at a clk edge %s",
+                               ingress_ready, result_valid,
+                               low_any ? "while rst_n is low" : $sformatf("%0d cycles after rst_n rose", since_core_rise)));
+            end
+        end else if (powered_up && since_core_rise > 2) begin
+            if ($isunknown(ingress_ready) || $isunknown(result_valid)) begin
+                fail($sformatf("unknown handshake output: ingress_ready %b result_valid %b", ingress_ready, result_valid));
+            end
+            if (scan_out !== '0 || scan_clk_out !== 1'b0) begin
+                fail($sformatf("scan_out %h scan_clk_out %b in functional mode", scan_out, scan_clk_out));
+            end
+        end
+
+        // Ingress word taken
+        if (!low_any && ingress_valid && ingress_ready === 1'b1) begin
+            int slot;
+            int w;
+            slot = words_taken / WORDS;
+            w    = words_taken % WORDS;
+            if (w == 0) begin
+                slot_img[slot] = new();
+                slot_first_word[slot] = $realtime;
+            end
+            slot_img[slot].word[w] = ingress_data;
+            slot_img[slot].taken++;
+            words_taken++;
+            if (w == WORDS - 1) begin
+                slot_loaded[slot] = $realtime;
+            end
+            last_progress_cycle = ccyc;
+            check_capacity("ingress");
+        end
+
+        // Result word taken
+        if (!low_any && result_valid === 1'b1 && result_ready === 1'b1) begin
+            result_beat r;
+            r = new();
+            r.data = result_data;
+            r.tag = result_tag;
+            r.block = result_block;
+            r.mask = result_mask;
+            r.time_taken = $realtime;
+            if (result_block == 6'd0) begin
+                block0_time[results_fired / BLOCKS] = $realtime;
+            end
+            results_fired++;
+            for (int t = 0; t < TILES; t++) begin
+                model.count[t].add($realtime, $countones(result_data[64 * t +: 64]));
+            end
+            res_q.push_back(r);
+            last_progress_cycle = ccyc;
+            process_results();
+        end
+
+        // Result word held while stalled
+        if (!low_any && stall_seen) begin
+            if (result_valid !== 1'b1 || result_data !== stall_data || result_tag !== stall_tag ||
+                result_block !== stall_block || result_mask !== stall_mask) begin
+                fail($sformatf("result word changed before it was taken (valid %b tag %04h block %0d, was tag %04h block %0d)",
+                               result_valid, result_tag, result_block, stall_tag, stall_block));
+            end
+        end
+        stall_seen  = !low_any && result_valid === 1'b1 && result_ready !== 1'b1;
+        stall_data  = result_data;
+        stall_tag   = result_tag;
+        stall_block = result_block;
+        stall_mask  = result_mask;
+
+        // Next ingress offer
+        begin
+            descriptor d;
+            d = offer_for(words_taken / WORDS);
+            if (ingress_enable && d != null && d.image != null && !noise.chance(ingress_gap_pct)) begin
+                ingress_valid <= 1'b1;
+                ingress_data  <= d.image.word[words_taken % WORDS];
+            end else if (ingress_junk) begin
+                ingress_valid <= 1'b1;
+                ingress_data  <= {16{noise.word32()}};
+            end else begin
+                ingress_valid <= 1'b0;
+                ingress_data  <= {16{noise.word32()}};
+            end
+        end
+
+        result_ready <= noise.chance(ready_pct);
+    end
+
+    // Ring domain: host with fixed-latency response matching
+
+    localparam int EDGE_LOG = 4096;
+
+    longint       rcyc = 0;
+    int           since_ring_rise = 0;
+    bit           edge_low_any[EDGE_LOG];
+    bit           edge_level_low[EDGE_LOG];
+    int           edge_since_rise[EDGE_LOG];
+    ring_request  ring_queue[$];
+    ring_request  ring_flight[$];
+    ring_request  ring_driving = null;
+    int           ring_latency = -1;
+    int           ring_responses = 0;
+
+    always @(negedge ring_rst_n) begin
+        if (powered_up) begin
+            int started;
+            int k;
+            ring_falls++;
+            last_ring_fall = $realtime;
+            ring_low_seen = 1'b1;
+            model.ring_reset();
+            // Pages with no word taken may have been in the FIFO, which is cleared
+            started = (words_taken + WORDS - 1) / WORDS;
+            k = live_pruned;
+            unstarted_survivors = 0;
+            foreach (dlist[i]) begin
+                if (dlist[i].live()) begin
+                    if (k >= started && (dlist[i].state == DESC_TENTATIVE || dlist[i].state == DESC_ACCEPTED)) begin
+                        dlist[i].state = DESC_UNCERTAIN;
+                        dlist[i].unstarted_at_ring_reset = 1'b1;
+                    end
+                    k++;
+                end
+            end
+            #(0.01);
+            if (ring_out_valid !== 1'b0) begin
+                fail($sformatf("ring_out_valid %b just after ring_rst_n fell", ring_out_valid));
+            end
+        end
+    end
+
+    always @(posedge ring_rst_n) begin
+        if (powered_up) begin
+            last_ring_rise = $realtime;
+        end
+    end
+
+    // 0: no response may come, 1: a response may come, 2: it must come
+    function automatic int ring_verdict(longint entry, longint arrival);
+        if (edge_level_low[entry % EDGE_LOG]) begin
+            return 0;
+        end
+        for (longint k = entry + 1; k <= arrival; k++) begin
+            if (edge_low_any[k % EDGE_LOG]) begin
+                return 0;
+            end
+        end
+        if (edge_since_rise[entry % EDGE_LOG] >= 1 && edge_since_rise[entry % EDGE_LOG] <= 3) begin
+            return 1;
+        end
+        return 2;
+    endfunction
+
+    function automatic void push_answered(ring_request r);
+        descriptor d;
+        bit accepted;
+        d = r.desc;
+        accepted = r.response.data[0];
+        if (accepted && !push_well_formed(d.mask, 13'(d.count))) begin
+            fail($sformatf("push of tag %04h mask %02h count %0d was accepted", d.tag, d.mask, d.count));
+        end
+        if (accepted && r.core_low_at_entry && core_rises == r.core_rises_at_entry) begin
+            fail($sformatf("push of tag %04h was accepted while rst_n was low", d.tag));
+        end
+        if (r.core_falls_at_entry != core_falls) begin
+            return;
+        end
+        if (d.state == DESC_TENTATIVE) begin
+            if (accepted) begin
+                d.state = DESC_ACCEPTED;
+            end else begin
+                d.state = DESC_REFUSED;
+                check_capacity("refused push");
+            end
+        end else if (d.state == DESC_UNCERTAIN && !accepted) begin
+            d.state = DESC_REFUSED;
+        end
+        process_results();
+    endfunction
+
+    function automatic void push_lost(ring_request r);
+        descriptor d;
+        d = r.desc;
+        if (r.core_falls_at_entry != core_falls) begin
+            return;
+        end
+        // A flit ignored in reset had no effect; one cleared on the ring may
+        // have, and if its page is already loading it was accepted
+        if (d.state == DESC_TENTATIVE) begin
+            if (r.entry_time < last_ring_fall) begin
+                d.state = DESC_ACCEPTED;
+            end else begin
+                d.state = DESC_REFUSED;
+                check_capacity("ignored push");
+            end
+        end
+        process_results();
+    endfunction
+
+    function automatic void ring_complete(ring_request r, flit_t f);
+        int verdict;
+        verdict = ring_verdict(r.entry_cycle, rcyc);
+        if (verdict == 0) begin
+            fail($sformatf("response %012h to a request (hop %0d address %02h) that a ring reset removed",
+                           f, r.hop, r.address));
+        end
+        if (r.hop < NODES) begin
+            if (f.response !== 1'b1 || f.write !== r.write || f.hop !== 6'd0 || f.address !== r.address) begin
+                fail($sformatf("response %012h does not match its request %012h", f, r.request_flit()));
+            end
+            if (r.write && f.data[31:1] !== 31'd0) begin
+                fail($sformatf("write response %012h has bits set above bit 0", f));
+            end
+        end else begin
+            if (f.response !== 1'b0 || f.write !== r.write || f.hop !== 6'(r.hop - NODES) ||
+                f.address !== r.address || f.data !== r.data) begin
+                fail($sformatf("request for node %0d left as %012h", r.hop, f));
+            end
+        end
+        if (r.check == 1 && f.data !== r.expected) begin
+            fail($sformatf("%s: node %0d address %02h reads %08h, expected %08h", r.what, r.hop, r.address, f.data, r.expected));
+        end
+        if (r.check == 2 && f.data[0] !== r.expected[0]) begin
+            fail($sformatf("%s: write of %08h to node %0d address %02h was %s", r.what, r.data, r.hop, r.address,
+                           f.data[0] ? "accepted" : "refused"));
+        end
+        r.answered = 1'b1;
+        r.response = f;
+        r.response_time = $realtime;
+        r.done = 1'b1;
+        ring_responses++;
+        if (r.is_push) begin
+            push_answered(r);
+        end
+    endfunction
+
+    function automatic void ring_missing(ring_request r);
+        int verdict;
+        verdict = ring_verdict(r.entry_cycle, rcyc);
+        if (verdict == 2) begin
+            fail($sformatf("no response to request %012h sent at ring cycle %0d", r.request_flit(), r.entry_cycle));
+        end
+        r.answered = 1'b0;
+        r.done = 1'b1;
+        if (r.is_push) begin
+            push_lost(r);
+        end
+    endfunction
+
+    always @(posedge ring_clk) begin : ring_side
+        bit low_any;
+        bit level_low;
+        int slot;
+        rcyc++;
+        level_low = (ring_rst_n !== 1'b1);
+        low_any = ring_low_seen || level_low;
+        ring_low_seen = level_low;
+        if (level_low) begin
+            since_ring_rise = 0;
+        end else if (since_ring_rise < 1000000) begin
+            since_ring_rise++;
+        end
+        slot = int'(rcyc % EDGE_LOG);
+        edge_low_any[slot] = low_any;
+        edge_level_low[slot] = level_low;
+        edge_since_rise[slot] = since_ring_rise;
+
+        if (powered_up && low_any && ring_out_valid !== 1'b0) begin
+            fail($sformatf("ring_out_valid %b while ring_rst_n is low", ring_out_valid));
+        end else if (powered_up && !low_any && $isunknown(ring_out_valid)) begin
+            fail("ring_out_valid is unknown");
+        end
+
+        // Request sampled at this edge
+        if (ring_driving != null) begin
+            ring_request r;
+            r = ring_driving;
+            r.entered = 1'b1;
+            r.entry_cycle = rcyc;
+            r.entry_time = $realtime;
+            r.core_low_at_entry = (rst_n !== 1'b1);
+            r.core_rises_at_entry = core_rises;
+            r.core_falls_at_entry = core_falls;
+            ring_flight.push_back(r);
+            ring_driving = null;
+            if (r.is_push) begin
+                r.desc.state = DESC_TENTATIVE;
+                dlist.push_back(r.desc);
+            end
+        end
+
+        // Response leaving at this edge
+        if (ring_latency >= 0) begin
+            bit expected;
+            expected = ring_flight.size() > 0 && ring_flight[0].entry_cycle + ring_latency == rcyc;
+            if (ring_out_valid === 1'b1) begin
+                if (!expected) begin
+                    fail($sformatf("flit %012h on ring_out that no request explains", ring_out_flit));
+                end else begin
+                    ring_complete(ring_flight.pop_front(), ring_out_flit);
+                end
+            end else if (expected) begin
+                ring_missing(ring_flight.pop_front());
+            end
+        end else if (ring_out_valid === 1'b1) begin
+            if (ring_flight.size() == 0) begin
+                fail($sformatf("flit %012h on ring_out before any request", ring_out_flit));
+            end else begin
+                ring_latency = int'(rcyc - ring_flight[0].entry_cycle);
+                note($sformatf("ring latency is %0d ring cycles", ring_latency));
+                ring_complete(ring_flight.pop_front(), ring_out_flit);
+            end
+        end else if (ring_flight.size() > 0 && rcyc - ring_flight[0].entry_cycle > 200) begin
+            fail("no response to the first ring request");
+            ring_missing(ring_flight.pop_front());
+        end
+
+        // Next flit: one at a time until the latency is known
+        if (ring_queue.size() > 0 && (ring_latency >= 0 || ring_flight.size() == 0)) begin
+            ring_driving = ring_queue.pop_front();
+            ring_in_valid <= 1'b1;
+            ring_in_flit  <= ring_driving.request_flit();
+        end else begin
+            ring_in_valid <= 1'b0;
+            ring_in_flit  <= {noise.word32(), noise.word32()};
+        end
+    end
+
+    // Ring access helpers
+
+    function automatic ring_request ring_post(bit write, int hop, logic [7:0] address, logic [31:0] data);
+        ring_request r;
+        r = new(write, hop, address, data);
+        ring_queue.push_back(r);
+        return r;
+    endfunction
+
+    task automatic ring_wait(ring_request r);
+        while (!r.done) begin
+            @(posedge ring_clk);
+        end
+    endtask
+
+    task automatic wait_ring_usable();
+        while (ring_rst_n !== 1'b1 || since_ring_rise < 4) begin
+            @(posedge ring_clk);
+        end
+    endtask
+
+    task automatic wait_core(int n);
+        repeat (n) @(posedge clk);
+    endtask
+
+    task automatic wait_ring(int n);
+        repeat (n) @(posedge ring_clk);
+    endtask
+
+    task automatic read_reg(int hop, logic [7:0] address, output logic [31:0] value, output bit ok);
+        ring_request r;
+        r = ring_post(1'b0, hop, address, 32'd0);
+        ring_wait(r);
+        ok = r.answered;
+        value = r.response.data;
+    endtask
+
+    task automatic write_reg(int hop, logic [7:0] address, logic [31:0] data, output bit accepted, output bit ok);
+        ring_request r;
+        r = ring_post(1'b1, hop, address, data);
+        ring_wait(r);
+        ok = r.answered;
+        accepted = r.response.data[0];
+    endtask
+
+    // Posted accesses whose outcome the host checks when the response comes
+    ring_request last_posted = null;
+
+    function automatic void expect_read(int hop, logic [7:0] address, logic [31:0] expected, string what);
+        ring_request r;
+        r = ring_post(1'b0, hop, address, 32'd0);
+        r.check = 1;
+        r.expected = expected;
+        r.what = what;
+        last_posted = r;
+    endfunction
+
+    function automatic void expect_write(int hop, logic [7:0] address, logic [31:0] data, bit expected, string what);
+        ring_request r;
+        r = ring_post(1'b1, hop, address, data);
+        r.check = 2;
+        r.expected = {31'd0, expected};
+        r.what = what;
+        last_posted = r;
+    endfunction
+
+    task automatic ring_sync();
+        if (last_posted != null) begin
+            ring_wait(last_posted);
+        end
+    endtask
+
+    // Queries
+
+    // Write the shadow registers of several tiles at once
+    task automatic write_shadows(logic [7:0] tiles, query_t q[TILES]);
+        ring_request r[$];
+        for (int t = 0; t < TILES; t++) begin
+            if (tiles[t]) begin
+                for (int k = 0; k < 5; k++) begin
+                    r.push_back(ring_post(1'b1, t + 1, 8'(4 * k), shadow_value(q[t], k)));
+                end
+            end
+        end
+        foreach (r[i]) begin
+            ring_wait(r[i]);
+            if (r[i].answered && r[i].response.data[0] !== 1'b1) begin
+                fail($sformatf("shadow write to node %0d address %02h was refused", r[i].hop, r[i].address));
+            end
+        end
+        for (int t = 0; t < TILES; t++) begin
+            if (tiles[t]) begin
+                model.shadow[t] = q[t];
+            end
+        end
+    endtask
+
+    task automatic read_status(int t, output logic [31:0] v, output bit ok);
+        read_reg(t + 1, TILE_STATUS, v, ok);
+        if (ok && v[15:5] !== 11'd0) begin
+            fail($sformatf("tile %0d STATUS %08h has unused bits set", t, v));
+        end
+        if (ok && v[ST_BIST_RUNNING] && v[ST_BIST_DONE]) begin
+            fail($sformatf("tile %0d STATUS %08h shows BIST running and done", t, v));
+        end
+    endtask
+
+    // Commit on tiles that hold no page; the next page of each uses the query
+    task automatic commit_idle(logic [7:0] tiles);
+        ring_request r[TILES];
+        bit          waiting;
+        int          polls;
+        for (int t = 0; t < TILES; t++) begin
+            r[t] = null;
+            if (tiles[t]) begin
+                r[t] = ring_post(1'b1, t + 1, TILE_COMMIT, 32'd1);
+            end
+        end
+        for (int t = 0; t < TILES; t++) begin
+            if (tiles[t]) begin
+                ring_wait(r[t]);
+                if (r[t].answered && r[t].response.data[0] !== 1'b1) begin
+                    fail($sformatf("commit to idle tile %0d was refused", t));
+                end
+            end
+        end
+        polls = 0;
+        do begin
+            waiting = 1'b0;
+            for (int t = 0; t < TILES; t++) begin
+                if (tiles[t]) begin
+                    r[t] = ring_post(1'b0, t + 1, TILE_STATUS, 32'd0);
+                end
+            end
+            for (int t = 0; t < TILES; t++) begin
+                if (tiles[t]) begin
+                    ring_wait(r[t]);
+                    if (!r[t].answered || r[t].response.data[ST_COMMIT_PENDING] !== 1'b0) begin
+                        waiting = 1'b1;
+                    end
+                end
+            end
+            polls++;
+        end while (waiting && polls < 50);
+        if (waiting) begin
+            fail($sformatf("commit on idle tiles %02h still pending after %0d polls", tiles, polls));
+        end
+        for (int t = 0; t < TILES; t++) begin
+            if (tiles[t]) begin
+                model.query[t].take_idle(model.shadow[t]);
+            end
+        end
+    endtask
+
+    task automatic set_queries_idle(logic [7:0] tiles, query_t q[TILES]);
+        write_shadows(tiles, q);
+        commit_idle(tiles);
+    endtask
+
+    // Pages and the descriptor feeder
+
+    bit [31:0]  anchor[16];
+    descriptor  to_push[$];
+    int         next_tag = 16'h0100;
+    bit         feeder_busy = 1'b0;
+    int         push_attempts = 0;
+    int         push_refusals = 0;
+
+    function automatic void new_anchors();
+        for (int i = 0; i < 16; i++) begin
+            anchor[i] = gen.word32();
+        end
+    endfunction
+
+    function automatic bit top_byte_is_anchor(bit [7:0] b);
+        for (int i = 0; i < 16; i++) begin
+            if (anchor[i][31:24] == b || anchor[i][31:24] + 8'd1 == b || anchor[i][31:24] - 8'd1 == b) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    function automatic bit [31:0] random_code_off_anchors();
+        bit [31:0] c;
+        do begin
+            c = gen.word32();
+        end while (top_byte_is_anchor(c[31:24]));
+        return c;
+    endfunction
+
+    // Profile 0: uniform codes. Profile 1: codes share 0 to 4 leading bytes
+    // with the anchors that bounds are drawn from, so blocks end after every
+    // column. Profile 2: no code shares a leading byte with an anchor.
+    function automatic page_words make_image(int profile);
+        page_words p;
+        p = new();
+        for (int b = 0; b < BLOCKS; b++) begin
+            int depth;
+            int planted;
+            depth   = gen.below(5);
+            planted = depth == 0 ? 0 : gen.between(1, 3);
+            for (int i = 0; i < LANES; i++) begin
+                bit [31:0] c;
+                if (profile == 0) begin
+                    c = gen.word32();
+                end else begin
+                    c = random_code_off_anchors();
+                end
+                if (profile == 1 && i < planted) begin
+                    bit [31:0] a;
+                    a = anchor[gen.below(16)];
+                    if (depth == 4) begin
+                        case (gen.below(3))
+                            0:       c = a;
+                            1:       c = a + 1;
+                            default: c = a - 1;
+                        endcase
+                    end else begin
+                        bit [31:0] keep;
+                        keep = 32'hFFFF_FFFF << (32 - 8 * depth);
+                        c = (a & keep) | (c & ~keep);
+                        c[31 - 8 * depth -: 8] = a[31 - 8 * depth -: 8] ^ 8'h5A;
+                    end
+                end
+                p.set_code(b * LANES + i, c);
+            end
+        end
+        // Shuffle the planted codes across lanes
+        for (int b = 0; b < BLOCKS; b++) begin
+            for (int k = 0; k < 4; k++) begin
+                int i;
+                int j;
+                bit [31:0] ci;
+                i  = b * LANES + gen.below(LANES);
+                j  = b * LANES + gen.below(LANES);
+                ci = p.code(i);
+                p.set_code(i, p.code(j));
+                p.set_code(j, ci);
+            end
+        end
+        return p;
+    endfunction
+
+    function automatic bit [31:0] pick_bound();
+        bit [31:0] a;
+        a = anchor[gen.below(16)];
+        case (gen.below(8))
+            0, 1, 2: return a;
+            3:       return a + 1;
+            4:       return a - 1;
+            5:       return 32'd0;
+            6:       return 32'hFFFF_FFFF;
+            default: return gen.word32();
+        endcase
+    endfunction
+
+    function automatic query_t random_query(int skip_pct);
+        query_t q;
+        q.lo0 = pick_bound();
+        q.hi0 = pick_bound();
+        q.lo1 = pick_bound();
+        q.hi1 = pick_bound();
+        if (q.lo0 > q.hi0 && gen.chance(85)) begin
+            {q.lo0, q.hi0} = {q.hi0, q.lo0};
+        end
+        if (q.lo1 > q.hi1 && gen.chance(85)) begin
+            {q.lo1, q.hi1} = {q.hi1, q.lo1};
+        end
+        q.en0 = gen.chance(80);
+        q.en1 = gen.chance(65);
+        q.op = gen.chance(50);
+        q.skip_en = gen.chance(skip_pct);
+        return q;
+    endfunction
+
+    function automatic void queue_page(logic [7:0] mask, int count, page_words img);
+        descriptor d;
+        d = new(-1, 16'(next_tag), mask, count, img);
+        next_tag = (next_tag + 1) % 65536;
+        to_push.push_back(d);
+    endfunction
+
+    function automatic int random_count();
+        case (gen.below(10))
+            0:       return gen.between(1, 4096);
+            1:       return gen.between(4000, 4096);
+            default: return 4096;
+        endcase
+    endfunction
+
+    function automatic logic [7:0] random_mask();
+        logic [7:0] m;
+        case (gen.below(4))
+            0:       m = 8'hFF;
+            default: m = 8'(gen.below(256));
+        endcase
+        return m == 8'd0 ? 8'h01 : m;
+    endfunction
+
+    // One push attempt: stage then push; returns the push request
+    task automatic push_once(descriptor template, output ring_request rp);
+        ring_request rs;
+        descriptor d;
+        d = new(next_id, template.tag, template.mask, template.count, template.image);
+        next_id++;
+        rs = ring_post(1'b1, 0, TOP_DESC_STAGE, {8'd0, template.mask, template.tag});
+        rp = ring_post(1'b1, 0, TOP_DESC_PUSH, 32'(template.count));
+        rp.is_push = 1'b1;
+        rp.desc = d;
+        push_attempts++;
+        ring_wait(rs);
+        if (rs.answered) begin
+            if (rs.response.data[0] !== 1'b1) begin
+                fail("DESC_STAGE write was refused");
+            end else begin
+                model.desc_stage = {template.mask, template.tag};
+            end
+        end
+        ring_wait(rp);
+        if (rp.answered && rp.response.data[0] !== 1'b1) begin
+            push_refusals++;
+        end
+    endtask
+
+    int feeder_retry_ring = 2;
+
+    // Push queued pages in order, repeating refused pushes
+    initial begin : feeder
+        ring_request rp;
+        descriptor current;
+        int falls;
+        int ring_resets;
+        forever begin
+            while (to_push.size() == 0 || !powered_up) begin
+                feeder_busy = 1'b0;
+                @(posedge ring_clk);
+            end
+            feeder_busy = 1'b1;
+            wait_ring_usable();
+            if (to_push.size() == 0) begin
+                continue;
+            end
+            falls = core_falls;
+            ring_resets = ring_falls;
+            current = to_push[0];
+            push_once(current, rp);
+            if (core_falls != falls || ring_falls != ring_resets) begin
+                // A reset took the queue; the test decides what comes next
+                to_push.delete();
+            end else if (rp.answered && rp.response.data[0] === 1'b1) begin
+                if (to_push.size() > 0 && to_push[0] == current) begin
+                    void'(to_push.pop_front());
+                end
+            end else begin
+                wait_ring(feeder_retry_ring);
+            end
+        end
+    end
+
+    // Core cycles with no ingress or result progress while work is queued
+    function automatic bit work_outstanding();
+        if (to_push.size() > 0 || feeder_busy || res_q.size() > 0) begin
+            return 1'b1;
+        end
+        foreach (dlist[i]) begin
+            if (dlist[i].state == DESC_TENTATIVE || (dlist[i].state == DESC_ACCEPTED && !dlist[i].finished)) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    function automatic bit uncertain_left();
+        foreach (dlist[i]) begin
+            if (dlist[i].state == DESC_UNCERTAIN) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    // Wait until every pushed page has given all its result words
+    task automatic drain(int stall_limit);
+        longint start;
+        start = ccyc;
+        last_progress_cycle = ccyc;
+        forever begin
+            wait_core(16);
+            if (!work_outstanding()) begin
+                if (!uncertain_left()) begin
+                    break;
+                end
+                // Pages cleared by a ring reset never come
+                if (ccyc - last_progress_cycle > 1500) begin
+                    foreach (dlist[i]) begin
+                        if (dlist[i].state == DESC_UNCERTAIN) begin
+                            dlist[i].state = DESC_DROPPED;
+                        end
+                    end
+                    check_capacity("dropped pages");
+                    break;
+                end
+            end else if (ccyc - last_progress_cycle > stall_limit) begin
+                fail($sformatf("no progress for %0d core cycles: %0d words taken, %0d result words, %0d pages to push, feeder %0b, ingress_ready %b",
+                               stall_limit, words_taken, results_fired, to_push.size(), feeder_busy, ingress_ready));
+                dump_dlist();
+                end_run();
+            end
+        end
+    endtask
+
+    function automatic void dump_dlist();
+        foreach (dlist[i]) begin
+            $display("  descriptor %0d tag %04h mask %02h count %0d state %s results done %0b",
+                     dlist[i].id, dlist[i].tag, dlist[i].mask, dlist[i].count, dlist[i].state.name(), dlist[i].finished);
+        end
+    endfunction
+
+    // Match counts
+
+    bit count_reader_on = 1'b0;
+    int count_reads = 0;
+
+    task automatic check_count_pair(ring_request rlo, ring_request rhi, int t);
+        longint unsigned v;
+        realtime lo;
+        ring_wait(rlo);
+        ring_wait(rhi);
+        if (!rlo.answered || !rhi.answered) begin
+            return;
+        end
+        if (rhi.response.data[31:16] !== 16'd0) begin
+            fail($sformatf("MATCH_HI[%0d] reads %08h", t, rhi.response.data));
+        end
+        v  = {rhi.response.data[15:0], rlo.response.data};
+        lo = rlo.entry_time - 200.0 * period_ns - 4.0 * RING_PERIOD_NS;
+        if (!model.count[t].held_between(v, lo, rlo.response_time)) begin
+            fail($sformatf("match count of tile %0d reads %0d; between %0.3f and %0.3f ns it held:%s (MATCH_LO entered %0.1f ns after ring_rst_n and %0.1f ns after rst_n last rose)",
+                           t, v, lo, rlo.response_time, model.count[t].window_text(lo, rlo.response_time),
+                           rlo.entry_time - last_ring_rise, rlo.entry_time - last_core_rise));
+        end
+        count_reads++;
+    endtask
+
+    // Read count pairs back to back, four pairs at a time, sometimes two
+    // tiles interleaved
+    initial begin : count_reader
+        forever begin
+            ring_request rlo[4];
+            ring_request rhi[4];
+            int tile[4];
+            while (!count_reader_on) begin
+                @(posedge ring_clk);
+            end
+            for (int i = 0; i < 4; i++) begin
+                tile[i] = noise.below(TILES);
+            end
+            if (noise.chance(50)) begin
+                for (int i = 0; i < 4; i++) begin
+                    rlo[i] = ring_post(1'b0, 0, TOP_MATCH_LO + 8'(8 * tile[i]), 32'd0);
+                    rhi[i] = ring_post(1'b0, 0, TOP_MATCH_HI + 8'(8 * tile[i]), 32'd0);
+                end
+            end else begin
+                tile[1] = (tile[0] + 1 + noise.below(TILES - 1)) % TILES;
+                tile[3] = (tile[2] + 1 + noise.below(TILES - 1)) % TILES;
+                for (int i = 0; i < 4; i += 2) begin
+                    rlo[i]     = ring_post(1'b0, 0, TOP_MATCH_LO + 8'(8 * tile[i]), 32'd0);
+                    rlo[i + 1] = ring_post(1'b0, 0, TOP_MATCH_LO + 8'(8 * tile[i + 1]), 32'd0);
+                    rhi[i]     = ring_post(1'b0, 0, TOP_MATCH_HI + 8'(8 * tile[i]), 32'd0);
+                    rhi[i + 1] = ring_post(1'b0, 0, TOP_MATCH_HI + 8'(8 * tile[i + 1]), 32'd0);
+                end
+            end
+            for (int i = 0; i < 4; i++) begin
+                check_count_pair(rlo[i], rhi[i], tile[i]);
+            end
+            for (int t = 0; t < TILES; t++) begin
+                model.count[t].prune($realtime - 2000.0);
+            end
+        end
+    end
+
+    // Read every count once traffic has been quiet for a while
+    task automatic check_counts_quiet();
+        ring_request rlo[TILES];
+        ring_request rhi[TILES];
+        for (int t = 0; t < TILES; t++) begin
+            rlo[t] = ring_post(1'b0, 0, TOP_MATCH_LO + 8'(8 * t), 32'd0);
+            rhi[t] = ring_post(1'b0, 0, TOP_MATCH_HI + 8'(8 * t), 32'd0);
+        end
+        for (int t = 0; t < TILES; t++) begin
+            check_count_pair(rlo[t], rhi[t], t);
+        end
+    endtask
+
+    // Quiet-state checks
+
+    logic [31:0] pages_base[TILES];
+    int          pages_done_base[TILES];
+    bit          pages_base_valid = 1'b0;
+    int          pages_base_resets = -1;
+
+    task automatic check_quiet(string where);
+        logic [31:0] v;
+        bit ok;
+        ring_request r[TILES];
+        // Offer words with nothing queued; none may be taken
+        ingress_junk = 1'b1;
+        wait_ring(30);
+        ingress_junk = 1'b0;
+        // Free entries with nothing queued
+        read_reg(0, TOP_DESC_FREE, v, ok);
+        if (ok && v !== 32'd4) begin
+            fail($sformatf("%s: DESC_FREE reads %0d with no page queued", where, v));
+        end
+        read_reg(0, TOP_STATUS, v, ok);
+        if (ok && v !== 32'd0) begin
+            fail($sformatf("%s: top STATUS reads %08h with no BIST running", where, v));
+        end
+        // Tags of the first page under each query
+        for (int t = 0; t < TILES; t++) begin
+            r[t] = ring_post(1'b0, t + 1, TILE_STATUS, 32'd0);
+        end
+        for (int t = 0; t < TILES; t++) begin
+            ring_wait(r[t]);
+            if (r[t].answered) begin
+                if (r[t].response.data[15:0] & 16'h001F & ~16'h000C) begin
+                    fail($sformatf("%s: tile %0d STATUS %08h with no commit or BIST under way", where, t, r[t].response.data));
+                end
+                if (model.query[t].status_known && r[t].response.data[31:16] !== model.query[t].status_tag) begin
+                    fail($sformatf("%s: tile %0d STATUS names tag %04h as first under its query, expected %04h",
+                                   where, t, r[t].response.data[31:16], model.query[t].status_tag));
+                end
+            end
+        end
+        // Pages that left each tile
+        for (int t = 0; t < TILES; t++) begin
+            r[t] = ring_post(1'b0, t + 1, TILE_PAGES, 32'd0);
+        end
+        for (int t = 0; t < TILES; t++) begin
+            ring_wait(r[t]);
+        end
+        if (pages_base_valid && pages_base_resets == core_falls + ring_falls) begin
+            for (int t = 0; t < TILES; t++) begin
+                if (r[t].answered && r[t].response.data - pages_base[t] !== 32'(pages_done[t] - pages_done_base[t])) begin
+                    fail($sformatf("%s: tile %0d PAGES went from %0d to %0d, but %0d pages for it were completed",
+                                   where, t, pages_base[t], r[t].response.data, pages_done[t] - pages_done_base[t]));
+                end
+            end
+        end
+        for (int t = 0; t < TILES; t++) begin
+            pages_base[t] = r[t].response.data;
+            pages_done_base[t] = pages_done[t];
+        end
+        pages_base_valid = 1'b1;
+        pages_base_resets = core_falls + ring_falls;
+        check_counts_quiet();
+    endtask
+
+    // Run control
+
+    task automatic end_run();
+        if (stopping) begin
+            return;
+        end
+        stopping = 1'b1;
+        $display("test %s: %0d core cycles, %0d ring cycles, %0d pages checked, %0d result words, %0d ring responses, %0d count reads, %0d of %0d pushes refused",
+                 test_name, ccyc, rcyc, pages_total, results_fired, ring_responses, count_reads, push_refusals, push_attempts);
+        $display("blocks by columns read: 1:%0d 2:%0d 3:%0d 4:%0d", skip_hist[1], skip_hist[2], skip_hist[3], skip_hist[4]);
+        $display("FIGURE cycles %0d", ccyc);
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+        end
+        $finish;
+    endtask
+
+    always @(posedge clk) begin
+        if (errors > MAX_ERRORS && !stopping) begin
+            end_run();
+        end
+    end
+
+    initial begin : watchdog
+        real limit;
+        #2;
+        powered_up = 1'b1;
+        limit = watchdog_ns;
+        #(limit);
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit));
+        dump_dlist();
+        end_run();
+    end
+
+    // Tests
+
+    // Probes around a reset: identification reads every ring cycle, and
+    // pushes every ring cycle with falling counts
+    bit          probe_storm = 1'b0;
+    bit          push_storm = 1'b0;
+    descriptor   storm_template = null;
+    ring_request storm_pushes[$];
+
+    initial begin : prober
+        ring_request probes[$];
+        forever begin
+            @(posedge ring_clk);
+            if (probe_storm) begin
+                probes.push_back(ring_post(1'b0, 0, TOP_ID, 32'd0));
+            end
+            while (probes.size() > 0 && probes[0].done) begin
+                if (probes[0].answered && probes[0].response.data !== ID_VALUE) begin
+                    fail($sformatf("identification read near a reset returned %08h", probes[0].response.data));
+                end
+                void'(probes.pop_front());
+            end
+        end
+    end
+
+    bit storm_with_stage = 1'b0;
+
+    initial begin : storm_pusher
+        int count;
+        forever begin
+            @(posedge ring_clk);
+            if (push_storm && storm_template != null) begin
+                ring_request r;
+                count = storm_template.count - storm_pushes.size();
+                if (storm_with_stage) begin
+                    r = ring_post(1'b1, 0, TOP_DESC_STAGE, {8'd0, storm_template.mask, storm_template.tag});
+                    @(posedge ring_clk);
+                end
+                r = ring_post(1'b1, 0, TOP_DESC_PUSH, 32'(count));
+                r.is_push = 1'b1;
+                r.desc = new(next_id, storm_template.tag, storm_template.mask, count, storm_template.image);
+                next_id++;
+                storm_pushes.push_back(r);
+            end
+        end
+    end
+
+    task automatic bring_up();
+        wait_ring_usable();
+        expect_read(0, TOP_ID, ID_VALUE, "identification");
+        ring_sync();
+        if (ring_latency < 0) begin
+            fail("the ring latency could not be measured");
+        end
+    endtask
+
+    task automatic random_queries(logic [7:0] tiles, int skip_pct);
+        query_t q[TILES];
+        for (int t = 0; t < TILES; t++) begin
+            q[t] = random_query(skip_pct);
+        end
+        set_queries_idle(tiles, q);
+    endtask
+
+    task automatic wait_words(int target);
+        while (words_taken < target) begin
+            @(posedge clk);
+        end
+    endtask
+
+    task automatic random_phase();
+        @(posedge clk);
+        #(period_ns * (0.05 + 0.9 * real'(noise.below(1000)) / 1000.0));
+    endtask
+
+    // Register map seen from the ring
+    task automatic ring_register_checks();
+        logic [31:0] v;
+        bit ok;
+        query_t q;
+        expect_read(0, TOP_ID, ID_VALUE, "ID");
+        expect_write(0, TOP_ID, 32'h1234_5678, 1'b0, "write to ID");
+        expect_write(0, TOP_DESC_FREE, 32'd1, 1'b0, "write to DESC_FREE");
+        expect_write(0, TOP_STATUS, 32'd1, 1'b0, "write to top STATUS");
+        expect_write(0, TOP_MATCH_LO, 32'd1, 1'b0, "write to MATCH_LO");
+        expect_write(0, TOP_MATCH_HI + 8'd8, 32'd1, 1'b0, "write to MATCH_HI");
+        expect_read(0, 8'h14, 32'd0, "unlisted top address");
+        expect_read(0, 8'h60, 32'd0, "unlisted top address");
+        expect_write(0, 8'h18, 32'd1, 1'b0, "write to unlisted top address");
+        expect_read(0, TOP_DESC_FREE, 32'd4, "DESC_FREE when idle");
+        expect_read(0, TOP_STATUS, 32'd0, "top STATUS when idle");
+        expect_write(0, TOP_DESC_STAGE, 32'hFFAB_CDEF, 1'b1, "DESC_STAGE write");
+        expect_read(0, TOP_DESC_STAGE, 32'h00AB_CDEF, "DESC_STAGE read back");
+        model.desc_stage = 24'hAB_CDEF;
+        for (int t = 0; t < TILES; t++) begin
+            expect_write(t + 1, TILE_STATUS, 32'd1, 1'b0, "write to tile STATUS");
+            expect_write(t + 1, TILE_PAGES, 32'd1, 1'b0, "write to PAGES");
+            expect_write(t + 1, 8'h24, 32'd1, 1'b0, "write to unlisted tile address");
+            expect_read(t + 1, 8'h24, 32'd0, "unlisted tile address");
+            expect_read(t + 1, 8'hFC, 32'd0, "unlisted tile address");
+        end
+        // Shadows read back as written, CTRL with its unused bits 0
+        for (int t = 0; t < TILES; t++) begin
+            q.lo0 = gen.word32();
+            q.hi0 = gen.word32();
+            q.lo1 = gen.word32();
+            q.hi1 = gen.word32();
+            {q.skip_en, q.op, q.en1, q.en0} = 4'(gen.below(16));
+            expect_write(t + 1, TILE_LO0, q.lo0, 1'b1, "LO0 write");
+            expect_write(t + 1, TILE_HI0, q.hi0, 1'b1, "HI0 write");
+            expect_write(t + 1, TILE_LO1, q.lo1, 1'b1, "LO1 write");
+            expect_write(t + 1, TILE_HI1, q.hi1, 1'b1, "HI1 write");
+            expect_write(t + 1, TILE_CTRL, {28'hFFF_FFFF, ctrl_word(q)[3:0]}, 1'b1, "CTRL write");
+            model.shadow[t] = q;
+            expect_read(t + 1, TILE_LO0, q.lo0, "LO0 read back");
+            expect_read(t + 1, TILE_HI0, q.hi0, "HI0 read back");
+            expect_read(t + 1, TILE_LO1, q.lo1, "LO1 read back");
+            expect_read(t + 1, TILE_HI1, q.hi1, "HI1 read back");
+            expect_read(t + 1, TILE_CTRL, ctrl_word(q), "CTRL read back");
+        end
+        // Requests beyond node 8 come back unserved
+        for (int hop = 9; hop < 64; hop += 9) begin
+            ring_request r;
+            r = ring_post(1'b1, hop, 8'h5A, gen.word32());
+            ring_wait(r);
+        end
+        read_reg(0, TOP_DESC_STAGE, v, ok);
+        if (ok && v !== {8'd0, model.desc_stage}) begin
+            fail($sformatf("DESC_STAGE reads %08h, expected %06h", v, model.desc_stage));
+        end
+        ring_sync();
+    endtask
+
+    task automatic check_shadows(logic [7:0] tiles, string where);
+        for (int t = 0; t < TILES; t++) begin
+            if (tiles[t]) begin
+                for (int k = 0; k < 5; k++) begin
+                    expect_read(t + 1, 8'(4 * k), shadow_value(model.shadow[t], k), where);
+                end
+            end
+        end
+        ring_sync();
+    endtask
+
+    // Test: workload
+
+    task automatic test_workload();
+        int  pages;
+        real cycles;
+        real codes_per_cycle;
+        pages = 24;
+        bring_up();
+        new_anchors();
+        random_queries(8'hFF, 0);
+        ready_pct = 100;
+        ingress_gap_pct = 0;
+        for (int i = 0; i < pages; i++) begin
+            queue_page(8'hFF, 4096, make_image(0));
+        end
+        drain(4000);
+        if (!block0_time.exists(4) || !block0_time.exists(pages - 4)) begin
+            fail("workload pages did not all give results");
+        end else begin
+            cycles = (block0_time[pages - 4] - block0_time[4]) / period_ns;
+            codes_per_cycle = real'((pages - 8) * CODES) / cycles;
+            $display("FIGURE codes_per_cycle %0.2f", codes_per_cycle);
+            if (codes_per_cycle < 15.2) begin
+                fail($sformatf("steady-state rate %0.2f codes per tile per cycle is below 15.2", codes_per_cycle));
+            end
+        end
+        check_quiet("after the workload");
+    endtask
+
+    // Test: random queries with skips
+
+    task automatic test_random();
+        bring_up();
+        ring_register_checks();
+        check_quiet("before traffic");
+        for (int batch = 0; batch < 5; batch++) begin
+            logic [7:0] tiles;
+            new_anchors();
+            tiles = batch == 0 ? 8'hFF : 8'(gen.below(256));
+            random_queries(tiles, 85);
+            ready_pct = gen.between(40, 100);
+            ingress_gap_pct = gen.between(0, 30);
+            note($sformatf("batch %0d: new queries on tiles %02h, result_ready %0d%%, ingress gaps %0d%%",
+                           batch, tiles, ready_pct, ingress_gap_pct));
+            for (int i = 0; i < 6; i++) begin
+                queue_page(random_mask(), random_count(), make_image(1));
+            end
+            drain(20000);
+            check_quiet($sformatf("after batch %0d", batch));
+        end
+    endtask
+
+    // Test: result bus held with skips on
+
+    task automatic test_hold();
+        int hold_cycles[4];
+        hold_cycles[0] = 4000;
+        hold_cycles[1] = 1200;
+        hold_cycles[2] = 600;
+        hold_cycles[3] = 3000;
+        bring_up();
+        new_anchors();
+        random_queries(8'hFF, 100);
+        ingress_gap_pct = 0;
+        for (int round = 0; round < 4; round++) begin
+            int started;
+            int finished;
+            ready_pct = 100;
+            for (int i = 0; i < 5; i++) begin
+                queue_page(round == 0 ? 8'hFF : random_mask(), 4096, make_image(1));
+            end
+            wait_words(words_taken + 300 + gen.below(200));
+            ready_pct = 0;
+            wait_core(hold_cycles[round]);
+            // Two page buffers, and fewer bitmaps held past them than a page has
+            started  = (words_taken + WORDS - 1) / WORDS;
+            finished = results_checked / BLOCKS;
+            note($sformatf("hold of %0d cycles: %0d pages started, %0d finished", hold_cycles[round], started, finished));
+            if (started - finished > 3) begin
+                fail($sformatf("%0d pages were taken while the result bus was held with %0d finished",
+                               started, finished));
+            end
+            ready_pct = round == 2 ? 30 : 100;
+            drain(20000);
+        end
+        check_quiet("after the holds");
+    endtask
+
+    // Test: two skip rates in one mask
+
+    task automatic test_skew();
+        query_t q[TILES];
+        query_t fast;
+        query_t slow;
+        bring_up();
+        new_anchors();
+        // Fast: bounds' leading bytes never occur in profile 2 pages
+        fast.lo0 = anchor[0] < anchor[1] ? anchor[0] : anchor[1];
+        fast.hi0 = anchor[0] < anchor[1] ? anchor[1] : anchor[0];
+        fast.lo1 = anchor[2] < anchor[3] ? anchor[2] : anchor[3];
+        fast.hi1 = anchor[2] < anchor[3] ? anchor[3] : anchor[2];
+        fast.en0 = 1'b1;
+        fast.en1 = 1'b1;
+        fast.op = 1'b1;
+        fast.skip_en = 1'b1;
+        slow = random_query(0);
+        slow.skip_en = 1'b0;
+        for (int t = 0; t < TILES; t++) begin
+            q[t] = (t % 2 == 0) ? fast : slow;
+        end
+        set_queries_idle(8'hFF, q);
+        ready_pct = 100;
+        ingress_gap_pct = 0;
+        note("tile 0 skips every block after column 0, tile 1 reads every column");
+        for (int i = 0; i < 10; i++) begin
+            queue_page(8'h03, 4096, make_image(2));
+        end
+        drain(20000);
+        note("fast tile 6 with slow tile 7, then all tiles, result_ready 60%");
+        for (int i = 0; i < 4; i++) begin
+            queue_page(8'hC0, 4096, make_image(2));
+        end
+        drain(20000);
+        ready_pct = 60;
+        for (int i = 0; i < 6; i++) begin
+            queue_page(i % 2 ? 8'hFF : 8'h55, 4096, make_image(i % 3 == 0 ? 1 : 2));
+        end
+        drain(20000);
+        if (skip_hist[1] < 1000) begin
+            fail($sformatf("only %0d blocks ended after column 0; the fast tiles did not skip", skip_hist[1]));
+        end
+        check_quiet("after the skew pages");
+    endtask
+
+    // Test: descriptor FIFO
+
+    function automatic int unstarted_pages();
+        int n;
+        int k;
+        int started;
+        started = (words_taken + WORDS - 1) / WORDS;
+        n = 0;
+        k = live_pruned;
+        foreach (dlist[i]) begin
+            if (dlist[i].live()) begin
+                if (k >= started) begin
+                    n++;
+                end
+                k++;
+            end
+        end
+        return n;
+    endfunction
+
+    task automatic push_expect(descriptor template, int expected, string what);
+        ring_request rp;
+        push_once(template, rp);
+        if (rp.answered && expected >= 0 && rp.response.data[0] !== expected[0]) begin
+            fail($sformatf("%s: push of tag %04h mask %02h count %0d was %s", what, template.tag,
+                           template.mask, template.count, rp.response.data[0] ? "accepted" : "refused"));
+        end
+    endtask
+
+    function automatic descriptor new_template(logic [7:0] mask, int count, page_words img);
+        descriptor d;
+        d = new(-1, 16'(next_tag), mask, count, img);
+        next_tag = (next_tag + 1) % 65536;
+        return d;
+    endfunction
+
+    task automatic test_desc_fifo();
+        logic [31:0] free_entries;
+        bit ok;
+        int accepted;
+        int counts[12];
+        logic [7:0] masks[12];
+        descriptor tmpl;
+        ring_request rp;
+        counts = '{1, 64, 65, 4095, 4096, 2, 63, 127, 128, 129, 4094, 1};
+        masks  = '{8'h01, 8'h80, 8'hFF, 8'h5A, 8'hA5, 8'h3C, 8'hC3, 8'h0F, 8'hF0, 8'h11, 8'h88, 8'hFF};
+        bring_up();
+        new_anchors();
+        random_queries(8'hFF, 70);
+        ready_pct = 100;
+
+        // Fill the FIFO with no ingress word offered
+        ingress_enable = 1'b0;
+        expect_read(0, TOP_DESC_FREE, 32'd4, "DESC_FREE before pushes");
+        accepted = 0;
+        for (int i = 0; i < 8; i++) begin
+            tmpl = new_template(random_mask(), random_count(), make_image(1));
+            push_once(tmpl, rp);
+            if (!rp.answered || rp.response.data[0] !== 1'b1) begin
+                break;
+            end
+            accepted++;
+            wait_ring(4);
+            read_reg(0, TOP_DESC_FREE, free_entries, ok);
+            if (ok && !desc_free_plausible(int'(free_entries), unstarted_pages())) begin
+                fail($sformatf("DESC_FREE reads %0d after %0d accepted pushes with no ingress word", free_entries, accepted));
+            end
+        end
+        note($sformatf("%0d pushes accepted before the first refusal", accepted));
+        if (accepted < FIFO_DEPTH || accepted > FIFO_DEPTH + 1) begin
+            fail($sformatf("%0d pushes were accepted into a four-entry FIFO with no ingress word taken", accepted));
+        end
+        expect_read(0, TOP_DESC_FREE, 32'd0, "DESC_FREE when full");
+        for (int i = 0; i < 3; i++) begin
+            push_expect(new_template(8'hFF, 4096, null), 0, "repeated push into a full FIFO");
+        end
+        expect_read(0, TOP_DESC_FREE, 32'd0, "DESC_FREE after refused pushes");
+
+        // Drain, then refuse malformed pushes while entries are free
+        ingress_enable = 1'b1;
+        do begin
+            wait_ring(20);
+            read_reg(0, TOP_DESC_FREE, free_entries, ok);
+        end while (!ok || free_entries == 0);
+        push_expect(new_template(8'hFF, 0, null), 0, "count 0");
+        push_expect(new_template(8'hFF, 4097, null), 0, "count 4097");
+        push_expect(new_template(8'hFF, 8191, null), 0, "count 8191");
+        push_expect(new_template(8'h00, 4096, null), 0, "mask 0");
+        drain(20000);
+        check_quiet("after filling the FIFO");
+
+        // Push exactly the free entries reported, with no ingress word
+        ingress_enable = 1'b0;
+        read_reg(0, TOP_DESC_FREE, free_entries, ok);
+        for (int i = 0; i < int'(free_entries) && i < 8; i++) begin
+            push_expect(new_template(random_mask(), 4096, make_image(1)), 1, "push into a free entry");
+        end
+        ingress_enable = 1'b1;
+        drain(20000);
+
+        // Partial pages and masks that change from page to page
+        ready_pct = 70;
+        ingress_gap_pct = 10;
+        for (int i = 0; i < 12; i++) begin
+            queue_page(masks[i], counts[i], make_image(1));
+        end
+        drain(20000);
+        check_quiet("after partial pages");
+
+        // A short page ahead of full pages while results are held
+        ready_pct = 0;
+        ingress_gap_pct = 0;
+        queue_page(8'h0F, 1, make_image(1));
+        queue_page(8'hFF, 4096, make_image(1));
+        queue_page(8'h0F, 4096, make_image(1));
+        queue_page(8'hF0, 4096, make_image(1));
+        queue_page(8'h0F, 65, make_image(1));
+        wait_core(3000);
+        ready_pct = 100;
+        drain(20000);
+        check_quiet("after the held short page");
+    endtask
+
+    // Test: match counts under traffic
+
+    task automatic test_counts();
+        query_t q[TILES];
+        bring_up();
+        new_anchors();
+        for (int t = 0; t < TILES; t++) begin
+            q[t] = random_query(80);
+            if (t < 3) begin
+                q[t].en0 = 1'b0;
+                q[t].en1 = 1'b0;
+            end
+        end
+        set_queries_idle(8'hFF, q);
+        count_reader_on = 1'b1;
+        ready_pct = 75;
+        ingress_gap_pct = 5;
+        for (int i = 0; i < 40; i++) begin
+            queue_page(random_mask() | 8'h01, random_count(), make_image(1));
+        end
+        drain(20000);
+        wait_core(400);
+        count_reader_on = 1'b0;
+        wait_ring(40);
+        check_counts_quiet();
+        note($sformatf("%0d count reads checked", count_reads));
+        if (count_reads < 100) begin
+            fail($sformatf("only %0d count reads were checked", count_reads));
+        end
+        check_quiet("after the count reads");
+    endtask
+
+    // Test: BIST
+
+    task automatic bist_start(int t, bit expected, output realtime entry);
+        ring_request r;
+        r = ring_post(1'b1, t + 1, TILE_BIST, 32'd1);
+        ring_wait(r);
+        entry = r.entry_time;
+        if (r.answered && r.response.data[0] !== expected) begin
+            fail($sformatf("BIST start on tile %0d was %s", t, r.response.data[0] ? "accepted" : "refused"));
+        end
+    endtask
+
+    // Poll until the march is done; returns when the last running state was
+    // seen and whether the top showed the hold
+    task automatic bist_wait(int t, output realtime last_running, output bit hold_seen);
+        logic [31:0] v;
+        logic [31:0] top;
+        bit ok;
+        int polls;
+        last_running = 0;
+        hold_seen = 1'b0;
+        polls = 0;
+        forever begin
+            ring_request rt;
+            ring_request rs;
+            rs = ring_post(1'b0, t + 1, TILE_STATUS, 32'd0);
+            rt = ring_post(1'b0, 0, TOP_STATUS, 32'd0);
+            ring_wait(rs);
+            ring_wait(rt);
+            v = rs.response.data;
+            top = rt.response.data;
+            if (rs.answered && v[ST_BIST_RUNNING]) begin
+                last_running = rs.entry_time;
+            end
+            if (rt.answered && top[t]) begin
+                hold_seen = 1'b1;
+            end
+            if (rs.answered && v[ST_BIST_DONE]) begin
+                break;
+            end
+            polls++;
+            if (polls > 2000) begin
+                fail($sformatf("BIST on tile %0d not done after %0d polls (STATUS %08h)", t, polls, v));
+                break;
+            end
+            wait_ring(8);
+        end
+        if (v[ST_BIST_FAILED] !== 1'b0) begin
+            fail($sformatf("BIST on tile %0d failed (STATUS %08h)", t, v));
+        end
+        wait_ring(10);
+        read_status(t, v, ok);
+        if (ok && (v[ST_BIST_DONE] !== 1'b1 || v[ST_BIST_FAILED] !== 1'b0 || v[ST_BIST_RUNNING] !== 1'b0 ||
+                   v[ST_LOAD_HOLD] !== 1'b0)) begin
+            fail($sformatf("tile %0d STATUS %08h after its march", t, v));
+        end
+        read_reg(0, TOP_STATUS, top, ok);
+        if (ok && top[t] !== 1'b0) begin
+            fail($sformatf("top STATUS %08h still shows tile %0d's hold after its march", top, t));
+        end
+    endtask
+
+    function automatic int pages_started_between(logic [7:0] tile_bit, realtime from, realtime upto);
+        int n;
+        n = 0;
+        foreach (slot_first_word[slot]) begin
+            descriptor d;
+            d = offer_for(slot);
+            if (slot_first_word[slot] > from && slot_first_word[slot] <= upto && (d == null || (d.mask & tile_bit) != 0)) begin
+                n++;
+            end
+        end
+        return n;
+    endfunction
+
+    task automatic test_bist();
+        realtime entry;
+        realtime last_running;
+        bit hold_seen;
+        int words_before;
+        int words_during;
+        bring_up();
+        new_anchors();
+        random_queries(8'hFF, 80);
+        ready_pct = 100;
+
+        // Idle tile: the other tiles go on during its march
+        note("BIST on idle tile 3 while pages for the other tiles flow");
+        bist_start(3, 1'b1, entry);
+        bist_start(3, 1'b0, entry);
+        words_before = words_taken;
+        for (int i = 0; i < 8; i++) begin
+            queue_page(random_mask() & 8'hF7 | 8'h01, 4096, make_image(1));
+        end
+        bist_wait(3, last_running, hold_seen);
+        words_during = words_taken - words_before;
+        note($sformatf("march on tile 3 ran until %0.1f ns; %0d ingress words were taken meanwhile", last_running, words_during));
+        if (!hold_seen) begin
+            fail("top STATUS never showed tile 3's load_hold during its BIST");
+        end
+        if (last_running == 0) begin
+            fail("tile 3 STATUS never showed BIST running");
+        end
+        if (words_during < WORDS) begin
+            fail("pages that do not name tile 3 did not go on during its march");
+        end
+        drain(20000);
+
+        // Pages naming the tile queued behind the march
+        note("BIST on tile 5 while pages that name it are queued");
+        for (int i = 0; i < 8; i++) begin
+            queue_page(8'hFF, 4096, make_image(1));
+        end
+        wait_words(words_taken + 2 * WORDS + 100);
+        bist_start(5, 1'b1, entry);
+        bist_wait(5, last_running, hold_seen);
+        if (pages_started_between(8'h20, entry, last_running) > 1) begin
+            fail($sformatf("%0d pages naming tile 5 started loading while its BIST was pending or running",
+                           pages_started_between(8'h20, entry, last_running)));
+        end
+        drain(20000);
+
+        // The page is committed to the tile, but its first word is late
+        note("BIST on tile 5 while a page committed to it waits for its first word");
+        ingress_enable = 1'b0;
+        queue_page(8'h20, 4096, make_image(1));
+        begin
+            int waited;
+            waited = 0;
+            while (ingress_ready !== 1'b1 && waited < 3000) begin
+                @(posedge clk);
+                waited++;
+            end
+            if (ingress_ready !== 1'b1) begin
+                fail("ingress_ready did not rise for a queued page with free buffers");
+            end
+        end
+        bist_start(5, 1'b1, entry);
+        queue_page(8'h20, 4096, make_image(1));
+        queue_page(8'hDF, 4096, make_image(1));
+        wait_core(400);
+        ingress_enable = 1'b1;
+        bist_wait(5, last_running, hold_seen);
+        drain(20000);
+        check_quiet("after BIST");
+    endtask
+
+    // Test: query commit mid-traffic
+
+    task automatic test_commit();
+        int refusals;
+        bring_up();
+        new_anchors();
+        random_queries(8'hFF, 80);
+        ingress_gap_pct = 5;
+        refusals = 0;
+        for (int round = 0; round < 5; round++) begin
+            logic [7:0]  tiles;
+            query_t      q[TILES];
+            ring_request rc[TILES];
+            realtime     clear_seen[TILES];
+            bit          held;
+            tiles = 8'(1 << gen.below(TILES)) | 8'(1 << gen.below(TILES));
+            // In the held round the tiles stop early in a fresh page, so no
+            // page boundary can come until the result bus is released
+            held = (round == 1);
+            ready_pct = held ? 0 : 90;
+            for (int i = 0; i < 6; i++) begin
+                queue_page(i == 3 ? random_mask() | tiles : 8'hFF, random_count(), make_image(1));
+            end
+            wait_words(words_taken + (held ? WORDS + 60 : 400 + gen.below(300)));
+            if (held) begin
+                wait_core(400);
+            end
+            for (int t = 0; t < TILES; t++) begin
+                q[t] = random_query(80);
+                q[t].en0 = 1'b1;
+            end
+            write_shadows(tiles, q);
+            for (int t = 0; t < TILES; t++) begin
+                rc[t] = null;
+                if (tiles[t]) begin
+                    model.query[t].start_pending(q[t]);
+                    rc[t] = ring_post(1'b1, t + 1, TILE_COMMIT, 32'd1);
+                end
+            end
+            for (int t = 0; t < TILES; t++) begin
+                if (tiles[t]) begin
+                    ring_wait(rc[t]);
+                    if (rc[t].answered && rc[t].response.data[0] !== 1'b1) begin
+                        fail($sformatf("commit on tile %0d was refused with none pending", t));
+                    end
+                end
+            end
+            note($sformatf("round %0d: commit on tiles %02h%s", round, tiles, held ? " with results held" : ""));
+
+            // Shadow writes are refused while a commit is pending; the value
+            // written is the one already there, so either outcome leaves it
+            for (int t = 0; t < TILES; t++) begin
+                if (tiles[t]) begin
+                    ring_request rw;
+                    ring_request rd;
+                    rw = ring_post(1'b1, t + 1, TILE_LO0, q[t].lo0);
+                    rd = held ? ring_post(1'b1, t + 1, TILE_COMMIT, 32'd1) : null;
+                    ring_wait(rw);
+                    if (held && rw.answered && rw.response.data[0] !== 1'b0) begin
+                        fail($sformatf("shadow write on tile %0d accepted while its commit waits for a page boundary", t));
+                    end
+                    if (rw.answered && rw.response.data[0] === 1'b0) begin
+                        refusals++;
+                    end
+                    if (held) begin
+                        ring_wait(rd);
+                        if (rd.answered && rd.response.data[0] !== 1'b0) begin
+                            fail($sformatf("second commit on tile %0d accepted while the first waits for a page boundary", t));
+                        end
+                    end
+                    expect_read(t + 1, TILE_LO0, q[t].lo0, "LO0 while a commit is pending");
+                end
+            end
+            ring_sync();
+            if (held) begin
+                for (int t = 0; t < TILES; t++) begin
+                    if (tiles[t]) begin
+                        logic [31:0] v;
+                        bit ok;
+                        read_status(t, v, ok);
+                        if (ok && v[ST_COMMIT_PENDING] !== 1'b1) begin
+                            fail($sformatf("tile %0d STATUS %08h: commit not pending while the results are held", t, v));
+                        end
+                    end
+                end
+                ready_pct = 90;
+            end
+
+            // Wait for each commit to be taken
+            for (int t = 0; t < TILES; t++) begin
+                if (tiles[t]) begin
+                    logic [31:0] v;
+                    bit ok;
+                    int polls;
+                    polls = 0;
+                    do begin
+                        wait_ring(4);
+                        read_status(t, v, ok);
+                        polls++;
+                    end while ((!ok || v[ST_COMMIT_PENDING]) && polls < 400);
+                    if (v[ST_COMMIT_PENDING]) begin
+                        fail($sformatf("commit on tile %0d still pending after %0d polls", t, polls));
+                    end
+                    clear_seen[t] = $realtime;
+                end
+            end
+
+            // Let the pages loaded after that finish, then ask for the boundary
+            queue_page(8'hFF, 4096, make_image(1));
+            drain(20000);
+            for (int t = 0; t < TILES; t++) begin
+                if (tiles[t]) begin
+                    logic [31:0] v;
+                    bit ok;
+                    string why;
+                    int first;
+                    read_status(t, v, ok);
+                    first = model.query[t].boundary_from_tag(v[31:16], rc[t].entry_time, clear_seen[t], why);
+                    if (first < 0) begin
+                        fail($sformatf("tile %0d commit: %s", t, why));
+                    end else begin
+                        note($sformatf("tile %0d: page %04h is the first under the new query, %0d pages after the commit",
+                                       t, v[31:16], first));
+                    end
+                    model.query[t].finish_pending(1'b1);
+                    model.query[t].status_known = 1'b1;
+                    model.query[t].status_tag = v[31:16];
+                end
+            end
+        end
+        if (refusals == 0) begin
+            fail("no shadow write was refused during a pending commit");
+        end
+        check_quiet("after the commits");
+    endtask
+
+    // Test: resets
+
+    // Checks once a reset has ended and the ring serves again
+    task automatic after_reset_checks(bit core, bit ring, string where);
+        wait_ring_usable();
+        wait_ring(8);
+        if (ring) begin
+            check_shadows(8'hFF, {where, ": shadows cleared by ring_rst_n"});
+            expect_read(0, TOP_DESC_STAGE, 32'd0, {where, ": DESC_STAGE cleared by ring_rst_n"});
+            for (int t = 0; t < TILES; t++) begin
+                expect_read(0, TOP_MATCH_HI + 8'(8 * t), 32'd0, {where, ": MATCH_HI latch cleared by ring_rst_n"});
+            end
+        end else begin
+            check_shadows(8'h81, {where, ": shadows kept over rst_n"});
+            expect_read(0, TOP_DESC_STAGE, {8'd0, model.desc_stage}, {where, ": DESC_STAGE kept over rst_n"});
+        end
+        ring_sync();
+        wait_ring(20);
+        for (int t = 0; t < TILES; t++) begin
+            logic [31:0] v;
+            bit ok;
+            read_status(t, v, ok);
+            if (ok && v[ST_COMMIT_PENDING] !== 1'b0) begin
+                fail($sformatf("%s: tile %0d STATUS %08h shows a commit pending after the reset", where, t, v));
+            end
+        end
+    endtask
+
+    // Traffic that a reset will cut into
+    task automatic start_traffic(int pages);
+        ready_pct = 80;
+        ingress_gap_pct = 5;
+        for (int i = 0; i < pages; i++) begin
+            queue_page(i % 3 == 1 ? random_mask() : 8'hFF, random_count(), make_image(1));
+        end
+    endtask
+
+    task automatic stop_traffic();
+        to_push.delete();
+    endtask
+
+    // A push at the first ring cycle that accepts it after a reset pairs with
+    // the first page taken after it. Pushes run from early in the reset, so
+    // those answered before it ends must have been refused.
+    task automatic push_storm_over_reset(bit core, bit ring, real length_ns);
+        int first_accept;
+        storm_pushes.delete();
+        storm_template = new_template(8'hFF, 4096, make_image(1));
+        storm_with_stage = ring;
+        expect_write(0, TOP_DESC_STAGE, {8'd0, storm_template.mask, storm_template.tag}, 1'b1, "DESC_STAGE before a reset");
+        ring_sync();
+        model.desc_stage = {storm_template.mask, storm_template.tag};
+        ingress_enable = 1'b1;
+        ingress_gap_pct = 0;
+        ready_pct = 100;
+        random_phase();
+        fork
+            pulse_resets(core, ring, length_ns, length_ns, 0.0);
+            begin
+                #(ring ? length_ns - 3.0 * RING_PERIOD_NS : RING_PERIOD_NS);
+                push_storm = 1'b1;
+            end
+        join
+        first_accept = -1;
+        for (int i = 0; i < 400 && first_accept < 0; i++) begin
+            @(posedge ring_clk);
+            foreach (storm_pushes[k]) begin
+                if (storm_pushes[k].done && storm_pushes[k].answered && storm_pushes[k].response.data[0] === 1'b1 &&
+                    first_accept < 0) begin
+                    first_accept = k;
+                end
+            end
+        end
+        push_storm = 1'b0;
+        if (first_accept < 0) begin
+            fail("no push was accepted after the reset");
+        end else begin
+            note($sformatf("first accepted push entered %0.1f ns after the reset ended; %0d pushes sent",
+                           storm_pushes[first_accept].entry_time - (core ? last_core_rise : last_ring_rise),
+                           storm_pushes.size()));
+        end
+        drain(20000);
+    endtask
+
+    // Reset at a chosen core cycle after a request enters the ring
+    task automatic reset_after_entry(ring_request r, int cycles, bit core, bit ring);
+        while (!r.entered) begin
+            @(posedge ring_clk);
+        end
+        wait_core(cycles);
+        #(period_ns * (0.05 + 0.9 * real'(noise.below(1000)) / 1000.0));
+        pulse_resets(core, ring, RESET_NS, RESET_NS, 0.0);
+    endtask
+
+    // Sweep a reset across a descriptor push
+    task automatic sweep_push(bit core, bit ring, int steps, int stride);
+        for (int k = 0; k < steps; k++) begin
+            descriptor   tmpl;
+            ring_request rs;
+            ring_request rp;
+            tmpl = new_template(8'(1 << (k % TILES)), random_count(), make_image(1));
+            ingress_enable = 1'b0;
+            rs = ring_post(1'b1, 0, TOP_DESC_STAGE, {8'd0, tmpl.mask, tmpl.tag});
+            rp = ring_post(1'b1, 0, TOP_DESC_PUSH, 32'(tmpl.count));
+            rp.is_push = 1'b1;
+            rp.desc = new(next_id, tmpl.tag, tmpl.mask, tmpl.count, tmpl.image);
+            next_id++;
+            model.desc_stage = {tmpl.mask, tmpl.tag};
+            reset_after_entry(rp, k * stride, core, ring);
+            ring_wait(rp);
+            wait_ring_usable();
+            wait_ring(24);
+            expect_read(0, TOP_DESC_FREE, 32'd4, $sformatf("DESC_FREE after a reset %0d cycles into a push", k * stride));
+            ring_sync();
+            // No phantom page, then a fresh page pairs with its own descriptor
+            ingress_junk = 1'b1;
+            wait_core(120);
+            ingress_junk = 1'b0;
+            ingress_enable = 1'b1;
+            if (ring) begin
+                model.desc_stage = '0;
+            end
+            queue_page(8'(1 << ((k + 3) % TILES)), 4096, make_image(1));
+            drain(20000);
+        end
+    endtask
+
+    // Sweep a reset across a query commit on an idle tile. The tile is the
+    // last node, so the commit crosses into the core domain close to the time
+    // its response leaves the ring.
+    int commits_after_reset = 0;
+
+    task automatic sweep_commit(bit core, bit ring, int t, int steps, int stride);
+        for (int k = 0; k < steps; k++) begin
+            query_t      q[TILES];
+            ring_request rc;
+            string       why;
+            int          first;
+            logic [31:0] v;
+            bit          ok;
+            bit          served_before;
+            // The new query differs from the active one on almost every code
+            q[t] = reset_query();
+            if (!model.query[t].active.en0 && !model.query[t].active.en1) begin
+                q[t].en0 = 1'b1;
+                q[t].lo0 = 32'h8000_0000;
+                q[t].hi0 = 32'h7FFF_FFFF;
+            end
+            write_shadows(8'(1 << t), q);
+            rc = ring_post(1'b1, t + 1, TILE_COMMIT, 32'd1);
+            model.query[t].start_pending(q[t]);
+            reset_after_entry(rc, k * stride, core, ring);
+            ring_wait(rc);
+            served_before = rc.answered && rc.response_time < (core ? last_core_fall : last_ring_fall);
+            if (core) begin
+                // The active query is the reset one; see whether the commit still lands
+                model.query[t].start_pending(q[t]);
+            end
+            wait_ring_usable();
+            wait_ring(24);
+            read_status(t, v, ok);
+            if (ok && v[ST_COMMIT_PENDING] !== 1'b0) begin
+                fail($sformatf("tile %0d STATUS %08h: commit pending after a reset %0d cycles into it", t, v, k * stride));
+            end
+            queue_page(8'(1 << t), 4096, make_image(1));
+            queue_page(8'(1 << t) | 8'h01, 4096, make_image(1));
+            drain(20000);
+            first = model.query[t].boundary_observed(why);
+            if (why != "") begin
+                fail($sformatf("tile %0d after a reset %0d cycles into its commit: %s", t, k * stride, why));
+            end
+            if (first > 0) begin
+                fail($sformatf("tile %0d switched query %0d pages after a reset %0d cycles into its commit", t, first, k * stride));
+            end
+            if (first == 0 && rc.answered && rc.response.data[0] !== 1'b1) begin
+                fail($sformatf("tile %0d refused a commit, yet its next page used the new query (reset %0d cycles into it)",
+                               t, k * stride));
+            end
+            if (core && first == 0) begin
+                commits_after_reset++;
+                if (served_before) begin
+                    fail($sformatf("tile %0d took a commit after rst_n, although the commit was answered before rst_n fell (%0d cycles)",
+                                   t, k * stride));
+                end else begin
+                    note($sformatf("commit %s by tile %0d during rst_n (reset %0d cycles after it entered) took effect after the reset",
+                                   rc.response.data[0] ? "accepted" : "refused", t, k * stride));
+                end
+            end else if (core && !served_before) begin
+                note($sformatf("commit %s by tile %0d during rst_n (reset %0d cycles after it entered) had no effect",
+                               rc.response.data[0] ? "accepted" : "refused", t, k * stride));
+            end
+            model.query[t].finish_pending(first == 0);
+            // Every few steps, show that a commit works again
+            if (k % 8 == 7) begin
+                query_t r[TILES];
+                r[t] = random_query(50);
+                r[t].en0 = 1'b1;
+                set_queries_idle(8'(1 << t), r);
+                queue_page(8'(1 << t), 4096, make_image(1));
+                drain(20000);
+            end
+        end
+    endtask
+
+    task automatic test_core_reset();
+        bring_up();
+        new_anchors();
+        random_queries(8'hFF, 70);
+        model.desc_stage = '0;
+
+        // Mid-traffic, with count reads running
+        note("rst_n in mid-traffic");
+        count_reader_on = 1'b1;
+        start_traffic(8);
+        wait_words(3 * WORDS + gen.below(WORDS));
+        while (results_checked < BLOCKS + 10) begin
+            @(posedge clk);
+        end
+        random_phase();
+        pulse_resets(1'b1, 1'b0, RESET_NS, 0.0, 0.0);
+        stop_traffic();
+        // Ingress offered in the first cycles after the reset finds no page
+        ingress_junk = 1'b1;
+        wait_core(200);
+        ingress_junk = 1'b0;
+        after_reset_checks(1'b1, 1'b0, "rst_n mid-traffic");
+        expect_read(0, TOP_DESC_FREE, 32'd4, "DESC_FREE after rst_n");
+        // Pages now use the reset query
+        queue_page(8'hFF, 4096, make_image(1));
+        queue_page(8'h3C, 1000, make_image(1));
+        drain(20000);
+        commit_idle(8'hFF);
+        queue_page(8'hFF, 4096, make_image(1));
+        drain(20000);
+
+        note("pushes through a long rst_n and in the first ring cycle that accepts them");
+        push_storm_over_reset(1'b1, 1'b0, 240.0);
+
+        note("rst_n across a descriptor push");
+        sweep_push(1'b1, 1'b0, 30, 2);
+        note("rst_n across a query commit");
+        sweep_commit(1'b1, 1'b0, 7, 40, 6);
+        sweep_commit(1'b1, 1'b0, 0, 8, 12);
+        note($sformatf("%0d commits took effect after rst_n", commits_after_reset));
+        count_reader_on = 1'b0;
+        wait_core(400);
+        check_quiet("after the core resets");
+    endtask
+
+    task automatic test_ring_reset();
+        realtime entry;
+        bring_up();
+        new_anchors();
+        random_queries(8'hFF, 70);
+
+        note("ring_rst_n in mid-traffic with pages queued");
+        count_reader_on = 1'b1;
+        start_traffic(9);
+        wait_words(2 * WORDS + gen.below(WORDS));
+        count_reader_on = 1'b0;
+        random_phase();
+        fork
+            pulse_resets(1'b0, 1'b1, 0.0, RESET_NS, 0.0);
+            begin
+                #(RESET_NS - 3.0 * RING_PERIOD_NS);
+                probe_storm = 1'b1;
+                #(10.0 * RING_PERIOD_NS);
+                probe_storm = 1'b0;
+            end
+        join
+        stop_traffic();
+        after_reset_checks(1'b0, 1'b1, "ring_rst_n mid-traffic");
+        count_reader_on = 1'b1;
+        drain(20000);
+        random_queries(8'hFF, 70);
+        queue_page(8'hFF, 4096, make_image(1));
+        drain(20000);
+
+        note("push in the first ring cycle that accepts it after ring_rst_n");
+        push_storm_over_reset(1'b0, 1'b1, RESET_NS);
+
+        note("ring_rst_n during a march: it completes unreported");
+        bist_start(2, 1'b1, entry);
+        wait_ring(6);
+        pulse_resets(1'b0, 1'b1, 0.0, RESET_NS, 0.0);
+        wait_ring_usable();
+        queue_page(8'h04, 4096, make_image(1));
+        drain(40000);
+        begin
+            logic [31:0] v;
+            bit ok;
+            read_status(2, v, ok);
+            if (ok && (v[ST_BIST_DONE] || v[ST_BIST_FAILED] || v[ST_LOAD_HOLD])) begin
+                fail($sformatf("tile 2 STATUS %08h: a march cut by ring_rst_n was reported or still holds", v));
+            end
+        end
+
+        note("ring_rst_n across a descriptor push");
+        sweep_push(1'b0, 1'b1, 30, 2);
+        note("ring_rst_n across a query commit");
+        sweep_commit(1'b0, 1'b1, 7, 40, 6);
+        sweep_commit(1'b0, 1'b1, 0, 8, 12);
+        count_reader_on = 1'b0;
+        wait_core(400);
+        check_quiet("after the ring resets");
+    endtask
+
+    task automatic test_both_resets();
+        bring_up();
+        for (int iteration = 0; iteration < 6; iteration++) begin
+            real delay;
+            new_anchors();
+            random_queries(8'hFF, 70);
+            count_reader_on = 1'b1;
+            start_traffic(5);
+            wait_core(gen.between(200, 2500));
+            case (iteration % 3)
+                0:       delay = 0.0;
+                1:       delay = real'(gen.between(4, 40));
+                default: delay = -real'(gen.between(4, 40));
+            endcase
+            note($sformatf("both resets, ring_rst_n %0.0f ns after rst_n", delay));
+            count_reader_on = 1'b0;
+            random_phase();
+            fork
+                pulse_resets(1'b1, 1'b1, RESET_NS, RESET_NS, delay);
+                begin
+                    #(RESET_NS - 2.0 * RING_PERIOD_NS);
+                    probe_storm = 1'b1;
+                    #(12.0 * RING_PERIOD_NS);
+                    probe_storm = 1'b0;
+                end
+            join
+            stop_traffic();
+            ingress_junk = 1'b1;
+            wait_core(150);
+            ingress_junk = 1'b0;
+            after_reset_checks(1'b1, 1'b1, "both resets");
+            count_reader_on = 1'b1;
+            expect_read(0, TOP_DESC_FREE, 32'd4, "DESC_FREE after both resets");
+            queue_page(8'hFF, 4096, make_image(1));
+            drain(20000);
+        end
+        note("push in the first ring cycle that accepts it after both resets");
+        push_storm_over_reset(1'b1, 1'b1, RESET_NS);
+        count_reader_on = 1'b0;
+        wait_core(400);
+        check_quiet("after both resets");
+    endtask
+
+    function automatic real test_watchdog_ns(string name);
+        case (name)
+            "workload":                 return 40000.0;
+            "core_reset", "ring_reset": return 400000.0;
+            default:                    return 150000.0;
+        endcase
+    endfunction
+
+    task automatic run_test(string name);
+        case (name)
+            "workload":    test_workload();
+            "random":      test_random();
+            "hold":        test_hold();
+            "skew":        test_skew();
+            "desc_fifo":   test_desc_fifo();
+            "counts":      test_counts();
+            "bist":        test_bist();
+            "commit":      test_commit();
+            "core_reset":  test_core_reset();
+            "ring_reset":  test_ring_reset();
+            "both_resets": test_both_resets();
+            default:       fail($sformatf("unknown test %s", name));
+        endcase
+    endtask
+
+    initial begin : main
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        gen = new(longint'(seed) * 1000 + longint'(test_name.len()));
+        noise = new(longint'(seed) * 7919 + 17);
+        watchdog_ns = test_watchdog_ns(test_name);
+        note($sformatf("test %s seed %0d", test_name, seed));
+
+        // Power-up: both resets at their minimum length, falling after time 0
+        // but before the first clock edge, so every asynchronous reset sees
+        // an edge and no clocked check runs on the start state
+        #0.1;
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        #(RESET_NS);
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+
+        run_test(test_name);
+        end_run();
+    end
+
+endmodule
