@@ -389,13 +389,13 @@ module scu_tb;
         end
 
         // Ports closed in reset and in the two cycles after it
-        if (powered_up && (low_any || since_core_rise <= 2)) begin
+        if (powered_up && !test_mode && (low_any || since_core_rise <= 2)) begin
             if (ingress_ready !== 1'b0 || result_valid !== 1'b0) begin
                 fail($sformatf("ingress_ready %b result_valid %b at a clk edge %s",
                                ingress_ready, result_valid,
                                low_any ? "while rst_n is low" : $sformatf("%0d cycles after rst_n rose", since_core_rise)));
             end
-        end else if (powered_up && since_core_rise > 2) begin
+        end else if (powered_up && !test_mode && since_core_rise > 2) begin
             if ($isunknown(ingress_ready) || $isunknown(result_valid)) begin
                 fail($sformatf("unknown handshake output: ingress_ready %b result_valid %b", ingress_ready, result_valid));
             end
@@ -657,7 +657,9 @@ module scu_tb;
         edge_level_low[slot] = level_low;
         edge_since_rise[slot] = since_ring_rise;
 
-        if (powered_up && low_any && ring_out_valid !== 1'b0) begin
+        if (test_mode) begin
+            // Shift mode clocks the ring from a test phase; nothing is sent
+        end else if (powered_up && low_any && ring_out_valid !== 1'b0) begin
             fail($sformatf("ring_out_valid %b while ring_rst_n is low", ring_out_valid));
         end else if (powered_up && !low_any && $isunknown(ring_out_valid)) begin
             fail("ring_out_valid is unknown");
@@ -682,7 +684,9 @@ module scu_tb;
         end
 
         // Response leaving at this edge
-        if (ring_latency >= 0) begin
+        if (test_mode) begin
+            // Nothing is in flight in shift mode
+        end else if (ring_latency >= 0) begin
             bit expected;
             expected = ring_flight.size() > 0 && ring_flight[0].entry_cycle + ring_latency == rcyc;
             if (ring_out_valid === 1'b1) begin
@@ -2377,6 +2381,64 @@ module scu_tb;
         count_reader_on = 1'b0;
         wait_core(400);
         check_quiet("after both resets");
+        scan_clock_check();
+    endtask
+
+    // Phase 0 of the shift clocks rises on clk edges 4m, counted from the
+    // first edge after rst_n rises with test_mode high
+    task automatic scan_clock_check();
+        int rises;
+        bit previous;
+        note("shift mode: phase 0 on scan_clk_out");
+        ingress_enable = 1'b0;
+        ready_pct = 0;
+        wait_ring(ring_latency + 4);
+        test_mode = 1'b1;
+        scan_en = 1'b1;
+        #(10.0);
+        rst_n = 1'b0;
+        for (int n = 0; n < 8; n++) begin
+            @(posedge clk);
+            #(period_ns / 4.0);
+            if (scan_clk_out !== 1'b0) begin
+                fail($sformatf("scan_clk_out %b while rst_n is low in shift mode", scan_clk_out));
+            end
+        end
+        #(RESET_NS);
+        rst_n = 1'b1;
+        previous = 1'b0;
+        rises = 0;
+        for (int n = 0; n < 40; n++) begin
+            @(posedge clk);
+            #(period_ns / 4.0);
+            if ($isunknown(scan_clk_out)) begin
+                fail($sformatf("scan_clk_out unknown %0d edges after rst_n in shift mode", n));
+            end else if (scan_clk_out && !previous) begin
+                rises++;
+                if (n % 4 != 0) begin
+                    fail($sformatf("scan_clk_out rose on clk edge %0d after rst_n, not on a multiple of four", n));
+                end
+            end
+            previous = scan_clk_out;
+        end
+        if (rises != 10) begin
+            fail($sformatf("scan_clk_out rose %0d times in 40 clk edges", rises));
+        end
+
+        // Back to functional mode through both resets
+        test_mode = 1'b0;
+        scan_en = 1'b0;
+        #(10.0);
+        pulse_resets(1'b1, 1'b1, RESET_NS, RESET_NS, 0.0);
+        wait_ring_usable();
+        expect_read(0, TOP_ID, ID_VALUE, "identification after shift mode");
+        ring_sync();
+        ingress_enable = 1'b1;
+        ready_pct = 100;
+        random_queries(8'hFF, 70);
+        queue_page(8'hFF, 4096, make_image(1));
+        drain(20000);
+        check_quiet("after shift mode");
     endtask
 
     function automatic real test_watchdog_ns(string name);
