@@ -203,7 +203,8 @@ copy and latches its bits 47:32, which the next read of that tile's
 ``MATCH_HI`` returns. A pair read in this order is never torn, however the
 count moves between the two reads. A count read reflects all result words
 taken more than 200 core cycles plus 4 ring cycles before the read reaches
-node 0.
+node 0. The one exception is the first 16 ring cycles after ``ring_rst_n``
+rises, in which a read may still return the cleared copy (0).
 
 Ring
 ----
@@ -406,7 +407,10 @@ the moment it falls. While ``ring_rst_n`` is low, ``ring_out_valid`` is low
 and ``ring_in`` is ignored. A descriptor push is refused from at most three
 ring cycles after either reset falls until that reset has ended at node 0.
 Descriptors in the FIFO when a reset takes effect are cleared, including a
-push accepted in those three cycles. After
+push accepted in those three cycles. Writes to ``COMMIT`` and ``BIST`` are
+refused in the same way while ``rst_n``, brought into the ring domain, is
+active at the tile, and a commit or BIST start accepted in the three ring
+cycles before that is dropped. After
 ``ring_rst_n`` rises, flits sampled on the first three rising edges of
 ``ring_clk`` may be dropped, and flits from the fourth edge on are served.
 After ``rst_n`` rises, ``ingress_ready`` and ``result_valid`` stay low for
