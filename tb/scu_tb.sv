@@ -1159,7 +1159,9 @@ module scu_tb;
         end
         v  = {rhi.response.data[15:0], rlo.response.data};
         lo = rlo.entry_time - 200.0 * period_ns - 4.0 * RING_PERIOD_NS;
-        if (!model.count[t].held_between(v, lo, rlo.response_time)) begin
+        // The first 16 ring cycles after ring_rst_n may still show the cleared copy
+        if (!model.count[t].held_between(v, lo, rlo.response_time)
+            && !(v == 0 && rlo.entry_time - last_ring_rise < 16.0 * RING_PERIOD_NS)) begin
             fail($sformatf("match count of tile %0d reads %0d; between %0.3f and %0.3f ns it held:%s (MATCH_LO entered %0.1f ns after ring_rst_n and %0.1f ns after rst_n last rose)",
                            t, v, lo, rlo.response_time, model.count[t].window_text(lo, rlo.response_time),
                            rlo.entry_time - last_ring_rise, rlo.entry_time - last_core_rise));
@@ -2211,15 +2213,13 @@ module scu_tb;
                 fail($sformatf("tile %0d refused a commit, yet its next page used the new query (reset %0d cycles into it)",
                                t, k * stride));
             end
+            // rst_n clears every pending commit, and refuses or drops the ones
+            // that meet it, so none may act after the reset
             if (core && first == 0) begin
                 commits_after_reset++;
-                if (served_before) begin
-                    fail($sformatf("tile %0d took a commit after rst_n, although the commit was answered before rst_n fell (%0d cycles)",
-                                   t, k * stride));
-                end else begin
-                    note($sformatf("commit %s by tile %0d during rst_n (reset %0d cycles after it entered) took effect after the reset",
-                                   rc.response.data[0] ? "accepted" : "refused", t, k * stride));
-                end
+                fail($sformatf("commit %s by tile %0d %s rst_n (reset %0d cycles after it entered) took effect after the reset",
+                               rc.response.data[0] ? "accepted" : "refused", t,
+                               served_before ? "before" : "during", k * stride));
             end else if (core && !served_before) begin
                 note($sformatf("commit %s by tile %0d during rst_n (reset %0d cycles after it entered) had no effect",
                                rc.response.data[0] ? "accepted" : "refused", t, k * stride));
