@@ -35,6 +35,10 @@ proc clock_port {iterm} {
         if {$input eq "NULL"} {
             set input [$inst findITerm A]
         }
+        # The top's group clock muxes take the functional clock on A1
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A1]
+        }
         if {$input eq "NULL"} {
             return ""
         }
