@@ -69,10 +69,11 @@ set_output_delay {*}$ring -min 0 $ring_out
 # have no hold check. The input delays only start their paths, and the max
 # delays bound them. Assertion must close ingress_ready and result_valid
 # within the core cycle in which rst_n falls. Every other register only has
-# to see it well within the reset's minimum length, so two core periods.
+# to see it well within the reset's minimum length of 96 core cycles, so
+# four core periods, which cover the far tiles' own reset gating.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 666.67 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {ingress_ready result_valid}]
-set_max_delay 1333.33 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 2666.67 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n must close ring_out_valid within the ring cycle in which it falls
@@ -119,3 +120,15 @@ set_false_path -hold -from $count_hold -to [get_clocks ring_clk]
 set acknowledge_sync [get_cells {u_merge.u_acknowledge_sync.stage[0]*}]
 set_max_delay 666.67 -ignore_clock_latency -from [get_clocks ring_clk] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks ring_clk] -to $acknowledge_sync
+
+# Scan chains step once from the core clock's registers to the ring clock's.
+# A scan input is read only while scan_en is high, which this mode holds
+# low, so that step is bounded like the crossings above. Synthesis leaves
+# the chains to the layout, so its netlist has no scan inputs yet.
+set scan_inputs [get_pins -quiet */SI]
+if {[llength $scan_inputs]} {
+    set_max_delay 666.67 -ignore_clock_latency -from [get_clocks clk] -through $scan_inputs -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_clocks clk] -through $scan_inputs -to [get_clocks ring_clk]
+    set_max_delay 666.67 -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_inputs -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks ring_clk] -through $scan_inputs -to [get_clocks clk]
+}
