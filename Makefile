@@ -140,3 +140,100 @@ check-floorplan-cases: $(scu_tile_PLACED).def
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# Top level
+#
+#   make scu_top-tile-views        abstract, models and power of the tile's latest layout
+#   make scu_top-place             synthesis, floorplan and placement of the top
+#   make scu_top-place-timing      slack of the placed top at SS, func and shift, by path class
+#   make scu_top-place-congestion  global routes of the placed top
+#   make scu_top-place-image       picture of the placed top
+#   make scu_top-bumps             bump feed points for the drop analysis, from the floorplan
+#   make scu_top-ir-early          static drop of the placed top from its bumps
+
+scu_top_SYNTH_SDC  := constraints/scu_top_flow.sdc
+scu_top_SDC        := constraints/scu_top_flow.sdc constraints/scu_top_func.sdc constraints/scu_top_shift.sdc
+scu_top_MODES      := func shift
+scu_top_VIEWS      := $(BUILD)/scu_top/tile_views
+scu_top_BLACKBOXES := scu_tile
+scu_top_EXTRA_LIBS := $(scu_top_VIEWS)/scu_tile_slow.lib
+scu_top_EXTRA_LEFS := $(scu_top_VIEWS)/scu_tile.lef
+scu_top_TYP_LIBS   := $(call kit_libs,TT) $(SRAM_LIB)
+scu_top_FAST_LIBS  := $(call kit_libs,FF) $(SRAM_LIB)
+scu_top_SUPPLY     := 0.7
+
+$(eval $(call level_rules,scu_top))
+
+# Tile views from the tile's latest layout, one session for each corner
+# The top takes the tile's layout as it stands, and builds it only where
+# there is none yet.
+scu_top_TILE_DB := $(scu_tile_RESULTS)/3_place.odb
+.PHONY: scu_top-tile-views scu_top-place-timing scu_top-place-congestion scu_top-place-image \
+    scu_top-bumps scu_top-ir-early
+scu_top-tile-views: $(scu_top_VIEWS)/scu_tile.lef
+
+$(scu_top_TILE_DB):
+	$(MAKE) scu_tile-place
+
+$(scu_top_VIEWS)/scu_tile.lef: $(scu_top_TILE_DB) flow/scu_top/tile_views.tcl
+	@mkdir -p $(scu_top_VIEWS)
+	VIEWS=$(scu_top_VIEWS) TILE_DB=$(scu_top_TILE_DB) TILE_SDC=constraints/scu_tile_func.sdc CORNER=slow \
+	    LIBS="$(SLOW_LIBS)" $(LAYOUT_SHELL) flow/scu_top/tile_views.tcl > $(scu_top_VIEWS)/slow.log 2>&1
+	VIEWS=$(scu_top_VIEWS) TILE_DB=$(scu_top_TILE_DB) TILE_SDC=constraints/scu_tile_func.sdc CORNER=typical \
+	    LIBS="$(scu_top_TYP_LIBS)" $(LAYOUT_SHELL) flow/scu_top/tile_views.tcl > $(scu_top_VIEWS)/typical.log 2>&1
+	VIEWS=$(scu_top_VIEWS) TILE_DB=$(scu_top_TILE_DB) TILE_SDC=constraints/scu_tile_func.sdc CORNER=fast \
+	    LIBS="$(scu_top_FAST_LIBS)" $(LAYOUT_SHELL) flow/scu_top/tile_views.tcl > $(scu_top_VIEWS)/fast.log 2>&1
+	@grep -h "^Tile" $(scu_top_VIEWS)/*.log
+
+$(scu_top_EXTRA_LIBS) $(scu_top_VIEWS)/scu_tile_typical.lib $(scu_top_VIEWS)/scu_tile_power.txt: \
+    $(scu_top_VIEWS)/scu_tile.lef
+$(BUILD)/scu_top/synth.sum: $(scu_top_VIEWS)/scu_tile.lef
+
+# Redo the layout stages when the tile's views change, which the stages'
+# sums leave out while the top's own netlist stays the same
+$(BUILD)/scu_top/floorplan.done $(BUILD)/scu_top/place.done: $(scu_top_VIEWS)/scu_tile.lef
+
+# Placed top: slack, routes, picture
+scu_top_PLACED := $(scu_top_RESULTS)/3_place
+
+$(scu_top_PLACED).def: $(BUILD)/scu_top/place.done
+	DB=$(scu_top_PLACED).odb DEF=$@ $(LAYOUT_SHELL) flow/common/write_def.tcl
+
+scu_top-place-timing: $(BUILD)/scu_top/place.done
+	@for mode in $(scu_top_MODES); do \
+	    DB=$(scu_top_PLACED).odb SDC=constraints/scu_top_$$mode.sdc LIBS="$(SLOW_LIBS) $(scu_top_EXTRA_LIBS)" \
+	    $(LAYOUT_SHELL) flow/scu_top/report_timing_summary.tcl > $(BUILD)/scu_top/place_timing_$$mode.txt 2>&1; \
+	    echo "$$mode:"; sed -n '/^wns max/,/^Startpoint/p' $(BUILD)/scu_top/place_timing_$$mode.txt | grep -v '^Startpoint'; \
+	done
+
+scu_top-place-congestion: $(BUILD)/scu_top/place.done
+	DB=$(scu_top_PLACED).odb REPORT=$(BUILD)/scu_top/place_congestion.rpt MIN_ROUTING_LAYER=M2 \
+	    MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 $(LAYOUT_SHELL) flow/scu_top/report_congestion.tcl \
+	    > $(BUILD)/scu_top/place_congestion.txt 2>&1
+	@sed -n '/Final congestion report/,/^Total/p' $(BUILD)/scu_top/place_congestion.txt
+	@grep 'GRT-9011\|GRT-9012' $(BUILD)/scu_top/place_congestion.txt || true
+
+scu_top-place-image: $(scu_top_PLACED).def
+	DEF=$< LEFS="$(KIT_LEFS) $(scu_top_EXTRA_LEFS)" PNG=$(CURDIR)/doc/images/scu_top_place.png \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/common/save_image.tcl
+	magick doc/images/scu_top_place.png -colors 16 doc/images/scu_top_place.png
+
+# Bumps and drop
+# The feed points are written from the floorplan into the committed file
+# that sign-off's power analysis includes. The bump pitch and size are the
+# power grid's, as its settings give them.
+scu_top-bumps: flow/scu_top/bumps.toml
+scu_top_BUMPS = $(shell sed -n 's/^export \(TOP_BUMP_[A-Z]*\) *= *\(.*\)/\1=\2/p' flow/scu_top/floorplan.mk)
+
+flow/scu_top/bumps.toml: $(BUILD)/scu_top/floorplan.done flow/scu_top/bumps.tcl flow/scu_top/bump_array.tcl
+	DB=$(scu_top_RESULTS)/2_floorplan.odb SOURCES=$@ VSRC_DIR=$(BUILD)/scu_top/bumps \
+	    $(scu_top_BUMPS) SUPPLY_VOLTS=$(scu_top_SUPPLY) \
+	    $(LAYOUT_SHELL) flow/scu_top/bumps.tcl > $(BUILD)/scu_top/bumps.log 2>&1
+	@grep '^Bumps' $(BUILD)/scu_top/bumps.log
+
+scu_top-ir-early: flow/scu_top/bumps.toml $(BUILD)/scu_top/place.done $(scu_top_VIEWS)/scu_tile_power.txt
+	DB=$(scu_top_PLACED).odb SDC=constraints/scu_top_func.sdc \
+	    LIBS="$(scu_top_TYP_LIBS) $(scu_top_VIEWS)/scu_tile_typical.lib" \
+	    TILE_POWER=$(scu_top_VIEWS)/scu_tile_power.txt VSRC_DIR=$(BUILD)/scu_top/bumps \
+	    SUPPLY_VOLTS=$(scu_top_SUPPLY) $(LAYOUT_SHELL) flow/scu_top/ir_early.tcl > $(BUILD)/scu_top/ir_early.txt 2>&1
+	@grep '^Load\|^Drop' $(BUILD)/scu_top/ir_early.txt

@@ -1,0 +1,1 @@
+# Final stage settings

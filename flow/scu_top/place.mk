@@ -1,0 +1,9 @@
+# Placement settings
+
+# Keep stop A compact at the spine's west end
+# At lower densities the placer spreads it along the spine, whose 54 um
+# then carry all of its local wiring beside the buses.
+export PLACE_DENSITY = 0.6
+
+# Chains stitched again in placement order
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/../common/place_scan_stitch.tcl
