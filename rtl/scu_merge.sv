@@ -25,7 +25,7 @@ module scu_merge #(
     output logic [15:0]      result_tag,
     output logic [5:0]       result_block,
     output logic [7:0]       result_mask,
-    // match count copy, core side
+    // match counts, held while a copy to the ring is in flight
     output logic [7:0][47:0] count_hold,
     output logic             count_request,
     input  logic             count_acknowledge
@@ -38,6 +38,10 @@ module scu_merge #(
     localparam int SkidPointer    = (SKID_DEPTH > 1) ? $clog2(SKID_DEPTH) : 1;
     localparam int SkidUsed       = $clog2(SKID_DEPTH + 1);
     localparam int WordWidth      = 16 + 6 + 8 + 512;
+
+    // A copy is in flight for at most 3 ring cycles and 3 core cycles, about 40
+    // core cycles, so 12 bits hold 63 cycles of full-rate popcounts.
+    localparam int PendingWidth   = 12;
 
     // Popcount of one tile slot, as a balanced adder tree
     function automatic logic [6:0] popcount(input logic [63:0] bits);
@@ -99,10 +103,13 @@ module scu_merge #(
     logic                      taken;
 
     logic [6:0]                taken_ones [8];
-    logic [47:0]               count [8];
+    logic [PendingWidth-1:0]   pending [8];
+    logic [PendingWidth:0]     pending_sum [8];
     logic                      count_stop;
     logic                      count_clear;
     logic                      acknowledge_sync;
+    logic                      copy_busy;
+    logic                      count_freeze;
 
     // Land each tile's bitmaps in block order
     for (genvar t = 0; t < 8; t++) begin : gen_landing
@@ -253,14 +260,14 @@ module scu_merge #(
     // Count the matches of every taken word, one stage for the popcount
     assign taken = result_valid & result_ready;
 
-    for (genvar t = 0; t < 8; t++) begin : gen_count
-        always_ff @(posedge clk) begin
-            if (!rst_n) begin
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int t = 0; t < 8; t++) begin
                 taken_ones[t] <= '0;
-                count[t]      <= '0;
-            end else begin
+            end
+        end else begin
+            for (int t = 0; t < 8; t++) begin
                 taken_ones[t] <= taken ? popcount(output_word[64*t +: 64]) : 7'd0;
-                count[t]      <= count[t] + 48'(taken_ones[t]);
             end
         end
     end
@@ -285,20 +292,41 @@ module scu_merge #(
         .sync_out (acknowledge_sync)
     );
 
-    // Hold the copy steady from the request toggle until it is acknowledged
+    assign copy_busy    = count_request != acknowledge_sync;
+    assign count_freeze = copy_busy & ~count_stop;
+
+    // Start the next copy as soon as the last one is acknowledged
     always_ff @(posedge clk) begin
         if (count_clear) begin
             count_request <= 1'b0;
-            count_hold    <= '0;
-        end else if (!count_stop && count_request == acknowledge_sync) begin
+        end else if (!count_stop && !copy_busy) begin
             count_request <= ~count_request;
-            for (int t = 0; t < 8; t++) begin
-                count_hold[t] <= count[t];
+        end
+    end
+
+    // Freeze the counts while a copy is in flight and fold the pending sum in after it
+    // The ring side samples count_hold itself, so it must not move from the request
+    // toggle to the acknowledge. During a core reset the ring side may still be
+    // sampling, so the counts keep their value until the crossing clears.
+    for (genvar t = 0; t < 8; t++) begin : gen_count
+        assign pending_sum[t] = {1'b0, pending[t]} + (PendingWidth + 1)'(taken_ones[t]);
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                if (count_clear) begin
+                    pending[t]    <= '0;
+                    count_hold[t] <= '0;
+                end
+            end else if (count_freeze) begin
+                pending[t] <= pending_sum[t][PendingWidth-1:0];
+            end else begin
+                pending[t]    <= '0;
+                count_hold[t] <= count_hold[t] + 48'(pending_sum[t]);
             end
         end
     end
 
-    // Check link order and fill levels
+    // Check link order, fill levels and pending sums
     always @(posedge clk) begin
         if (rst_n) begin
             for (int t = 0; t < 8; t++) begin
@@ -306,6 +334,9 @@ module scu_merge #(
                 assert (!(assemble && head_mask[t] && landing[t][landing_read[t]][69:64] != block_q));
             end
             assert (!(page_push && page_full));
+            for (int t = 0; t < 8; t++) begin
+                assert (!(count_freeze && pending_sum[t][PendingWidth]));
+            end
         end
     end
 
