@@ -5,3 +5,14 @@
 source [file join [file dirname [info script]] scu_top_func.sdc]
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
+
+# Each scan chain steps once from the core clock's registers to the ring
+# clock's, since the stitch orders them so. With scan_en free that step is
+# timed here, and it is bounded like the crossings, because in functional
+# mode it carries no data and in shift both ends take phase 0. The chains
+# are stitched after placement, so before then there are no scan inputs.
+set scan_inputs [get_pins -quiet */SI]
+if {[llength $scan_inputs]} {
+    set_max_delay 666.67 -ignore_clock_latency -from [get_clocks clk] -through $scan_inputs -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_clocks clk] -through $scan_inputs -to [get_clocks ring_clk]
+}

@@ -120,15 +120,3 @@ set_false_path -hold -from $count_hold -to [get_clocks ring_clk]
 set acknowledge_sync [get_cells {u_merge.u_acknowledge_sync.stage[0]*}]
 set_max_delay 666.67 -ignore_clock_latency -from [get_clocks ring_clk] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks ring_clk] -to $acknowledge_sync
-
-# Scan chains step once from the core clock's registers to the ring clock's.
-# A scan input is read only while scan_en is high, which this mode holds
-# low, so that step is bounded like the crossings above. Synthesis leaves
-# the chains to the layout, so its netlist has no scan inputs yet.
-set scan_inputs [get_pins -quiet */SI]
-if {[llength $scan_inputs]} {
-    set_max_delay 666.67 -ignore_clock_latency -from [get_clocks clk] -through $scan_inputs -to [get_clocks ring_clk]
-    set_false_path -hold -from [get_clocks clk] -through $scan_inputs -to [get_clocks ring_clk]
-    set_max_delay 666.67 -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_inputs -to [get_clocks clk]
-    set_false_path -hold -from [get_clocks ring_clk] -through $scan_inputs -to [get_clocks clk]
-}
