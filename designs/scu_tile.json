@@ -82,7 +82,7 @@
   "flow": {
     "config": "flow/scu_tile/config.mk",
     "sdc": [
-      "constraints/scu_tile_func.sdc"
+      "constraints/scu_tile_flow.sdc"
     ]
   },
   "goal": {

@@ -82,7 +82,7 @@
   "flow": {
     "config": "flow/scu_top/config.mk",
     "sdc": [
-      "constraints/scu_top_func.sdc"
+      "constraints/scu_top_flow.sdc"
     ]
   },
   "goal": {

@@ -1,5 +1,9 @@
-include = "signoff/scu_top.limits.toml"
+include = ["signoff/scu_top.limits.toml", "flow/scu_top/bumps.toml"]
 design = "designs/scu_top.json"
+
+[files]
+synth = "build/scu_top/synth/scu_top.v"
+def = "build/scu_top/results/asap7/scu_top/base/3_place.def"
 
 [[mode]]
 name = "func"
@@ -12,3 +16,15 @@ sdc = ["constraints/scu_top_shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+# Views of the tile's latest layout, written by the top's flow
+[[macro]]
+name = "scu_tile"
+lef = "build/scu_top/tile_views/scu_tile.lef"
+lib = { slow = "build/scu_top/tile_views/scu_tile_slow.lib", typical = "build/scu_top/tile_views/scu_tile_typical.lib", fast = "build/scu_top/tile_views/scu_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"

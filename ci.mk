@@ -1,0 +1,44 @@
+# Continuous integration
+#
+#   make ci    the checks that every landing must pass
+#
+# Function checks run first, then the flow at full size as far as it goes at
+# each level, the early sign-off of each placed level, the floorplan and scan
+# checks, and the equivalence check of the last netlist.
+
+CI_OUT := $(BUILD)/ci
+CI_LEVELS := scu_tile scu_top
+
+.PHONY: ci ci-function ci-flow ci-early ci-checks
+ci: ci-function ci-flow ci-early ci-checks
+
+# Bench, design and mutant checks of each level
+ci-function:
+	@mkdir -p $(CI_OUT)
+	@for level in $(CI_LEVELS); do \
+	    echo "ci: function checks of $$level"; \
+	    signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(CI_OUT)/$$level.function \
+	        > $(CI_OUT)/$$level.function.log 2>&1; status=$$?; \
+	    tail -n 25 $(CI_OUT)/$$level.function.log; \
+	    [ $$status -eq 0 ] || exit $$status; \
+	done
+
+# Flow at full size, as far as each level goes now
+ci-flow:
+	@echo "ci: flow of scu_tile"
+	$(MAKE) --no-print-directory scu_tile-place
+	@echo "ci: flow of scu_top"
+	$(MAKE) --no-print-directory scu_top-place
+
+# Constraints and taps of each placed level
+ci-early: $(scu_tile_PLACED).def $(scu_top_PLACED).def
+	@for level in $(CI_LEVELS); do \
+	    echo "ci: early sign-off of $$level"; \
+	    signoff run signoff/$$level.toml --early $(BUILD)/$$level/results/asap7/$$level/base/3_place.def \
+	        --out $(CI_OUT)/$$level.early > $(CI_OUT)/$$level.early.log 2>&1; status=$$?; \
+	    tail -n 12 $(CI_OUT)/$$level.early.log; \
+	    [ $$status -eq 0 ] || exit $$status; \
+	done
+
+# Floorplan and scan targets, and the check's own failure cases
+ci-checks: check-floorplan check-floorplan-cases
