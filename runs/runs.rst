@@ -1,0 +1,43 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slack is at the
+SS corner with 5% OCV and 20 ps of setup uncertainty, from the flow's own
+timer on the stage named, with ideal clocks before the clock tree. Hold
+needs a built tree and is given from then on. Overflow is the global
+router's total, and DRC the detailed router's violations. Area is standard
+cell area without macros. Each run's record is the file of its name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS func (ps)
+     - TNS func (ps)
+     - WNS shift (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - tile_place_1
+     - scu_tile
+     - placement
+     - -23.4
+     - -23.4
+     - met
+     - n/a
+     - n/a
+     - n/a
+     - 2,664 (synthesis)
+   * - top_place_1
+     - scu_top
+     - placement
+     - -1,224
+     - -124,000
+     - +1,667
+     - n/a
+     - 2,227
+     - n/a
+     - 4,071
