@@ -174,22 +174,26 @@ asserts.
 
 Every crossing unit brings the other domain's reset in through its own
 two-stage synchronizer, on assertion as well as release. Either reset first
-stops transfers on the side that sees it, and each side clears its pointers
-and toggles only after its reset has been seen for a set time, so the other
-side has stopped first.
+stops transfers on the side that sees it. A side that sees the other
+domain's reset clears its pointers and toggles at once, because that domain
+stopped when its reset asserted. Under its own reset alone, a side clears
+only after a set time, so the other side has seen the reset and stopped
+first. The count that times this starts unknown at power-up, and it is
+cleared while the other domain's reset is seen, so a power-up with both
+resets applied leaves every crossing cleared and known.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Time
-   * - Ring side sees a core reset (two-stage synchronizer)
+   * - Ring side sees a core reset (two-stage synchronizer), and clears its half
      - 3 ring cycles, 24 ns
-   * - Core side clears its half (48 core cycles after it sees a reset)
+   * - Core side clears its half under ``rst_n`` alone (48 core cycles after it sees the reset)
      - 32 ns
-   * - Core side sees a ring reset
+   * - Core side sees a ring reset, and clears its half
      - 3 core cycles, 2 ns
-   * - Ring side clears its half (2 ring cycles after it sees a reset)
+   * - Ring side clears its half under ``ring_rst_n`` alone (2 ring cycles after it sees the reset)
      - 8 to 16 ns
    * - Minimum length of either reset, covering both steps and the release
      - 64 ns (8 ring cycles, 96 core cycles)

@@ -13,6 +13,7 @@ module scu_xing_reset #(
     localparam int CountWidth = $clog2(CLEAR_DELAY + 1);
 
     logic                  peer_rst_n_sync;
+    logic                  peer_stopped;
     logic [CountWidth-1:0] held;
 
     // Bring the other domain's reset in on assertion as well as release
@@ -25,17 +26,21 @@ module scu_xing_reset #(
         .sync_out (peer_rst_n_sync)
     );
 
-    assign stop = ~own_rst_n | ~peer_rst_n_sync;
+    assign stop         = ~own_rst_n | ~peer_rst_n_sync;
+    assign peer_stopped = ~peer_rst_n_sync;
 
-    // Clear this side only once the other side has surely stopped too
+    // Time the own reset until the other side has surely seen it
+    // The count restarts while the other domain's reset is seen. That domain
+    // stopped when its reset asserted, so this side may clear at once, and the
+    // count leaves power-up, where it starts unknown, with a known value.
     always_ff @(posedge clk) begin
-        if (!stop) begin
+        if (!stop || peer_stopped) begin
             held <= '0;
         end else if (held != CountWidth'(CLEAR_DELAY)) begin
             held <= held + 1'b1;
         end
     end
 
-    assign clear = stop & (held == CountWidth'(CLEAR_DELAY));
+    assign clear = stop & (peer_stopped | (held == CountWidth'(CLEAR_DELAY)));
 
 endmodule
