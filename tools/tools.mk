@@ -27,7 +27,8 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_SHELL = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
 # Simulation: compiles and runs in one go, $(SIMULATE) -f FILES.f --top TB
-SIMULATE = $(SIM_TOOL) sim
+# One thread builds and one runs, and files that set no time unit get 1 ns.
+SIMULATE = $(SIM_TOOL) sim --threads 1 --build-threads 1 --timescale 1ns/1ps
 
 # Equivalence: $(EQUIVALENCE) JOB.yaml
 EQUIVALENCE = $(EQUIV_TOOL) --config
