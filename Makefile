@@ -237,3 +237,6 @@ scu_top-ir-early: flow/scu_top/bumps.toml $(BUILD)/scu_top/place.done $(scu_top_
 	    TILE_POWER=$(scu_top_VIEWS)/scu_tile_power.txt VSRC_DIR=$(BUILD)/scu_top/bumps \
 	    SUPPLY_VOLTS=$(scu_top_SUPPLY) $(LAYOUT_SHELL) flow/scu_top/ir_early.tcl > $(BUILD)/scu_top/ir_early.txt 2>&1
 	@grep '^Load\|^Drop' $(BUILD)/scu_top/ir_early.txt
+
+# Checks of the targets that sign-off does not measure
+include checks.mk

@@ -1,0 +1,74 @@
+# Checks of the targets that sign-off does not measure
+#
+#   make check-cells LEVEL=scu_tile         cell mix, hold buffers and utilization of the finished tile
+#   make check-cells LEVEL=scu_top          cell mix, hold buffers and tile channels of the finished top
+#   make check-cells LEVEL=... STAGE=place  the same at another stage (place, cts, route or final)
+#   make check-cells-cases                  the cell check on bad layouts, which must fail
+#
+# Each case file names on an "# expect:" line the failure it must cause.
+
+CHECKS_OUT := $(BUILD)/checks
+LEVEL ?= scu_tile
+STAGE ?= final
+
+.PHONY: check-cells check-cells-cases
+
+# Layouts of later stages as DEF
+# $(1) level, $(2) saved database, $(3) stage
+define stage_def
+$$($(1)_RESULTS)/$(2).def: $(BUILD)/$(1)/$(3).done
+	DB=$$($(1)_RESULTS)/$(2).odb DEF=$$@ $$(LAYOUT_SHELL) flow/common/write_def.tcl
+endef
+$(foreach level,scu_tile scu_top, \
+    $(eval $(call stage_def,$(level),4_cts,cts)) \
+    $(eval $(call stage_def,$(level),5_route,route)) \
+    $(eval $(call stage_def,$(level),6_final,final)))
+
+check_db_place := 3_place
+check_db_cts   := 4_cts
+check_db_route := 5_route
+check_db_final := 6_final
+check_kind_scu_tile := tile
+check_kind_scu_top  := top
+
+ifneq ($(filter check-cells,$(MAKECMDGOALS)),)
+ifeq ($(check_db_$(STAGE)),)
+$(error STAGE must be place, cts, route or final)
+endif
+ifeq ($(check_kind_$(LEVEL)),)
+$(error LEVEL must be scu_tile or scu_top)
+endif
+endif
+
+# Cell mix, hold buffers, utilization and channels
+check-cells: $($(LEVEL)_RESULTS)/$(check_db_$(STAGE)).def
+	python3 scripts/check_cells.py $< $(KIT_LEFS) $($(LEVEL)_EXTRA_LEFS) --level $(check_kind_$(LEVEL))
+
+# Run each case on its edited copy of a layout
+# $(1) case files, $(2) layout they edit, $(3) check command, which reads
+# $(CHECKS_OUT)/case.def
+define run_cases
+	@mkdir -p $(CHECKS_OUT)
+	@[ -n "$(strip $(1))" ] || { echo "no case files"; exit 1; }
+	@for case in $(1); do \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$expect" ] || { echo "$$case: no expected failure is named"; exit 1; }; \
+	    sed -f $$case $(2) > $(CHECKS_OUT)/case.def; \
+	    if cmp -s $(2) $(CHECKS_OUT)/case.def; then \
+	        echo "$$case: the case changes nothing"; exit 1; \
+	    fi; \
+	    if $(3) > $(CHECKS_OUT)/case.log 2>&1; then \
+	        echo "$$case: the check passed a bad layout"; exit 1; \
+	    fi; \
+	    if ! grep 'FAIL' $(CHECKS_OUT)/case.log | grep -qF "$$expect"; then \
+	        echo "$$case: the check failed, but not on '$$expect'"; grep 'FAIL' $(CHECKS_OUT)/case.log; exit 1; \
+	    fi; \
+	    echo "$$case: rejected"; grep 'FAIL' $(CHECKS_OUT)/case.log | grep -F "$$expect" | head -n 3; \
+	done
+endef
+
+check-cells-cases: $(scu_tile_PLACED).def $(scu_top_PLACED).def
+	$(call run_cases,$(wildcard tests/cases/check_cells_tile_*.sed),$(scu_tile_PLACED).def, \
+	    python3 scripts/check_cells.py $(CHECKS_OUT)/case.def $(KIT_LEFS) --level tile)
+	$(call run_cases,$(wildcard tests/cases/check_cells_top_*.sed),$(scu_top_PLACED).def, \
+	    python3 scripts/check_cells.py $(CHECKS_OUT)/case.def $(KIT_LEFS) $(scu_top_EXTRA_LEFS) --level top)
