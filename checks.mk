@@ -4,6 +4,8 @@
 #   make check-cells LEVEL=scu_top          cell mix, hold buffers and tile channels of the finished top
 #   make check-cells LEVEL=... STAGE=place  the same at another stage (place, cts, route or final)
 #   make check-cells-cases                  the cell check on bad layouts, which must fail
+#   make check-chains                       the 36 scan chains through the placed tile and top
+#   make check-chains-cases                 the chain check on bad layouts, which must fail
 #
 # Each case file names on an "# expect:" line the failure it must cause.
 
@@ -11,7 +13,7 @@ CHECKS_OUT := $(BUILD)/checks
 LEVEL ?= scu_tile
 STAGE ?= final
 
-.PHONY: check-cells check-cells-cases
+.PHONY: check-cells check-cells-cases check-chains check-chains-cases
 
 # Layouts of later stages as DEF
 # $(1) level, $(2) saved database, $(3) stage
@@ -72,3 +74,13 @@ check-cells-cases: $(scu_tile_PLACED).def $(scu_top_PLACED).def
 	    python3 scripts/check_cells.py $(CHECKS_OUT)/case.def $(KIT_LEFS) --level tile)
 	$(call run_cases,$(wildcard tests/cases/check_cells_top_*.sed),$(scu_top_PLACED).def, \
 	    python3 scripts/check_cells.py $(CHECKS_OUT)/case.def $(KIT_LEFS) $(scu_top_EXTRA_LEFS) --level top)
+
+# Scan chains of both levels
+check-chains: $(scu_tile_PLACED).def $(scu_top_PLACED).def
+	python3 scripts/check_chains.py $^ $(KIT_LEFS) $(scu_top_EXTRA_LEFS)
+
+check-chains-cases: $(scu_tile_PLACED).def $(scu_top_PLACED).def
+	$(call run_cases,$(wildcard tests/cases/check_chains_tile_*.sed),$(scu_tile_PLACED).def, \
+	    python3 scripts/check_chains.py $(CHECKS_OUT)/case.def $(scu_top_PLACED).def $(KIT_LEFS) $(scu_top_EXTRA_LEFS))
+	$(call run_cases,$(wildcard tests/cases/check_chains_top_*.sed),$(scu_top_PLACED).def, \
+	    python3 scripts/check_chains.py $(scu_tile_PLACED).def $(CHECKS_OUT)/case.def $(KIT_LEFS) $(scu_top_EXTRA_LEFS))
