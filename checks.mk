@@ -6,6 +6,8 @@
 #   make check-cells-cases                  the cell check on bad layouts, which must fail
 #   make check-chains                       the 36 scan chains through the placed tile and top
 #   make check-chains-cases                 the chain check on bad layouts, which must fail
+#   make check-xstart                       control outputs after both resets, from an unknown start
+#   make check-xstart-cases                 the same on RTL with a register left unreset, which must fail
 #
 # Each case file names on an "# expect:" line the failure it must cause.
 
@@ -13,7 +15,7 @@ CHECKS_OUT := $(BUILD)/checks
 LEVEL ?= scu_tile
 STAGE ?= final
 
-.PHONY: check-cells check-cells-cases check-chains check-chains-cases
+.PHONY: check-cells check-cells-cases check-chains check-chains-cases check-xstart check-xstart-cases
 
 # Layouts of later stages as DEF
 # $(1) level, $(2) saved database, $(3) stage
@@ -84,3 +86,33 @@ check-chains-cases: $(scu_tile_PLACED).def $(scu_top_PLACED).def
 	    python3 scripts/check_chains.py $(CHECKS_OUT)/case.def $(scu_top_PLACED).def $(KIT_LEFS) $(scu_top_EXTRA_LEFS))
 	$(call run_cases,$(wildcard tests/cases/check_chains_top_*.sed),$(scu_top_PLACED).def, \
 	    python3 scripts/check_chains.py $(scu_tile_PLACED).def $(CHECKS_OUT)/case.def $(KIT_LEFS) $(scu_top_EXTRA_LEFS))
+
+# Four-state start
+# $(1) folder of the RTL, $(2) run folder. The simulator's exit status does
+# not tell a failing bench, so the log's verdict is read.
+XSTART_OUT := $(BUILD)/xstart
+define run_xstart
+	mkdir -p $(2); \
+	ls tb/models/*.sv $(1)/*.sv tb/xstart_tb.sv > $(2)/files.f; \
+	$(SIMULATE) -f $(2)/files.f --top xstart_tb 2>&1 | tee $(2)/run.log | grep '^xstart\|^BENCH'; \
+	grep -qx 'BENCH PASS' $(2)/run.log && ! grep -q 'BENCH FAIL' $(2)/run.log
+endef
+
+check-xstart:
+	@$(call run_xstart,rtl,$(XSTART_OUT)/rtl)
+
+check-xstart-cases:
+	@for case in tests/cases/xstart_*.patch; do \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$expect" ] || { echo "$$case: no expected failure is named"; exit 1; }; \
+	    copy=$(XSTART_OUT)/$$(basename $$case .patch); \
+	    rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/rtl; \
+	    patch -s -p1 -d $$copy < $$case || { echo "$$case: does not apply"; exit 1; }; \
+	    if ($(call run_xstart,$$copy/rtl,$$copy)) > /dev/null; then \
+	        echo "$$case: the bench passed a bad design"; exit 1; \
+	    fi; \
+	    if ! grep 'BENCH FAIL' $$copy/run.log | grep -qF "$$expect"; then \
+	        echo "$$case: the bench failed, but not on '$$expect'"; tail -n 5 $$copy/run.log; exit 1; \
+	    fi; \
+	    echo "$$case: rejected"; grep 'BENCH FAIL' $$copy/run.log | head -n 3; \
+	done
