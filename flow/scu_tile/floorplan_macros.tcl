@@ -37,11 +37,14 @@ set row_bottom [expr {floor(($core_top - $macro_height) / $grid) * $grid}]
 # buffer 1 faces west. The pairs stand back to back, so the width that the
 # macros leave goes to the channels between each pair's pins, which hold
 # the buffer select and the read register bits of that byte group.
+# Neighbouring pairs keep the M4 spacing of a wide shape apart, since each
+# macro blocks M4 over its whole area and has its supply pins at its edge.
 set site 0.054
+set clearance 0.072
 set pair_pitch [expr {$core_width / 4.0}]
 for {set j 0} {$j < 4} {incr j} {
-    set pair_left [expr {$core_left + $j * $pair_pitch}]
-    set pair_right [expr {$core_left + ($j + 1) * $pair_pitch}]
+    set pair_left [expr {$core_left + $j * $pair_pitch + ($j > 0 ? $clearance / 2 : 0)}]
+    set pair_right [expr {$core_left + ($j + 1) * $pair_pitch - ($j < 3 ? $clearance / 2 : 0)}]
     set west_x [expr {$core_left + ceil(($pair_left - $core_left) / $site - 1e-6) * $site}]
     set east_x [expr {$core_left + floor(($pair_right - $macro_width - $core_left) / $site + 1e-6) * $site}]
     place_macro -macro_name [[dict get $macros 0 $j] getName] -location [list $west_x $row_bottom] -orientation MY
