@@ -14,3 +14,10 @@ source [file join [file dirname [info script]] scu_tile_func.sdc]
 # only the reset gates of the handshake outputs, which the resets' own
 # bounds cover.
 set_max_delay [expr {2 * $core_period}] -from [get_ports {test_mode scan_en}] -to [all_registers -data_pins]
+
+# Crossings in shift mode
+# Shift mode clocks both trees from one pin, so there the crossings between
+# clk and ring_clk keep their hold checks. Check them here too, so that the
+# tree builder and hold repair see those paths.
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
