@@ -5,6 +5,11 @@
 #   make scu_tile-place-image    picture of the placed tile
 #   make check-floorplan         the placed tile against the floorplan targets
 #   make check-floorplan-cases   the same check on bad floorplans, which must fail
+#   make scu_tile-final          clock tree, routing, fill and GDS of the tile
+#   make scu_tile-grt            global routes of the tile's clock tree stage, to judge before routing
+#   make scu_tile-STAGE-figures  slack, clocks and area of the tile at cts, grt, route or final
+#   make scu_tile-route-image    picture of the routed tile
+#   make scu_tile-views          abstract and timing models of the finished tile for the top
 #
 # Stages are synth, floorplan, place, cts, route and final, each with a
 # target LEVEL-STAGE. A stage is redone only when the content of what it
@@ -97,7 +102,7 @@ $(BUILD)/$(1)/$(2).sum: $(BUILD)/$(1)/$(3).done FORCE
 	    $(wildcard flow/$(1)/$(2)_*.tcl flow/common/$(2)_*.tcl))
 
 $(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).sum
-	$$($(1)_FLOW) do-$(if $(filter final,$(2)),finish,$(2))
+	$$($(1)_FLOW) do-$(if $(filter final,$(2)),finish do-gds,$(2))
 	touch $$@
 
 endef
@@ -137,6 +142,84 @@ check-floorplan-cases: $(scu_tile_PLACED).def
 	    fi; \
 	    echo "$$case: rejected"; grep '  FAIL' $(BUILD)/scu_tile/case.log; \
 	done
+
+# Corners of the tile's figures and views
+scu_tile_CORNERS      := slow typical fast
+scu_tile_LIBS_slow    := $(SLOW_LIBS)
+scu_tile_LIBS_typical := $(call kit_libs,TT) $(SRAM_LIB)
+scu_tile_LIBS_fast    := $(call kit_libs,FF) $(SRAM_LIB)
+
+# Global routes of the tile, ahead of detailed routing
+.PHONY: scu_tile-grt
+scu_tile-grt: $(scu_tile_RESULTS)/5_1_grt.odb
+
+$(scu_tile_RESULTS)/5_1_grt.odb: $(BUILD)/scu_tile/cts.done
+	$(scu_tile_FLOW) do-5_1_grt
+
+# Stage figures
+# Each mode is timed at each corner in a session of its own: the clock tree
+# by placement estimates, global routes by their own estimates, routed
+# stages by extraction. Overflow, router violations and antennas come from
+# the stage's logs.
+scu_tile_FIGURES_DB_cts   := 4_cts
+scu_tile_FIGURES_DB_grt   := 5_1_grt
+scu_tile_FIGURES_DB_route := 5_route
+scu_tile_FIGURES_DB_final := 6_final
+scu_tile_PARASITICS_cts   := placement
+scu_tile_PARASITICS_grt   := global
+scu_tile_PARASITICS_route := extract
+scu_tile_PARASITICS_final := extract
+scu_tile_LOGS    := $(BUILD)/scu_tile/logs/asap7/scu_tile/base
+scu_tile_REPORTS := $(BUILD)/scu_tile/reports/asap7/scu_tile/base
+
+scu_tile_FIGURES := $(foreach stage,cts grt route final,scu_tile-$(stage)-figures)
+.PHONY: $(scu_tile_FIGURES)
+scu_tile-cts-figures: $(BUILD)/scu_tile/cts.done
+scu_tile-grt-figures: $(scu_tile_RESULTS)/5_1_grt.odb
+scu_tile-route-figures: $(BUILD)/scu_tile/route.done
+scu_tile-final-figures: $(BUILD)/scu_tile/final.done
+$(scu_tile_FIGURES): scu_tile-%-figures:
+	@mkdir -p $(BUILD)/scu_tile/figures_$*
+	@for mode in $(scu_tile_MODES); do for corner in $(scu_tile_CORNERS); do \
+	    DB=$(scu_tile_RESULTS)/$(scu_tile_FIGURES_DB_$*).odb SDC=constraints/scu_tile_$$mode.sdc \
+	    LIBS="$(scu_tile_LIBS_$$corner)" MODE=$$mode CORNER=$$corner PARASITICS=$(scu_tile_PARASITICS_$*) \
+	    $(LAYOUT_SHELL) flow/common/report_stage.tcl > $(BUILD)/scu_tile/figures_$*/$${mode}_$$corner.txt 2>&1; \
+	done; done
+	@{ grep -h '^setup\|^hold ' $(BUILD)/scu_tile/figures_$*/*.txt; \
+	   grep -h '^clock\|^macros\|^slew' $(BUILD)/scu_tile/figures_$*/*.txt; \
+	   grep -h '^cells\|^holdbuf' $(BUILD)/scu_tile/figures_$*/func_slow.txt; \
+	   grep -h 'GRT-9038\|GRT-9010\|GRT-0752' $(scu_tile_LOGS)/5_1_grt.log 2>/dev/null | tail -3; \
+	   grep -h 'Number of violations\|violations are left' $(scu_tile_LOGS)/5_2_route.log 2>/dev/null | tail -1; \
+	   grep -h 'net violations\|pin violations' $(scu_tile_REPORTS)/drt_antennas.log $(scu_tile_LOGS)/5_2_route.log \
+	       2>/dev/null | tail -2; \
+	} | tee $(BUILD)/scu_tile/figures_$*.txt
+
+# Routed tile: picture
+scu_tile_ROUTED := $(scu_tile_RESULTS)/6_final
+.PHONY: scu_tile-route-image
+scu_tile-route-image: $(BUILD)/scu_tile/final.done
+	DEF=$(scu_tile_ROUTED).def LEFS="$(KIT_LEFS)" PNG=$(CURDIR)/doc/images/scu_tile_route.png \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/common/save_route_image.tcl
+	magick doc/images/scu_tile_route.png -colors 32 doc/images/scu_tile_route.png
+
+# Views for the top, from the finished tile, one session for each corner
+# The models are written from the functional constraints without their
+# driving cells, which the top's own cells replace.
+scu_tile_VIEWS := $(BUILD)/scu_tile/views
+.PHONY: scu_tile-views
+scu_tile-views: $(scu_tile_VIEWS)/scu_tile.lef
+
+$(scu_tile_VIEWS)/scu_tile.lef: $(BUILD)/scu_tile/final.done flow/scu_tile/views.tcl constraints/scu_tile_func.sdc
+	@mkdir -p $(scu_tile_VIEWS)
+	grep -v '^set_driving_cell' constraints/scu_tile_func.sdc > $(scu_tile_VIEWS)/scu_tile_views.sdc
+	for corner in $(scu_tile_CORNERS); do \
+	    VIEWS=$(scu_tile_VIEWS) DB=$(scu_tile_ROUTED).odb SPEF=$(scu_tile_ROUTED).spef \
+	    SDC=$(scu_tile_VIEWS)/scu_tile_views.sdc CORNER=$$corner LIBS="$(scu_tile_LIBS_$$corner)" \
+	    $(LAYOUT_SHELL) flow/scu_tile/views.tcl > $(scu_tile_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+	@grep -h '^Tile' $(scu_tile_VIEWS)/*.log
+
+$(foreach corner,$(scu_tile_CORNERS),$(scu_tile_VIEWS)/scu_tile_$(corner).lib): $(scu_tile_VIEWS)/scu_tile.lef
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
