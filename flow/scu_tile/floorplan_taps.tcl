@@ -11,10 +11,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Remove the rows in the sliver above the macro row
+# Remove the rows that reach above the macro row
 # Those rows would run over the macros' whole width, far from any logic.
+# A row that ends at the die's north edge would also put half its rail
+# outside the die, since the core meets that edge.
 foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] >= $macro_top} {
+    if {[[$row getBBox] yMax] > $macro_top} {
         odb::dbRow_destroy $row
     }
 }
