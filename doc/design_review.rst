@@ -25,7 +25,7 @@ their ``+test=`` argument.
      - High
      - A context starts block b + 8 only after block b's bitmap has left
        the reorder buffer, so bitmap credits throttle the scan.
-     - ``backpressure``, ``skew``
+     - ``hold``, ``skew``
    * - R2
      - Returning a buffer credit after the page's last read added the
        credit round trip to every page, about 261 cycles a page or 15.7
@@ -44,7 +44,7 @@ their ``+test=`` argument.
      - Tag and mask go to a staging register, the count write pushes the
        whole descriptor, the response says accepted or refused, and
        ``DESC_FREE`` gives the free entries.
-     - ``descriptors``, ``reset_core``
+     - ``desc_fifo``, ``core_reset``
    * - R4
      - ``rst_n`` fell just after an edge while ``ingress_ready`` was high.
        The synchronous reset acted two edges later, and the memory
@@ -52,7 +52,7 @@ their ``+test=`` argument.
      - Medium
      - Each port's handshake outputs are gated by the reset synchronizer's
        asynchronously asserted output.
-     - ``reset_core``, ``reset_ring``, ``reset_both``
+     - ``core_reset``, ``ring_reset``, ``both_resets``
    * - R5
      - The low half of a match count read 0xFFFF_FFC0, and 64 matches came
        before the high read, so the host built a value 2^32 too high. A
@@ -104,7 +104,7 @@ their ``+test=`` argument.
      - The credit leaves 10 cycles after the last block's first read, and
        the top takes at least 3 cycles to the next write, so the last read
        comes first.
-     - ``backpressure``, RTL assertion that no macro is read and written
+     - ``hold``, RTL assertion that no macro is read and written
        in one cycle
    * - R11
      - A commit switched the query while the last blocks of one page and
@@ -123,7 +123,7 @@ their ``+test=`` argument.
      - High
      - A no-read block counts as started only when it takes its reorder
        entry, and every started block keeps its own count.
-     - ``descriptors`` (short pages under held results)
+     - ``desc_fifo`` (short pages under held results)
    * - R13
      - The shift clock divider could power up in any of four states, and
        no port showed its phase, so the tester could not know when a chain
@@ -140,7 +140,7 @@ their ``+test=`` argument.
      - Each crossing side brings the other reset in through a synchronizer
        on assertion too, stops at once, and clears its half only after the
        other side has stopped.
-     - ``reset_ring``, ``reset_core``
+     - ``ring_reset``, ``core_reset``
    * - R15
      - The distributor committed to a page for a tile before BIST raised
        ``load_hold``, and the first word came 1,000 cycles later, while the
