@@ -40,5 +40,10 @@ ci-early: $(scu_tile_PLACED).def $(scu_top_PLACED).def
 	    [ $$status -eq 0 ] || exit $$status; \
 	done
 
-# Floorplan and scan targets, and the check's own failure cases
-ci-checks: check-floorplan check-floorplan-cases
+# Floorplan, scan and cell targets, the four-state start, and each check's
+# own failure cases
+ci-checks: check-floorplan check-floorplan-cases check-chains check-chains-cases check-cells-cases \
+    check-xstart check-xstart-cases
+	@echo "ci: cell mix of the placed levels"
+	$(MAKE) --no-print-directory check-cells LEVEL=scu_tile STAGE=place
+	$(MAKE) --no-print-directory check-cells LEVEL=scu_top STAGE=place
