@@ -27,6 +27,8 @@ Levels and names
      - ``scu_tile``, instances ``u_tile_0`` to ``u_tile_7``
    * - Sizing parameter
      - ``LANES`` on ``scu_tile`` (accepted range 32 to 64; 64 is built)
+   * - Reorder depth parameter
+     - ``ROB_DEPTH`` on ``scu_tile`` (default 16, never overridden)
    * - Modes
      - ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift`` (both 1)
    * - Functional clocks
@@ -58,7 +60,7 @@ byte of the four bounds. For each code and bound the lane keeps an equal
 bit and a less-than bit. When no code of the block is still equal to a bound
 of an enabled predicate, the block's remaining columns are skipped. A block
 ends after column 3 or after a skip, and its match bitmap is evaluated from
-the final masks. Blocks end out of order, so an eight-entry reorder buffer
+the final masks. Blocks end out of order, so a 16-entry reorder buffer
 restores block order before the bitmap link to the top.
 
 The merge lands each tile's bitmaps in a two-entry FIFO, returns a bitmap
@@ -122,12 +124,14 @@ per cycle for each tile. The specification's floor is 15.2.
 Reorder depth
 -------------
 
-A context may start block ``b + 8`` only after block ``b``'s bitmap has left
-the reorder buffer, so a slow bitmap link stalls the scan instead of
+A context may start block ``b + ROB_DEPTH`` only after block ``b``'s bitmap
+has left the reorder buffer, so a slow bitmap link stalls the scan instead of
 overwriting a bitmap. Eight entries cover the four contexts in flight and
 four more blocks that can end early by skipping, which is enough for a tile
 that skips after column 0 to keep one block per cycle while the link keeps
-up.
+up. The tile has 16. The other eight let a tile that skips fast run further
+ahead of a slower tile in the same mask, or of a held result bus, before its
+scan stalls, and they bring the tile's flop count to the top's (see Scan).
 
 Clocks
 ------
@@ -235,8 +239,8 @@ within 5%. The plan's budget is:
    * - Load register (data, tag, count)
      - 542
      -
-   * - Reorder buffer (8 x 64 and state)
-     - 530
+   * - Reorder buffer (16 x 64 and state)
+     - 1,050
      -
    * - Address generator, BIST, bitmap link, pipeline tags
      - 300
@@ -266,7 +270,8 @@ within 5%. The plan's budget is:
 The landing FIFO depth (two or more), the output skid depth (one or two
 words) and the reorder depth (eight or more) are set from the first
 synthesis's counts, each within its useful range, so that the two counts
-agree.
+agree. With eight reorder entries a tile had 4,529 flops against the top's
+5,210, 13% apart. With 16 it has 5,057, 3% below the top.
 
 Floorplan
 ---------

@@ -1,7 +1,7 @@
 // Address generator and block contexts
 
 module scu_addr_gen #(
-    parameter int ROB_DEPTH = 8,
+    parameter int ROB_DEPTH = 16,
     localparam int SlotWidth = $clog2(ROB_DEPTH)
 ) (
     input  logic                 clk,

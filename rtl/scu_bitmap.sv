@@ -2,7 +2,7 @@
 
 module scu_bitmap #(
     parameter int LANES          = 64,
-    parameter int ROB_DEPTH      = 8,
+    parameter int ROB_DEPTH      = 16,
     parameter int BITMAP_CREDITS = 2,
     localparam int SlotWidth     = $clog2(ROB_DEPTH)
 ) (

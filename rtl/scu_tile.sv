@@ -1,7 +1,8 @@
 // Scan tile
 
 module scu_tile #(
-    parameter int LANES = 64
+    parameter int LANES     = 64,
+    parameter int ROB_DEPTH = 16
 ) (
     input  logic         clk,
     input  logic         ring_clk,
@@ -35,8 +36,7 @@ module scu_tile #(
     output logic [3:0]   scan_out
 );
 
-    localparam int RobDepth  = 8;
-    localparam int SlotWidth = $clog2(RobDepth);
+    localparam int SlotWidth = $clog2(ROB_DEPTH);
 
     logic core_rst_n;
     logic ring_core_rst_n;
@@ -148,7 +148,7 @@ module scu_tile #(
     );
 
     scu_addr_gen #(
-        .ROB_DEPTH (RobDepth)
+        .ROB_DEPTH (ROB_DEPTH)
     ) u_addr_gen (
         .clk            (clk),
         .rst_n          (core_rst_n),
@@ -208,7 +208,7 @@ module scu_tile #(
 
     scu_bitmap #(
         .LANES          (LANES),
-        .ROB_DEPTH      (RobDepth),
+        .ROB_DEPTH      (ROB_DEPTH),
         .BITMAP_CREDITS (2)
     ) u_bitmap (
         .clk              (clk),
