@@ -31,7 +31,8 @@ module scu_test_clock (
     assign phase[2] = ~johnson[0];
     assign phase[3] = ~johnson[1];
 
-    assign scan_clk_out = phase[0];
+    // Hold scan_clk_out low outside shift mode
+    assign scan_clk_out = phase[0] & test_mode;
 
     // Select each group's core and ring clocks
     for (genvar g = 0; g < 4; g++) begin : gen_group

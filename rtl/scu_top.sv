@@ -85,7 +85,9 @@ module scu_top (
     logic [7:0]       merge_bitmap_credit;
     logic [8:0]       ring_valid;
     logic [8:0][47:0] ring_flit;
+    logic [7:0][3:0]  tile_scan_in;
     logic [7:0][3:0]  tile_scan_out;
+    logic [3:0]       top_chain_end;
 
     logic [7:0][47:0] count_hold;
     logic             count_request;
@@ -268,7 +270,7 @@ module scu_top (
         .ring_out_flit  (ring_flit[1]),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[7:4]),
+        .scan_in        (tile_scan_in[0]),
         .scan_out       (tile_scan_out[0])
     );
 
@@ -295,7 +297,7 @@ module scu_top (
         .ring_out_flit  (ring_flit[2]),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[11:8]),
+        .scan_in        (tile_scan_in[1]),
         .scan_out       (tile_scan_out[1])
     );
 
@@ -322,7 +324,7 @@ module scu_top (
         .ring_out_flit  (ring_flit[3]),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[15:12]),
+        .scan_in        (tile_scan_in[2]),
         .scan_out       (tile_scan_out[2])
     );
 
@@ -349,7 +351,7 @@ module scu_top (
         .ring_out_flit  (ring_flit[4]),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[19:16]),
+        .scan_in        (tile_scan_in[3]),
         .scan_out       (tile_scan_out[3])
     );
 
@@ -376,7 +378,7 @@ module scu_top (
         .ring_out_flit  (ring_flit[5]),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[23:20]),
+        .scan_in        (tile_scan_in[4]),
         .scan_out       (tile_scan_out[4])
     );
 
@@ -403,7 +405,7 @@ module scu_top (
         .ring_out_flit  (ring_flit[6]),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[27:24]),
+        .scan_in        (tile_scan_in[5]),
         .scan_out       (tile_scan_out[5])
     );
 
@@ -430,7 +432,7 @@ module scu_top (
         .ring_out_flit  (ring_flit[7]),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[31:28]),
+        .scan_in        (tile_scan_in[6]),
         .scan_out       (tile_scan_out[6])
     );
 
@@ -457,11 +459,28 @@ module scu_top (
         .ring_out_flit  (ring_flit[8]),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[35:32]),
+        .scan_in        (tile_scan_in[7]),
         .scan_out       (tile_scan_out[7])
     );
 
-    // Leave the top's own chains to the scan stitching
-    assign scan_out = {tile_scan_out, 4'b0000};
+    // Pass the tiles' chains only in shift mode
+    assign tile_scan_in   = scan_in[35:4] & {32{scan_en}};
+    assign scan_out[35:4] = tile_scan_out & {32{scan_en}};
+
+    // Gate the ends of the top's own chains
+    // The chain ends are tied low until the layout's stitch drives pin A1 of
+    // each gate, so the gates are kit cells that synthesis keeps. The AND-OR
+    // cell with its second pair low serves as the AND.
+    assign top_chain_end = '0;
+
+    for (genvar k = 0; k < 4; k++) begin : gen_top_chain
+        AO22x2_ASAP7_75t_R u_scan_out_gate (
+            .A1 (top_chain_end[k]),
+            .A2 (scan_en),
+            .B1 (1'b0),
+            .B2 (1'b0),
+            .Y  (scan_out[k])
+        );
+    end
 
 endmodule
