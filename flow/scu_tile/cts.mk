@@ -13,12 +13,16 @@ export CTS_BUF_LIST = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 export PRE_CTS_TCL  = $(TILE_FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts_repair.tcl
 
-# Timing repair after the tree, against the flow's constraints read again
+# Repair after the tree, against the flow's constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export TILE_SDC = $(PROJECT_DIR)/constraints/scu_tile_flow.sdc
 
-# Hold is repaired at both corners with some margin for the extracted run
-export HOLD_SLACK_MARGIN = 10
+# Hold margin, in ps, for repair after the tree and after global routing
+# The global-route estimate of hold came within 1 ps of sign-off's at the
+# fast corner, so 5 ps covers that and the few ps that flat timing at the
+# top can lose. A 10 ps margin added 380 buffers (28 um2) for paths that
+# already met by 2 to 10 ps.
+export HOLD_SLACK_MARGIN = 5
 
 # SRAM clock buffers
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL

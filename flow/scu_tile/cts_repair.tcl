@@ -173,7 +173,10 @@ foreach corner $::env(CORNERS) {
     report_clock_latency -clock clk -corner $corner
 }
 
-# Repair setup and hold at both corners, then legalize
-repair_timing_helper
+# Repair hold at both corners, then legalize
+# Setup is left to the repair after global routing, with better parasitics.
+# Here one endpoint missed it, and its repair resized 8,879 cells for 45 um2
+# that the tile's outline does not spare.
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
