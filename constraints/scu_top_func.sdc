@@ -76,6 +76,22 @@ set_max_delay 666.67 -ignore_clock_latency -from [get_ports rst_n] -to [get_port
 set_max_delay 2666.67 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# Stop B gates the far tiles' load_valid, load_start and bitmap_credit with the
+# synchronized core reset, so that they close as rst_n falls. Its own link
+# registers leave reset one cycle after that synchronizer, so when the
+# synchronizer releases, the gates' other inputs are still low for a cycle.
+# The release therefore has two core periods to reach the far tiles.
+set core_reset_release [get_cells {u_core_reset.stage[1]*}]
+set far_link_names {}
+foreach tile {2 3 4 5} {
+    foreach pin {load_valid load_start bitmap_credit} {
+        lappend far_link_names u_tile_$tile/$pin
+    }
+}
+set far_link_inputs [get_pins $far_link_names]
+set_multicycle_path 2 -setup -from $core_reset_release -to $far_link_inputs
+set_multicycle_path 1 -hold -from $core_reset_release -to $far_link_inputs
+
 # ring_rst_n must close ring_out_valid within the ring cycle in which it falls
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 8000 -ignore_clock_latency -from [get_ports ring_rst_n]

@@ -32,13 +32,22 @@ module scu_spine_stop (
     output logic [3:0]       bitmap_credit
 );
 
+    logic             rst_n_q;
     logic [3:0]       load_valid_q;
     logic [3:0]       load_start_q;
     logic [3:0]       bitmap_credit_q;
 
+    // Copy the core reset at the stop
+    // The synchronized reset reaches the stop from the spine's west end, too far
+    // for one cycle with the stop's whole fanout behind it, so the stop's own
+    // registers take it from this copy and leave reset one cycle later.
+    always_ff @(posedge clk) begin
+        rst_n_q <= rst_n;
+    end
+
     // Stage the load links towards the tiles
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             load_valid_q <= '0;
             load_start_q <= '0;
             load_data    <= '0;
@@ -55,7 +64,7 @@ module scu_spine_stop (
 
     // Stage the returns from the tiles
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             load_credit     <= '0;
             load_hold       <= '0;
             bitmap_valid    <= '0;
@@ -73,6 +82,10 @@ module scu_spine_stop (
     end
 
     // Close the tile handshakes as soon as the reset asserts
+    // The gates take the synchronizer's output itself, so they close in the
+    // cycle in which rst_n falls. Its release reaches them while the link
+    // registers are still held by rst_n_q, so the constraints give that path
+    // two cycles.
     assign load_valid    = load_valid_q & {4{rst_n}};
     assign load_start    = load_start_q & {4{rst_n}};
     assign bitmap_credit = bitmap_credit_q & {4{rst_n}};
