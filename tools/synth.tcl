@@ -38,7 +38,9 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 read_rtl -top $design {*}$boxes {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Keep the inner stages for the equivalence check
+# They guide its register pairing and leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $reports/stages
 
 # Write the netlist and the figures
 write_netlist $::env(SYNTH_NETLIST)

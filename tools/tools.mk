@@ -30,5 +30,13 @@ LAYOUT_SHELL = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 # One thread builds and one runs, and files that set no time unit get 1 ns.
 SIMULATE = $(SIM_TOOL) sim --threads 1 --build-threads 1 --timescale 1ns/1ps
 
-# Equivalence: $(EQUIVALENCE) JOB.yaml
-EQUIVALENCE = $(EQUIV_TOOL) --config
+# Equivalence
+# tools/equiv.sh takes its inputs from the environment: EQUIV_TOP, EQUIV_RTL,
+# EQUIV_NETLIST, EQUIV_LIBS, EQUIV_CLOCKS, EQUIV_STAGES (the synthesis
+# stages, under SYNTH_REPORTS/stages), EQUIV_DIR (its working folder),
+# EQUIV_BUDGET (seconds) and THREADS, and if needed EQUIV_BLACKBOXES,
+# EQUIV_HOLD (inputs held, as scan_en=0), EQUIV_REMOVE_PORTS (outputs left
+# out on both sides) and EQUIV_X (any, where an x of the RTL may take any
+# value). It ends with a PASS or FAIL line, and fails unless the proof is
+# complete.
+EQUIVALENCE = EQUIV_TOOL=$(EQUIV_TOOL) REF_TOOL=$(SYNTH_TOOL) $(TOOLS_DIR)/equiv.sh
