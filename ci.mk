@@ -9,8 +9,8 @@
 CI_OUT := $(BUILD)/ci
 CI_LEVELS := scu_tile scu_top
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks
-ci: ci-function ci-flow ci-early ci-checks
+.PHONY: ci ci-function ci-flow ci-early ci-checks ci-equivalence
+ci: ci-function ci-flow ci-early ci-checks ci-equivalence
 
 # Bench, design and mutant checks of each level
 ci-function:
@@ -47,3 +47,7 @@ ci-checks: check-floorplan check-floorplan-cases check-chains check-chains-cases
 	@echo "ci: cell mix of the placed levels"
 	$(MAKE) --no-print-directory check-cells LEVEL=scu_tile STAGE=place
 	$(MAKE) --no-print-directory check-cells LEVEL=scu_top STAGE=place
+
+# Last netlist of each level against the RTL, and the check's own failure
+# cases
+ci-equivalence: scu_tile-equiv scu_top-equiv equiv-cases
