@@ -326,3 +326,6 @@ include checks.mk
 
 # Equivalence of the last netlist with the RTL
 include equiv.mk
+
+# Continuous integration targets
+include ci.mk
