@@ -112,6 +112,10 @@ module scu_merge #(
     logic                      count_freeze;
 
     // Land each tile's bitmaps in block order
+    // The entry under the write pointer is free unless the FIFO is full, so it
+    // takes the link on every such cycle and bitmap_valid only moves the
+    // pointer. A far tile's valid comes from stop B across the spine, and as an
+    // enable it would fan out to every bit of the entries.
     for (genvar t = 0; t < 8; t++) begin : gen_landing
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -122,8 +126,10 @@ module scu_merge #(
                     landing[t][d] <= '0;
                 end
             end else begin
-                if (bitmap_valid[t]) begin
+                if (landing_used[t] != LandingUsed'(LANDING_DEPTH)) begin
                     landing[t][landing_write[t]] <= {bitmap_block[t], bitmap_data[t]};
+                end
+                if (bitmap_valid[t]) begin
                     if (landing_write[t] == LandingPointer'(LANDING_DEPTH - 1)) begin
                         landing_write[t] <= '0;
                     end else begin
