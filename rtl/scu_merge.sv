@@ -43,29 +43,21 @@ module scu_merge #(
     // core cycles, so 12 bits hold 63 cycles of full-rate popcounts.
     localparam int PendingWidth   = 12;
 
-    // Popcount of one tile slot, as a balanced adder tree
-    function automatic logic [6:0] popcount(input logic [63:0] bits);
-        logic [1:0] sum2 [32];
-        logic [2:0] sum4 [16];
-        logic [3:0] sum8 [8];
-        logic [4:0] sum16 [4];
-        logic [5:0] sum32 [2];
-        for (int i = 0; i < 32; i++) begin
+    // Popcount of one quarter of a tile slot, as a balanced adder tree
+    function automatic logic [4:0] quarter_popcount(input logic [15:0] bits);
+        logic [1:0] sum2 [8];
+        logic [2:0] sum4 [4];
+        logic [3:0] sum8 [2];
+        for (int i = 0; i < 8; i++) begin
             sum2[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i+1]};
         end
-        for (int i = 0; i < 16; i++) begin
+        for (int i = 0; i < 4; i++) begin
             sum4[i] = {1'b0, sum2[2*i]} + {1'b0, sum2[2*i+1]};
         end
-        for (int i = 0; i < 8; i++) begin
+        for (int i = 0; i < 2; i++) begin
             sum8[i] = {1'b0, sum4[2*i]} + {1'b0, sum4[2*i+1]};
         end
-        for (int i = 0; i < 4; i++) begin
-            sum16[i] = {1'b0, sum8[2*i]} + {1'b0, sum8[2*i+1]};
-        end
-        for (int i = 0; i < 2; i++) begin
-            sum32[i] = {1'b0, sum16[2*i]} + {1'b0, sum16[2*i+1]};
-        end
-        return {1'b0, sum32[0]} + {1'b0, sum32[1]};
+        return {1'b0, sum8[0]} + {1'b0, sum8[1]};
     endfunction
 
     logic [69:0]               landing       [8][LANDING_DEPTH];
@@ -101,6 +93,8 @@ module scu_merge #(
     logic [WordWidth-1:0]      output_word;
     logic                      output_free;
     logic                      taken;
+    logic                      taken_q;
+    logic [4:0]                quarter_ones [8][4];
 
     logic [6:0]                taken_ones [8];
     logic [PendingWidth-1:0]   pending [8];
@@ -263,17 +257,30 @@ module scu_merge #(
     assign result_mask  = output_word[519:512];
     assign result_data  = output_word[511:0];
 
-    // Count the matches of every taken word, one stage for the popcount
+    // Count the matches of every taken word in two stages
+    // The first stage counts each quarter of every slot of the output register
+    // on every cycle, close to that register, and the second adds the quarters
+    // of a word that was taken. A full 64-bit popcount behind the output
+    // register does not fit in one cycle.
     assign taken = result_valid & result_ready;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            taken_q <= 1'b0;
             for (int t = 0; t < 8; t++) begin
+                for (int q = 0; q < 4; q++) begin
+                    quarter_ones[t][q] <= '0;
+                end
                 taken_ones[t] <= '0;
             end
         end else begin
+            taken_q <= taken;
             for (int t = 0; t < 8; t++) begin
-                taken_ones[t] <= taken ? popcount(output_word[64*t +: 64]) : 7'd0;
+                for (int q = 0; q < 4; q++) begin
+                    quarter_ones[t][q] <= quarter_popcount(output_word[64*t + 16*q +: 16]);
+                end
+                taken_ones[t] <= taken_q ? 7'(quarter_ones[t][0]) + 7'(quarter_ones[t][1])
+                                         + 7'(quarter_ones[t][2]) + 7'(quarter_ones[t][3]) : 7'd0;
             end
         end
     end
