@@ -98,6 +98,16 @@ Each stage leaves at least 150 ps of the 626 ps that remain after the
 ready exactly when its context's next slot comes round, and a block never
 waits for its own decision.
 
+Cycle 3 starts from registers that every lane reads: the select of the
+context being updated, the column-0 flag and the four bound bytes. The
+evaluation of a finished block, two cycles later, selects that block's
+context from the mask banks of all 64 lanes before the reorder write. The
+update and evaluation selects are kept in one copy for each 16-lane group,
+loaded in the cycle before, so a copy drives only its own group, and the
+bank clock gates have a copy of their own. The bound bytes stay single,
+because a copy for each group still drives about 64 compare inputs and
+placement showed no gain from it.
+
 Throughput
 ----------
 
@@ -270,8 +280,9 @@ within 5%. The plan's budget is:
 The landing FIFO depth (two or more), the output skid depth (one or two
 words) and the reorder depth (eight or more) are set from the first
 synthesis's counts, each within its useful range, so that the two counts
-agree. With eight reorder entries a tile had 4,529 flops against the top's
-5,210, 13% apart. With 16 it has 5,057, 3% below the top.
+agree. Synthesis counts 4,528 flops in a tile with eight reorder entries,
+14% below the top's 5,257. With 16 entries and the per-group select copies
+of the skip loop the tile has 5,089, 3% below the top.
 
 Floorplan
 ---------

@@ -16,12 +16,13 @@ module scu_addr_gen #(
     input  logic                 skip_en,
     input  logic                 commit_waiting,
     input  logic                 march,
-    // lane array
+    // lane array, with one copy of each select for every group of lanes
     input  logic [3:0]           group_equal,
     output logic [1:0]           read_column,
-    output logic                 update_valid,
-    output logic [1:0]           update_context,
-    output logic [1:0]           update_column,
+    output logic [3:0]           update_gate,
+    output logic [3:0][3:0]      update_select,
+    output logic [3:0]           update_first,
+    output logic [3:0][3:0]      eval_select,
     // page buffer read port
     output logic                 read_valid,
     output logic                 read_buffer,
@@ -32,7 +33,6 @@ module scu_addr_gen #(
     input  logic [SlotWidth-1:0] rob_slot,
     output logic                 block_alloc,
     output logic                 eval_valid,
-    output logic [1:0]           eval_context,
     output logic [SlotWidth-1:0] eval_slot,
     output logic [6:0]           eval_lanes,
     // page events and idle states
@@ -71,6 +71,8 @@ module scu_addr_gen #(
     logic       fetch_valid;
     logic [1:0] fetch_context;
     logic [1:0] fetch_column;
+    logic [3:0] fetch_select;
+    logic [3:0] turn_select;
 
     logic [CreditDelay-1:0] credit_delay;
 
@@ -180,38 +182,50 @@ module scu_addr_gen #(
     end
 
     // Carry the read's tags to the lanes
+    // The update selects are decoded a cycle early and registered once for the
+    // clock gates and once for each group of 16 lanes. A single register had to
+    // drive all 64 lanes through a deep buffer tree at the start of the update
+    // cycle, which was the tile's worst path.
+    assign fetch_select = {4{fetch_valid}} & (4'b0001 << fetch_context);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            fetch_valid    <= 1'b0;
-            fetch_context  <= '0;
-            fetch_column   <= '0;
-            update_valid   <= 1'b0;
-            update_context <= '0;
-            update_column  <= '0;
+            fetch_valid   <= 1'b0;
+            fetch_context <= '0;
+            fetch_column  <= '0;
+            update_gate   <= '0;
+            update_select <= '0;
+            update_first  <= '1;
         end else begin
-            fetch_valid    <= read_valid;
-            fetch_context  <= read_context;
-            fetch_column   <= read_row[7:6];
-            update_valid   <= fetch_valid;
-            update_context <= fetch_context;
-            update_column  <= fetch_column;
+            fetch_valid   <= read_valid;
+            fetch_context <= read_context;
+            fetch_column  <= read_row[7:6];
+            update_gate   <= fetch_select;
+            for (int g = 0; g < 4; g++) begin
+                update_select[g] <= fetch_select;
+                update_first[g]  <= fetch_column == 2'd0;
+            end
         end
     end
 
     assign read_column = fetch_column;
 
-    // Hand a finished block to the evaluation
+    // Hand a finished block to the evaluation, with its context select for each group
+    assign turn_select = 4'b0001 << turn;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            eval_valid   <= 1'b0;
-            eval_context <= '0;
-            eval_slot    <= '0;
-            eval_lanes   <= '0;
+            eval_valid  <= 1'b0;
+            eval_select <= {4{4'b0001}};
+            eval_slot   <= '0;
+            eval_lanes  <= '0;
         end else begin
-            eval_valid   <= turn_done;
-            eval_context <= turn;
-            eval_slot    <= context_slot[turn];
-            eval_lanes   <= context_lanes[turn];
+            eval_valid  <= turn_done;
+            eval_slot   <= context_slot[turn];
+            eval_lanes  <= context_lanes[turn];
+            for (int g = 0; g < 4; g++) begin
+                eval_select[g] <= turn_select;
+            end
         end
     end
 

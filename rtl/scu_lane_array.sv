@@ -8,10 +8,10 @@ module scu_lane_array #(
     input  logic               scan_en,
     input  logic [LANES*8-1:0] read_data,
     input  logic [1:0]         read_column,
-    input  logic               update_valid,
-    input  logic [1:0]         update_context,
-    input  logic [1:0]         update_column,
-    input  logic [1:0]         final_context,
+    input  logic [3:0]         update_gate,
+    input  logic [3:0][3:0]    update_select,
+    input  logic [3:0]         update_first,
+    input  logic [3:0][3:0]    eval_select,
     input  logic [31:0]        lo0,
     input  logic [31:0]        hi0,
     input  logic [31:0]        lo1,
@@ -26,8 +26,6 @@ module scu_lane_array #(
     localparam int GroupLanes = LANES / 4;
 
     logic [7:0]       bound_byte [4];
-    logic [3:0]       update_onehot;
-    logic [3:0]       final_onehot;
     logic [3:0]       bank_enable;
     logic [3:0]       bank_clk;
     logic [3:0]       bound_enable;
@@ -57,16 +55,9 @@ module scu_lane_array #(
         end
     end
 
-    always_comb begin
-        for (int k = 0; k < 4; k++) begin
-            update_onehot[k] = update_valid & (update_context == 2'(k));
-            final_onehot[k]  = final_context == 2'(k);
-        end
-    end
-
     // Run a bank's clock only while its context updates, and in reset
     for (genvar k = 0; k < 4; k++) begin : g_gate
-        assign bank_enable[k] = update_onehot[k] | ~rst_n;
+        assign bank_enable[k] = update_gate[k] | ~rst_n;
 
         scu_clock_gate u_gate (
             .clk       (clk),
@@ -79,16 +70,19 @@ module scu_lane_array #(
     // Leave a disabled predicate's bounds out of the skip test
     assign bound_enable = {en1, en1, en0, en0};
 
+    // Feed each lane from its own group's copies of the selects
     for (genvar i = 0; i < LANES; i++) begin : g_lane
+        localparam int Group = i / GroupLanes;
+
         scu_lane u_lane (
             .rst_n          (rst_n),
             .bank_clk       (bank_clk),
             .code_byte      (read_data[8*i +: 8]),
             .bound_byte     (bound_byte),
             .bound_enable   (bound_enable),
-            .update_context (update_onehot),
-            .first_column   (update_column == 2'd0),
-            .final_context  (final_onehot),
+            .update_context (update_select[Group]),
+            .first_column   (update_first[Group]),
+            .final_context  (eval_select[Group]),
             .still_equal    (still_equal[i]),
             .final_equal    (final_equal[i]),
             .final_less     (final_less[i])

@@ -56,20 +56,20 @@ module scu_tile #(
     logic [511:0] read_data;
 
     // Lanes
-    logic [1:0] read_column;
-    logic       update_valid;
-    logic [1:0] update_context;
-    logic [1:0] update_column;
-    logic [3:0] group_equal;
-    logic [3:0] final_equal [LANES];
-    logic [3:0] final_less  [LANES];
+    logic [1:0]      read_column;
+    logic [3:0]      update_gate;
+    logic [3:0][3:0] update_select;
+    logic [3:0]      update_first;
+    logic [3:0][3:0] eval_select;
+    logic [3:0]      group_equal;
+    logic [3:0]      final_equal [LANES];
+    logic [3:0]      final_less  [LANES];
 
     // Reorder buffer
     logic                 rob_space;
     logic [SlotWidth-1:0] rob_slot;
     logic                 block_alloc;
     logic                 eval_valid;
-    logic [1:0]           eval_context;
     logic [SlotWidth-1:0] eval_slot;
     logic [6:0]           eval_lanes;
     logic                 page_sent;
@@ -162,9 +162,10 @@ module scu_tile #(
         .march          (marching),
         .group_equal    (group_equal),
         .read_column    (read_column),
-        .update_valid   (update_valid),
-        .update_context (update_context),
-        .update_column  (update_column),
+        .update_gate    (update_gate),
+        .update_select  (update_select),
+        .update_first   (update_first),
+        .eval_select    (eval_select),
         .read_valid     (read_valid),
         .read_buffer    (read_buffer),
         .read_row       (read_row),
@@ -173,7 +174,6 @@ module scu_tile #(
         .rob_slot       (rob_slot),
         .block_alloc    (block_alloc),
         .eval_valid     (eval_valid),
-        .eval_context   (eval_context),
         .eval_slot      (eval_slot),
         .eval_lanes     (eval_lanes),
         .page_start     (page_start),
@@ -191,10 +191,10 @@ module scu_tile #(
         .scan_en        (scan_en),
         .read_data      (read_data[LANES*8-1:0]),
         .read_column    (read_column),
-        .update_valid   (update_valid),
-        .update_context (update_context),
-        .update_column  (update_column),
-        .final_context  (eval_context),
+        .update_gate    (update_gate),
+        .update_select  (update_select),
+        .update_first   (update_first),
+        .eval_select    (eval_select),
         .lo0            (lo0),
         .hi0            (hi0),
         .lo1            (lo1),
