@@ -80,6 +80,29 @@ class Netlist:
             net = self.net(inst, "A")
         raise TraceError(f"net {net} lies behind a thousand buffers")
 
+    def enabled_input(self, inst):
+        """Data input of a gate that passes a chain while scan_en is high
+
+        An AND2 takes scan_en on one input. The top's AO22 gates take it on
+        A2, with their other pair tied low.
+        """
+        master = self.master(inst)
+
+        def source(pin):
+            driver, port, inversions = self.through_buffers(self.net(inst, pin))
+            if driver == "PIN":
+                return port if port == "scan_en" and not inversions else "port"
+            return "low" if self.master(driver).startswith("TIELO") and not inversions else "logic"
+
+        if master.startswith("AND2"):
+            data = [pin for pin in ("A", "B") if source(pin) != "scan_en"]
+            if len(data) == 1:
+                return data[0]
+        elif master.startswith("AO22"):
+            if source("A2") == "scan_en" and source("B1") == "low" and source("B2") == "low":
+                return "A1"
+        raise TraceError(f"{inst} ({master}) is not a gate opened by scan_en")
+
     def clock_root(self, net, mode):
         """Port or register output at the root of a clock net in a mode, and its inversions
 
@@ -148,6 +171,8 @@ class Netlist:
             elif role == "block" and pin.startswith("scan_out["):
                 elements.append(("block", inst, pin))
                 net = self.net(inst, pin.replace("scan_out", "scan_in"))
+            elif role in ("logic", "mux"):
+                net = self.net(inst, self.enabled_input(inst))
             else:
                 raise TraceError(f"the chain passes through pin {pin} of {inst} ({self.master(inst)})")
 

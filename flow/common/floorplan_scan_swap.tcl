@@ -28,6 +28,29 @@ proc output_net {block inst pin} {
     return $net
 }
 
+# Name the pin that a chain's last flop drives
+proc chain_end {block k} {
+    set gate [$block findInst "gen_top_chain\[$k\].u_scan_out_gate"]
+    if {$gate ne "NULL"} {
+        return [$gate findITerm A1]
+    }
+    return [$block findBTerm "scan_out\[$k\]"]
+}
+
+proc has_loads {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set scan_en [port_net $block scan_en]
 
 # Swap each plain rising-edge flop for the scan flop of the same drive
@@ -74,18 +97,20 @@ for {set k 0} {$k < $chains} {incr k} {
         set previous [output_net $block $inst QN]
     }
 
-    # Drive scan_out from the chain's last flop in place of its tie cell
-    set out [$block findBTerm "scan_out\[$k\]"]
+    # Drive the chain's end from its last flop in place of its tie cell
+    # The end is scan_out, or pin A1 of the top's gate in front of it. A tie
+    # cell goes only once nothing else reads it.
+    set out [chain_end $block $k]
     set old [$out getNet]
     $out disconnect
-    if {$old ne "NULL"} {
+    if {$old ne "NULL" && ![has_loads $old]} {
         foreach iterm [$old getITerms] {
             set tie [$iterm getInst]
             if {[$iterm isOutputSignal] && [string match TIE* [[$tie getMaster] getName]]} {
                 odb::dbInst_destroy $tie
             }
         }
-        if {[llength [$old getITerms]] == 0} {
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
             odb::dbNet_destroy $old
         }
     }

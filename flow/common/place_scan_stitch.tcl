@@ -47,6 +47,10 @@ proc clock_port {iterm} {
     return ""
 }
 
+proc is_sync_first {inst pattern} {
+    regexp $pattern [string map {\\ {}} [$inst getName]]
+}
+
 # Order a group of flops in columns, up one and down the next
 proc serpentine {flops dbu width} {
     set placed [lmap inst $flops {
@@ -87,7 +91,7 @@ set count [llength $flops]
 # Find where each chain starts and ends
 # A port may already have a buffer of its own, so follow buffers that serve
 # only the port's path: from the scan input to the net that the first scan
-# input reads, and back from the scan output to the pin that the last flop
+# input reads, and back from the chain's end to the pin that the last flop
 # must drive. A buffer that also drives other logic is never passed.
 proc loads_of {net} {
     set loads {}
@@ -115,8 +119,14 @@ proc head_net {block k} {
     }
 }
 
+# A top chain ends on pin A1 of its scan_out gate, a tile chain on the port
 proc tail_pin {block k} {
-    set pin [$block findBTerm "scan_out\[$k\]"]
+    set gate [$block findInst "gen_top_chain\[$k\].u_scan_out_gate"]
+    if {$gate ne "NULL"} {
+        set pin [$gate findITerm A1]
+    } else {
+        set pin [$block findBTerm "scan_out\[$k\]"]
+    }
     while 1 {
         set net [$pin getNet]
         set driver [driver_of $net]
@@ -150,9 +160,11 @@ for {set k 0} {$k < $chains} {incr k} {
     }
 
     # Keep a synchronizer's first stage off the chain's end
-    if {[regexp $sync_first [[lindex $order end] getName]]} {
+    # The database keeps the netlist's escapes in names, as in stage\[0\], so
+    # they are matched without them.
+    if {[is_sync_first [lindex $order end] $sync_first]} {
         for {set i [expr {[llength $order] - 2}]} {$i > 0} {incr i -1} {
-            if {![regexp $sync_first [[lindex $order $i] getName]]} {
+            if {![is_sync_first [lindex $order $i] $sync_first]} {
                 break
             }
         }
