@@ -7,3 +7,6 @@ export PLACE_DENSITY = 0.6
 
 # Chains stitched again in placement order
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/../common/place_scan_stitch.tcl
+
+# Setup repair of the placed top, ahead of legalization
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
