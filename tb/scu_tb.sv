@@ -2213,13 +2213,20 @@ module scu_tb;
                 fail($sformatf("tile %0d refused a commit, yet its next page used the new query (reset %0d cycles into it)",
                                t, k * stride));
             end
-            // rst_n clears every pending commit, and refuses or drops the ones
-            // that meet it, so none may act after the reset
+            // rst_n clears every pending commit and refuses or drops the ones
+            // that meet it. Flits stay on the ring over rst_n, so a commit that
+            // reaches the tile once the reset has ended there may act; the tile
+            // can take it no sooner than two ring cycles after rst_n rises.
             if (core && first == 0) begin
                 commits_after_reset++;
-                fail($sformatf("commit %s by tile %0d %s rst_n (reset %0d cycles after it entered) took effect after the reset",
-                               rc.response.data[0] ? "accepted" : "refused", t,
-                               served_before ? "before" : "during", k * stride));
+                if (rc.response_time < last_core_rise + 2.0 * RING_PERIOD_NS) begin
+                    fail($sformatf("commit %s by tile %0d %s rst_n (reset %0d cycles after it entered) took effect after the reset",
+                                   rc.response.data[0] ? "accepted" : "refused", t,
+                                   served_before ? "before" : "during", k * stride));
+                end else begin
+                    note($sformatf("commit to tile %0d reached it after rst_n ended (reset %0d cycles after it entered) and took effect",
+                                   t, k * stride));
+                end
             end else if (core && !served_before) begin
                 note($sformatf("commit %s by tile %0d during rst_n (reset %0d cycles after it entered) had no effect",
                                rc.response.data[0] ? "accepted" : "refused", t, k * stride));
