@@ -80,7 +80,9 @@ set_false_path -hold -from [get_ports rst_n]
 # synchronized core reset, so that they close as rst_n falls. Its own link
 # registers leave reset one cycle after that synchronizer, so when the
 # synchronizer releases, the gates' other inputs are still low for a cycle.
-# The release therefore has two core periods to reach the far tiles.
+# The release therefore has two core periods to reach the far tiles. An
+# assertion in scu_spine_stop checks in every bench run that those register
+# inputs are low in the cycle after the release.
 set core_reset_release [get_cells {u_core_reset.stage[1]*}]
 set far_link_names {}
 foreach tile {2 3 4 5} {

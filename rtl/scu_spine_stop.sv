@@ -90,4 +90,12 @@ module scu_spine_stop (
     assign load_start    = load_start_q & {4{rst_n}};
     assign bitmap_credit = bitmap_credit_q & {4{rst_n}};
 
+    // Check the two-cycle release: in the cycle after the synchronizer lets go,
+    // the gates' register inputs are still low
+    always_ff @(posedge clk) begin
+        if (rst_n && !rst_n_q) begin
+            assert ((load_valid_q | load_start_q | bitmap_credit_q) == 4'b0000);
+        end
+    end
+
 endmodule
