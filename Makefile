@@ -180,11 +180,11 @@ scu_tile-route-figures: $(BUILD)/scu_tile/route.done
 scu_tile-final-figures: $(BUILD)/scu_tile/final.done
 $(scu_tile_FIGURES): scu_tile-%-figures:
 	@mkdir -p $(BUILD)/scu_tile/figures_$*
-	@for mode in $(scu_tile_MODES); do for corner in $(scu_tile_CORNERS); do \
-	    DB=$(scu_tile_RESULTS)/$(scu_tile_FIGURES_DB_$*).odb SDC=constraints/scu_tile_$$mode.sdc \
-	    LIBS="$(scu_tile_LIBS_$$corner)" MODE=$$mode CORNER=$$corner PARASITICS=$(scu_tile_PARASITICS_$*) \
-	    $(LAYOUT_SHELL) flow/common/report_stage.tcl > $(BUILD)/scu_tile/figures_$*/$${mode}_$$corner.txt 2>&1; \
-	done; done
+	@$(foreach mode,$(scu_tile_MODES),$(foreach corner,$(scu_tile_CORNERS), \
+	    DB=$(scu_tile_RESULTS)/$(scu_tile_FIGURES_DB_$*).odb SDC=constraints/scu_tile_$(mode).sdc \
+	    LIBS="$(scu_tile_LIBS_$(corner))" MODE=$(mode) CORNER=$(corner) PARASITICS=$(scu_tile_PARASITICS_$*) \
+	    $(LAYOUT_SHELL) flow/common/report_stage.tcl > $(BUILD)/scu_tile/figures_$*/$(mode)_$(corner).txt 2>&1 \
+	    || { echo "$(BUILD)/scu_tile/figures_$*/$(mode)_$(corner).txt: failed"; exit 1; };))
 	@{ grep -h '^setup\|^hold ' $(BUILD)/scu_tile/figures_$*/*.txt; \
 	   grep -h '^clock\|^macros\|^slew' $(BUILD)/scu_tile/figures_$*/*.txt; \
 	   grep -h '^cells\|^holdbuf' $(BUILD)/scu_tile/figures_$*/func_slow.txt; \
@@ -212,11 +212,11 @@ scu_tile-views: $(scu_tile_VIEWS)/scu_tile.lef
 $(scu_tile_VIEWS)/scu_tile.lef: $(BUILD)/scu_tile/final.done flow/scu_tile/views.tcl constraints/scu_tile_func.sdc
 	@mkdir -p $(scu_tile_VIEWS)
 	grep -v '^set_driving_cell' constraints/scu_tile_func.sdc > $(scu_tile_VIEWS)/scu_tile_views.sdc
-	for corner in $(scu_tile_CORNERS); do \
+	$(foreach corner,$(scu_tile_CORNERS), \
 	    VIEWS=$(scu_tile_VIEWS) DB=$(scu_tile_ROUTED).odb SPEF=$(scu_tile_ROUTED).spef \
-	    SDC=$(scu_tile_VIEWS)/scu_tile_views.sdc CORNER=$$corner LIBS="$(scu_tile_LIBS_$$corner)" \
-	    $(LAYOUT_SHELL) flow/scu_tile/views.tcl > $(scu_tile_VIEWS)/$$corner.log 2>&1 || exit 1; \
-	done
+	    SDC=$(scu_tile_VIEWS)/scu_tile_views.sdc CORNER=$(corner) LIBS="$(scu_tile_LIBS_$(corner))" \
+	    $(LAYOUT_SHELL) flow/scu_tile/views.tcl > $(scu_tile_VIEWS)/$(corner).log 2>&1 \
+	    || { echo "$(scu_tile_VIEWS)/$(corner).log: failed"; exit 1; };)
 	@grep -h '^Tile' $(scu_tile_VIEWS)/*.log
 
 $(foreach corner,$(scu_tile_CORNERS),$(scu_tile_VIEWS)/scu_tile_$(corner).lib): $(scu_tile_VIEWS)/scu_tile.lef
