@@ -23,15 +23,23 @@ ci-function:
 	    [ $$status -eq 0 ] || exit $$status; \
 	done
 
-# Flow at full size, as far as each level goes now
+# Flow at full size, as far as each level goes now: the tile to its routed
+# and finished layout, whose placement, grid, routing and slack sign-off then
+# judges, and the top through placement
 ci-flow:
+	@mkdir -p $(CI_OUT)
 	@echo "ci: flow of scu_tile"
-	$(MAKE) --no-print-directory scu_tile-place
+	$(MAKE) --no-print-directory scu_tile-final
+	@echo "ci: routed scu_tile against sign-off's layout and timing checks"
+	@signoff run signoff/scu_tile.toml --only lock,placement,macros,grid,routing,parasitics,slack \
+	    --out $(CI_OUT)/scu_tile.layout > $(CI_OUT)/scu_tile.layout.log 2>&1; status=$$?; \
+	    tail -n 20 $(CI_OUT)/scu_tile.layout.log; exit $$status
 	@echo "ci: flow of scu_top"
 	$(MAKE) --no-print-directory scu_top-place
 
 # Constraints and taps of each placed level
 ci-early: $(scu_tile_PLACED).def $(scu_top_PLACED).def
+	@mkdir -p $(CI_OUT)
 	@for level in $(CI_LEVELS); do \
 	    echo "ci: early sign-off of $$level"; \
 	    signoff run signoff/$$level.toml --early $(BUILD)/$$level/results/asap7/$$level/base/3_place.def \

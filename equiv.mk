@@ -8,6 +8,8 @@
 
 # Last stage of the flow, and the saved database of each stage
 EQUIV_STAGE  ?= place
+scu_tile_EQUIV_STAGE ?= final
+scu_top_EQUIV_STAGE  ?= $(EQUIV_STAGE)
 EQUIV_BUDGET ?= 480
 equiv_db_place := 3_place
 equiv_db_route := 5_route
@@ -38,15 +40,15 @@ $(1)_EQUIV_ENV  = EQUIV_TOP=$(1) EQUIV_RTL="$(RTL)" EQUIV_LIBS="$(SLOW_LIBS) $($
     EQUIV_STAGES=$(BUILD)/$(1)/synth/stages EQUIV_BUDGET=$(EQUIV_BUDGET) THREADS=$(THREADS)
 
 # Netlist of the last stage without the removed ports
-$$($(1)_EQUIV_DIR)/netlist.v: $(BUILD)/$(1)/$(EQUIV_STAGE).done flow/common/write_netlist.tcl
+$$($(1)_EQUIV_DIR)/netlist.v: $(BUILD)/$(1)/$($(1)_EQUIV_STAGE).done flow/common/write_netlist.tcl
 	@mkdir -p $$(dir $$@)
-	DB=$$($(1)_RESULTS)/$(equiv_db_$(EQUIV_STAGE)).odb NETLIST=$$@ REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
+	DB=$$($(1)_RESULTS)/$(equiv_db_$($(1)_EQUIV_STAGE)).odb NETLIST=$$@ REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
 	    $$(LAYOUT_SHELL) flow/common/write_netlist.tcl > $$($(1)_EQUIV_DIR)/netlist.log 2>&1 \
 	    || { tail -n 20 $$($(1)_EQUIV_DIR)/netlist.log; exit 1; }
 
 .PHONY: $(1)-equiv
 $(1)-equiv: $$($(1)_EQUIV_DIR)/netlist.v
-	@echo "equivalence: $(1) at $(EQUIV_STAGE)"
+	@echo "equivalence: $(1) at $($(1)_EQUIV_STAGE)"
 	@$$($(1)_EQUIV_ENV) EQUIV_NETLIST=$$< EQUIV_DIR=$$($(1)_EQUIV_DIR) $$(EQUIVALENCE)
 endef
 
