@@ -28,3 +28,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+[[mutants.keep]]
+module = "scu_reset_sync"
+reason = "its flops clear asynchronously, and the bench checks that ring_out_valid drops as ring_rst_n falls, which a mutant build with a clocked clear would fail with no mutant on"
