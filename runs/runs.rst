@@ -41,3 +41,13 @@ cell area without macros. Each run's record is the file of its name.
      - 2,227
      - n/a
      - 4,071
+   * - tile_route_1
+     - scu_tile
+     - GDS
+     - +18.2
+     - 0
+     - about +5,500
+     - +6.8 (shift, FF)
+     - 3 edges
+     - 0
+     - 3,974
