@@ -76,7 +76,7 @@ $(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.sum
 
 # Floorplan, with pins, macros, taps, power grid and the scan swap
 $(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.done FORCE
-	$$(call write_sum,$(BUILD)/$(1)/synth/$(1).v $($(1)_SDC) flow/common/asap7.mk \
+	$$(call write_sum,$(BUILD)/$(1)/synth/$(1).v $($(1)_SDC) $($(1)_EXTRA_LIBS) flow/common/asap7.mk \
 	    flow/$(1)/config.mk flow/$(1)/floorplan.mk \
 	    $(wildcard flow/$(1)/floorplan_*.tcl flow/common/floorplan_*.tcl))
 
@@ -234,12 +234,21 @@ clean:
 #   make scu_top-bumps             bump feed points for the drop analysis, from the floorplan
 #   make scu_top-ir-early          static drop of the placed top from its bumps
 
+# Tile models
+# The top reads the models of the routed tile once they have been written,
+# and until then those of its own views. A model of the placed tile has no
+# clock tree, so its clock pin carries every register's clock pin (1,450 fF)
+# and no tree at the top can drive it. The routed models are read as they
+# stand and never remade from here; their content counts in the sums.
+scu_top_MODELS := $(if $(wildcard $(scu_tile_VIEWS)/scu_tile_slow.lib),$(scu_tile_VIEWS),$(BUILD)/scu_top/tile_views)
+export TILE_MODELS := $(CURDIR)/$(scu_top_MODELS)
+
 scu_top_SYNTH_SDC  := constraints/scu_top_flow.sdc
 scu_top_SDC        := constraints/scu_top_flow.sdc constraints/scu_top_func.sdc constraints/scu_top_shift.sdc
 scu_top_MODES      := func shift
 scu_top_VIEWS      := $(BUILD)/scu_top/tile_views
 scu_top_BLACKBOXES := scu_tile
-scu_top_EXTRA_LIBS := $(scu_top_VIEWS)/scu_tile_slow.lib
+scu_top_EXTRA_LIBS := $(scu_top_MODELS)/scu_tile_slow.lib
 scu_top_EXTRA_LEFS := $(scu_top_VIEWS)/scu_tile.lef
 scu_top_TYP_LIBS   := $(call kit_libs,TT) $(SRAM_LIB)
 scu_top_FAST_LIBS  := $(call kit_libs,FF) $(SRAM_LIB)
@@ -268,7 +277,7 @@ $(scu_top_VIEWS)/scu_tile.lef: $(scu_top_TILE_DB) flow/scu_top/tile_views.tcl
 	    LIBS="$(scu_top_FAST_LIBS)" $(LAYOUT_SHELL) flow/scu_top/tile_views.tcl > $(scu_top_VIEWS)/fast.log 2>&1
 	@grep -h "^Tile" $(scu_top_VIEWS)/*.log
 
-$(scu_top_EXTRA_LIBS) $(scu_top_VIEWS)/scu_tile_typical.lib $(scu_top_VIEWS)/scu_tile_power.txt: \
+$(scu_top_VIEWS)/scu_tile_slow.lib $(scu_top_VIEWS)/scu_tile_typical.lib $(scu_top_VIEWS)/scu_tile_power.txt: \
     $(scu_top_VIEWS)/scu_tile.lef
 $(BUILD)/scu_top/synth.sum: $(scu_top_VIEWS)/scu_tile.lef
 
@@ -300,6 +309,46 @@ scu_top-place-image: $(scu_top_PLACED).def
 	DEF=$< LEFS="$(KIT_LEFS) $(scu_top_EXTRA_LEFS)" PNG=$(CURDIR)/doc/images/scu_top_place.png \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/common/save_image.tcl
 	magick doc/images/scu_top_place.png -colors 16 doc/images/scu_top_place.png
+
+# Top: global routes, stage figures and routed picture
+# The figures time each mode at each corner in a session of its own, as the
+# tile's do, with the tile's model of that corner.
+scu_top_CORNERS      := slow typical fast
+scu_top_LIBS_slow    := $(SLOW_LIBS) $(scu_top_MODELS)/scu_tile_slow.lib
+scu_top_LIBS_typical := $(scu_top_TYP_LIBS) $(scu_top_MODELS)/scu_tile_typical.lib
+scu_top_LIBS_fast    := $(scu_top_FAST_LIBS) $(scu_top_MODELS)/scu_tile_fast.lib
+scu_top_LOGS    := $(BUILD)/scu_top/logs/asap7/scu_top/base
+scu_top_REPORTS := $(BUILD)/scu_top/reports/asap7/scu_top/base
+scu_top_FIGURES := $(foreach stage,cts grt route final,scu_top-$(stage)-figures)
+.PHONY: scu_top-grt scu_top-route-image $(scu_top_FIGURES)
+
+scu_top-grt: $(scu_top_RESULTS)/5_1_grt.odb
+
+$(scu_top_RESULTS)/5_1_grt.odb: $(BUILD)/scu_top/cts.done
+	$(scu_top_FLOW) do-5_1_grt
+
+scu_top-cts-figures: $(BUILD)/scu_top/cts.done
+scu_top-grt-figures: $(scu_top_RESULTS)/5_1_grt.odb
+scu_top-route-figures: $(BUILD)/scu_top/route.done
+scu_top-final-figures: $(BUILD)/scu_top/final.done
+$(scu_top_FIGURES): scu_top-%-figures:
+	@mkdir -p $(BUILD)/scu_top/figures_$*
+	@$(foreach mode,$(scu_top_MODES),$(foreach corner,$(scu_top_CORNERS), \
+	    DB=$(scu_top_RESULTS)/$(scu_tile_FIGURES_DB_$*).odb SDC=constraints/scu_top_$(mode).sdc \
+	    LIBS="$(scu_top_LIBS_$(corner))" MODE=$(mode) CORNER=$(corner) PARASITICS=$(scu_tile_PARASITICS_$*) \
+	    $(LAYOUT_SHELL) flow/common/report_stage.tcl > $(BUILD)/scu_top/figures_$*/$(mode)_$(corner).txt 2>&1 \
+	    || { echo "$(BUILD)/scu_top/figures_$*/$(mode)_$(corner).txt: failed"; exit 1; };))
+	@{ grep -h '^setup\|^hold ' $(BUILD)/scu_top/figures_$*/*.txt; \
+	   grep -h '^clock\|^macros\|^slew' $(BUILD)/scu_top/figures_$*/*.txt; \
+	   grep -h '^cells\|^holdbuf' $(BUILD)/scu_top/figures_$*/func_slow.txt; \
+	   grep -h 'GRT-9038\|GRT-9010\|GRT-0752' $(scu_top_LOGS)/5_1_grt.log 2>/dev/null | tail -3; \
+	   grep -h 'Number of violations\|violations are left' $(scu_top_LOGS)/5_2_route.log 2>/dev/null | tail -1; \
+	} | tee $(BUILD)/scu_top/figures_$*.txt
+
+scu_top-route-image: $(BUILD)/scu_top/final.done
+	DEF=$(scu_top_RESULTS)/6_final.def LEFS="$(KIT_LEFS) $(scu_top_EXTRA_LEFS)" PNG=$(CURDIR)/doc/images/scu_top_route.png \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/common/save_route_image.tcl
+	magick doc/images/scu_top_route.png -colors 32 doc/images/scu_top_route.png
 
 # Bumps and drop
 # The feed points are written from the floorplan into the committed file

@@ -15,11 +15,13 @@ export SDC_FILE = $(TOP_SDC)
 
 # Tile views
 # The abstract of the tile's latest layout, with a Liberty model of each
-# corner where one has been written
+# corner where one has been written, from the routed tile where the build
+# names its models
 TILE_VIEWS     ?= $(PROJECT_DIR)/build/scu_top/tile_views
+TILE_MODELS    ?= $(TILE_VIEWS)
 export TILE_LEF = $(TILE_VIEWS)/scu_tile.lef
-TILE_SLOW_LIB  := $(wildcard $(TILE_VIEWS)/scu_tile_slow.lib)
-TILE_FAST_LIB  := $(wildcard $(TILE_VIEWS)/scu_tile_fast.lib)
+TILE_SLOW_LIB  := $(wildcard $(TILE_MODELS)/scu_tile_slow.lib)
+TILE_FAST_LIB  := $(wildcard $(TILE_MODELS)/scu_tile_fast.lib)
 
 # Libraries
 # Synthesis and timing run at the slow corner; repair sees both.
