@@ -6,4 +6,23 @@ export TOP_TRUNK_BUFFER  = BUFx12f_ASAP7_75t_SL
 export TOP_TRUNK_SPACING = 100
 export TOP_LEG_STAGES    = 3
 export CTS_BUF_LIST = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
-export PRE_CTS_TCL  = $(TOP_FLOW_DIR)/cts_trunk.tcl
+export PRE_CTS_TCL  = $(TOP_FLOW_DIR)/cts_prepare.tcl
+
+# Leg balance and repair after the tree, against the flow's constraints
+# read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
+export TOP_FUNC_SDC = $(PROJECT_DIR)/constraints/scu_top_func.sdc
+
+# Lead of the ring legs over the core legs, in ps at the slow corner
+export TOP_RING_LEAD = 15
+
+# Clock latency inside a tile, in ps at the slow corner, where the tile's
+# model gives none
+# The routed tile's own figures give its registers a mean arrival of 156 ps
+# on clk and 147 ps on ring_clk. A model of the routed tile carries its
+# latency in its clock pins' tree paths, which then take precedence.
+export TOP_TILE_LATENCY = clk 156 ring_clk 147
+
+# Hold margin, in ps, for the repairs after the tree and after global routing
+export HOLD_SLACK_MARGIN = 5

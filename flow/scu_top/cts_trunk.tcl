@@ -150,9 +150,11 @@ foreach {port kind} {clk core ring_clk ring} {
         dict for {tap loads} $taps {
             set xs [lmap iterm $loads {lindex [location $iterm] 0}]
             set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            # Start each leg beside its mux, which is a small AND-OR cell and
+            # would be slow into a long wire, and end it at the tap
             set points {}
-            for {set stage 1} {$stage <= $stages} {incr stage} {
-                lappend points [list [expr {$mux_x + ($x - $mux_x) * $stage / $stages}] $centre]
+            for {set stage 0} {$stage < $stages} {incr stage} {
+                lappend points [list [expr {$mux_x + ($x - $mux_x) * $stage / ($stages - 1)}] $centre]
             }
             set chain [lay_chain $block ${port}_$tap $output $points $loads]
             route_chain [lrange $chain 0 end-1]
