@@ -58,6 +58,7 @@ module scu_tb;
     localparam real RING_OFFSET_NS = 3.3;
     localparam real RESET_NS       = 64.0;
     localparam int  MAX_ERRORS     = 20;
+    localparam int  SKIP_GAIN_CYCLES = 64;
 
     string        test_name = "workload";
     int           seed = 1;
@@ -159,6 +160,7 @@ module scu_tb;
     page_words    slot_img[int];
     realtime      slot_loaded[int];
     realtime      slot_first_word[int];
+    realtime      slot_finished[int];
     result_beat   res_q[$];
     int           next_id = 0;
     int           unstarted_survivors = 0;
@@ -258,6 +260,9 @@ module scu_tb;
                 end
                 skip_hist[block_columns(tq.active, img, block)]++;
             end
+        end
+        if (block == BLOCKS - 1) begin
+            slot_finished[slot] = r.time_taken;
         end
     endfunction
 
@@ -361,6 +366,7 @@ module scu_tb;
             slot_img.delete();
             slot_loaded.delete();
             slot_first_word.delete();
+            slot_finished.delete();
             model.core_reset($realtime);
             stall_seen = 1'b0;
             #(0.01);
@@ -1553,10 +1559,39 @@ module scu_tb;
 
     // Test: two skip rates in one mask
 
+    // Cycles from each page's last ingress word to its last result word, over six pages
+    task automatic page_latency(logic [7:0] mask, output int worst, output int best);
+        int first_slot;
+        first_slot = words_taken / WORDS;
+        for (int i = 0; i < 6; i++) begin
+            queue_page(mask, 4096, make_image(2));
+        end
+        drain(20000);
+        worst = 0;
+        best = 1 << 30;
+        for (int slot = first_slot; slot < words_taken / WORDS; slot++) begin
+            int cycles;
+            if (!slot_finished.exists(slot) || !slot_loaded.exists(slot)) begin
+                fail($sformatf("page in slot %0d was loaded but never finished", slot));
+                continue;
+            end
+            cycles = int'((slot_finished[slot] - slot_loaded[slot]) / period_ns);
+            worst = cycles > worst ? cycles : worst;
+            best = cycles < best ? cycles : best;
+        end
+        if (words_taken / WORDS - first_slot != 6) begin
+            fail($sformatf("%0d of 6 pages for mask %02h were taken", words_taken / WORDS - first_slot, mask));
+        end
+    endtask
+
     task automatic test_skew();
         query_t q[TILES];
         query_t fast;
         query_t slow;
+        int     fast_worst;
+        int     fast_best;
+        int     slow_worst;
+        int     slow_best;
         bring_up();
         new_anchors();
         // Fast: bounds' leading bytes never occur in profile 2 pages
@@ -1576,6 +1611,19 @@ module scu_tb;
         set_queries_idle(8'hFF, q);
         ready_pct = 100;
         ingress_gap_pct = 0;
+
+        // Time tile 0 alone while every block skips after column 0, then tile 1 reading every column
+        note("tile 0 alone skips every block after column 0");
+        page_latency(8'h01, fast_worst, fast_best);
+        note("tile 1 alone reads every column");
+        page_latency(8'h02, slow_worst, slow_best);
+        note($sformatf("cycles from a page's last ingress word to its last result word: skipping %0d to %0d, reading every column %0d to %0d",
+                       fast_best, fast_worst, slow_best, slow_worst));
+        if (fast_worst + SKIP_GAIN_CYCLES > slow_best) begin
+            fail($sformatf("tile 0 skipping after column 0 finished a page in %0d cycles, not %0d fewer than tile 1 reading every column (%0d)",
+                           fast_worst, SKIP_GAIN_CYCLES, slow_best));
+        end
+
         note("tile 0 skips every block after column 0, tile 1 reads every column");
         for (int i = 0; i < 10; i++) begin
             queue_page(8'h03, 4096, make_image(2));
