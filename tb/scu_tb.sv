@@ -2293,6 +2293,9 @@ module scu_tb;
     endtask
 
     task automatic test_core_reset();
+        realtime entry;
+        realtime last_running;
+        bit      hold_seen;
         bring_up();
         new_anchors();
         random_queries(8'hFF, 70);
@@ -2332,6 +2335,31 @@ module scu_tb;
         sweep_commit(1'b1, 1'b0, 7, 40, 6);
         sweep_commit(1'b1, 1'b0, 0, 8, 12);
         note($sformatf("%0d commits took effect after rst_n", commits_after_reset));
+
+        // A finished march leaves the acknowledge toggled, which rst_n must clear
+        note("march on tile 0, then rst_n during its next march");
+        bist_start(0, 1'b1, entry);
+        bist_wait(0, last_running, hold_seen);
+        bist_start(0, 1'b1, entry);
+        wait_ring(6);
+        pulse_resets(1'b1, 1'b0, RESET_NS, 0.0, 0.0);
+        wait_ring_usable();
+        for (int i = 0; i < 3; i++) begin
+            logic [31:0] v;
+            logic [31:0] top;
+            bit ok;
+            wait_ring(40);
+            read_status(0, v, ok);
+            if (ok && (v[ST_BIST_DONE] || v[ST_BIST_RUNNING] || v[ST_BIST_FAILED] || v[ST_LOAD_HOLD])) begin
+                fail($sformatf("tile 0 STATUS %08h: a march cut by rst_n was reported or still runs", v));
+            end
+            read_reg(0, TOP_STATUS, top, ok);
+            if (ok && top[0] !== 1'b0) begin
+                fail($sformatf("top STATUS %08h shows tile 0's hold after rst_n cut its march", top));
+            end
+        end
+        queue_page(8'h01, 4096, make_image(1));
+        drain(20000);
         count_reader_on = 1'b0;
         wait_core(400);
         check_quiet("after the core resets");
