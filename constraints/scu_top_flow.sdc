@@ -17,11 +17,17 @@ if {[llength $scan_inputs]} {
     set_false_path -hold -from [get_clocks clk] -through $scan_inputs -to [get_clocks ring_clk]
 }
 
-# Scan ports carry data in shift alone, where each has half of a 10 ns
-# phase, 15 core periods. Against the core clock they would hold the
-# paths from the far tiles' chain ends to a third of a period, so their
-# setup gets those 15 periods and their hold stays at the launching edge.
-set scan_in_ports [get_ports {scan_in[*]}]
+# The tiles' scan inputs and every scan output carry data in shift alone,
+# where each has half of a 10 ns phase, 15 core periods. Against the core
+# clock they would hold the paths from the far tiles' chain ends to a third
+# of a period, so their setup gets those 15 periods and their hold stays at
+# the launching edge. The top's own scan inputs reach their chains' first
+# scan pins ungated, which functional mode times, so they keep its budget.
+set tile_scan_in {}
+for {set bit 4} {$bit < 36} {incr bit} {
+    lappend tile_scan_in "scan_in\[$bit\]"
+}
+set scan_in_ports [get_ports $tile_scan_in]
 set scan_out_ports [get_ports {scan_out[*] scan_clk_out}]
 set_multicycle_path 15 -setup -from $scan_in_ports
 set_multicycle_path 14 -hold -from $scan_in_ports

@@ -1,5 +1,11 @@
 # Setup repair after placement
 
+# Read the flow's constraints again
+# The stage's copy, written by the flow after the floorplan, lacks some of
+# the crossings' bounds, and the repair chased a false 374 ps miss from the
+# descriptor FIFO's ring-clock entries into the core clock.
+source $::env(TOP_SDC)
+
 # Repair setup once the placer's sizing is done
 # The spine's long links, from stop A to stop B and the far tiles, need
 # buffers of their own, and the tree's budget is judged against a placement
