@@ -348,7 +348,7 @@ $(scu_top_FIGURES): scu_top-%-figures:
 scu_top-route-image: $(BUILD)/scu_top/final.done
 	DEF=$(scu_top_RESULTS)/6_final.def LEFS="$(KIT_LEFS) $(scu_top_EXTRA_LEFS)" PNG=$(CURDIR)/doc/images/scu_top_route.png \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/common/save_route_image.tcl
-	magick doc/images/scu_top_route.png -colors 32 doc/images/scu_top_route.png
+	magick doc/images/scu_top_route.png -resize 1600x -colors 32 doc/images/scu_top_route.png
 
 # Bumps and drop
 # The feed points are written from the floorplan into the committed file
