@@ -51,3 +51,23 @@ cell area without macros. Each run's record is the file of its name.
      - 3 edges
      - 0
      - 3,974
+   * - top_place_2
+     - scu_top
+     - placement
+     - +11.1
+     - 0
+     - +1,821
+     - n/a
+     - n/a
+     - n/a
+     - 4,113
+   * - top_route_1
+     - scu_top
+     - GDS
+     - -19.0
+     - -4,343
+     - +1,596
+     - -72.5 (shift, FF)
+     - 443
+     - 0
+     - 5,047
