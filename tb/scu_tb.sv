@@ -1944,6 +1944,15 @@ module scu_tb;
         ingress_enable = 1'b1;
         bist_wait(5, last_running, hold_seen);
         drain(20000);
+
+        // March two idle tiles at once
+        note("BIST on idle tiles 1 and 2 together");
+        bist_start(1, 1'b1, entry);
+        bist_start(2, 1'b1, entry);
+        bist_wait(1, last_running, hold_seen);
+        bist_wait(2, last_running, hold_seen);
+        queue_page(8'h06, 4096, make_image(1));
+        drain(20000);
         check_quiet("after BIST");
     endtask
 
@@ -2096,7 +2105,7 @@ module scu_tb;
                 expect_read(0, TOP_MATCH_HI + 8'(8 * t), 32'd0, {where, ": MATCH_HI latch cleared by ring_rst_n"});
             end
         end else begin
-            check_shadows(8'h81, {where, ": shadows kept over rst_n"});
+            check_shadows(8'hFF, {where, ": shadows kept over rst_n"});
             expect_read(0, TOP_DESC_STAGE, {8'd0, model.desc_stage}, {where, ": DESC_STAGE kept over rst_n"});
         end
         ring_sync();
