@@ -64,10 +64,10 @@ cell area without macros. Each run's record is the file of its name.
    * - top_route_1
      - scu_top
      - GDS
-     - -19.0
-     - -4,343
-     - +1,596
-     - -72.5 (shift, FF)
-     - 443
+     - -55.9
+     - -4,223
+     - +1,471
+     - -68.0 (shift, FF)
+     - 652
      - 0
-     - 5,047
+     - 5,140

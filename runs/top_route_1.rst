@@ -22,37 +22,37 @@ corner in a session of its own.
      - -18.3 ps, -2,079 ps
      - -42.7 ps, -523 ps
      - -28.1 ps, -57.3 ps
-     - -19.0 ps, -4,343 ps
+     - -55.9 ps, -4,223 ps
    * - Hold func FF and SS, worst
      - +3.4 ps, +20.6 ps
      - +4.9 ps, +19.2 ps
      - -3.4 ps, +16.4 ps
-     - -16.4 ps, -20.1 ps
+     - -23.8 ps, -24.3 ps
    * - Hold shift FF and SS, worst
      - -77.6 ps, -61.7 ps
      - -45.8 ps, -46.4 ps
      - -53.1 ps, -45.5 ps
-     - -72.5 ps, -34.8 ps
+     - -68.0 ps, -51.0 ps
    * - Setup shift SS
      - +1,639 ps
      - +1,557 ps
      - +1,561 ps
-     - +1,596 ps
+     - +1,471 ps
    * - Latest core register at SS, tiles included
      - 635 ps
      - 645 ps
      - 618 ps
-     - 679 ps
+     - 647 ps
    * - Skew at SS, without the shift divider
      - 22 ps
      - 
      - 
-     - 20 ps (tree stage)
+     - 31 ps
    * - Global route overflow, over the adjusted capacity
      - 
      - 714 tracks
      - 714 tracks
-     - 443 tracks
+     - 652 tracks
    * - Detailed route violations, antennas
      - 
      - 
@@ -62,18 +62,19 @@ corner in a session of its own.
      - 30,074, 4,240 um2, 30.5%
      - 38,318, 4,984 um2, 38.2%
      - 38,318, 4,984 um2, 38.2%
-     - 37,658, 5,047 um2, 38.5%
+     - 40,755, 5,140 um2, 40.2%
    * - Hold buffers
      - 1,394, 116 um2
      - 1,765, 153 um2
      - 1,765, 153 um2
-     - 1,601, 136 um2 (2.7%)
+     - 1,478, 125 um2 (2.4%)
 
-The first three columns are the first pass. The last is the run after
-the top's own scan inputs got back their functional budget and the
-placement and global-route repairs read the constraints themselves. No
-global-route edge lacked tracks in either pass; the overflow is over the
-25% that the router holds back, at the spine's west end and at stop B.
+The first three columns are the first pass. The last is the final run:
+the top's own scan inputs have their functional budget back, the placement
+and global-route repairs read the constraints themselves, and the group
+muxes are SLVT cells. No global-route edge lacked tracks in any run; the
+overflow is over the 25% that the router holds back, at the spine's west
+end and at stop B.
 
 The tree
 --------
@@ -108,19 +109,22 @@ where the core tree launches after the ring tree captures. A hold repair
 under the shift constraints mended both, but also buffered functional port
 paths and took functional setup to -107 ps, so it was left out.
 
-The second pass put the latest register 679 ps after ``clk``, over the
-650 ps budget, where the first had 618 ps. Column 3's leg sets it: the
-trunk takes 216 ps to the group muxes, the RVT AND-OR mux 82 ps, and the
-leg's three buffers and the tile's 151 ps the rest. Every other leg is
-padded to it. A faster mux cell and a leg stage fewer on the far columns
-are the next steps; the tile's own share is within its 170 ps.
+A second pass, with RVT group muxes, put the latest register 679 ps after
+``clk``, over the 650 ps budget, where the first had 618 ps. Column 3's
+leg set it: 216 ps of trunk to the muxes, 82 ps in the mux, then the leg
+and the tile's own 151 ps, with every other leg padded to it. The SLVT
+flavour of the mux cell brought the latest register to 647 ps. The top's
+share to a tile's clock pin is about 495 ps against the plan's 430, and
+the tile's within its 170.
 
 The global route's repair buffers 10,000 nets by their routed length and
-swaps about 5,000 cells to faster thresholds, and the SLVT share rises
-from 20% after placement to 38.5%, over the plan's 32%.
+swaps some 5,000 cells to faster thresholds, and the SLVT share rises
+from 20% after placement to 40%, over the plan's 32%.
 
-The worst functional setup paths run from ``result_ready``, with half the
-period outside, to the enables of the 576 output register bits. Functional
-hold misses at ``u_ring.u_request_sync.stage[1]/SI`` (-20 ps), the one scan
-step from the core tree to the ring tree, which the functional constraints
-time although scan_en is low, and by 4 ps at a few output word bits at FF.
+The worst functional setup paths run from ``u_distributor.data_q`` at stop
+A to the load data pins of tiles 6 and 1 (-56 ps), and from
+``result_ready``, with half the period outside, to the enables of the 576
+output register bits. Functional hold misses at
+``u_ring.u_request_sync.stage[1]/SI`` (-24 ps), the one scan step from the
+core tree to the ring tree, which the functional constraints time although
+scan_en is low, and by 2 ps at one more scan input at FF.
