@@ -76,6 +76,42 @@ muxes are SLVT cells. No global-route edge lacked tracks in any run; the
 overflow is over the 25% that the router holds back, at the spine's west
 end and at stop B.
 
+The final run was taken from placement to GDS in one go, and its stages
+read as follows. Its global-route slack would not have passed the bar for
+detailed routing; the extracted slack is better by 32 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final run
+     - Clock tree
+     - Global route
+     - Final
+   * - Setup func SS, WNS and TNS
+     - -31.9 ps, -9,900 ps
+     - -87.9 ps, -32,293 ps
+     - -55.9 ps, -4,223 ps
+   * - Hold func FF and SS, worst
+     - +3.5 ps, +14.7 ps
+     - -22.4 ps, -24.5 ps
+     - -23.8 ps, -24.3 ps
+   * - Hold shift FF and SS, worst
+     - -105.9 ps, -105.6 ps
+     - -63.0 ps, -56.2 ps
+     - -68.0 ps, -51.0 ps
+   * - Latest core register at SS, tiles included
+     - 664 ps
+     - 672 ps
+     - 647 ps
+   * - Cells, area, SLVT share
+     - 30,041, 4,233 um2, 29.8%
+     - 40,755, 5,140 um2, 40.2%
+     - 40,755, 5,140 um2, 40.2%
+   * - Hold buffers
+     - 1,082, 89 um2
+     - 1,478, 125 um2
+     - 1,478, 125 um2
+
 The tree
 --------
 
