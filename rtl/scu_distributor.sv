@@ -3,6 +3,7 @@
 module scu_distributor (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_mode,
     // ingress port
     input  logic         ingress_valid,
     output logic         ingress_ready,
@@ -135,8 +136,10 @@ module scu_distributor (
     assign load_count    = count_q;
 
     // Check the credit and descriptor rules
+    // They hold in functional mode only: in shift the tiles' scan chains drive
+    // their link outputs with chain data.
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && !test_mode) begin
             assert (!desc_valid || desc_mask != 8'h00);
             for (int t = 0; t < 8; t++) begin
                 assert (credits[t] <= 2'd2);

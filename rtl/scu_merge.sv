@@ -7,6 +7,7 @@ module scu_merge #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_mode,
     input  logic             ring_rst_n,
     // page information from the distributor
     input  logic             page_push,
@@ -340,8 +341,9 @@ module scu_merge #(
     end
 
     // Check link order, fill levels and pending sums
+    // They hold in functional mode only, as in the distributor.
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && !test_mode) begin
             for (int t = 0; t < 8; t++) begin
                 assert (!(bitmap_valid[t] && landing_used[t] == LandingUsed'(LANDING_DEPTH)));
                 assert (!(assemble && head_mask[t] && landing[t][landing_read[t]][69:64] != block_q));

@@ -169,6 +169,7 @@ module scu_top (
     scu_distributor u_distributor (
         .clk           (core_clk),
         .rst_n         (core_rst_n),
+        .test_mode     (test_mode),
         .ingress_valid (ingress_valid),
         .ingress_ready (ingress_ready),
         .ingress_data  (ingress_data),
@@ -227,6 +228,7 @@ module scu_top (
     ) u_merge (
         .clk               (core_clk),
         .rst_n             (core_rst_n),
+        .test_mode         (test_mode),
         .ring_rst_n        (ring_rst_n),
         .page_push         (page_push),
         .page_tag          (page_tag),

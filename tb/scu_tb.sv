@@ -2517,11 +2517,16 @@ module scu_tb;
             fail($sformatf("scan_clk_out rose %0d times in 40 clk edges", rises));
         end
 
-        // Back to functional mode through both resets
+        // Leave shift mode under both resets, since shifting leaves every
+        // register of a netlist with chain data
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        #(10.0);
         test_mode = 1'b0;
         scan_en = 1'b0;
-        #(10.0);
-        pulse_resets(1'b1, 1'b1, RESET_NS, RESET_NS, 0.0);
+        #(RESET_NS);
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
         wait_ring_usable();
         expect_read(0, TOP_ID, ID_VALUE, "identification after shift mode");
         ring_sync();
