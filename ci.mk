@@ -23,19 +23,28 @@ ci-function:
 	    [ $$status -eq 0 ] || exit $$status; \
 	done
 
-# Flow at full size, as far as each level goes now: the tile to its routed
-# and finished layout, whose placement, grid, routing and slack sign-off then
-# judges, and the top through placement
+# Flow at full size at each level, tile first: both levels to their routed
+# and finished layouts, which sign-off then judges for placement, grid,
+# routing and slack, against what signoff/pending lists
+CI_LAYOUT_CHECKS := lock,placement,macros,grid,routing,parasitics,slack
+
+# Each level's flow repeats exactly only at the thread count it was closed at
+CI_TILE_THREADS := 6
+CI_TOP_THREADS  := 4
+
 ci-flow:
 	@mkdir -p $(CI_OUT)
 	@echo "ci: flow of scu_tile"
-	$(MAKE) --no-print-directory scu_tile-final
-	@echo "ci: routed scu_tile against sign-off's layout and timing checks"
-	@signoff run signoff/scu_tile.toml --only lock,placement,macros,grid,routing,parasitics,slack \
-	    --out $(CI_OUT)/scu_tile.layout > $(CI_OUT)/scu_tile.layout.log 2>&1; status=$$?; \
-	    tail -n 20 $(CI_OUT)/scu_tile.layout.log; exit $$status
+	$(MAKE) --no-print-directory scu_tile-final scu_tile-views THREADS=$(CI_TILE_THREADS)
 	@echo "ci: flow of scu_top"
-	$(MAKE) --no-print-directory scu_top-place
+	$(MAKE) --no-print-directory scu_top-final THREADS=$(CI_TOP_THREADS)
+	@for level in $(CI_LEVELS); do \
+	    echo "ci: routed $$level against sign-off's layout and timing checks"; \
+	    signoff run signoff/$$level.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/$$level.layout \
+	        > $(CI_OUT)/$$level.layout.log 2>&1; status=$$?; \
+	    tail -n 20 $(CI_OUT)/$$level.layout.log; \
+	    [ $$status -eq 0 ] || exit $$status; \
+	done
 
 # Constraints and taps of each placed level
 ci-early: $(scu_tile_PLACED).def $(scu_top_PLACED).def

@@ -9,7 +9,7 @@
 # Last stage of the flow, and the saved database of each stage
 EQUIV_STAGE  ?= place
 scu_tile_EQUIV_STAGE ?= final
-scu_top_EQUIV_STAGE  ?= $(EQUIV_STAGE)
+scu_top_EQUIV_STAGE  ?= final
 EQUIV_BUDGET ?= 480
 equiv_db_place := 3_place
 equiv_db_route := 5_route

@@ -3,7 +3,8 @@ design = "designs/scu_top.json"
 
 [files]
 synth = "build/scu_top/synth/scu_top.v"
-def = "build/scu_top/results/asap7/scu_top/base/3_place.def"
+def = "build/scu_top/results/asap7/scu_top/base/6_final.def"
+gds = "build/scu_top/results/asap7/scu_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -17,11 +18,13 @@ sdc = ["constraints/scu_top_shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# Views of the tile's latest layout, written by the top's flow
+# The routed tile: the abstract that the top was built with, the timing
+# models of the tile's view step, and its GDS
 [[macro]]
 name = "scu_tile"
 lef = "build/scu_top/tile_views/scu_tile.lef"
-lib = { slow = "build/scu_top/tile_views/scu_tile_slow.lib", typical = "build/scu_top/tile_views/scu_tile_typical.lib", fast = "build/scu_top/tile_views/scu_tile_fast.lib" }
+gds = "build/scu_tile/results/asap7/scu_tile/base/6_final.gds"
+lib = { slow = "build/scu_tile/views/scu_tile_slow.lib", typical = "build/scu_tile/views/scu_tile_typical.lib", fast = "build/scu_tile/views/scu_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
