@@ -76,8 +76,9 @@ their ``+test=`` argument.
      - The trunk runs north on M7 in the west strip and east on M6 with a
        non-default rule, then as balanced legs to the stops and column
        taps.
-     - Clock insertion and skew script on the flat design (after clock
-       tree synthesis)
+     - The top's routed clock figures in top_route_1 (647 ps to the latest
+       register, skew about 31 ps); the insertion and skew script on the
+       flat design is not written yet
    * - R8
      - The top's flop count moves by about 800 for each spine stage, so
        scan balance reached by adding stages is logic added to reach a
@@ -85,8 +86,8 @@ their ``+test=`` argument.
      - Medium
      - Spine stages are set by timing alone. Balance comes from the
        landing, skid and reorder depths within their useful ranges.
-     - Chain balance script at the first synthesis and on every stitched
-       netlist
+     - ``make check-chains`` on the stitched placements (1,271 to 1,313
+       flops, 3.3% apart)
    * - R9
      - One strap under a whole bump row reached both rails, and with one
        feed point per bump the top's drop was estimated at 2.4 to 3.4%.
@@ -94,7 +95,8 @@ their ``+test=`` argument.
      - M8 and M9 straps run in VDD and VSS pairs, several feed points sit
        under each bump, and the split is 2.0% for the top and 0.4% for a
        tile.
-     - IR estimate on the first floorplan, then the sign-off drop check
+     - IR estimate on the first floorplan (top_place_1); the sign-off drop
+       check on the tile fails at 0.52% against its 0.4% share and is open
    * - R10
      - With both buffers full, scanning resumed and the last block's
        column 0 read released the credit. The next page's writes reached
@@ -131,7 +133,8 @@ their ``+test=`` argument.
      - Medium
      - The divider is cleared by ``rst_n`` through a synchronizer on the
        undivided clock, and phase 0 leaves on ``scan_clk_out``.
-     - Shift simulation through all chains (after stitching)
+     - ``both_resets`` (phase of ``scan_clk_out`` after reset); the shift
+       simulation through all chains is not written yet
    * - R14
      - A ring reset alone asserted asynchronously into the descriptor
        FIFO's core side. Some pointer bits were cleared and others not, so
