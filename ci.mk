@@ -2,15 +2,24 @@
 #
 #   make ci    the checks that every landing must pass
 #
-# Function checks run first, then the flow at full size as far as it goes at
-# each level, the early sign-off of each placed level, the floorplan and scan
-# checks, and the equivalence check of the last netlist.
+# Function checks run first, then the flow of each level at full size to its
+# finished layout, the early sign-off of each placed level, the floorplan,
+# scan, cell and four-state checks, and the equivalence check of each
+# finished netlist.
 
 CI_OUT := $(BUILD)/ci
 CI_LEVELS := scu_tile scu_top
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks ci-equivalence
-ci: ci-function ci-flow ci-early ci-checks ci-equivalence
+
+# Each phase runs in a make of its own, so that the top's later phases read
+# the routed tile's models that the flow phase writes
+CI_PHASES := ci-function ci-flow ci-early ci-checks ci-equivalence
+
+ci:
+	@for phase in $(CI_PHASES); do \
+	    $(MAKE) --no-print-directory $$phase || exit 1; \
+	done
 
 # Bench, design and mutant checks of each level
 ci-function:
