@@ -405,9 +405,12 @@ module scu_tb;
             if ($isunknown(ingress_ready) || $isunknown(result_valid)) begin
                 fail($sformatf("unknown handshake output: ingress_ready %b result_valid %b", ingress_ready, result_valid));
             end
-            if (scan_out !== '0 || scan_clk_out !== 1'b0) begin
-                fail($sformatf("scan_out %h scan_clk_out %b in functional mode", scan_out, scan_clk_out));
-            end
+        end
+
+        // Check the scan outputs in functional mode, in reset as well
+        if (powered_up && !test_mode && !scan_en && (scan_out !== '0 || scan_clk_out !== 1'b0)) begin
+            fail($sformatf("scan_out %h scan_clk_out %b in functional mode%s", scan_out, scan_clk_out,
+                           low_any ? " while rst_n is low" : ""));
         end
 
         // Ingress word taken
@@ -482,6 +485,31 @@ module scu_tb;
         end
 
         result_ready <= noise.chance(ready_pct);
+    end
+
+    // Shift mode: the top's registers, which drive the result and ring ports,
+    // belong to group 0 and so move only in a clk cycle in which phase 0 rises
+
+    bit           shift_watch = 1'b0;
+    bit           shift_primed = 1'b0;
+    int           shift_moves = 0;
+    logic         shift_phase;
+    logic [592:0] shift_outputs;
+
+    always @(negedge clk) begin : shift_side
+        logic [592:0] now;
+        now = {ring_out_valid, ring_out_flit, result_valid, result_data, result_tag, result_block, result_mask, ingress_ready};
+        if (shift_watch && shift_primed && now !== shift_outputs) begin
+            if (scan_clk_out === 1'b1 && shift_phase === 1'b0) begin
+                shift_moves++;
+            end else begin
+                fail($sformatf("ring or result port moved in shift mode with no rise of phase 0 (ring_out_flit %012h, was %012h; scan_clk_out %b, was %b)",
+                               ring_out_flit, shift_outputs[591:544], scan_clk_out, shift_phase));
+            end
+        end
+        shift_primed  = shift_watch;
+        shift_outputs = now;
+        shift_phase   = scan_clk_out;
     end
 
     // Ring domain: host with fixed-latency response matching
@@ -1554,6 +1582,33 @@ module scu_tb;
             ready_pct = round == 2 ? 30 : 100;
             drain(20000);
         end
+
+        // Fill both buffers of one tile at a time with the result bus held. A
+        // page that names that tile beside one with free buffers must then wait.
+        for (int t = 0; t < TILES; t++) begin
+            logic [7:0] own;
+            logic [7:0] pair;
+            int         words_before;
+            own  = 8'(1 << t);
+            pair = own | 8'(1 << ((t + 3) % TILES));
+            ready_pct = 0;
+            words_before = words_taken;
+            queue_page(own, 4096, make_image(1));
+            queue_page(own, 4096, make_image(1));
+            queue_page(pair, 4096, make_image(1));
+            while (to_push.size() > 0 || feeder_busy) begin
+                @(posedge ring_clk);
+            end
+            wait_core(800);
+            note($sformatf("tile %0d holds two pages with the result bus held: %0d words taken, then a page for tiles %02h",
+                           t, words_taken - words_before, pair));
+            if (words_taken - words_before > 2 * WORDS) begin
+                fail($sformatf("a page for tiles %02h was taken while tile %0d held two pages and the result bus was held",
+                               pair, t));
+            end
+            ready_pct = 100;
+            drain(20000);
+        end
         check_quiet("after the holds");
     endtask
 
@@ -2488,34 +2543,50 @@ module scu_tb;
         test_mode = 1'b1;
         scan_en = 1'b1;
         #(10.0);
-        rst_n = 1'b0;
-        for (int n = 0; n < 8; n++) begin
-            @(posedge clk);
-            #(period_ns / 4.0);
-            if (scan_clk_out !== 1'b0) begin
-                fail($sformatf("scan_clk_out %b while rst_n is low in shift mode", scan_clk_out));
-            end
-        end
-        #(RESET_NS);
-        rst_n = 1'b1;
-        previous = 1'b0;
-        rises = 0;
-        for (int n = 0; n < 40; n++) begin
-            @(posedge clk);
-            #(period_ns / 4.0);
-            if ($isunknown(scan_clk_out)) begin
-                fail($sformatf("scan_clk_out unknown %0d edges after rst_n in shift mode", n));
-            end else if (scan_clk_out && !previous) begin
-                rises++;
-                if (n % 4 != 0) begin
-                    fail($sformatf("scan_clk_out rose on clk edge %0d after rst_n, not on a multiple of four", n));
+        shift_moves = 0;
+
+        // Release rst_n one clk cycle later against ring_clk each time, so
+        // that the ring clock's edges meet every phase in turn
+        for (int k = 0; k < 4; k++) begin
+            #(period_ns / 2.0);
+            rst_n = 1'b0;
+            for (int n = 0; n < 8; n++) begin
+                @(posedge clk);
+                #(period_ns / 4.0);
+                if (scan_clk_out !== 1'b0) begin
+                    fail($sformatf("scan_clk_out %b while rst_n is low in shift mode", scan_clk_out));
                 end
             end
-            previous = scan_clk_out;
+            #(RESET_NS);
+            @(posedge ring_clk);
+            repeat (k + 1) @(posedge clk);
+            #(period_ns / 2.0);
+            rst_n = 1'b1;
+            previous = 1'b0;
+            rises = 0;
+            for (int n = 0; n < 40; n++) begin
+                @(posedge clk);
+                #(period_ns / 4.0);
+                if ($isunknown(scan_clk_out)) begin
+                    fail($sformatf("scan_clk_out unknown %0d edges after rst_n in shift mode", n));
+                end else if (scan_clk_out && !previous) begin
+                    rises++;
+                    if (n % 4 != 0) begin
+                        fail($sformatf("scan_clk_out rose on clk edge %0d after rst_n, not on a multiple of four", n));
+                    end
+                end
+                previous = scan_clk_out;
+            end
+            if (rises != 10) begin
+                fail($sformatf("scan_clk_out rose %0d times in 40 clk edges", rises));
+            end
+
+            // Watch the ports of group 0 over some eight ring cycles
+            shift_watch = 1'b1;
+            wait_core(96);
+            shift_watch = 1'b0;
         end
-        if (rises != 10) begin
-            fail($sformatf("scan_clk_out rose %0d times in 40 clk edges", rises));
-        end
+        note($sformatf("shift mode: the ring and result ports moved %0d times, each on a rise of phase 0", shift_moves));
 
         // Leave shift mode under both resets, since shifting leaves every
         // register of a netlist with chain data
