@@ -27,7 +27,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # Run M7 over the whole core
 # The straps cross every tile's M6 supply pins and the spine's M6 straps.
 # The 4.9 um between neighbours leave the trunk and other signals room.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.896 -pitch 10.88 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.896 -pitch 10.88 -offset 2.0 -extend_to_boundary
 
 # Align the M8 and M9 straps with the bumps
 # Each layer carries VDD and VSS straps 5 um apart, a pair every 10 um, and
