@@ -242,6 +242,8 @@ clean:
 # stand and never remade from here; their content counts in the sums.
 scu_top_MODELS := $(if $(wildcard $(scu_tile_VIEWS)/scu_tile_slow.lib),$(scu_tile_VIEWS),$(BUILD)/scu_top/tile_views)
 export TILE_MODELS := $(CURDIR)/$(scu_top_MODELS)
+export TILE_VIEWS  := $(CURDIR)/$(BUILD)/scu_top/tile_views
+export TILE_GDS    := $(CURDIR)/$(scu_tile_RESULTS)/6_final.gds
 
 scu_top_SYNTH_SDC  := constraints/scu_top_flow.sdc
 scu_top_SDC        := constraints/scu_top_flow.sdc constraints/scu_top_func.sdc constraints/scu_top_shift.sdc
