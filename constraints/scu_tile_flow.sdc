@@ -21,3 +21,12 @@ set_max_delay [expr {2 * $core_period}] -from [get_ports {test_mode scan_en}] -t
 # tree builder and hold repair see those paths.
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Skew between the clock pins in shift
+# In shift mode the top drives clk and ring_clk from one phase through
+# separate legs. Flat timing of the finished top put the ring pin up to
+# about 150 ps after the core pin at the slow corner, derates included,
+# which the tile's own constraints cannot see. The crossings carry that as
+# hold uncertainty here, so that hold repair pads them for it.
+set_clock_uncertainty -hold 130 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_clock_uncertainty -hold 40 -from [get_clocks ring_clk] -to [get_clocks clk]
