@@ -352,6 +352,38 @@ scu_top-route-image: $(BUILD)/scu_top/final.done
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/common/save_route_image.tcl
 	magick doc/images/scu_top_route.png -resize 1600x -colors 32 doc/images/scu_top_route.png
 
+# Timing ECO of the routed top
+# The ECO session reads the finished top, repairs it and routes what it
+# changed. The stock flow's final report and GDS merge then run on its
+# result as a flow variant of their own, whose 6_final files sign-off reads.
+scu_top_ECO := $(BUILD)/scu_top/results/asap7/scu_top/eco
+.PHONY: scu_top-eco
+scu_top-eco: $(BUILD)/scu_top/eco.done
+
+$(BUILD)/scu_top/eco.sum: $(BUILD)/scu_top/final.done FORCE
+	$(call write_sum,$(BUILD)/scu_top/final.sum flow/scu_top/eco.tcl constraints/scu_top_func.sdc \
+	    constraints/scu_top_shift.sdc $(scu_top_MODELS)/scu_tile_slow.lib $(scu_top_MODELS)/scu_tile_fast.lib,)
+
+$(BUILD)/scu_top/eco.done: $(BUILD)/scu_top/eco.sum
+	@mkdir -p $(scu_top_ECO) $(BUILD)/scu_top/logs/asap7/scu_top/eco
+	cp $(scu_top_RESULTS)/5_route.sdc $(scu_top_RESULTS)/6_1_fill.sdc $(scu_top_ECO)/
+	$(foreach round,1 2, \
+	    ECO_DB=$(if $(filter 1,$(round)),$(scu_top_RESULTS)/6_final.odb,$(scu_top_ECO)/6_0_eco1.odb) \
+	    ECO_OUT=$(scu_top_ECO)/$(if $(filter 1,$(round)),6_0_eco1.odb,6_1_fill.odb) ECO_RESULTS=$(scu_top_ECO) \
+	    ECO_SLOW_LIBS="$(scu_top_LIBS_slow)" ECO_FAST_LIBS="$(scu_top_LIBS_fast)" \
+	    ECO_FUNC_SDC=constraints/scu_top_func.sdc ECO_SHIFT_SDC=constraints/scu_top_shift.sdc \
+	    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	    $(LAYOUT_SHELL) flow/scu_top/eco.tcl > $(BUILD)/scu_top/logs/asap7/scu_top/eco/6_0_eco$(round).log 2>&1 \
+	    || { tail -n 20 $(BUILD)/scu_top/logs/asap7/scu_top/eco/6_0_eco$(round).log; exit 1; };)
+	@grep -h '^ECO' $(BUILD)/scu_top/logs/asap7/scu_top/eco/6_0_eco[12].log
+	$(scu_top_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	touch $@
+
+# Last layout of each level
+# Sign-off, the hand-off and the project's own checks read these.
+scu_tile_FINAL := $(scu_tile_RESULTS)
+scu_top_FINAL  := $(scu_top_ECO)
+
 # Bumps and drop
 # The feed points are written from the floorplan into the committed file
 # that sign-off's power analysis includes. The bump pitch and size are the

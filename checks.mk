@@ -28,6 +28,10 @@ $(foreach level,scu_tile scu_top, \
     $(eval $(call stage_def,$(level),5_route,route)) \
     $(eval $(call stage_def,$(level),6_final,final)))
 
+# The top's last layout comes from its ECO
+$(scu_top_FINAL)/6_final.def: $(BUILD)/scu_top/eco.done
+	@test -f $@
+
 check_db_place := 3_place
 check_db_cts   := 4_cts
 check_db_route := 5_route
@@ -45,7 +49,7 @@ endif
 endif
 
 # Cell mix, hold buffers, utilization and channels
-check-cells: $($(LEVEL)_RESULTS)/$(check_db_$(STAGE)).def
+check-cells: $(if $(filter final,$(STAGE)),$($(LEVEL)_FINAL),$($(LEVEL)_RESULTS))/$(check_db_$(STAGE)).def
 	python3 scripts/check_cells.py $< $(KIT_LEFS) $($(LEVEL)_EXTRA_LEFS) --level $(check_kind_$(LEVEL))
 
 # Run each case on its edited copy of a layout

@@ -9,11 +9,15 @@
 # Last stage of the flow, and the saved database of each stage
 EQUIV_STAGE  ?= place
 scu_tile_EQUIV_STAGE ?= final
-scu_top_EQUIV_STAGE  ?= final
+scu_top_EQUIV_STAGE  ?= eco
 EQUIV_BUDGET ?= 480
 equiv_db_place := 3_place
 equiv_db_route := 5_route
 equiv_db_final := 6_final
+equiv_db_eco   := 6_final
+
+# Folder of a level's database at a stage
+equiv_dir = $(if $(filter eco,$(2)),$($(1)_FINAL),$($(1)_RESULTS))
 
 # Settings of each level
 # Both levels run on clk and ring_clk. The scan flops are proved with
@@ -42,7 +46,7 @@ $(1)_EQUIV_ENV  = EQUIV_TOP=$(1) EQUIV_RTL="$(RTL)" EQUIV_LIBS="$(SLOW_LIBS) $($
 # Netlist of the last stage without the removed ports
 $$($(1)_EQUIV_DIR)/netlist.v: $(BUILD)/$(1)/$($(1)_EQUIV_STAGE).done flow/common/write_netlist.tcl
 	@mkdir -p $$(dir $$@)
-	DB=$$($(1)_RESULTS)/$(equiv_db_$($(1)_EQUIV_STAGE)).odb NETLIST=$$@ REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
+	DB=$$(call equiv_dir,$(1),$($(1)_EQUIV_STAGE))/$(equiv_db_$($(1)_EQUIV_STAGE)).odb NETLIST=$$@ REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
 	    $$(LAYOUT_SHELL) flow/common/write_netlist.tcl > $$($(1)_EQUIV_DIR)/netlist.log 2>&1 \
 	    || { tail -n 20 $$($(1)_EQUIV_DIR)/netlist.log; exit 1; }
 

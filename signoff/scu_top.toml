@@ -3,8 +3,8 @@ design = "designs/scu_top.json"
 
 [files]
 synth = "build/scu_top/synth/scu_top.v"
-def = "build/scu_top/results/asap7/scu_top/base/6_final.def"
-gds = "build/scu_top/results/asap7/scu_top/base/6_final.gds"
+def = "build/scu_top/results/asap7/scu_top/eco/6_final.def"
+gds = "build/scu_top/results/asap7/scu_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,176 @@
+# Timing ECO on the routed top
+
+set out $::env(ECO_RESULTS)
+
+# Read the routed top
+foreach lib [concat $::env(ECO_SLOW_LIBS) $::env(ECO_FAST_LIBS)] {
+    read_liberty $lib
+}
+read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Extract the routed wires
+# The kit has one set of extraction rules for every corner. Nets that the
+# ECO adds or moves are estimated from placement until they are routed.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $out/eco_in.spef
+read_spef -name routed $out/eco_in.spef
+file delete $out/eco_in.spef
+
+# Time both modes at both corners at once
+# Each repair then keeps every mode and corner in view.
+set ::clock_tree_built 1
+foreach mode {func shift} {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty $::env(ECO_SLOW_LIBS) -spef routed
+    define_scene ${mode}_fast -mode $mode -liberty $::env(ECO_FAST_LIBS) -spef routed
+    read_sdc $::env(ECO_[string toupper $mode]_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+proc worst {scene side} {
+    expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $side]}
+}
+
+proc slack_line {label} {
+    foreach mode {func shift} {
+        puts [format "ECO %-18s %-5s setup %8.1f ps, hold %7.1f ps slow and %7.1f ps fast" $label $mode \
+            [worst ${mode}_slow max] [worst ${mode}_slow min] [worst ${mode}_fast min]]
+    }
+}
+
+# Standard cells, and the SLVT share among them
+proc logic_cells {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [$master isEndCap]
+            || [string match TAPCELL* [$master getName]]} {
+            continue
+        }
+        lappend cells $inst
+    }
+    return $cells
+}
+
+proc slvt_share {block} {
+    set cells [logic_cells $block]
+    set slvt 0
+    foreach inst $cells {
+        if {[string match *_SL [[$inst getMaster] getName]]} {
+            incr slvt
+        }
+    }
+    expr {100.0 * $slvt / [llength $cells]}
+}
+
+# Record each cell's master and place before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Take out the fill, so that resized and new cells find room
+set fill_masters {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        lappend fill_masters [[$inst getMaster] getName]
+    }
+}
+set fill_masters [lsort -unique $fill_masters]
+remove_fillers
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+global_route -start_incremental
+
+slack_line "as routed"
+puts [format "ECO SLVT share as routed %.1f%%" [slvt_share $block]]
+
+# Repair setup by sizing alone
+# Only resized cells move, so that the rest of the routing stands. With
+# buffering allowed, the repair timed its new wires worse than the routed
+# ones it replaced and took itself back.
+repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_buffer_removal -skip_remap
+slack_line "after setup repair"
+
+# Repair hold in both modes
+# The shift constraints time the scan ports against their group's phase,
+# which the flow's own constraints relax, so the flow leaves these to here.
+repair_timing -hold -hold_margin 5 -skip_cell_moves
+slack_line "after hold repair"
+
+# Give spare slack back for leakage
+# Only cells of the same footprint are taken, which swaps threshold
+# voltages and leaves every cell where it stands and every wire in place.
+repair_timing -recover_power 100 -match_cell_footprint -skip_cell_moves
+slack_line "after recovery"
+puts [format "ECO SLVT share after the round %.1f%%" [slvt_share $block]]
+
+# Find what changed
+set moved {}
+set added {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isFiller]} {
+        continue
+    }
+    if {![dict exists $before $name]} {
+        lappend added $inst
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend moved $inst
+    }
+}
+puts "ECO [llength $added] cells added, [llength $moved] cells resized or swapped"
+
+# Legalize the new and resized cells alone
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added && $inst ni $moved} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route again every net on a cell that moved or is new
+set touched [dict create]
+foreach inst [concat $added $moved] {
+    set name [$inst getName]
+    set placed [$inst getLocation]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] eq $placed} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $out/eco_drc.rpt -verbose 1
+
+# Fill and connect again
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+write_db $::env(ECO_OUT)
+puts "ECO written to $::env(ECO_OUT)"
