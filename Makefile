@@ -406,6 +406,7 @@ scu_top-ir-early: flow/scu_top/bumps.toml $(BUILD)/scu_top/place.done $(scu_top_
 
 # Checks of the targets that sign-off does not measure
 include checks.mk
+include ir.mk
 include shift.mk
 include flat.mk
 

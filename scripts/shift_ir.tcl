@@ -1,0 +1,360 @@
+# Static drop in scan shift
+
+set level $::env(LEVEL)
+set out $::env(OUT)
+set volts $::env(SUPPLY_VOLTS)
+set limit $::env(LIMIT_PCT)
+
+proc fail {message} {
+    puts "FAIL $message"
+    exit 1
+}
+
+# Clear the last run's results
+file mkdir $out
+foreach name {power_mw.txt sources.toml VDD.vsrc VSS.vsrc VDD.voltage.csv VSS.voltage.csv} {
+    file delete $out/$name
+}
+if {![string is double -strict $limit] || ![string is double -strict $volts]} {
+    fail "$level: no drop limit or supply voltage given"
+}
+
+# Check the inputs
+set inputs [list $::env(DB) $::env(SPEF) $::env(SDC) {*}$::env(LIBS)]
+foreach name {SOURCES TILE_POWER} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        lappend inputs $::env($name)
+    }
+}
+foreach path $inputs {
+    if {![file readable $path]} {
+        fail "$level: no file $path"
+    }
+}
+
+# Load the finished layout in shift mode
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+read_db $::env(DB)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Give M8 and M9 the resistance that the top's early analysis takes
+# The kit's LEF gives them none.
+set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.15
+set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.15
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock [get_clocks -quiet $::env(SHIFT_CLOCK)]
+if {![llength $clock]} {
+    fail "$level: the shift constraints have no clock $::env(SHIFT_CLOCK)"
+}
+
+# Find the scan flops
+set masters [dict create]
+set scan_outputs {}
+set scan_flops 0
+foreach cell [all_registers -cells] {
+    set name [get_property $cell ref_name]
+    if {![dict exists $masters $name]} {
+        set master [[ord::get_db] findMaster $name]
+        dict set masters $name [expr {$master ne "NULL" && [$master findMTerm SE] ne "NULL"
+                                       && [$master findMTerm SI] ne "NULL"}]
+    }
+    if {[dict get $masters $name]} {
+        incr scan_flops
+        lappend scan_outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
+    }
+}
+if {!$scan_flops} {
+    fail "$level: no scan flops found"
+}
+
+# Set the shift activities
+# An alternating pattern in every chain makes each scan flop take the
+# opposite of its own value on every edge of its group's shift clock, so its
+# outputs switch once per shift period and are high half the time. The
+# logic behind them gets the activity that propagates from these pins. Data
+# inputs come from the other level's scan flops and get the same rate, and
+# the test pins and the resets are held still. The groups' stagger moves
+# the edges but not the mean current, which is all that a static drop sees.
+set_power_activity -input -activity 1.0 -duty 0.5 -clock $::env(SHIFT_CLOCK)
+set_power_activity -input_ports [get_ports {test_mode scan_en rst_n ring_rst_n}] -activity 0
+set_power_activity -pins $scan_outputs -activity 1.0 -duty 0.5 -clock $::env(SHIFT_CLOCK)
+puts [format "Activity: %d scan flops switch once per %.1f ns" $scan_flops \
+    [expr {[get_property $clock period] / 1000.0}]]
+
+# Report power
+with_output_to_variable report {report_power}
+puts $report
+set groups [dict create]
+foreach line [split $report \n] {
+    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line \
+             -> group internal switching leakage total] && [string is double -strict $total]} {
+        dict set groups $group [expr {$total * 1e3}]
+    }
+}
+if {![dict exists $groups Total] || [dict get $groups Total] <= 0} {
+    fail "$level: no total in the power report"
+}
+puts [format "Power: %.2f mW in shift (sequential %.2f, combinational %.2f, clock %.2f, macro %.2f)" \
+    [dict get $groups Total] {*}[lmap group {Sequential Combinational Clock Macro} {
+        expr {[dict exists $groups $group] ? [dict get $groups $group] : 0.0}}]]
+set file [open $out/power_mw.txt w]
+puts $file [format %.3f [dict get $groups Total]]
+close $file
+
+# Spread each tile's shift power over the vias that feed its straps
+# The analysis hangs a block's whole current on one node of its pins. A
+# small stand-in block sits on each M6 to M7 via inside a tile instead, and
+# the stand-ins of a net share the tile's power; the tile itself draws none.
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "scu_tile"} {
+        lappend tiles $inst
+    }
+}
+set feed_tile [dict create]
+if {[llength $tiles]} {
+    if {![info exists ::env(TILE_POWER)] || $::env(TILE_POWER) eq ""} {
+        fail "$level: the tiles' shift power is not given"
+    }
+    set file [open $::env(TILE_POWER)]
+    set tile_mw [string trim [read $file]]
+    close $file
+    if {![string is double -strict $tile_mw] || $tile_mw <= 0} {
+        fail "$level: no tile power in $::env(TILE_POWER)"
+    }
+    set lef $out/tile_feed.lef
+    set file [open $lef w]
+    foreach net {VDD VSS} use {POWER GROUND} {
+        puts $file "MACRO shift_feed_$net\n  CLASS BLOCK ;\n  SIZE 0.544 BY 0.288 ;"
+        puts $file "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M6 ;"
+        puts $file "        RECT 0 0 0.544 0.288 ;\n    END\n  END $net\nEND shift_feed_$net"
+    }
+    puts $file "END LIBRARY"
+    close $file
+    read_lef $lef
+
+    set feeds 0
+    foreach tile $tiles {
+        set outline [$tile getBBox]
+        foreach net {VDD VSS} {
+            set points {}
+            foreach swire [[$block findNet $net] getSWires] {
+                foreach box [$swire getWires] {
+                    if {![$box isVia] || [$box getBlockVia] eq "NULL" ||
+                        [[[$box getBlockVia] getBottomLayer] getName] ne "M6"} {
+                        continue
+                    }
+                    set x [$box xCenter]
+                    set y [$box yCenter]
+                    if {$x > [$outline xMin] && $x < [$outline xMax] && $y > [$outline yMin] && $y < [$outline yMax]} {
+                        lappend points [list $x $y]
+                    }
+                }
+            }
+            if {![llength $points]} {
+                fail "$level: no $net via reaches [$tile getName]"
+            }
+            set master [[ord::get_db] findMaster shift_feed_$net]
+            foreach point $points {
+                lassign $point x y
+                set feed [odb::dbInst_create $block $master "shift_feed_[incr feeds]"]
+                $feed setLocation [expr {$x - 272}] [expr {$y - 144}]
+                $feed setPlacementStatus FIRM
+                [$feed findITerm $net] connect [$block findNet $net]
+                set_pdnsim_inst_power -inst [$feed getName] -power [expr {$tile_mw * 1e-3 / [llength $points]}]
+                dict set feed_tile [$feed getName] [$tile getName]
+            }
+        }
+        set_pdnsim_inst_power -inst [$tile getName] -power 0
+    }
+    puts [format "Load: %.2f mW in the top's cells and %.2f mW in each of %d tiles, fed at %d vias, %.1f mW in all" \
+        [dict get $groups Total] $tile_mw [llength $tiles] $feeds \
+        [expr {[dict get $groups Total] + [llength $tiles] * $tile_mw}]]
+}
+
+# Find the highest layer of each rail's grid
+proc top_layer {block net} {
+    set top ""
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [$box getTechLayer]
+            if {$top eq "" || [$layer getRoutingLevel] > [$top getRoutingLevel]} {
+                set top $layer
+            }
+        }
+    }
+    if {$top eq ""} {
+        fail "[$block getName]: $net has no grid"
+    }
+    $top getName
+}
+
+# Take the feed points
+# Without a source list, each rail is fed along the supply pin shapes on
+# its grid's highest layer, at points 1 um apart, which covers every node
+# of the straps.
+set sources [dict create VDD {} VSS {}]
+if {[info exists ::env(SOURCES)] && $::env(SOURCES) ne ""} {
+    set file [open $::env(SOURCES)]
+    set net ""
+    set number 0
+    foreach line [split [read $file] \n] {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string match #* $line] || $line eq {[power.sources]}} {
+            continue
+        } elseif {[regexp {^(VDD|VSS) = \[$} $line -> net]} {
+            continue
+        } elseif {$line eq "\]"} {
+            set net ""
+        } elseif {$net ne "" && [regexp {^\["(\w+)", ([-0-9.]+), ([-0-9.]+)\],?$} $line -> layer x y]} {
+            dict lappend sources $net [list $layer $x $y]
+        } else {
+            fail "$level: line $number of $::env(SOURCES) is not read: $line"
+        }
+    }
+    close $file
+    set source_file $::env(SOURCES)
+} else {
+    foreach net {VDD VSS} {
+        set layer [top_layer $block $net]
+        foreach bterm [$block getBTerms] {
+            if {[[$bterm getNet] getName] ne $net} {
+                continue
+            }
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[[$box getTechLayer] getName] ne $layer} {
+                        continue
+                    }
+                    set horizontal [expr {[$box dx] >= [$box dy]}]
+                    set length [expr {($horizontal ? [$box dx] : [$box dy]) / double($dbu)}]
+                    set middle [expr {($horizontal ? [$box yCenter] : [$box xCenter]) / double($dbu)}]
+                    set start [expr {($horizontal ? [$box xMin] : [$box yMin]) / double($dbu)}]
+                    set steps [expr {max(1, int(ceil($length)))}]
+                    for {set step 0} {$step < $steps} {incr step} {
+                        set along [expr {$start + ($step + 0.5) * $length / $steps}]
+                        dict lappend sources $net [expr {$horizontal ? [list $layer $along $middle]
+                                                                       : [list $layer $middle $along]}]
+                    }
+                }
+            }
+        }
+    }
+    set source_file $out/sources.toml
+    set file [open $source_file w]
+    puts $file "# Supply pin feed points of $level, written by scripts/shift_ir.tcl"
+    puts $file "\[power.sources\]"
+    foreach net {VDD VSS} {
+        puts $file "$net = \["
+        foreach point [dict get $sources $net] {
+            puts $file [format "    \[\"%s\", %.3f, %.3f\]," {*}$point]
+        }
+        puts $file "\]"
+    }
+    close $file
+}
+
+# Write each rail's sources for the solver
+foreach net {VDD VSS} net_volts [list $volts 0] {
+    set points [dict get $sources $net]
+    if {![llength $points]} {
+        fail "$level: no $net sources in $source_file"
+    }
+    set layer [top_layer $block $net]
+    set file [open $out/$net.vsrc w]
+    foreach point $points {
+        lassign $point point_layer x y
+        if {$point_layer ne $layer} {
+            close $file
+            fail "$level: a $net source in $source_file is on $point_layer, not on the grid's top layer $layer"
+        }
+        puts $file [format "%.3f, %.3f, 1.0, %s" $x $y $net_volts]
+    }
+    close $file
+    puts [format "Sources: %d on %s for %s, from %s" [llength $points] $layer $net $source_file]
+}
+
+# Solve each rail
+# The limit is the level's share of 3% at 1.25 times the load, as in
+# functional mode, so the shift load keeps the same margin and shares.
+set_pdnsim_net_voltage -net VDD -voltage $volts
+set_pdnsim_net_voltage -net VSS -voltage 0
+set verdict PASS
+foreach net {VDD VSS} {
+    set map $out/$net.voltage.csv
+    file delete $map
+    if {[catch {with_output_to_variable result {
+        analyze_power_grid -net $net -vsrc $out/$net.vsrc -voltage_file $map}} error]} {
+        fail "$level: the solver stopped on $net: $error"
+    }
+    puts $result
+    foreach {-> warning} [regexp -all -inline -line {\[WARNING PSM-9101\] (.*)} $result] {
+        puts "Note: $warning"
+    }
+    if {![regexp -line {^Total power\s*:\s*(\S+)} $result -> rail_w] ||
+        ![regexp -line {^Worstcase IR drop\s*:\s*(\S+)} $result -> drop] ||
+        ![string is double -strict $rail_w] || ![string is double -strict $drop]} {
+        fail "$level: no drop of $net in the solver's report"
+    }
+
+    # Find the pin of the worst drop
+    if {![file readable $map]} {
+        fail "$level: the solver wrote no voltage map of $net"
+    }
+    set file [open $map]
+    gets $file
+    set worst ""
+    set worst_feed ""
+    while {[gets $file line] >= 0} {
+        lassign [split $line ,] inst terminal layer x y voltage
+        if {![string is double -strict $voltage]} {
+            close $file
+            fail "$level: line of $map is not read: $line"
+        }
+        set pin_drop [expr {$net eq "VSS" ? $voltage : $volts - $voltage}]
+        if {$worst eq "" || $pin_drop > [lindex $worst 0]} {
+            set worst [list $pin_drop $inst $x $y]
+        }
+        if {[dict exists $feed_tile $inst] && ($worst_feed eq "" || $pin_drop > [lindex $worst_feed 0])} {
+            set worst_feed [list $pin_drop [dict get $feed_tile $inst] $x $y]
+        }
+    }
+    close $file
+    if {$worst eq ""} {
+        fail "$level: the voltage map of $net is empty"
+    }
+    lassign $worst pin_drop inst x y
+    set drop [expr {max($drop, $pin_drop)}]
+    if {[dict exists $feed_tile $inst]} {
+        set inst "the feed of [dict get $feed_tile $inst]"
+    }
+    if {$worst_feed ne ""} {
+        lassign $worst_feed feed_drop tile feed_x feed_y
+        puts [format "Tile feed of %s: worst drop %.2f mV, %.3f%% of %.2f V, into %s (%s, %s)" \
+            $net [expr {$feed_drop * 1e3}] [expr {100.0 * $feed_drop / $volts}] $volts $tile $feed_x $feed_y]
+    }
+    set pct [expr {100.0 * $drop / $volts}]
+    set status [expr {$pct <= $limit ? "PASS" : "FAIL"}]
+    if {$status eq "FAIL"} {
+        set verdict FAIL
+    }
+    puts [format "%s %s %s: %.2f mW, worst drop %.2f mV, %.3f%% of %.2f V (at most %s%%), at %s (%s, %s)" \
+        $status $level $net [expr {$rail_w * 1e3}] [expr {$drop * 1e3}] $pct $volts $limit $inst $x $y]
+}
+
+puts "Shift drop of $level: $verdict"
+if {$verdict ne "PASS"} {
+    exit 1
+}

@@ -1,0 +1,5 @@
+# expect: no VSS sources
+# Leave the VSS list empty
+/^VSS = \[/,/^\]/{
+    /^    \[/d
+}
