@@ -415,3 +415,6 @@ include equiv.mk
 
 # Continuous integration targets
 include ci.mk
+
+# Sign-off of both levels and the project's own checks
+include signoff.mk
