@@ -3,9 +3,10 @@
 #   make ci    the checks that every landing must pass
 #
 # Function checks run first, then the flow of each level at full size to its
-# finished layout, the early sign-off of each placed level, the floorplan,
-# scan, cell and four-state checks, and the equivalence check of each
-# finished netlist.
+# finished layout, the top's ECO included, the early sign-off of each placed
+# level, the floorplan, scan, cell and four-state checks with the failure
+# cases of every own check, and the equivalence check of each finished
+# netlist.
 
 CI_OUT := $(BUILD)/ci
 CI_LEVELS := scu_tile scu_top
@@ -21,12 +22,12 @@ ci:
 	    $(MAKE) --no-print-directory $$phase || exit 1; \
 	done
 
-# Bench, design and mutant checks of each level
+# Bench, design, mutant and coverage checks of each level
 ci-function:
 	@mkdir -p $(CI_OUT)
 	@for level in $(CI_LEVELS); do \
 	    echo "ci: function checks of $$level"; \
-	    signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(CI_OUT)/$$level.function \
+	    signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$$level.function \
 	        > $(CI_OUT)/$$level.function.log 2>&1; status=$$?; \
 	    tail -n 25 $(CI_OUT)/$$level.function.log; \
 	    [ $$status -eq 0 ] || exit $$status; \
@@ -46,7 +47,7 @@ ci-flow:
 	@echo "ci: flow of scu_tile"
 	$(MAKE) --no-print-directory scu_tile-final scu_tile-views THREADS=$(CI_TILE_THREADS)
 	@echo "ci: flow of scu_top"
-	$(MAKE) --no-print-directory scu_top-final THREADS=$(CI_TOP_THREADS)
+	$(MAKE) --no-print-directory scu_top-eco THREADS=$(CI_TOP_THREADS)
 	@for level in $(CI_LEVELS); do \
 	    echo "ci: routed $$level against sign-off's layout and timing checks"; \
 	    signoff run signoff/$$level.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/$$level.layout \
@@ -69,7 +70,7 @@ ci-early: $(scu_tile_PLACED).def $(scu_top_PLACED).def
 # Floorplan, scan and cell targets, the four-state start, and each check's
 # own failure cases
 ci-checks: check-floorplan check-floorplan-cases check-chains check-chains-cases check-cells-cases \
-    check-xstart check-xstart-cases
+    check-xstart check-xstart-cases flat-timing-cases shift-sim-cases shift-ir-cases
 	@echo "ci: cell mix of the placed levels"
 	$(MAKE) --no-print-directory check-cells LEVEL=scu_tile STAGE=place
 	$(MAKE) --no-print-directory check-cells LEVEL=scu_top STAGE=place
