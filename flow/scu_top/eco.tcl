@@ -90,6 +90,38 @@ global_route -start_incremental
 slack_line "as routed"
 puts [format "ECO SLVT share as routed %.1f%%" [slvt_share $block]]
 
+# Give every switching port a buffer of its own
+# Setup repair in the flow took some input buffers out, which leaves a port
+# on logic. A buffer goes back beside each such pin, and the ports' nets are
+# kept from the repairs below, so that hold repair puts its delay cells
+# behind the buffer.
+set port_buffer BUFx4_ASAP7_75t_SL
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare && [llength [$net getITerms]]} {
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
+            -buffer_name [regsub -all {[][]} eco_port_[$bterm getName] _]
+        puts "ECO port buffer on [$bterm getName]"
+    }
+    lappend port_nets [$bterm getNet]
+}
+foreach net $port_nets {
+    $net setDoNotTouch 1
+}
+
 # Repair setup by sizing alone
 # Only resized cells move, so that the rest of the routing stands. With
 # buffering allowed, the repair timed its new wires worse than the routed
@@ -110,6 +142,10 @@ slack_line "after hold repair"
 repair_timing -recover_power 100 -match_cell_footprint -skip_cell_moves
 slack_line "after recovery"
 puts [format "ECO SLVT share after the round %.1f%%" [slvt_share $block]]
+
+foreach net $port_nets {
+    $net setDoNotTouch 0
+}
 
 # Find what changed
 set moved {}
