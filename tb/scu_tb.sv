@@ -385,6 +385,7 @@ module scu_tb;
 
     always @(posedge clk) begin : core_side
         bit low_any;
+        bit moving;
         ccyc++;
         low_any = core_low_seen || (rst_n !== 1'b1);
         core_low_seen = (rst_n !== 1'b1);
@@ -413,8 +414,13 @@ module scu_tb;
                            low_any ? " while rst_n is low" : ""));
         end
 
+        // Take no transfers in shift mode
+        // The chains then shift through every register behind the
+        // handshake ports, so valid and ready carry chain data.
+        moving = !low_any && test_mode !== 1'b1;
+
         // Ingress word taken
-        if (!low_any && ingress_valid && ingress_ready === 1'b1) begin
+        if (moving && ingress_valid && ingress_ready === 1'b1) begin
             int slot;
             int w;
             slot = words_taken / WORDS;
@@ -434,7 +440,7 @@ module scu_tb;
         end
 
         // Result word taken
-        if (!low_any && result_valid === 1'b1 && result_ready === 1'b1) begin
+        if (moving && result_valid === 1'b1 && result_ready === 1'b1) begin
             result_beat r;
             r = new();
             r.data = result_data;
@@ -455,14 +461,14 @@ module scu_tb;
         end
 
         // Result word held while stalled
-        if (!low_any && stall_seen) begin
+        if (moving && stall_seen) begin
             if (result_valid !== 1'b1 || result_data !== stall_data || result_tag !== stall_tag ||
                 result_block !== stall_block || result_mask !== stall_mask) begin
                 fail($sformatf("result word changed before it was taken (valid %b tag %04h block %0d, was tag %04h block %0d)",
                                result_valid, result_tag, result_block, stall_tag, stall_block));
             end
         end
-        stall_seen  = !low_any && result_valid === 1'b1 && result_ready !== 1'b1;
+        stall_seen  = moving && result_valid === 1'b1 && result_ready !== 1'b1;
         stall_data  = result_data;
         stall_tag   = result_tag;
         stall_block = result_block;
