@@ -48,6 +48,10 @@ ci-flow:
 	$(MAKE) --no-print-directory scu_tile-final scu_tile-views THREADS=$(CI_TILE_THREADS)
 	@echo "ci: flow of scu_top"
 	$(MAKE) --no-print-directory scu_top-eco THREADS=$(CI_TOP_THREADS)
+	@echo "ci: bump feed points against the top's floorplan"
+	$(MAKE) --no-print-directory scu_top-bumps
+	@git diff --quiet -- flow/scu_top/bumps.toml || \
+	    { echo "flow/scu_top/bumps.toml differs from the floorplan: make scu_top-bumps and commit it"; exit 1; }
 	@for level in $(CI_LEVELS); do \
 	    echo "ci: routed $$level against sign-off's layout and timing checks"; \
 	    signoff run signoff/$$level.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/$$level.layout \

@@ -30,7 +30,7 @@ signoff:
 # Build both levels, the top's ECO included
 signoff-layouts:
 	$(MAKE) --no-print-directory scu_tile-final scu_tile-views THREADS=$(CI_TILE_THREADS)
-	$(MAKE) --no-print-directory scu_top-eco THREADS=$(CI_TOP_THREADS)
+	$(MAKE) --no-print-directory scu_top-eco scu_top-bumps THREADS=$(CI_TOP_THREADS)
 
 # Run the command on each level in turn
 signoff-command:
