@@ -347,8 +347,8 @@ $(scu_top_FIGURES): scu_top-%-figures:
 	   grep -h 'Number of violations\|violations are left' $(scu_top_LOGS)/5_2_route.log 2>/dev/null | tail -1; \
 	} | tee $(BUILD)/scu_top/figures_$*.txt
 
-scu_top-route-image: $(BUILD)/scu_top/final.done
-	DEF=$(scu_top_RESULTS)/6_final.def LEFS="$(KIT_LEFS) $(scu_top_EXTRA_LEFS)" PNG=$(CURDIR)/doc/images/scu_top_route.png \
+scu_top-route-image: $(BUILD)/scu_top/eco.done
+	DEF=$(scu_top_ECO)/6_final.def LEFS="$(KIT_LEFS) $(scu_top_EXTRA_LEFS)" PNG=$(CURDIR)/doc/images/scu_top_route.png \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/common/save_route_image.tcl
 	magick doc/images/scu_top_route.png -resize 1600x -colors 32 doc/images/scu_top_route.png
 

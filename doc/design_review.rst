@@ -76,9 +76,8 @@ their ``+test=`` argument.
      - The trunk runs north on M7 in the west strip and east on M6 with a
        non-default rule, then as balanced legs to the stops and column
        taps.
-     - The top's routed clock figures in top_route_1 (647 ps to the latest
-       register, skew about 31 ps); the insertion and skew script on the
-       flat design is not written yet
+     - ``make flat-timing`` over every register of the flat design
+       (flat_1: at most 598.7 ps and 63.8 ps of skew at SS)
    * - R8
      - The top's flop count moves by about 800 for each spine stage, so
        scan balance reached by adding stages is logic added to reach a
@@ -95,8 +94,9 @@ their ``+test=`` argument.
      - M8 and M9 straps run in VDD and VSS pairs, several feed points sit
        under each bump, and the split is 2.0% for the top and 0.4% for a
        tile.
-     - IR estimate on the first floorplan (top_place_1); the sign-off drop
-       check on the tile fails at 0.52% against its 0.4% share and is open
+     - IR estimate on the first floorplan (top_place_1); sign-off's drop
+       check on the tile (0.34% VDD, 0.31% VSS in tile_route_2) and on the
+       top (1.32% VDD, 1.25% VSS in signoff_2)
    * - R10
      - With both buffers full, scanning resumed and the last block's
        column 0 read released the credit. The next page's writes reached
@@ -133,8 +133,9 @@ their ``+test=`` argument.
      - Medium
      - The divider is cleared by ``rst_n`` through a synchronizer on the
        undivided clock, and phase 0 leaves on ``scan_clk_out``.
-     - ``both_resets`` (phase of ``scan_clk_out`` after reset); the shift
-       simulation through all chains is not written yet
+     - ``both_resets`` (phase of ``scan_clk_out`` after reset); ``make
+       shift-sim`` through all 36 chains of the final netlists, each
+       checked on its group's phase
    * - R14
      - A ring reset alone asserted asynchronously into the descriptor
        FIFO's core side. Some pointer bits were cleared and others not, so

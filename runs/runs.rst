@@ -71,3 +71,23 @@ cell area without macros. Each run's record is the file of its name.
      - 652
      - 0
      - 5,140
+   * - tile_route_2
+     - scu_tile
+     - GDS
+     - +44.3 (sign-off)
+     - 0
+     - met
+     - +3.9 (sign-off)
+     - 1
+     - 0
+     - 4,042
+   * - top_eco_1
+     - scu_top
+     - GDS, after the ECO
+     - -26.0 (sign-off)
+     - -2,433
+     - +1,627
+     - +1.9 (shift, FF)
+     - 524
+     - 0
+     - 5,266
