@@ -86,4 +86,23 @@ layout:
     PASS  ir           2 of 2 items passed
     (worst drop 1.32% VDD, 1.25% VSS, against the top's 2.0% share)
 
-TOP_SECOND
+A second whole run of the top, on the same layout with the tile's passing
+report beside it:
+
+::
+
+    PASS  crossings    11 of 11 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  record       18 of 18 items passed
+    OPEN  slack        41 of 42 items passed
+    OPEN  mutants      2 of 3 items passed
+    SIGNOFF OPEN scu_top (not signed off): 28 passed; open: mutants, slack
+
+Both open items stand in ``signoff/pending``: setup at SS on ``result_ready``
+(-26.0 ps, 242 endpoints; see top_eco_1) and the mutant score (83.3%). The
+rule check took 67 of the run's 68 minutes.
