@@ -30,3 +30,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at RTL freeze, from 62% tile utilization: 183.6 x 131.76 um
+[[goal]]
+figure = "die_area_um2"
+max = 24200

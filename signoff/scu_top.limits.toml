@@ -75,3 +75,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_codes_per_cycle"
 min = 15.2
+
+# Outline at RTL freeze: two rows of four tiles at 62% utilization, the spine and the west strip, 763.13 x 319.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 244000
