@@ -78,7 +78,7 @@ $(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.sum
 $(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.done FORCE
 	$$(call write_sum,$(BUILD)/$(1)/synth/$(1).v $($(1)_SDC) $($(1)_EXTRA_LIBS) flow/common/asap7.mk \
 	    flow/$(1)/config.mk flow/$(1)/floorplan.mk \
-	    $(wildcard flow/$(1)/floorplan_*.tcl flow/common/floorplan_*.tcl))
+	    $(wildcard flow/$(1)/floorplan_*.tcl flow/common/floorplan_*.tcl flow/$(1)/pins.tsv))
 
 $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.sum
 	$$($(1)_FLOW) do-floorplan
@@ -128,17 +128,27 @@ scu_tile-place-image: $(scu_tile_PLACED).def
 	    openroad -gui -no_init -no_splash flow/common/save_image.tcl
 	magick doc/images/scu_tile_place.png -colors 16 doc/images/scu_tile_place.png
 
-check-floorplan: $(scu_tile_PLACED).def
+# The top's floorplan is held to its pin file alone
+check-floorplan: $(scu_tile_PLACED).def $(BUILD)/scu_top/results/asap7/scu_top/base/3_place.def
 	python3 scripts/check_floorplan.py $< flow/scu_tile $(KIT_LEFS)
+	python3 scripts/check_floorplan.py $(word 2,$^) flow/scu_top --pins-only
 
 # Each case edits a copy of the placed tile into a bad floorplan, which the
-# check must reject
+# check must reject, on the failure that its "# expect:" line names if it
+# has one
 check-floorplan-cases: $(scu_tile_PLACED).def
 	@for case in tests/cases/check_floorplan_*.sed; do \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
 	    sed -f $$case $< > $(BUILD)/scu_tile/case.def; \
+	    if cmp -s $< $(BUILD)/scu_tile/case.def; then \
+	        echo "$$case: the case changes nothing"; exit 1; \
+	    fi; \
 	    if python3 scripts/check_floorplan.py $(BUILD)/scu_tile/case.def flow/scu_tile $(KIT_LEFS) \
 	        > $(BUILD)/scu_tile/case.log; then \
 	        echo "$$case: the check passed a bad floorplan"; exit 1; \
+	    fi; \
+	    if [ -n "$$expect" ] && ! grep '  FAIL' $(BUILD)/scu_tile/case.log | grep -qF "$$expect"; then \
+	        echo "$$case: the check failed, but not on '$$expect'"; grep '  FAIL' $(BUILD)/scu_tile/case.log; exit 1; \
 	    fi; \
 	    echo "$$case: rejected"; grep '  FAIL' $(BUILD)/scu_tile/case.log; \
 	done

@@ -12,6 +12,7 @@ TOP_LAYER = "M6"
 UTILIZATION_TOLERANCE = 3.0
 CHAIN_BALANCE = 0.05
 MACRO_ROW_GRID = 2.16
+SIDES = ("south", "north", "west", "east")
 
 
 def read_settings(folder):
@@ -95,6 +96,74 @@ def read_def(path):
     return design
 
 
+def read_pin_file(path):
+    """Side, layer, order and offset of every pin of a level's pin file"""
+    pins = {}
+    header = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if header is None:
+            header = fields
+            if header != ["pin", "side", "layer", "order", "offset"]:
+                raise SystemExit(f"{path}: the header row is not pin, side, layer, order, offset")
+            continue
+        if len(fields) != 5 or fields[1] not in SIDES or not fields[3].isdigit() or fields[0] in pins:
+            raise SystemExit(f"{path}: line {number} is not read: {line}")
+        try:
+            offset = float(fields[4])
+        except ValueError:
+            raise SystemExit(f"{path}: line {number} is not read: {line}")
+        pins[fields[0]] = (fields[1], fields[2], int(fields[3]), offset)
+    return pins
+
+
+def pin_side(shape, die):
+    """Edge that a pin's shape touches, and twice its centre along that edge"""
+    _, x0, y0, x1, y1 = shape
+    if y0 == die[1]:
+        return "south", x0 + x1
+    if y1 == die[3]:
+        return "north", x0 + x1
+    if x0 == die[0]:
+        return "west", y0 + y1
+    if x1 == die[2]:
+        return "east", y0 + y1
+    return None, None
+
+
+def check_pin_file(check, design, pin_file):
+    """The placed pins against the pin file, to the database unit"""
+    unit = design["units"]
+    listed = read_pin_file(pin_file)
+    placed = {name: shape for name, shape in design["pins"].items() if shape}
+    missing = sorted(set(listed) - set(placed))
+    extra = sorted(set(placed) - set(listed))
+    if missing or extra:
+        check(False, f"{len(missing)} pins of {pin_file} are not placed (such as {missing[:3]}), "
+                     f"and {len(extra)} placed pins are not listed (such as {extra[:3]})")
+    else:
+        check(True, f"the {len(placed)} placed pins are those of {pin_file}")
+    moved = []
+    for name in sorted(set(listed) & set(placed)):
+        side, layer, _, offset = listed[name]
+        shape = placed[name]
+        placed_side, double = pin_side(shape, design["die"])
+        if (placed_side, shape[0], double) != (side, layer, round(2 * offset * unit)):
+            where = f"{placed_side} {shape[0]} {double / 2 / unit:.3f}" if placed_side else f"{shape[0]} off every edge"
+            moved.append(f"{name} at {where}, listed {side} {layer} {offset:.3f}")
+    check(not moved, f"every pin stands exactly where {pin_file} puts it" +
+          (f" ({len(moved)} do not, such as {'; '.join(moved[:3])})" if moved else ""))
+    for side in SIDES:
+        along = sorted((pin for pin in listed.values() if pin[0] == side), key=lambda pin: pin[2])
+        step = 1 if side in ("south", "north") else -1
+        ordered = [pin[2] for pin in along] == list(range(1, len(along) + 1)) and \
+            all(step * (b[3] - a[3]) > 0 for a, b in zip(along, along[1:]))
+        if along:
+            check(ordered, f"the {len(along)} pins of the {side} side are numbered in order along it")
+
+
 def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -103,8 +172,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed tile DEF")
     parser.add_argument("settings", help="folder of the tile's flow settings (*.mk)")
-    parser.add_argument("lefs", nargs="+", help="technology, cell and macro LEF files")
+    parser.add_argument("lefs", nargs="*", help="technology, cell and macro LEF files")
+    parser.add_argument("--pins", help="pin file of the level (default: pins.tsv in the settings folder)")
+    parser.add_argument("--pins-only", action="store_true", help="check the pins alone, as for the top")
     args = parser.parse_args()
+    pin_file = args.pins or str(Path(args.settings) / "pins.tsv")
 
     faults = []
 
@@ -114,6 +186,13 @@ def main():
             faults.append(message)
 
     print(f"Reading {args.def_file}")
+    if args.pins_only:
+        design = read_def(args.def_file)
+        print("Pins")
+        check_pin_file(check, design, pin_file)
+        return report(faults)
+    if not args.lefs:
+        parser.error("the whole check needs the LEF files")
     settings = read_settings(args.settings)
     lef = read_lef(args.lefs)
     design = read_def(args.def_file)
@@ -178,6 +257,7 @@ def main():
     check(not off_edge, f"every pin lies on the south edge ({len(off_edge)} do not, such as {off_edge[:3]})")
     layers = {shape[0] for shape in placed.values()}
     check(all(layer in LAYERS[:LAYERS.index(TOP_LAYER) + 1] for layer in layers), f"pins use {sorted(layers)}")
+    check_pin_file(check, design, pin_file)
 
     print("Utilization")
     core_bottom = min(r[1] for r in design["rows"])
@@ -238,6 +318,10 @@ def main():
     scan_flops = sum(1 for master, *_ in design["components"].values() if master.startswith("SDFH"))
     check(sum(lengths) == scan_flops, f"the chains hold all {scan_flops} scan flops")
 
+    return report(faults)
+
+
+def report(faults):
     if faults:
         print(f"Floorplan check failed: {len(faults)} fault(s)")
         for fault in faults:
