@@ -428,3 +428,6 @@ include ci.mk
 
 # Sign-off of both levels and the project's own checks
 include signoff.mk
+
+# Views of both finished levels for chip integration
+include handoff.mk

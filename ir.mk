@@ -1,16 +1,22 @@
 # Static drop in scan shift
 #
-#   make shift-ir         each rail of the finished tile and top, with every scan chain toggling
+#   make shift-ir         each rail of the finished tile and top, with every scan chain toggling,
+#                         with a map and the worst regions of each
 #   make shift-ir-cases   the same on bad source lists, which must fail
 #
 # The tile runs first, since the top spreads the tile's shift power over its
 # feed vias. Each level is held to its share of the drop in its limits file.
-# Each case file names on an "# expect:" line the failure it must cause.
+# Each case file names on an "# expect:" line the failure it must cause. The
+# hand-off runs the same session in functional mode.
 
 SHIFT_IR_OUT := $(BUILD)/shift_ir
 
-shift_ir_CLOCK_scu_tile := shift_clk
-shift_ir_CLOCK_scu_top  := shift_clk0
+ir_CLOCK_scu_tile_shift := shift_clk
+ir_CLOCK_scu_top_shift  := shift_clk0
+ir_CLOCK_scu_tile_func  := clk
+ir_CLOCK_scu_top_func   := clk
+ir_REGION_scu_tile      := 10
+ir_REGION_scu_top       := 20
 shift_ir_TILE_POWER_scu_top := $(SHIFT_IR_OUT)/scu_tile/power_mw.txt
 shift_ir_limit = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(1).limits.toml)
 
@@ -18,13 +24,25 @@ shift_ir_limit = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(1).limits.tom
 
 # One session on a finished level
 # $(1) level, $(2) output folder, $(3) source list, or nothing for the
-# level's own supply pins
-define shift_ir_session
-LEVEL=$(1) OUT=$(2) DB=$($(1)_FINAL)/6_final.odb SPEF=$($(1)_FINAL)/6_final.spef \
-    SDC=constraints/$(1)_shift.sdc LIBS="$($(1)_LIBS_typical)" SHIFT_CLOCK=$(shift_ir_CLOCK_$(1)) \
-    SUPPLY_VOLTS=$(scu_top_SUPPLY) LIMIT_PCT=$(call shift_ir_limit,$(1)) SOURCES=$(3) \
-    TILE_POWER=$(shift_ir_TILE_POWER_$(1)) \
-    /usr/bin/time -f 'Session: %e s, %M kB peak' $(LAYOUT_SHELL) scripts/shift_ir.tcl
+# level's own supply pins, $(4) mode, $(5) the tile's power in that mode
+define static_ir_session
+LEVEL=$(1) OUT=$(2) MODE=$(4) DB=$($(1)_FINAL)/6_final.odb SPEF=$($(1)_FINAL)/6_final.spef \
+    SDC=constraints/$(1)_$(4).sdc LIBS="$($(1)_LIBS_typical)" CLOCK=$(ir_CLOCK_$(1)_$(4)) \
+    SUPPLY_VOLTS=$(scu_top_SUPPLY) LIMIT_PCT=$(call shift_ir_limit,$(1)) SOURCES=$(3) TILE_POWER=$(5) \
+    /usr/bin/time -f 'Session: %e s, %M kB peak' $(LAYOUT_SHELL) scripts/static_ir.tcl
+endef
+shift_ir_session = $(call static_ir_session,$(1),$(2),$(3),shift,$(shift_ir_TILE_POWER_$(1)))
+
+# Map and worst regions of each rail from a session's voltage maps
+# $(1) level, $(2) session folder, $(3) mode, $(4) folder of the maps if
+# not the session's. Sets failed unless both are drawn.
+define ir_maps
+rm -f $(or $(4),$(2))/$(3)_regions.txt; \
+for net in VDD VSS; do \
+    python3 scripts/ir_map.py $(2)/$$net.voltage.csv --net $$net --supply $(scu_top_SUPPLY) \
+        --def $($(1)_FINAL)/6_final.def --region $(ir_REGION_$(1)) --png $(or $(4),$(2))/$(3)_$$net.png \
+        --table $(or $(4),$(2))/$(3)_regions.txt --title "$(1) $(3) $$net" || failed=1; \
+done
 endef
 
 # Run a session and show its figures, setting failed unless it passes
@@ -41,7 +59,9 @@ shift-ir:
 	@mkdir -p $(SHIFT_IR_OUT)
 	@failed=0; \
 	$(call shift_ir_run,scu_tile,$(SHIFT_IR_OUT)/scu_tile,); \
+	$(call ir_maps,scu_tile,$(SHIFT_IR_OUT)/scu_tile,shift); \
 	$(call shift_ir_run,scu_top,$(SHIFT_IR_OUT)/scu_top,flow/scu_top/bumps.toml); \
+	$(call ir_maps,scu_top,$(SHIFT_IR_OUT)/scu_top,shift); \
 	exit $$failed
 
 # Run each case on its edited copy of a source list

@@ -1,7 +1,8 @@
-# Static drop in scan shift
+# Static drop in functional mode or scan shift
 
 set level $::env(LEVEL)
 set out $::env(OUT)
+set mode [expr {[info exists ::env(MODE)] && $::env(MODE) ne "" ? $::env(MODE) : "shift"}]
 set volts $::env(SUPPLY_VOLTS)
 set limit $::env(LIMIT_PCT)
 
@@ -18,6 +19,9 @@ foreach name {power_mw.txt sources.toml VDD.vsrc VSS.vsrc VDD.voltage.csv VSS.vo
 if {![string is double -strict $limit] || ![string is double -strict $volts]} {
     fail "$level: no drop limit or supply voltage given"
 }
+if {$mode ni {func shift}} {
+    fail "$level: no mode $mode, only func and shift"
+}
 
 # Check the inputs
 set inputs [list $::env(DB) $::env(SPEF) $::env(SDC) {*}$::env(LIBS)]
@@ -32,7 +36,7 @@ foreach path $inputs {
     }
 }
 
-# Load the finished layout in shift mode
+# Load the finished layout in the mode
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
@@ -50,9 +54,9 @@ set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.15
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set clock [get_clocks -quiet $::env(SHIFT_CLOCK)]
+set clock [get_clocks -quiet $::env(CLOCK)]
 if {![llength $clock]} {
-    fail "$level: the shift constraints have no clock $::env(SHIFT_CLOCK)"
+    fail "$level: the $mode constraints have no clock $::env(CLOCK)"
 }
 
 # Find the scan flops
@@ -75,19 +79,29 @@ if {!$scan_flops} {
     fail "$level: no scan flops found"
 }
 
-# Set the shift activities
-# An alternating pattern in every chain makes each scan flop take the
-# opposite of its own value on every edge of its group's shift clock, so its
-# outputs switch once per shift period and are high half the time. The
-# logic behind them gets the activity that propagates from these pins. Data
-# inputs come from the other level's scan flops and get the same rate, and
-# the test pins and the resets are held still. The groups' stagger moves
-# the edges but not the mean current, which is all that a static drop sees.
-set_power_activity -input -activity 1.0 -duty 0.5 -clock $::env(SHIFT_CLOCK)
-set_power_activity -input_ports [get_ports {test_mode scan_en rst_n ring_rst_n}] -activity 0
-set_power_activity -pins $scan_outputs -activity 1.0 -duty 0.5 -clock $::env(SHIFT_CLOCK)
-puts [format "Activity: %d scan flops switch once per %.1f ns" $scan_flops \
-    [expr {[get_property $clock period] / 1000.0}]]
+if {$mode eq "func"} {
+    # Set the heaviest functional load
+    # Every data input toggles in half the cycles, as random codes at full
+    # rate do, and the test pins and the resets are held still. The macros'
+    # own figures are replaced below by the 2.5 mW of an accessed SRAM.
+    set_power_activity -input -activity 0.5 -clock $::env(CLOCK)
+    set_power_activity -input_ports [get_ports {test_mode scan_en rst_n ring_rst_n}] -activity 0
+    puts [format "Activity: every data input toggles in half the cycles of %.1f ps" [get_property $clock period]]
+} else {
+    # Set the shift activities
+    # An alternating pattern in every chain makes each scan flop take the
+    # opposite of its own value on every edge of its group's shift clock, so its
+    # outputs switch once per shift period and are high half the time. The
+    # logic behind them gets the activity that propagates from these pins. Data
+    # inputs come from the other level's scan flops and get the same rate, and
+    # the test pins and the resets are held still. The groups' stagger moves
+    # the edges but not the mean current, which is all that a static drop sees.
+    set_power_activity -input -activity 1.0 -duty 0.5 -clock $::env(CLOCK)
+    set_power_activity -input_ports [get_ports {test_mode scan_en rst_n ring_rst_n}] -activity 0
+    set_power_activity -pins $scan_outputs -activity 1.0 -duty 0.5 -clock $::env(CLOCK)
+    puts [format "Activity: %d scan flops switch once per %.1f ns" $scan_flops \
+        [expr {[get_property $clock period] / 1000.0}]]
+}
 
 # Report power
 with_output_to_variable report {report_power}
@@ -102,14 +116,43 @@ foreach line [split $report \n] {
 if {![dict exists $groups Total] || [dict get $groups Total] <= 0} {
     fail "$level: no total in the power report"
 }
-puts [format "Power: %.2f mW in shift (sequential %.2f, combinational %.2f, clock %.2f, macro %.2f)" \
-    [dict get $groups Total] {*}[lmap group {Sequential Combinational Clock Macro} {
+puts [format "Power: %.2f mW in %s (sequential %.2f, combinational %.2f, clock %.2f, macro %.2f)" \
+    [dict get $groups Total] $mode {*}[lmap group {Sequential Combinational Clock Macro} {
         expr {[dict exists $groups $group] ? [dict get $groups $group] : 0.0}}]]
+
+# Take each SRAM at 2.5 mW and the whole load 1.25 times in functional mode
+# Each instance is given its own power times that factor, and each accessed
+# SRAM 2.5 mW times it, so the tiles' feeds below scale with the rest. The
+# level's share of the limit, given at the heaviest load, grows with it.
+set scale 1.0
+set own_mw [dict get $groups Total]
+if {$mode eq "func"} {
+    set scale 1.25
+    set limit [expr {$scale * $limit}]
+    set sram_mw 2.5
+    set srams 0
+    set own_mw 0.0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master eq "fakeram_256x128"} {
+            set inst_w [expr {$sram_mw * 1e-3}]
+            incr srams
+        } elseif {$master eq "scu_tile"} {
+            continue
+        } else {
+            set inst_w [lindex [sta::instance_power [sta::db_to_sta_inst $inst] [sta::cmd_scene]] 3]
+        }
+        set own_mw [expr {$own_mw + $inst_w * 1e3}]
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$scale * $inst_w}]
+    }
+    puts [format "Power: %.2f mW with %d SRAMs at %.1f mW, analysed at %.2f times: %.2f mW" \
+        $own_mw $srams $sram_mw $scale [expr {$scale * $own_mw}]]
+}
 set file [open $out/power_mw.txt w]
-puts $file [format %.3f [dict get $groups Total]]
+puts $file [format %.3f $own_mw]
 close $file
 
-# Spread each tile's shift power over the vias that feed its straps
+# Spread each tile's power over the vias that feed its straps
 # The analysis hangs a block's whole current on one node of its pins. A
 # small stand-in block sits on each M6 to M7 via inside a tile instead, and
 # the stand-ins of a net share the tile's power; the tile itself draws none.
@@ -122,7 +165,7 @@ foreach inst [$block getInsts] {
 set feed_tile [dict create]
 if {[llength $tiles]} {
     if {![info exists ::env(TILE_POWER)] || $::env(TILE_POWER) eq ""} {
-        fail "$level: the tiles' shift power is not given"
+        fail "$level: the tiles' $mode power is not given"
     }
     set file [open $::env(TILE_POWER)]
     set tile_mw [string trim [read $file]]
@@ -133,9 +176,9 @@ if {[llength $tiles]} {
     set lef $out/tile_feed.lef
     set file [open $lef w]
     foreach net {VDD VSS} use {POWER GROUND} {
-        puts $file "MACRO shift_feed_$net\n  CLASS BLOCK ;\n  SIZE 0.544 BY 0.288 ;"
+        puts $file "MACRO tile_feed_$net\n  CLASS BLOCK ;\n  SIZE 0.544 BY 0.288 ;"
         puts $file "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M6 ;"
-        puts $file "        RECT 0 0 0.544 0.288 ;\n    END\n  END $net\nEND shift_feed_$net"
+        puts $file "        RECT 0 0 0.544 0.288 ;\n    END\n  END $net\nEND tile_feed_$net"
     }
     puts $file "END LIBRARY"
     close $file
@@ -162,22 +205,22 @@ if {[llength $tiles]} {
             if {![llength $points]} {
                 fail "$level: no $net via reaches [$tile getName]"
             }
-            set master [[ord::get_db] findMaster shift_feed_$net]
+            set master [[ord::get_db] findMaster tile_feed_$net]
             foreach point $points {
                 lassign $point x y
-                set feed [odb::dbInst_create $block $master "shift_feed_[incr feeds]"]
+                set feed [odb::dbInst_create $block $master "tile_feed_[incr feeds]"]
                 $feed setLocation [expr {$x - 272}] [expr {$y - 144}]
                 $feed setPlacementStatus FIRM
                 [$feed findITerm $net] connect [$block findNet $net]
-                set_pdnsim_inst_power -inst [$feed getName] -power [expr {$tile_mw * 1e-3 / [llength $points]}]
+                set_pdnsim_inst_power -inst [$feed getName] -power [expr {$scale * $tile_mw * 1e-3 / [llength $points]}]
                 dict set feed_tile [$feed getName] [$tile getName]
             }
         }
         set_pdnsim_inst_power -inst [$tile getName] -power 0
     }
-    puts [format "Load: %.2f mW in the top's cells and %.2f mW in each of %d tiles, fed at %d vias, %.1f mW in all" \
-        [dict get $groups Total] $tile_mw [llength $tiles] $feeds \
-        [expr {[dict get $groups Total] + [llength $tiles] * $tile_mw}]]
+    puts [format "Load: %.2f mW in the top's cells and %.2f mW in each of %d tiles, fed at %d vias, %.1f mW in all%s" \
+        $own_mw $tile_mw [llength $tiles] $feeds [expr {$scale * ($own_mw + [llength $tiles] * $tile_mw)}] \
+        [expr {$scale != 1.0 ? " at $scale times" : ""}]]
 }
 
 # Find the highest layer of each rail's grid
@@ -254,7 +297,7 @@ if {[info exists ::env(SOURCES)] && $::env(SOURCES) ne ""} {
     }
     set source_file $out/sources.toml
     set file [open $source_file w]
-    puts $file "# Supply pin feed points of $level, written by scripts/shift_ir.tcl"
+    puts $file "# Supply pin feed points of $level, written by scripts/static_ir.tcl"
     puts $file "\[power.sources\]"
     foreach net {VDD VSS} {
         puts $file "$net = \["
@@ -287,8 +330,8 @@ foreach net {VDD VSS} net_volts [list $volts 0] {
 }
 
 # Solve each rail
-# The limit is the level's share of 3% at 1.25 times the load, as in
-# functional mode, so the shift load keeps the same margin and shares.
+# The limit is the level's share of 3% at 1.25 times the load. Shift is
+# held to it at its own load, so it keeps the same margin and shares.
 set_pdnsim_net_voltage -net VDD -voltage $volts
 set_pdnsim_net_voltage -net VSS -voltage 0
 set verdict PASS
@@ -354,7 +397,7 @@ foreach net {VDD VSS} {
         $status $level $net [expr {$rail_w * 1e3}] [expr {$drop * 1e3}] $pct $volts $limit $inst $x $y]
 }
 
-puts "Shift drop of $level: $verdict"
+puts "[expr {$mode eq "func" ? "Functional" : "Shift"}] drop of $level: $verdict"
 if {$verdict ne "PASS"} {
     exit 1
 }
