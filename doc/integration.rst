@@ -1,0 +1,358 @@
+Integration
+===========
+
+Namchilo-SCU reaches the chip as one hardened block, ``scu_top``, which
+holds eight copies of the hardened tile ``scu_tile``. The chip places eight
+clusters, so you receive the cluster as a block with its own abstract and
+timing models, and the tile's views beside it for reference. What the ports
+and registers do is given in the interface page, and the reasons behind
+the sizes in the specification.
+
+The figures on this page come from the layouts of the runs tile_route_2 and
+top_eco_1, built at commit de376b0. Clock figures come from the flat timing
+run flat_1 on those layouts. Drop and port timing figures come from the
+hand-off run handoff_1, which ran ``make handoff`` with the scripts of
+commit d293c35 on the same layouts.
+
+Hand-off views
+--------------
+
+``make handoff`` writes each level into ``build/handoff/scu_top`` and
+``build/handoff/scu_tile`` from the level's finished layout, checks every
+view and lists each file with its SHA-256 in ``MANIFEST``. It fails if any
+view cannot be written or fails its check. It took 163 s for both levels
+(handoff_1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - Layout. The top's GDS has the tile's layout merged in, placed eight times.
+   * - ``LEVEL.lef``
+     - Abstract: outline, signal pins, supply pins and blockages
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing models at SS, TT and FF, functional mode
+   * - ``LEVEL.v``
+     - Netlist. The top's netlist instantiates ``scu_tile`` as a block.
+   * - ``LEVEL.spef``
+     - Parasitics of the routed level
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode, as the finished layout resolves them
+   * - ``pins.tsv``
+     - Pin order: side, layer, order along the side and offset of every pin
+   * - ``ir/MODE_VDD.png``, ``ir/MODE_VSS.png``, ``ir/MODE_regions.txt``
+     - Static drop map of each rail in each mode, and its five worst regions
+   * - ``port_timing.txt`` (top only)
+     - Port timing from the model against the netlist, see below
+
+The SRAM macro (``fakeram_256x128``) is an abstract in the kit. Its cell in
+both GDS files is empty, and the check lists it as such. You must merge the
+real macro's layout before you stream out the chip.
+
+The kit's extraction rules hold one process corner, so one SPEF serves SS,
+TT and FF. The delays of each corner's model differ by their cells only, and
+the wires are at nominal resistance and capacitance in all three.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Signal pins
+   * - ``scu_top``
+     - 763.128 x 319.68
+     - 1,233 on the west edge, alternating M4 and M6, from y = 100.716 to 218.988 um. ``clk`` and ``ring_clk`` on M7 at the south edge.
+   * - ``scu_tile``
+     - 183.6 x 131.76
+     - 729 on M5 along the south edge, which faces the spine
+
+Every pin is 0.192 um deep. The top's west pins stand 0.096 um apart, so
+each of M4 and M6 keeps three or four tracks between its own pins. The
+memory controller and the DMA engine should sit west of the cluster. The
+west pins run north to south in this order: ``ingress_data``, the ingress
+handshakes, ``rst_n`` with the result handshakes, ``result_data``,
+``result_tag``, ``result_block``, ``result_mask``, ``ring_rst_n``, the ring
+ports, ``scan_in``, ``scan_out``, ``scan_clk_out``, ``test_mode`` and
+``scan_en``. Each bus is in bit order. ``pins.tsv`` gives the exact place of
+every pin. It is the file that the floorplan reads, and the floorplan check
+holds the placed pins to it to the nanometre.
+
+The abstract blocks every layer that the level uses, over the whole outline,
+except at the pins. The top's abstract gives its M9 straps as the ``VDD``
+and ``VSS`` pins. The tile's abstract leaves its M6 supply straps open, so
+that a parent's M7 straps can drop vias onto them.
+
+Clocks
+------
+
+``clk`` enters at x = 8.016 um and ``ring_clk`` at x = 14.032 um on the
+south edge, both on M7. Each runs north on an M7 trunk through the west
+strip to the spine and is built as one tree for the whole cluster, tiles
+included. You must drive both pins from the chip's clock trees with the
+insertion below in mind. In shift mode the tester drives ``clk`` at 400 MHz.
+
+Core clock insertion delay and skew over every register of the flat
+design (flat_1, layouts of commit de376b0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, shortest (ps)
+     - Insertion, longest (ps)
+     - Skew (ps)
+   * - SS
+     - 534.9
+     - 598.7
+     - 63.8
+   * - TT
+     - 414.2
+     - 463.0
+     - 48.8
+   * - FF
+     - 350.3
+     - 394.8
+     - 44.6
+
+The timing models carry this insertion in their arcs, so the chip's timer
+needs no latency of its own for the cluster's clock pins.
+
+Power
+-----
+
+Bumps of 16 um stand on a 50 um pitch over the whole die, 90 in all, with
+VDD and VSS alternating along every row and column (``flow/scu_top/bumps.toml``).
+M9 runs vertical and M8 horizontal straps, each 2 um wide, in VDD and VSS
+pairs 5 um apart with a pair every 10 um. Each bump row and column has a
+pair centred under it, so a bump of either net lands on straps of its own
+net. M7 straps, 0.544 um wide on a 10.88 um pitch, cross the whole core and
+drop onto the tiles' M6 straps and the spine's rows. The chip's bumps must
+keep this pattern and pitch, because the drop figures below assume it.
+
+Static drop at the 0.7 V supply, the worst node of each rail (handoff_1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Load (mW)
+     - VDD
+     - VSS
+     - Share of the limit
+   * - ``scu_tile``, functional at 1.25 x
+     - 72.1
+     - 0.610%
+     - 0.483%
+     - 0.5%
+   * - ``scu_top`` with its tiles, functional at 1.25 x
+     - 637.0
+     - 2.843%
+     - 2.886%
+     - 2.5%
+   * - ``scu_tile``, shift
+     - 8.19
+     - 0.052%
+     - 0.046%
+     - 0.4%
+   * - ``scu_top`` with its tiles, shift
+     - 75.6
+     - 0.387%
+     - 0.427%
+     - 2.0%
+
+The functional load is every data input toggling in half the core cycles,
+timed at TT on the routed netlist with its SPEF, with each SRAM at 2.5 mW.
+The whole load is taken 1.25 times, and each level's share of the limit
+(0.4% for a tile, 2.0% for the top, given at the heaviest load) grows by
+the same factor. A tile draws 57.7 mW at that load before the factor, of
+which 20 mW is its SRAMs. The shift load has every chain toggling, and it
+is held to the shares as they stand.
+
+By this analysis the tile's VDD and both rails of the top are over their
+shares in functional mode, and the worst tile node and the worst top node
+together come to 3.45% on VDD and 3.37% on VSS against the 3% limit.
+Sign-off's drop check of the same layouts gives 0.34% and 0.31% for the
+tile and 1.32% and 1.25% for the top (the run record signoff_2). The cause
+of the difference has not been traced. Until it is, you should plan the
+chip's grid with the hand-off figures.
+
+The worst regions of the top in functional mode lie in stop A at the west
+end of the spine (VSS) and in the feeds of the northeast tile (VDD). Each
+``MODE_regions.txt`` lists the five worst 10 um (tile) or 20 um (top) regions
+of each rail with their drop.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each must stay
+low for at least 64 ns (8 ring cycles, 96 core cycles). Neither has to
+come first, and either may be applied alone at any time, with the other
+domain running. After ``ring_rst_n`` rises, flits sampled on the first three
+rising edges of ``ring_clk`` may be dropped. After ``rst_n`` rises,
+``ingress_ready`` and ``result_valid`` stay low for at least two ``clk``
+cycles. What each reset clears is in the interface page, section Resets.
+
+Register ring
+-------------
+
+The ring enters on ``ring_in_valid`` and ``ring_in_flit`` and leaves on
+``ring_out_valid`` and ``ring_out_flit``, 48 bits on ``ring_clk`` with no flow
+control. You can chain several clusters, since a request for a node above 8
+leaves with its hop count decreased by nine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Block
+     - Registers
+   * - 0
+     - ``scu_top``
+     - ``ID``, ``DESC_STAGE``, ``DESC_PUSH``, ``DESC_FREE``, ``STATUS``, ``MATCH_LO[t]``, ``MATCH_HI[t]``
+   * - 1 to 8
+     - tiles 0 to 7
+     - ``LO0``, ``HI0``, ``LO1``, ``HI1``, ``CTRL``, ``COMMIT``, ``STATUS``, ``BIST``, ``PAGES``
+
+Addresses, fields and reset values are in the interface page, section Ring.
+
+Scan
+----
+
+Shift mode has ``test_mode`` and ``scan_en`` high, with the tester driving
+``clk`` at 400 MHz. A two-bit Johnson counter divides it into four 100 MHz
+phases 2.5 ns apart. Group ``g`` shifts on phase ``g``: it holds tiles ``g``
+and ``7 - g``, and the top's own chains join group 0. Phase 0 leaves on
+``scan_clk_out`` as your reference for every chain. A ``scan_in`` bit is
+sampled on the rising edge of its group's phase, and ``scan_out`` changes
+after that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Group
+     - Scan flops
+   * - 0
+     - top
+     - 0
+     - 1,312
+   * - 1 to 3
+     - top
+     - 0
+     - 1,313 each
+   * - ``4t + 4`` to ``4t + 6``
+     - tile ``t``
+     - column of tile ``t``
+     - 1,271 each
+   * - ``4t + 7``
+     - tile ``t``
+     - column of tile ``t``
+     - 1,272
+
+The lengths are traced through the layouts of commit de376b0 (``make
+check-chains``), and ``make shift-sim`` shifts a pattern through all 36
+chains of those netlists with the stagger. A full load takes 1,313 shift
+cycles of 10 ns. The interface page, section Test, gives the counter's
+start and the chain pattern.
+
+Timing models
+-------------
+
+Each model is written in a session of its own with one corner's libraries,
+the routed SPEF and propagated clocks, from the functional constraints
+without their driving cells, because your cells drive the ports. The top's
+models take the tile's models of the same corner.
+
+The models cover functional mode at SS, TT and FF. They leave out the
+following:
+
+- shift mode, which you time with ``LEVEL_shift.sdc`` on the netlist
+- path exceptions with ``-through`` or ``-to``, so the reset and crossing
+  bounds inside the cluster are not in the arcs, which makes a model
+  somewhat tight
+- wire corners, since the SPEF is the same at every corner
+
+The SRAM has a typical timing view only. Every arc of a tile's model that
+passes through an SRAM, and every figure built on one, is an estimate.
+
+The port budgets of ``LEVEL_func.sdc`` count from the mean clock arrival at
+the level's registers and name one register's clock pin as the reference.
+They are the budgets the cluster was built to. Your own constraints at the
+chip should time the cluster's ports through the model.
+
+Port timing of the model against the netlist
+--------------------------------------------
+
+``make handoff`` times the top's ports at SS and FF, once from its own model
+in a shell and once from its netlist with its SPEF and the tile's models.
+Both take the same port constraints, counted from the clock edge at the
+port, so each slack below includes the whole clock insertion and only the
+difference between the two views matters. Lead is the model's slack less the
+netlist's (handoff_1, layouts of commit de376b0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Setup lead at SS (ps)
+     - Hold lead at SS (ps)
+     - Setup lead at FF (ps)
+     - Hold lead at FF (ps)
+   * - ``ingress_valid``, ``ingress_data``
+     - +0.7
+     - -1.0
+     - +1.2
+     - -0.6
+   * - ``ingress_ready``
+     - -2.0
+     - +0.6
+     - -1.9
+     - +0.7
+   * - ``result_ready``
+     - 0.0
+     - -0.4
+     - -0.5
+     - -0.7
+   * - ``result_valid``, ``result_data``, tag, block, mask
+     - -2.2
+     - +1.0
+     - -2.2
+     - +1.1
+   * - ``ring_in_valid``, ``ring_in_flit``
+     - -1.4
+     - -1.4
+     - -0.8
+     - -1.9
+   * - ``ring_out_valid``, ``ring_out_flit``
+     - -2.2
+     - +1.3
+     - -2.2
+     - +0.9
+   * - ``rst_n``, ``ring_rst_n`` (bounded, no hold check)
+     - -0.3
+     - no path
+     - -0.2
+     - no path
+   * - ``scan_in`` (idle in this mode)
+     - -0.6
+     - -1.0
+     - +1.4
+     - -0.5
+   * - ``scan_out``, ``scan_clk_out`` (held at 0, no path)
+     - no path
+     - no path
+     - no path
+     - no path
+
+The model follows the netlist within 2.2 ps in every group at both
+corners. A negative lead is the model's pessimism. The largest is on the
+outputs' setup (-2.2 ps on the result bus and the ring), and the largest
+optimism is 1.4 ps on the idle ``scan_in`` setup at FF and 1.2 ps on the
+ingress setup at FF. ``port_timing.txt`` in the top's folder gives each
+figure with both slacks and the worst port.
