@@ -203,8 +203,8 @@ copy and latches its bits 47:32, which the next read of that tile's
 ``MATCH_HI`` returns. A pair read in this order is never torn, however the
 count moves between the two reads. A count read reflects all result words
 taken more than 200 core cycles plus 4 ring cycles before the read reaches
-node 0. The one exception is the first 16 ring cycles after ``ring_rst_n``
-rises, in which a read may still return the cleared copy (0).
+node 0. The one exception is the start after a ``ring_rst_n`` release, in
+which a read still returns the cleared copy (0), as given under Resets.
 
 Ring
 ----
@@ -402,20 +402,89 @@ any time, with the other domain running.
      - Flits on the ring, shadow queries, ``DESC_STAGE``, the descriptor FIFO, every pending commit and BIST start, BIST status, the ring copies of the match counts, the latched high halves
      - Pages in flight and their result words, active queries, match counts, a running march (it completes, but its outcome is not reported)
 
-While ``rst_n`` is low, ``ingress_ready`` and ``result_valid`` are low from
-the moment it falls. While ``ring_rst_n`` is low, ``ring_out_valid`` is low
-and ``ring_in`` is ignored. A descriptor push is refused from at most three
-ring cycles after either reset falls until that reset has ended at node 0.
-Descriptors in the FIFO when a reset takes effect are cleared, including a
-push accepted in those three cycles. Writes to ``COMMIT`` and ``BIST`` are
-refused in the same way while ``rst_n``, brought into the ring domain, is
-active at the tile, and a commit or BIST start accepted in the three ring
-cycles before that is dropped. After
-``ring_rst_n`` rises, flits sampled on the first three rising edges of
-``ring_clk`` may be dropped, and flits from the fourth edge on are served.
-After ``rst_n`` rises, ``ingress_ready`` and ``result_valid`` stay low for
-at least two ``clk`` cycles, and a push in the first ring cycle in which it
-is accepted pairs with the first page taken after it, like any other.
+The cycles below count rising edges from the moment a reset changes. R1 is
+the first rising edge of ``ring_clk`` that samples the reset's new level, R2
+is the next, and R0 is the last edge before the change. C1, C2 and so on
+count the rising edges of ``clk`` in the same way. A ring request is sampled
+on ``ring_in`` on one edge, node 0 serves it on that same edge, tile ``t``
+serves it ``2t + 2`` ring cycles later, and it leaves ``ring_out`` 17 ring
+cycles after it entered.
+
+Two rows depend on a signal that the core domain raises on a fixed ``clk``
+edge after the reset changes and that the ring domain then synchronizes. For
+these, Q1 is the first rising edge of ``ring_clk`` after that ``clk`` edge,
+and Q2 and Q3 follow. The ``clk`` edge lies within 2 ns of the change, so Q1
+is R1 or R2, depending on the phase between the two clocks.
+
+When a reset falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port or handshake
+     - ``rst_n`` falls
+     - ``ring_rst_n`` falls
+   * - ``ingress_ready``
+     - Low at once
+     - Not closed. A page already started is taken in full. No page starts from C3 on.
+   * - ``result_valid``
+     - Low at once
+     - Not affected
+   * - ``ring_out_valid``
+     - Not affected
+     - Low at once. Every flit on the ring is lost.
+   * - ``ring_in``
+     - Served
+     - Ignored from R1
+   * - ``DESC_PUSH`` write
+     - Accepted up to R2, refused from R3. ``DESC_FREE`` reads 0 from R3. Every queued descriptor is cleared, including pushes accepted on R1 and R2.
+     - Ignored from R1. Every queued descriptor is cleared.
+   * - ``COMMIT`` and ``BIST`` writes
+     - Refused when the tile serves them on R3 or later, so every such write sampled on ``ring_in`` from R1 on is refused. A commit or BIST start that the core has not taken is dropped, including one accepted on R2 or earlier.
+     - Ignored from R1. A pending commit or BIST start is dropped.
+   * - ``MATCH_LO`` and ``MATCH_HI`` reads
+     - A ``MATCH_LO`` read up to R3 returns the last copy, as before the reset. From R4 it returns the cleared copy (0) and latches 0 for ``MATCH_HI``.
+     - Ignored from R1. The copies and the latched high halves are cleared.
+
+When a reset rises:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port or handshake
+     - ``rst_n`` rises
+     - ``ring_rst_n`` rises
+   * - ``ingress_ready``
+     - Low until a descriptor pushed after the release is queued. For a push accepted on ring edge P, it rises on the third ``clk`` edge after ring edge P + 1 (the push with P = R3 is the earliest).
+     - Not affected
+   * - ``result_valid``
+     - Low until the first result word of a page pushed after the release
+     - Not affected
+   * - ``ring_out_valid``
+     - Not affected
+     - Low until the first flit served after the release leaves, 17 ring cycles after it entered
+   * - ``ring_in``
+     - Served
+     - Ignored on R1 and R2, served from R3
+   * - ``DESC_PUSH`` write
+     - Refused up to R2, accepted from R3. ``DESC_FREE`` reads 0 up to R2 and 4 from R3.
+     - Served from R3. ``DESC_STAGE`` is cleared, so the earliest push that can be accepted is on R4, after a ``DESC_STAGE`` write on R3.
+   * - ``COMMIT`` and ``BIST`` writes
+     - Refused when the tile serves them before Q3, accepted from Q3. Q1 is the first ``ring_clk`` edge after C2, on which the tile's core side leaves reset. A write to tile 0 sampled on ``ring_in`` on Q1 is the earliest accepted.
+     - Accepted from R3, the first edge served
+   * - ``MATCH_LO`` and ``MATCH_HI`` reads
+     - The counts restart from 0 and are copied as in normal operation.
+     - A ``MATCH_LO`` read from R3 up to Q3 returns the cleared copy (0), and from Q4 on it returns the counts. Q1 is the first ``ring_clk`` edge after C3, on which the core raises its copy request, so the counts return from R4 or R5.
+
+When both resets are applied, each row of the first table takes effect at
+the earlier of its two entries, so if both fall together the ring column
+holds for the ring rows and the core column for ``ingress_ready`` and
+``result_valid``. When both are released, ``ring_in`` and ``ring_out_valid``
+follow ``ring_rst_n``, and every other row follows the reset that rises
+last, counted from that rise. If both rise together (R1 is the same edge for
+both), ``DESC_PUSH``, ``COMMIT``, ``BIST`` and the match counts follow the
+``ring_rst_n`` column, and ``ingress_ready`` and ``result_valid`` the
+``rst_n`` column.
 
 The match-count copies, the descriptor FIFO, the commit and the BIST
 handshakes cross between the two domains. Each is cleared by either reset.
