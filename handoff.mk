@@ -138,8 +138,9 @@ handoff-port-timing:
 
 # Cases
 # Each case is a sed script for one view of a copy of the tile's hand-off
-# folder, named on a "# view:" line, and names on an "# expect:" line the
-# failure that it must cause.
+# folder, named on a "# view:" line, or for the GDS check a list of its
+# settings (.env). Each names on an "# expect:" line the failure that it
+# must cause.
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
 
 handoff-cases:
@@ -166,4 +167,20 @@ handoff-cases:
 	        echo "$$case: the check failed, but not on '$$expect'"; grep '  FAIL' $$copy.log; exit 1; \
 	    fi; \
 	    echo "$$case: rejected"; grep '  FAIL' $$copy.log | grep -F "$$expect" | head -n 3; \
+	done
+	@[ -n "$(wildcard tests/cases/handoff_gds_*.env)" ] || { echo "no GDS case files"; exit 1; }
+	@for case in $(wildcard tests/cases/handoff_gds_*.env); do \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    level=$$(sed -n 's/^level=//p' $$case); \
+	    [ -n "$$expect" ] && [ -n "$$level" ] || { echo "$$case: no level or expected failure is named"; exit 1; }; \
+	    log=$(HANDOFF_CASES)/$$(basename $$case .env).log; \
+	    if klayout -b -r scripts/check_gds.py -rd gds=$(HANDOFF_OUT)/$$level/$$level.gds -rd top=$$level \
+	        -rd blocks=$$(sed -n 's/^blocks=//p' $$case) -rd abstract=$$(sed -n 's/^abstract=//p' $$case) \
+	        > $$log 2>&1; then \
+	        echo "$$case: the check passed a bad GDS"; exit 1; \
+	    fi; \
+	    if ! grep '  FAIL' $$log | grep -qF "$$expect"; then \
+	        echo "$$case: the check failed, but not on '$$expect'"; tail -n 3 $$log; exit 1; \
+	    fi; \
+	    echo "$$case: rejected"; grep '  FAIL' $$log | head -n 3; \
 	done
