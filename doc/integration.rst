@@ -190,20 +190,24 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each must stay
-low for at least 64 ns (8 ring cycles, 96 core cycles). Neither has to
-come first, and either may be applied alone at any time, with the other
-domain running. After ``ring_rst_n`` rises, flits sampled on the first three
-rising edges of ``ring_clk`` may be dropped. After ``rst_n`` rises,
-``ingress_ready`` and ``result_valid`` stay low for at least two ``clk``
-cycles. What each reset clears is in the interface page, section Resets.
+low for at least 64 ns (8 ring cycles, 96 core cycles). No order is
+required: either may be applied alone at any time, with the other domain
+running. ``rst_n`` closes ``ingress_ready`` and ``result_valid`` at once, and
+``ring_rst_n`` closes ``ring_out_valid`` at once. After ``ring_rst_n`` rises,
+the ring serves flits from the third rising edge of ``ring_clk`` on. After
+``rst_n`` rises, ``ingress_ready`` stays low until a descriptor pushed after
+the release is queued. The interface page, section Resets, gives each
+port's behaviour edge by edge, for either reset and for both together, and
+what each reset clears.
 
 Register ring
 -------------
 
 The ring enters on ``ring_in_valid`` and ``ring_in_flit`` and leaves on
 ``ring_out_valid`` and ``ring_out_flit``, 48 bits on ``ring_clk`` with no flow
-control. You can chain several clusters, since a request for a node above 8
-leaves with its hop count decreased by nine.
+control. Every flit leaves ``ring_out`` 17 ring cycles after it entered,
+and flits never overtake each other. You can chain several clusters, since
+a request for a node above 8 leaves with its hop count decreased by nine.
 
 .. list-table::
    :header-rows: 1
