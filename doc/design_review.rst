@@ -154,3 +154,59 @@ their ``+test=`` argument.
        ``ingress_ready`` rises. The tile waits 16 cycles after raising the
        hold, and loads and scans a committed page before the march.
      - ``bist``
+
+Review of the result output stage
+---------------------------------
+
+After RTL freeze, the routed top missed setup on ``result_ready``, which
+loaded the whole 542-bit output register. The output stage was changed to
+two word slots that take turns at the port, with a registered read select
+for each 32 bits, so that ``result_ready`` reaches only the selects, the
+full flags and the valid flag. The change was reviewed against this
+specification and the interface page before the RTL was written, with a
+model of it run beside the old stage for one million cycles of random
+stalls, toggling ``result_ready`` and resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - With the stage empty, the old output register loaded the unfinished
+       word on every cycle, so ``result_data`` showed it while
+       ``result_valid`` was low. Slots that load only on ``assemble`` kept
+       showing the last word taken, and every port no longer matched the
+       old stage cycle for cycle.
+     - Low
+     - The empty slot under the write pointer loads the assembly on every
+       cycle, and the pointer moves only on ``assemble``. Its load enable
+       then comes from registers alone.
+     - ``ready``, ``random``; the review's model matched the old stage on
+       every port for one million cycles
+   * - R17
+     - A placement region for the output stage against the result pins
+       keeps out the port and repair buffers that the flow adds later, so
+       each path would leave the region to its buffer and come back.
+     - Medium
+     - No region is used for the output stage.
+     - Top placement and sign-off setup on the result outputs
+   * - R18
+     - With the wide enable gone, the path from ``result_ready`` to the
+       select and flag registers is about 38 ps at FF, against a shift-mode
+       hold requirement of about 84 ps at registers late in the tree.
+     - Medium
+     - Hold repair pads these few endpoints in both modes. The functional
+       setup budget of about 216 ps at SS leaves room for the padding.
+     - Sign-off hold in func and shift at FF; ``make flat-timing``
+   * - R19
+     - The specification still described a skid buffer behind a registered
+       ``result_ready``, the top still set the skid depth, and its flop
+       count was stale.
+     - Low
+     - The specification, the top and the counts are updated.
+     - ``make check-chains``

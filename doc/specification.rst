@@ -65,8 +65,12 @@ restores block order before the bitmap link to the top.
 
 The merge lands each tile's bitmaps in a two-entry FIFO, returns a bitmap
 credit for each one it consumes, and assembles one result word per block
-from every masked tile. Result words leave through an output register and a
-skid buffer, because ``result_ready`` is registered at the boundary.
+from every masked tile. Result words wait in two word slots that take turns
+at the port. ``result_ready`` moves only the read select, which is kept in
+one register pair for each 32 bits of the word, and the slots' full flags,
+so the port drives no wide enable. An empty slot under the write pointer
+loads the word being assembled on every cycle, and a new word is assembled
+only while a slot is free.
 
 The skip loop
 -------------
@@ -267,9 +271,9 @@ within 5%. The plan's budget is:
    * - Landing FIFOs (8 tiles x 2 entries x 70)
      -
      - 1,120
-   * - Result output register and skid buffer
+   * - Result word slots and their read selects
      -
-     - 550 to 1,100
+     - 1,124
    * - Match counts and their ring-domain copies
      -
      - 800
@@ -277,12 +281,13 @@ within 5%. The plan's budget is:
      -
      - 210
 
-The landing FIFO depth (two or more), the output skid depth (one or two
-words) and the reorder depth (eight or more) are set from the first
-synthesis's counts, each within its useful range, so that the two counts
-agree. Synthesis counts 4,528 flops in a tile with eight reorder entries,
-14% below the top's 5,257. With 16 entries and the per-group select copies
-of the skip loop the tile has 5,089, 3% below the top.
+The landing FIFO depth (two or more) and the reorder depth (eight or more)
+are set from the first synthesis's counts, each within its useful range, so
+that the two counts agree. Synthesis counts 4,528 flops in a tile with eight
+reorder entries, 14% below the top's 5,257 of that time. With 16 entries and
+the per-group select copies of the skip loop the tile has 5,089. The two
+result word slots with their read selects bring the top to 5,293, so the
+tile is 4% below the top.
 
 Floorplan
 ---------

@@ -2,7 +2,6 @@
 
 module scu_merge #(
     parameter int LANDING_DEPTH = 2,
-    parameter int SKID_DEPTH    = 1,
     parameter int PAGE_DEPTH    = 4
 ) (
     input  logic             clk,
@@ -36,9 +35,11 @@ module scu_merge #(
     localparam int LandingUsed    = $clog2(LANDING_DEPTH + 1);
     localparam int PagePointer    = (PAGE_DEPTH > 1) ? $clog2(PAGE_DEPTH) : 1;
     localparam int PageUsed       = $clog2(PAGE_DEPTH + 1);
-    localparam int SkidPointer    = (SKID_DEPTH > 1) ? $clog2(SKID_DEPTH) : 1;
-    localparam int SkidUsed       = $clog2(SKID_DEPTH + 1);
     localparam int WordWidth      = 16 + 6 + 8 + 512;
+
+    // One copy of the read select for each 32 bits of the result word
+    localparam int SelectGroup    = 32;
+    localparam int SelectCopies   = (WordWidth + SelectGroup - 1) / SelectGroup;
 
     // A copy is in flight for at most 3 ring cycles and 3 core cycles, about 40
     // core cycles, so 12 bits hold 63 cycles of full-rate popcounts.
@@ -83,16 +84,16 @@ module scu_merge #(
     logic [WordWidth-1:0]      assembled;
     logic [7:0]                credit_q;
 
-    logic [WordWidth-1:0]      skid [SKID_DEPTH];
-    logic [SkidPointer-1:0]    skid_write;
-    logic [SkidPointer-1:0]    skid_read;
-    logic [SkidUsed-1:0]       skid_used;
-    logic                      skid_empty;
-    logic                      skid_push;
-    logic                      skid_pop;
+    logic [WordWidth-1:0]      slot_word [2];
+    logic [1:0]                slot_full;
+    logic [1:0]                slot_full_next;
+    logic [1:0]                slot_load;
+    logic                      fill_slot;
+    logic                      head_slot;
+    logic [SelectCopies-1:0]   head_select;
+    logic [SelectCopies-1:0]   head_select_n;
     logic                      output_valid;
-    logic [WordWidth-1:0]      output_word;
-    logic                      output_free;
+    logic [WordWidth-1:0]      head_word;
     logic                      taken;
     logic                      taken_q;
     logic [4:0]                quarter_ones [8][4];
@@ -184,7 +185,7 @@ module scu_merge #(
         assign landing_pop[t] = assemble & head_mask[t];
     end
 
-    assign output_room = skid_used != SkidUsed'(SKID_DEPTH);
+    assign output_room = ~&slot_full;
     assign assemble    = (page_used != '0) & ~|tile_waiting & output_room;
     assign page_pop    = assemble & (block_q == 6'd63);
     assign assembled   = {head_tag, block_q, head_mask, assembled_data};
@@ -203,67 +204,72 @@ module scu_merge #(
 
     assign bitmap_credit = credit_q & {8{rst_n}};
 
-    // Hold the result word, with a skid for the registered ready
-    // result_ready only loads the output register. The assembly sees the skid's
-    // fill level, so a word already on its way always finds room.
-    assign output_free = ~output_valid | result_ready;
-    assign skid_empty  = skid_used == '0;
-    assign skid_push   = assemble & ~(output_free & skid_empty);
-    assign skid_pop    = output_free & ~skid_empty;
+    // Hold result words in two slots that take turns at the port
+    // result_ready moves only the read selects, the full flags and the valid
+    // flag, so the port reaches none of the word registers. An empty slot
+    // under the write pointer loads the assembly on every cycle, so its
+    // enable comes from registers alone and the port shows the word being
+    // assembled while the stage is empty.
+    assign taken = result_valid & result_ready;
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            output_valid <= 1'b0;
-            output_word  <= '0;
-        end else if (output_free) begin
-            output_valid <= ~skid_empty | assemble;
-            output_word  <= skid_empty ? assembled : skid[skid_read];
+    for (genvar s = 0; s < 2; s++) begin : gen_slot
+        assign slot_load[s] = ~slot_full[s] & (fill_slot == 1'(s));
+        assign slot_full_next[s] = (slot_full[s] | (assemble & (fill_slot == 1'(s))))
+                                 & ~(taken & (head_slot == 1'(s)));
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                slot_word[s] <= '0;
+            end else if (slot_load[s]) begin
+                slot_word[s] <= assembled;
+            end
         end
     end
 
-    // Write the skid slot on every word, and keep it only when the output is busy
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            skid_write <= '0;
-            skid_read  <= '0;
-            skid_used  <= '0;
-            for (int s = 0; s < SKID_DEPTH; s++) begin
-                skid[s] <= '0;
-            end
+            slot_full     <= '0;
+            fill_slot     <= 1'b0;
+            head_slot     <= 1'b0;
+            head_select   <= '0;
+            head_select_n <= '1;
+            output_valid  <= 1'b0;
         end else begin
+            slot_full    <= slot_full_next;
+            output_valid <= |slot_full_next;
             if (assemble) begin
-                skid[skid_write] <= assembled;
+                fill_slot <= ~fill_slot;
             end
-            if (skid_push) begin
-                if (skid_write == SkidPointer'(SKID_DEPTH - 1)) begin
-                    skid_write <= '0;
-                end else begin
-                    skid_write <= skid_write + 1'b1;
-                end
+            if (taken) begin
+                head_slot     <= ~head_slot;
+                head_select   <= ~head_select;
+                head_select_n <= ~head_select_n;
             end
-            if (skid_pop) begin
-                if (skid_read == SkidPointer'(SKID_DEPTH - 1)) begin
-                    skid_read <= '0;
-                end else begin
-                    skid_read <= skid_read + 1'b1;
-                end
-            end
-            skid_used <= skid_used + SkidUsed'(skid_push) - SkidUsed'(skid_pop);
         end
+    end
+
+    // Select the head slot, each group of bits with its own select pair
+    // Both polarities are registers, so that no inverter stands between a
+    // select and its multiplexers on the way to the port.
+    for (genvar c = 0; c < SelectCopies; c++) begin : gen_head
+        localparam int Low   = c * SelectGroup;
+        localparam int Width = (Low + SelectGroup > WordWidth) ? WordWidth - Low : SelectGroup;
+
+        assign head_word[Low +: Width] = (slot_word[1][Low +: Width] & {Width{head_select[c]}})
+                                       | (slot_word[0][Low +: Width] & {Width{head_select_n[c]}});
     end
 
     assign result_valid = output_valid & rst_n;
-    assign result_tag   = output_word[541:526];
-    assign result_block = output_word[525:520];
-    assign result_mask  = output_word[519:512];
-    assign result_data  = output_word[511:0];
+    assign result_tag   = head_word[541:526];
+    assign result_block = head_word[525:520];
+    assign result_mask  = head_word[519:512];
+    assign result_data  = head_word[511:0];
 
     // Count the matches of every taken word in two stages
-    // The first stage counts each quarter of every slot of the output register
-    // on every cycle, close to that register, and the second adds the quarters
-    // of a word that was taken. A full 64-bit popcount behind the output
-    // register does not fit in one cycle.
-    assign taken = result_valid & result_ready;
+    // The first stage counts each quarter of every tile's bits of the head
+    // word on every cycle, and the second adds the quarters
+    // of a word that was taken. A full 64-bit popcount behind the head word
+    // does not fit in one cycle.
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -278,7 +284,7 @@ module scu_merge #(
             taken_q <= taken;
             for (int t = 0; t < 8; t++) begin
                 for (int q = 0; q < 4; q++) begin
-                    quarter_ones[t][q] <= quarter_popcount(output_word[64*t + 16*q +: 16]);
+                    quarter_ones[t][q] <= quarter_popcount(head_word[64*t + 16*q +: 16]);
                 end
                 taken_ones[t] <= taken_q ? 7'(quarter_ones[t][0]) + 7'(quarter_ones[t][1])
                                          + 7'(quarter_ones[t][2]) + 7'(quarter_ones[t][3]) : 7'd0;
@@ -349,6 +355,9 @@ module scu_merge #(
                 assert (!(assemble && head_mask[t] && landing[t][landing_read[t]][69:64] != block_q));
             end
             assert (!(page_push && page_full));
+            assert (head_select == {SelectCopies{head_slot}});
+            assert (head_select_n == ~head_select);
+            assert (output_valid == |slot_full);
             for (int t = 0; t < 8; t++) begin
                 assert (!(count_freeze && pending_sum[t][PendingWidth]));
             end

@@ -36,7 +36,6 @@ module scu_top (
 );
 
     localparam int LandingDepth = 2;
-    localparam int SkidDepth    = 1;
     localparam int PageDepth    = 4;
 
     logic [3:0]       group_clk;
@@ -223,7 +222,6 @@ module scu_top (
     // Merge, result port and match counts
     scu_merge #(
         .LANDING_DEPTH (LandingDepth),
-        .SKID_DEPTH    (SkidDepth),
         .PAGE_DEPTH    (PageDepth)
     ) u_merge (
         .clk               (core_clk),

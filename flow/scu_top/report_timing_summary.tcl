@@ -15,7 +15,7 @@ report_tns -min
 
 # Class the failing endpoints by the units at both ends
 # A class is named by its start and end, to the first bracket or dot of
-# their names, such as "u_merge.output_word -> result_data".
+# their names, such as "u_merge.slot_word -> result_data".
 proc path_classes {side} {
     set classes [dict create]
     foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
