@@ -23,6 +23,10 @@ SYNTHESIZE = $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS)
 
+# Settings of the router's own, kept in the design from the first
+# placement step of a level that names them
+export LAYOUT_PARTS_TCL := $(abspath $(TOOLS_DIR)/layout_parts.tcl)
+
 # A layout session of our own, for reports and checks on saved stages
 LAYOUT_SHELL = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
