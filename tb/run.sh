@@ -21,6 +21,10 @@ runs=(
     "+test=core_reset"
     "+test=ring_reset"
     "+test=both_resets"
+    "+test=ready"
+    "+test=bist_fault +seed=1"
+    "+test=bist_fault +seed=2"
+    "+test=bist_fault +seed=3"
 )
 
 # Pick the runs named on the command line, if any

@@ -347,6 +347,20 @@ module scu_tb;
     logic [7:0]   stall_mask;
     longint  last_progress_cycle = 0;
 
+    // result_ready driver and what the port saw of it
+    typedef enum int {READY_RANDOM, READY_HOLDS, READY_TOGGLE} ready_mode_t;
+    localparam int HOLD_HIST = 64;
+
+    ready_mode_t ready_mode = READY_RANDOM;
+    int      hold_plan[$];
+    int      hold_count = 0;
+    int      hold_gap = 0;
+    int      held_edges = 0;
+    int      hold_hist[HOLD_HIST] = '{default: 0};
+    bit      watch_idle_ready = 1'b0;
+    int      idle_ready_edges = 0;
+    longint  taken_bits[TILES] = '{default: 0};
+
     always @(negedge rst_n) begin
         if (powered_up) begin
             core_falls++;
@@ -368,6 +382,10 @@ module scu_tb;
             slot_first_word.delete();
             slot_finished.delete();
             model.core_reset($realtime);
+            for (int t = 0; t < TILES; t++) begin
+                taken_bits[t] = 0;
+            end
+            held_edges = 0;
             stall_seen = 1'b0;
             #(0.01);
             if (ingress_ready !== 1'b0 || result_valid !== 1'b0) begin
@@ -454,6 +472,7 @@ module scu_tb;
             results_fired++;
             for (int t = 0; t < TILES; t++) begin
                 model.count[t].add($realtime, $countones(result_data[64 * t +: 64]));
+                taken_bits[t] += $countones(result_data[64 * t +: 64]);
             end
             res_q.push_back(r);
             last_progress_cycle = ccyc;
@@ -490,8 +509,56 @@ module scu_tb;
             end
         end
 
-        result_ready <= noise.chance(ready_pct);
+        // Record holds: edges with the word offered and not taken, ended by the take
+        if (moving && result_valid === 1'b1) begin
+            if (result_ready === 1'b1) begin
+                if (held_edges > 0) begin
+                    hold_hist[held_edges < HOLD_HIST ? held_edges : HOLD_HIST - 1]++;
+                end
+                held_edges = 0;
+            end else begin
+                held_edges++;
+            end
+        end else begin
+            held_edges = 0;
+            if (moving && watch_idle_ready && result_ready === 1'b1) begin
+                idle_ready_edges++;
+            end
+        end
+
+        case (ready_mode)
+            READY_HOLDS:  result_ready <= scripted_ready(result_valid === 1'b1, result_ready === 1'b1);
+            READY_TOGGLE: result_ready <= (result_ready !== 1'b1);
+            default:      result_ready <= noise.chance(ready_pct);
+        endcase
     end
+
+    // Hold result_ready low for the next planned number of edges at which a
+    // word is offered, then high for a few edges. Counting only offered edges
+    // makes each hold exactly its length at the port, since an offered word
+    // stays until it is taken.
+    function automatic bit scripted_ready(bit offered, bit ready_now);
+        if (hold_plan.size() == 0) begin
+            return 1'b1;
+        end
+        if (ready_now) begin
+            if (hold_gap > 0) begin
+                hold_gap--;
+                return 1'b1;
+            end
+            hold_count = 0;
+            return 1'b0;
+        end
+        if (offered) begin
+            hold_count++;
+        end
+        if (hold_count >= hold_plan[0]) begin
+            void'(hold_plan.pop_front());
+            hold_gap = noise.below(6);
+            return 1'b1;
+        end
+        return 1'b0;
+    endfunction
 
     // Shift mode: the top's registers, which drive the result and ring ports,
     // belong to group 0 and so move only in a clk cycle in which phase 0 rises
@@ -1876,6 +1943,10 @@ module scu_tb;
     // Poll until the march is done; returns when the last running state was
     // seen and whether the top showed the hold
     task automatic bist_wait(int t, output realtime last_running, output bit hold_seen);
+        bist_finish(t, 1'b0, last_running, hold_seen);
+    endtask
+
+    task automatic bist_finish(int t, bit expect_failed, output realtime last_running, output bit hold_seen);
         logic [31:0] v;
         logic [31:0] top;
         bit ok;
@@ -1908,12 +1979,12 @@ module scu_tb;
             end
             wait_ring(8);
         end
-        if (v[ST_BIST_FAILED] !== 1'b0) begin
-            fail($sformatf("BIST on tile %0d failed (STATUS %08h)", t, v));
+        if (v[ST_BIST_FAILED] !== expect_failed) begin
+            fail($sformatf("BIST on tile %0d %s (STATUS %08h)", t, v[ST_BIST_FAILED] ? "failed" : "passed", v));
         end
         wait_ring(10);
         read_status(t, v, ok);
-        if (ok && (v[ST_BIST_DONE] !== 1'b1 || v[ST_BIST_FAILED] !== 1'b0 || v[ST_BIST_RUNNING] !== 1'b0 ||
+        if (ok && (v[ST_BIST_DONE] !== 1'b1 || v[ST_BIST_FAILED] !== expect_failed || v[ST_BIST_RUNNING] !== 1'b0 ||
                    v[ST_LOAD_HOLD] !== 1'b0)) begin
             fail($sformatf("tile %0d STATUS %08h after its march", t, v));
         end
@@ -2615,6 +2686,329 @@ module scu_tb;
         check_quiet("after shift mode");
     endtask
 
+    // Test: result_ready patterns
+
+    task automatic ready_pages(int pages);
+        for (int i = 0; i < pages; i++) begin
+            queue_page(gen.chance(30) ? 8'(1 << gen.below(TILES)) : random_mask(), random_count(), make_image(1));
+        end
+    endtask
+
+    // Every queued page left as exactly 64 words, checked in order
+    task automatic ready_settle(string what, int pages_before, int fired_before, int queued);
+        drain(20000);
+        if (pages_total - pages_before != queued || results_fired - fired_before != BLOCKS * queued) begin
+            fail($sformatf("%s: %0d pages queued, but %0d pages and %0d result words left", what, queued,
+                           pages_total - pages_before, results_fired - fired_before));
+        end
+        note($sformatf("%s: %0d pages, %0d result words in order", what, pages_total - pages_before,
+                       results_fired - fired_before));
+    endtask
+
+    task automatic expect_nothing_offered(int cycles, string what);
+        for (int i = 0; i < cycles; i++) begin
+            @(posedge clk);
+            if (result_valid !== 1'b0) begin
+                fail($sformatf("result_valid %b %s", result_valid, what));
+                break;
+            end
+        end
+    endtask
+
+    function automatic string hold_text(int from, int upto);
+        string s;
+        s = "";
+        for (int n = from; n <= upto; n++) begin
+            s = {s, $sformatf(" %0d:%0d", n, hold_hist[n])};
+        end
+        return s;
+    endfunction
+
+    // Counts read once traffic is quiet equal the ones of the words taken
+    task automatic check_counts_taken(string where);
+        ring_request rlo[TILES];
+        ring_request rhi[TILES];
+        for (int t = 0; t < TILES; t++) begin
+            rlo[t] = ring_post(1'b0, 0, TOP_MATCH_LO + 8'(8 * t), 32'd0);
+            rhi[t] = ring_post(1'b0, 0, TOP_MATCH_HI + 8'(8 * t), 32'd0);
+        end
+        for (int t = 0; t < TILES; t++) begin
+            logic [47:0] v;
+            ring_wait(rlo[t]);
+            ring_wait(rhi[t]);
+            if (!rlo[t].answered || !rhi[t].answered) begin
+                fail($sformatf("%s: count read of tile %0d was not answered", where, t));
+                continue;
+            end
+            v = {rhi[t].response.data[15:0], rlo[t].response.data};
+            if (v !== 48'(taken_bits[t])) begin
+                fail($sformatf("%s: match count of tile %0d reads %0d, the words taken hold %0d matches",
+                               where, t, v, taken_bits[t]));
+            end
+        end
+    endtask
+
+    task automatic test_ready();
+        int densities[5];
+        int queued;
+        int pages_before;
+        int fired_before;
+        densities = '{5, 20, 50, 80, 97};
+        bring_up();
+        new_anchors();
+        random_queries(8'hFF, 60);
+        count_reader_on = 1'b1;
+
+        note("result_ready high with no page pushed");
+        ready_pct = 100;
+        expect_nothing_offered(300, "with no page pushed");
+
+        // Random densities, new queries on some tiles each time
+        foreach (densities[k]) begin
+            random_queries(8'(gen.below(256)) | 8'h01, 60);
+            ready_pct = densities[k];
+            ingress_gap_pct = gen.between(0, 20);
+            queued = densities[k] < 30 ? 2 : 3;
+            note($sformatf("result_ready %0d%%, ingress gaps %0d%%, %0d pages", ready_pct, ingress_gap_pct, queued));
+            pages_before = pages_total;
+            fired_before = results_fired;
+            ready_pages(queued);
+            ready_settle($sformatf("result_ready %0d%%", densities[k]), pages_before, fired_before, queued);
+        end
+
+        // Holds of every length from 1 to 20, shuffled, then longest first
+        note("holds of 1 to 20 cycles with pages loading");
+        ready_pct = 100;
+        ingress_gap_pct = 0;
+        wait_core(4);
+        hold_plan.delete();
+        for (int n = 1; n <= 20; n++) begin
+            hold_plan.push_back(n);
+        end
+        for (int i = 19; i > 0; i--) begin
+            int j;
+            int keep;
+            j = gen.below(i + 1);
+            keep = hold_plan[i];
+            hold_plan[i] = hold_plan[j];
+            hold_plan[j] = keep;
+        end
+        for (int n = 20; n >= 1; n--) begin
+            hold_plan.push_back(n);
+        end
+        foreach (hold_hist[n]) begin
+            hold_hist[n] = 0;
+        end
+        hold_count = 0;
+        hold_gap = 0;
+        pages_before = pages_total;
+        fired_before = results_fired;
+        queued = 0;
+        last_progress_cycle = ccyc;
+        ready_mode = READY_HOLDS;
+        while (hold_plan.size() > 0) begin
+            if (queued - (pages_total - pages_before) < 3 && to_push.size() == 0) begin
+                queue_page(random_mask(), 4096, make_image(1));
+                queued++;
+            end
+            wait_core(20);
+            if (ccyc - last_progress_cycle > 5000) begin
+                fail($sformatf("no progress in the holds with %0d holds left", hold_plan.size()));
+                hold_plan.delete();
+            end
+        end
+        ready_mode = READY_RANDOM;
+        ready_settle("holds", pages_before, fired_before, queued);
+        note($sformatf("holds seen at the port (cycles:count):%s", hold_text(1, 24)));
+        for (int n = 1; n <= 20; n++) begin
+            if (hold_hist[n] == 0) begin
+                fail($sformatf("no hold of exactly %0d cycles was seen at the port", n));
+            end
+        end
+
+        // Toggling every cycle while ten pages go through
+        note("result_ready toggling every cycle");
+        foreach (hold_hist[n]) begin
+            hold_hist[n] = 0;
+        end
+        pages_before = pages_total;
+        fired_before = results_fired;
+        queued = 10;
+        ready_pages(queued);
+        ready_mode = READY_TOGGLE;
+        begin
+            longint start;
+            start = ccyc;
+            while (pages_total - pages_before < queued && ccyc - start < 20000) begin
+                wait_core(16);
+            end
+            note($sformatf("toggled for %0d cycles", ccyc - start));
+        end
+        ready_mode = READY_RANDOM;
+        ready_pct = 100;
+        ready_settle("toggling", pages_before, fired_before, queued);
+        if (hold_hist[1] < 100) begin
+            fail($sformatf("only %0d one-cycle holds while result_ready toggled", hold_hist[1]));
+        end
+        for (int n = 2; n < HOLD_HIST; n++) begin
+            if (hold_hist[n] != 0) begin
+                fail($sformatf("%0d holds of %0d cycles while result_ready toggled every cycle", hold_hist[n], n));
+            end
+        end
+
+        // Ready high while words come slowly, then with nothing left
+        note("result_ready high while ingress words come slowly");
+        ingress_gap_pct = 85;
+        idle_ready_edges = 0;
+        watch_idle_ready = 1'b1;
+        pages_before = pages_total;
+        fired_before = results_fired;
+        ready_pages(2);
+        ready_settle("slow ingress", pages_before, fired_before, 2);
+        watch_idle_ready = 1'b0;
+        note($sformatf("%0d cycles with result_ready high and no word offered", idle_ready_edges));
+        if (idle_ready_edges < 1000) begin
+            fail($sformatf("only %0d cycles had result_ready high with no word offered", idle_ready_edges));
+        end
+        ingress_gap_pct = 0;
+        expect_nothing_offered(300, "after every page left");
+
+        count_reader_on = 1'b0;
+        wait_core(400);
+        wait_ring(40);
+        check_counts_taken("after the result_ready patterns");
+        note($sformatf("%0d count reads checked", count_reads));
+        check_quiet("after the result_ready patterns");
+    endtask
+
+    // Test: BIST with a stuck bit
+
+    function automatic void place_fault(int t, int macro, int row, bit [127:0] mask, bit [127:0] value);
+        fakeram_fault_pkg::fault_macro = macro;
+        fakeram_fault_pkg::fault_row   = row;
+        fakeram_fault_pkg::fault_mask  = mask;
+        fakeram_fault_pkg::fault_value = value;
+        fakeram_fault_pkg::fault_tile  = t;
+    endfunction
+
+    function automatic void remove_fault();
+        fakeram_fault_pkg::fault_tile = -1;
+        fakeram_fault_pkg::fault_mask = '0;
+    endfunction
+
+    // Every tile's BIST flags against the marches run on it
+    task automatic check_bist_flags(logic [7:0] ran, logic [7:0] failed, string where);
+        ring_request r[TILES];
+        for (int t = 0; t < TILES; t++) begin
+            r[t] = ring_post(1'b0, t + 1, TILE_STATUS, 32'd0);
+        end
+        for (int t = 0; t < TILES; t++) begin
+            logic [31:0] v;
+            ring_wait(r[t]);
+            if (!r[t].answered) begin
+                fail($sformatf("%s: STATUS read of tile %0d was not answered", where, t));
+                continue;
+            end
+            v = r[t].response.data;
+            if (v[ST_BIST_DONE] !== ran[t] || v[ST_BIST_FAILED] !== failed[t] || v[ST_BIST_RUNNING] !== 1'b0 ||
+                v[ST_LOAD_HOLD] !== 1'b0) begin
+                fail($sformatf("%s: tile %0d STATUS %08h, expected %s", where, t, v,
+                               !ran[t] ? "no BIST outcome" : failed[t] ? "BIST done and failed" : "BIST done and passed"));
+            end
+        end
+        note($sformatf("%s: BIST flags right on every tile (failed on %02h, passed on %02h)", where, failed, ran & ~failed));
+    endtask
+
+    // The tile is the seed modulo 8; the macro, row and bit come from the seed
+    task automatic test_bist_fault();
+        int          tile;
+        int          other;
+        int          macro;
+        int          row;
+        int          position;
+        bit [127:0]  mask;
+        logic [7:0]  tile_bit;
+        logic [7:0]  ran;
+        logic [7:0]  failed;
+        realtime     entry;
+        realtime     last_running;
+        bit          hold_seen;
+        tile     = seed % TILES;
+        other    = (tile + 4) % TILES;
+        tile_bit = 8'(1 << tile);
+        bring_up();
+        new_anchors();
+        random_queries(8'hFF, 70);
+        ready_pct = 100;
+        if (fakeram_fault_pkg::enrolled[tile] < 1) begin
+            fail($sformatf("no SRAM macro of tile %0d took part in the fault hook", tile));
+            return;
+        end
+        macro    = gen.below(fakeram_fault_pkg::enrolled[tile]);
+        row      = gen.below(256);
+        position = gen.below(128);
+        mask     = 128'd1 << position;
+        note($sformatf("fault target: tile %0d, macro %0d of %0d (%s), row %0d, bit %0d", tile, macro,
+                       fakeram_fault_pkg::enrolled[tile], fakeram_fault_pkg::macro_name[tile][macro], row, position));
+
+        note("pages on every tile with no fault");
+        queue_page(8'hFF, 4096, make_image(1));
+        queue_page(tile_bit, 4096, make_image(1));
+        drain(20000);
+        ran = '0;
+        failed = '0;
+
+        // Stuck at 0, with a clean tile marching beside it and other pages flowing
+        note($sformatf("bit stuck at 0: BIST on tile %0d and on clean tile %0d", tile, other));
+        place_fault(tile, macro, row, mask, '0);
+        bist_start(tile, 1'b1, entry);
+        bist_start(other, 1'b1, entry);
+        for (int i = 0; i < 4; i++) begin
+            queue_page((random_mask() & ~tile_bit) | 8'(1 << ((tile + 1) % TILES)), 4096, make_image(1));
+        end
+        bist_finish(tile, 1'b1, last_running, hold_seen);
+        bist_finish(other, 1'b0, last_running, hold_seen);
+        ran[tile] = 1'b1;
+        ran[other] = 1'b1;
+        failed[tile] = 1'b1;
+        check_bist_flags(ran, failed, "stuck at 0");
+        drain(20000);
+
+        // Fault removed: a fresh march passes
+        note($sformatf("fault removed: BIST on tile %0d", tile));
+        remove_fault();
+        bist_start(tile, 1'b1, entry);
+        bist_finish(tile, 1'b0, last_running, hold_seen);
+        failed[tile] = 1'b0;
+        check_bist_flags(ran, failed, "fault removed");
+
+        // Stuck at 1 on the same bit, every tile marching at once
+        note($sformatf("bit stuck at 1: BIST on every tile, tile %0d faulty", tile));
+        place_fault(tile, macro, row, mask, mask);
+        for (int t = 0; t < TILES; t++) begin
+            bist_start(t, 1'b1, entry);
+        end
+        for (int t = 0; t < TILES; t++) begin
+            bist_finish(t, t == tile, last_running, hold_seen);
+        end
+        ran = 8'hFF;
+        failed = tile_bit;
+        check_bist_flags(ran, failed, "stuck at 1");
+
+        // Removed again: a fresh march passes and the tile's pages are right
+        note($sformatf("fault removed: BIST on tile %0d, then pages on it", tile));
+        remove_fault();
+        bist_start(tile, 1'b1, entry);
+        bist_finish(tile, 1'b0, last_running, hold_seen);
+        failed = '0;
+        check_bist_flags(ran, failed, "fault removed again");
+        queue_page(tile_bit, 4096, make_image(1));
+        queue_page(8'hFF, 4096, make_image(1));
+        queue_page(tile_bit | 8'(1 << other), 1000, make_image(1));
+        drain(20000);
+        check_quiet("after the stuck bits");
+    endtask
+
     function automatic real test_watchdog_ns(string name);
         case (name)
             "workload":                 return 40000.0;
@@ -2636,16 +3030,44 @@ module scu_tb;
             "core_reset":  test_core_reset();
             "ring_reset":  test_ring_reset();
             "both_resets": test_both_resets();
+            "ready":       test_ready();
+            "bist_fault":  test_bist_fault();
             default:       fail($sformatf("unknown test %s", name));
         endcase
     endtask
 
+    // Start the next test of a run from the state after power-up
+    task automatic restart_between_tests(string name);
+        count_reader_on = 1'b0;
+        ready_mode = READY_RANDOM;
+        ready_pct = 100;
+        ingress_gap_pct = 0;
+        ingress_enable = 1'b1;
+        ingress_junk = 1'b0;
+        to_push.delete();
+        wait_ring(40);
+        note($sformatf("both resets, then test %s", name));
+        pulse_resets(1'b1, 1'b1, RESET_NS, RESET_NS, 0.0);
+    endtask
+
+    // A run may name several tests, +test=A,B, which then run in turn
     initial begin : main
+        string names[$];
+        int    start;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
-        gen = new(longint'(seed) * 1000 + longint'(test_name.len()));
+        start = 0;
+        for (int i = 0; i <= test_name.len(); i++) begin
+            if (i == test_name.len() || test_name[i] == ",") begin
+                names.push_back(test_name.substr(start, i - 1));
+                start = i + 1;
+            end
+        end
         noise = new(longint'(seed) * 7919 + 17);
-        watchdog_ns = test_watchdog_ns(test_name);
+        watchdog_ns = 0.0;
+        foreach (names[i]) begin
+            watchdog_ns += test_watchdog_ns(names[i]);
+        end
         note($sformatf("test %s seed %0d", test_name, seed));
 
         // Power-up: both resets at their minimum length, falling after time 0
@@ -2658,7 +3080,13 @@ module scu_tb;
         rst_n = 1'b1;
         ring_rst_n = 1'b1;
 
-        run_test(test_name);
+        foreach (names[i]) begin
+            if (i > 0) begin
+                restart_between_tests(names[i]);
+            end
+            gen = new(longint'(seed) * 1000 + longint'(names[i].len()));
+            run_test(names[i]);
+        end
         end_run();
     end
 
