@@ -99,7 +99,7 @@ endef
 define later_stage
 $(BUILD)/$(1)/$(2).sum: $(BUILD)/$(1)/$(3).done FORCE
 	$$(call write_sum,$(BUILD)/$(1)/$(3).sum flow/$(1)/$(2).mk \
-	    $(wildcard flow/$(1)/$(2)_*.tcl flow/common/$(2)_*.tcl))
+	    $(wildcard flow/$(1)/$(2)_*.tcl flow/common/$(2)_*.tcl) $($(1)_$(2)_INPUTS))
 
 $(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).sum
 	$$($(1)_FLOW) do-$(if $(filter final,$(2)),finish do-gds,$(2))
@@ -265,6 +265,7 @@ scu_top_EXTRA_LEFS := $(scu_top_VIEWS)/scu_tile.lef
 scu_top_TYP_LIBS   := $(call kit_libs,TT) $(SRAM_LIB)
 scu_top_FAST_LIBS  := $(call kit_libs,FF) $(SRAM_LIB)
 scu_top_SUPPLY     := 0.7
+scu_top_place_INPUTS := tools/layout_parts.tcl
 
 $(eval $(call level_rules,scu_top))
 

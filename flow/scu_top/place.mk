@@ -5,6 +5,9 @@
 # then carry all of its local wiring beside the buses.
 export PLACE_DENSITY = 0.6
 
+# Crosstalk cures left out from the first placement step on
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_PARTS_TCL)
+
 # Chains stitched again in placement order
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/../common/place_scan_stitch.tcl
 
