@@ -2,83 +2,180 @@
 #
 #   make ci    the checks that every landing must pass
 #
-# Function checks run first, then the flow of each level at full size to its
-# finished layout, the top's ECO included, the early sign-off of each placed
-# level, the floorplan, scan, cell and four-state checks with the failure
-# cases of every own check, and the equivalence check of each finished
-# netlist.
+# The run holds the function checks of each level, the flow of each level at
+# full size to its finished layout with the top's ECO, sign-off's layout,
+# timing and early checks of each level, the floorplan, scan, cell,
+# four-state, flat timing, shift and drop checks with the failure cases of
+# every own check, and the equivalence check of each finished netlist.
+#
+# Steps run side by side in four lanes. Each step keeps its output in
+# build/ci/logs, prints a start and an end line that begin with "ci-time",
+# and shows the tail of its log when it fails. The run ends with a table of
+# every step's times, and fails if any step failed.
 
-CI_OUT := $(BUILD)/ci
+CI_OUT    := $(BUILD)/ci
+CI_LOGS   := $(CI_OUT)/logs
+CI_STEP   := scripts/ci_step.sh
 CI_LEVELS := scu_tile scu_top
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks ci-equivalence
+# .ci/run sets the start, so that the package install counts
+export CI_TIMES := $(CURDIR)/$(CI_OUT)/times
+ifeq ($(CI_START),)
+CI_START := $(shell date +%s)
+endif
+export CI_START
 
-# Each phase runs in a make of its own, so that the top's later phases read
-# the routed tile's models that the flow phase writes
-CI_PHASES := ci-function ci-flow ci-early ci-checks ci-equivalence
-
-ci:
-	@for phase in $(CI_PHASES); do \
-	    $(MAKE) --no-print-directory $$phase || exit 1; \
-	done
-
-# Bench, design, mutant and coverage checks of each level
-ci-function:
-	@mkdir -p $(CI_OUT)
-	@for level in $(CI_LEVELS); do \
-	    echo "ci: function checks of $$level"; \
-	    signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$$level.function \
-	        > $(CI_OUT)/$$level.function.log 2>&1; status=$$?; \
-	    tail -n 25 $(CI_OUT)/$$level.function.log; \
-	    [ $$status -eq 0 ] || exit $$status; \
-	done
-
-# Flow at full size at each level, tile first: both levels to their routed
-# and finished layouts, which sign-off then judges for placement, grid,
-# routing and slack, against what signoff/pending lists
-CI_LAYOUT_CHECKS := lock,placement,macros,grid,routing,parasitics,slack
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+CI_LAYOUT_CHECKS   := lock,placement,macros,grid,routing,parasitics,slack
 
 # Each level's flow repeats exactly only at the thread count it was closed at
 CI_TILE_THREADS := 6
 CI_TOP_THREADS  := 4
 
-ci-flow:
-	@mkdir -p $(CI_OUT)
-	@echo "ci: flow of scu_tile"
-	$(MAKE) --no-print-directory scu_tile-final scu_tile-views THREADS=$(CI_TILE_THREADS)
-	@echo "ci: flow of scu_top"
-	$(MAKE) --no-print-directory scu_top-eco THREADS=$(CI_TOP_THREADS)
-	@echo "ci: bump feed points against the top's floorplan"
-	$(MAKE) --no-print-directory scu_top-bumps
-	@git diff --quiet -- flow/scu_top/bumps.toml || \
-	    { echo "flow/scu_top/bumps.toml differs from the floorplan: make scu_top-bumps and commit it"; exit 1; }
-	@for level in $(CI_LEVELS); do \
-	    echo "ci: routed $$level against sign-off's layout and timing checks"; \
-	    signoff run signoff/$$level.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/$$level.layout \
-	        > $(CI_OUT)/$$level.layout.log 2>&1; status=$$?; \
-	    tail -n 20 $(CI_OUT)/$$level.layout.log; \
-	    [ $$status -eq 0 ] || exit $$status; \
-	done
+# Cores of sign-off's runs
+# Its -j gives the cores that a run may use: the function checks then run
+# that many simulations or proofs at once, and the layout checks give each
+# routing session up to four threads and each timing session one. Left to
+# itself it took up to 11 cores on the tile's function checks.
+CI_FUNCTION_TOP_JOBS  := 8
+CI_FUNCTION_TILE_JOBS := 4
+CI_LAYOUT_TOP_JOBS    := 6
+CI_SMALL_JOBS         := 2
+
+# A step's make runs its targets one at a time, since the stock flow's
+# stages must never run side by side
+CI_MAKE = $(MAKE) -j1 --no-print-directory
+
+# Steps after the flows read the finished stages as they stand. Without -o
+# each of them would rewrite the stages' sums, and two makes doing that at
+# once can corrupt a sum and redo a stage under the others.
+CI_DONE = $(foreach level,$(CI_LEVELS),$(foreach stage,$(STAGES),$(BUILD)/$(level)/$(stage).done)) \
+    $(BUILD)/scu_top/eco.done
+CI_READ = $(CI_MAKE) $(addprefix -o ,$(CI_DONE))
+
+.PHONY: ci ci-steps ci-function ci-flow ci-layout ci-early ci-checks ci-equivalence
+
+ci:
+	@$(if $(filter command line environment,$(origin CI_START)),,rm -rf $(CI_TIMES))
+	@mkdir -p $(CI_LOGS)
+	@status=0; $(MAKE) --no-print-directory -j 8 ci-steps || status=1; \
+	$(CI_STEP) --summary; exit $$status
+
+ci-steps: ci-function ci-flow ci-layout ci-early ci-checks ci-equivalence
+
+# Lanes
+# Cores are counted as the flows' threads and sign-off's -j. Until the top
+# is routed they add up to 14. After that the layout checks of the top (6)
+# and the tile's function checks (4) leave four cores to the two lanes of
+# own checks, which mostly run one thread each, and briefly four.
+#
+#   flow       tile flow (6), top flow (4), the top's layout checks (6)
+#   function   the top's function checks (8), then the tile's (4)
+#   tile       once the tile is routed: four-state start (1), the tile's
+#              layout checks (2); once the top's function checks end: the
+#              tile's early checks (2), floorplan (1) and equivalence (4);
+#              once the top is routed: shift simulation (1) and drop (4)
+#   top        once the top is routed and its function checks end: the
+#              top's early checks (2), scan chains and cells (1), flat
+#              timing (4), equivalence of the top (4) and the cases (4)
+#
+# An order-only prerequisite keeps a lane in its order.
+
+# Function checks of each level
+CI_FUNCTION_STEPS := $(addprefix ci-function-,$(CI_LEVELS))
+.PHONY: $(CI_FUNCTION_STEPS)
+ci-function-scu_tile: | ci-function-scu_top
+$(CI_FUNCTION_STEPS): ci-function-%:
+	@$(CI_STEP) function/$* $(CI_LOGS)/$*.function.log 25 \
+	    signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_$(if $(filter scu_top,$*),TOP,TILE)_JOBS) \
+	    --out $(CI_OUT)/$*.function
+
+ci-function: $(CI_FUNCTION_STEPS)
+	@$(CI_STEP) --end function
+
+# Flow of each level
+# The top's make starts once the tile's views exist, so that it reads the
+# routed tile's models. The bump feed points are written from the top's
+# floorplan and must match the committed file.
+.PHONY: ci-flow-scu_tile ci-flow-scu_top
+ci-flow-scu_tile:
+	@$(CI_STEP) flow/scu_tile $(CI_LOGS)/scu_tile.flow.log 2 \
+	    $(CI_MAKE) scu_tile-final scu_tile-views THREADS=$(CI_TILE_THREADS)
+
+ci-flow-scu_top: ci-flow-scu_tile
+	@$(CI_STEP) flow/scu_top $(CI_LOGS)/scu_top.flow.log 2 \
+	    $(CI_MAKE) scu_top-eco scu_top-bumps THREADS=$(CI_TOP_THREADS)
+	@$(CI_STEP) flow/bumps $(CI_LOGS)/bumps.log 0 sh -c 'git diff --stat --exit-code -- flow/scu_top/bumps.toml || \
+	    { echo "flow/scu_top/bumps.toml differs from the floorplan: make scu_top-bumps and commit it"; exit 1; }'
+
+ci-flow: ci-flow-scu_tile ci-flow-scu_top
+	@$(CI_STEP) --end flow
+
+# Layout and timing checks of each routed level
+CI_LAYOUT_STEPS := $(addprefix ci-layout-,$(CI_LEVELS))
+.PHONY: $(CI_LAYOUT_STEPS)
+ci-layout-scu_tile: ci-flow-scu_tile | ci-xstart
+ci-layout-scu_top: ci-flow-scu_top
+$(CI_LAYOUT_STEPS): ci-layout-%:
+	@$(CI_STEP) layout/$* $(CI_LOGS)/$*.layout.log 20 \
+	    signoff run signoff/$*.toml --only $(CI_LAYOUT_CHECKS) -j $(if $(filter scu_top,$*),$(CI_LAYOUT_TOP_JOBS),$(CI_SMALL_JOBS)) \
+	    --out $(CI_OUT)/$*.layout
+
+ci-layout: $(CI_LAYOUT_STEPS)
+	@$(CI_STEP) --end layout
 
 # Constraints and taps of each placed level
-ci-early: $(scu_tile_PLACED).def $(scu_top_PLACED).def
-	@mkdir -p $(CI_OUT)
-	@for level in $(CI_LEVELS); do \
-	    echo "ci: early sign-off of $$level"; \
-	    signoff run signoff/$$level.toml --early $(BUILD)/$$level/results/asap7/$$level/base/3_place.def \
-	        --out $(CI_OUT)/$$level.early > $(CI_OUT)/$$level.early.log 2>&1; status=$$?; \
-	    tail -n 12 $(CI_OUT)/$$level.early.log; \
-	    [ $$status -eq 0 ] || exit $$status; \
-	done
+CI_EARLY_STEPS := $(addprefix ci-early-,$(CI_LEVELS))
+.PHONY: $(CI_EARLY_STEPS)
+ci-early-scu_tile: ci-flow-scu_tile | ci-layout-scu_tile ci-function-scu_top
+ci-early-scu_top: ci-flow-scu_top | ci-function-scu_top
+$(CI_EARLY_STEPS): ci-early-%:
+	@$(CI_STEP) early/$*_def $(CI_LOGS)/$*.placed_def.log 0 $(CI_READ) $($*_PLACED).def
+	@$(CI_STEP) early/$* $(CI_LOGS)/$*.early.log 12 \
+	    signoff run signoff/$*.toml --early $($*_PLACED).def -j $(CI_SMALL_JOBS) --out $(CI_OUT)/$*.early
 
-# Floorplan, scan and cell targets, the four-state start, and each check's
-# own failure cases
-ci-checks: check-floorplan check-floorplan-cases check-chains check-chains-cases check-cells-cases \
-    check-xstart check-xstart-cases flat-timing-cases shift-sim-cases shift-ir-cases
-	@echo "ci: cell mix of the placed levels"
-	$(MAKE) --no-print-directory check-cells LEVEL=scu_tile STAGE=place
-	$(MAKE) --no-print-directory check-cells LEVEL=scu_top STAGE=place
+ci-early: $(CI_EARLY_STEPS)
+	@$(CI_STEP) --end early
+
+# Own checks and their failure cases
+# The chain and cell cases edit the same copy of a layout, so they run in
+# one step.
+.PHONY: ci-xstart ci-floorplan ci-scan-cells ci-flat ci-shift-sim ci-shift-ir
+ci-xstart: | ci-flow-scu_tile
+	@$(CI_STEP) checks/xstart $(CI_LOGS)/xstart.log 4 $(CI_MAKE) check-xstart check-xstart-cases
+
+ci-floorplan: ci-early-scu_tile
+	@$(CI_STEP) checks/floorplan $(CI_LOGS)/floorplan.log 3 $(CI_READ) check-floorplan check-floorplan-cases
+
+ci-scan-cells: ci-early-scu_tile ci-early-scu_top
+	@$(CI_STEP) checks/chains $(CI_LOGS)/chains.log 4 $(CI_READ) check-chains check-chains-cases
+	@$(CI_STEP) checks/cells $(CI_LOGS)/cells.log 8 $(CI_READ) check-cells-cases
+	@$(CI_STEP) checks/cells_tile $(CI_LOGS)/cells_tile.log 1 $(CI_READ) check-cells LEVEL=scu_tile STAGE=place
+	@$(CI_STEP) checks/cells_top $(CI_LOGS)/cells_top.log 1 $(CI_READ) check-cells LEVEL=scu_top STAGE=place
+
+ci-flat: ci-flow-scu_top | ci-scan-cells
+	@$(CI_STEP) checks/flat $(CI_LOGS)/flat.log 17 $(CI_READ) flat-timing-cases
+
+ci-shift-sim: ci-flow-scu_top | ci-equiv-scu_tile
+	@$(CI_STEP) checks/shift_sim $(CI_LOGS)/shift_sim.log 9 $(CI_READ) shift-sim-cases
+
+ci-shift-ir: ci-flow-scu_top | ci-shift-sim
+	@$(CI_STEP) checks/shift_ir $(CI_LOGS)/shift_ir.log 8 $(CI_READ) shift-ir-cases
+
+ci-checks: ci-xstart ci-floorplan ci-scan-cells ci-flat ci-shift-sim ci-shift-ir
+	@$(CI_STEP) --end checks
 
 # Last netlist of each level against the RTL, and the check's own failure
 # cases
-ci-equivalence: scu_tile-equiv scu_top-equiv equiv-cases
+CI_EQUIV_STEPS := $(addprefix ci-equiv-,$(CI_LEVELS))
+.PHONY: $(CI_EQUIV_STEPS) ci-equiv-cases
+ci-equiv-scu_tile: ci-flow-scu_tile | ci-floorplan
+ci-equiv-scu_top: ci-flow-scu_top | ci-flat
+$(CI_EQUIV_STEPS): ci-equiv-%:
+	@$(CI_STEP) equivalence/$* $(CI_LOGS)/$*.equiv.log 1 $(CI_READ) $*-equiv
+
+ci-equiv-cases: $(CI_EQUIV_STEPS)
+	@$(CI_STEP) equivalence/cases $(CI_LOGS)/equiv_cases.log 6 $(CI_READ) equiv-cases
+
+ci-equivalence: $(CI_EQUIV_STEPS) ci-equiv-cases
+	@$(CI_STEP) --end equivalence
