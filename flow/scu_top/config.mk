@@ -13,6 +13,10 @@ export PLATFORM        = asap7
 export TOP_SDC  = $(PROJECT_DIR)/constraints/scu_top_flow.sdc
 export SDC_FILE = $(TOP_SDC)
 
+# Sign-off's modes, which the repairs time from placement on
+export TOP_FUNC_SDC  = $(PROJECT_DIR)/constraints/scu_top_func.sdc
+export TOP_SHIFT_SDC = $(PROJECT_DIR)/constraints/scu_top_shift.sdc
+
 # Tile views
 # The abstract of the tile's latest layout, with a Liberty model of each
 # corner where one has been written, from the routed tile where the build

@@ -12,7 +12,6 @@ export PRE_CTS_TCL  = $(TOP_FLOW_DIR)/cts_prepare.tcl
 # read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
-export TOP_FUNC_SDC = $(PROJECT_DIR)/constraints/scu_top_func.sdc
 
 # Lead of the ring legs over the core legs, in ps at the slow corner
 export TOP_RING_LEAD = 15

@@ -1,10 +1,12 @@
 # Setup repair after placement
 
-# Read the flow's constraints again
+# Time both modes from the constraints themselves
 # The stage's copy, written by the flow after the floorplan, lacks some of
 # the crossings' bounds, and the repair chased a false 374 ps miss from the
 # descriptor FIFO's ring-clock entries into the core clock.
-source $::env(TOP_SDC)
+source [file join [file dirname [info script]] modes.tcl]
+time_both_modes
+report_scenes placement
 
 # Repair setup once the placer's sizing is done
 # The spine's long links, from stop A to stop B and the far tiles, need
@@ -19,5 +21,6 @@ repair_timing_helper -setup -skip_last_gasp
 # tools made leaves the group and keeps its place.
 source [file join [file dirname [info script]] place_release.tcl]
 release_stop_b [ord::get_db_block]
+report_scenes "placement repair"
 report_worst_slack -max
 report_tns
