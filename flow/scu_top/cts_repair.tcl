@@ -155,9 +155,11 @@ proc leg_arrival {sinks port tile_latency corner} {
 # same stage count as the far ones and so arrive early by their shorter
 # wire. One pad buffer, about 20 ps at the slow corner, goes in ahead of a
 # leg's last buffer in each round. A leg is padded only when it is more
-# than half a pad short, so a pad never puts it further past the latest
-# leg than that and the rounds settle. At the leg's root a pad would take
-# the mux's slow edge and cost three pads' delay.
+# than half a pad short. The latest leg is taken once, before any pad:
+# a pad can add more than its nominal delay, and a leg that it put past
+# the latest would otherwise move the target for every other leg, which
+# once raised the insertion by 120 ps in 20 rounds. At the leg's root a pad
+# would take the mux's slow edge and cost three pads' delay.
 set pad_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set half_step 12
 set pads 0
@@ -178,11 +180,13 @@ foreach port {clk ring_clk} {
                 puts [format "Clock tree: %s leg %s %.1f ps before padding" $port $leg $arrival]
             }
         }
-        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-        if {$port eq "clk"} {
-            set core_latest $latest
-        } else {
-            set latest [expr {max($latest, $core_latest - $::env(TOP_RING_LEAD))}]
+        if {$round == 0} {
+            set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+            if {$port eq "clk"} {
+                set core_latest $latest
+            } else {
+                set latest [expr {max($latest, $core_latest - $::env(TOP_RING_LEAD))}]
+            }
         }
         set padded 0
         dict for {leg entry} $legs {
@@ -252,10 +256,11 @@ foreach corner $::env(CORNERS) {
         [llength $sorted] [lindex $sorted 0] [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
 }
 
-# Read the flow's constraints again for the repair
-source $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
+# Time both modes for the repair
+source [file join [file dirname [info script]] modes.tcl]
+time_both_modes
 estimate_parasitics -placement
+report_scenes "clock tree"
 
 # Repair setup and hold at both corners
 repair_timing_helper
@@ -263,5 +268,6 @@ repair_timing_helper
 # Legalize the tree's pads and the repairs' buffers
 detailed_placement
 check_placement -verbose
+report_scenes "clock tree repair"
 report_worst_slack -max
 report_worst_slack -min
