@@ -34,6 +34,10 @@ LAYOUT_SHELL = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 # One thread builds and one runs, and files that set no time unit get 1 ns.
 SIMULATE = $(SIM_TOOL) sim --threads 1 --build-threads 1 --timescale 1ns/1ps
 
+# A bench built as a C++ model with a harness of our own, in Verilator's
+# options: $(VERILATE) --cc --exe --build ... FILES HARNESS.cpp
+VERILATE = $(SIM_TOOL) verilate
+
 # Equivalence
 # tools/equiv.sh takes its inputs from the environment: EQUIV_TOP, EQUIV_RTL,
 # EQUIV_NETLIST, EQUIV_LIBS, EQUIV_CLOCKS, EQUIV_STAGES (the synthesis
