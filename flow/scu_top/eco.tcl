@@ -136,6 +136,38 @@ slack_line "after setup repair"
 repair_timing -hold -hold_margin 5 -skip_cell_moves
 slack_line "after hold repair"
 
+# Mend the hold misses that the repair leaves, one delay cell at a time
+# The repair can give up on a few endpoints, such as those behind
+# result_ready in shift at FF. Each gets one delay cell of its own ahead of
+# its pin, from the shortest up, and keeps it only if the pin then meets
+# hold and setup in every scene.
+proc pin_slack {pin side} {
+    set worst 1e30
+    foreach path [find_timing_paths -to $pin -path_delay $side -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+set mended 0
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set pin_name [get_full_name $pin]
+    foreach cell $delay_cells {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+            -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended]
+        set hold [pin_slack $pin min]
+        set setup [pin_slack $pin max]
+        if {$hold >= 0 && $setup >= 0} {
+            puts [format "ECO delay cell %s ahead of %s: hold %.1f ps, setup %.1f ps" $cell $pin_name $hold $setup]
+            incr mended
+            break
+        }
+        remove_buffers [list $buffer]
+    }
+}
+slack_line "after $mended delay cells"
+
 # Give spare slack back for leakage
 # Only cells of the same footprint are taken, which swaps threshold
 # voltages and leaves every cell where it stands and every wire in place.
