@@ -43,7 +43,7 @@ handoff:
 handoff_fail = { echo "handoff: $(1) failed, see $(2)"; tail -n 5 $(2); exit 1; }
 
 # One level
-$(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
+$(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: $(IR_ACTIVITY)/scu_top.txt
 	@echo "handoff: $* from $($*_FINAL)"
 	@for view in odb def v spef gds; do \
 	    [ -s $($*_FINAL)/6_final.$$view ] || { echo "handoff: $($*_FINAL)/6_final.$$view is missing"; exit 1; }; \

@@ -22,6 +22,32 @@ shift_ir_limit = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(1).limits.tom
 
 .PHONY: shift-ir shift-ir-cases
 
+# Workload activity of the functional drop
+# The bench's workload test is dumped from 1,500 to 5,000 ns at its own core
+# period. Ingress and every SRAM are busy in every cycle of that window, and
+# the script fails if they are not. The tables are made again when the top's
+# synthesis record, the bench or these scripts change.
+IR_ACTIVITY := $(BUILD)/ir_activity
+ir_WINDOW_START_NS := 1500
+ir_WINDOW_STOP_NS  := 5000
+ir_BENCH_PERIOD_NS := 0.6667
+ir_ACTIVITY_scu_tile := $(foreach tile,0 1 2 3 4 5 6 7,$(IR_ACTIVITY)/scu_tile_$(tile).txt)
+ir_ACTIVITY_scu_top  := $(IR_ACTIVITY)/scu_top.txt
+
+.PHONY: ir-activity
+ir-activity: $(IR_ACTIVITY)/scu_top.txt
+
+$(IR_ACTIVITY)/inputs.sum: FORCE
+	$(call write_sum,$(BUILD)/scu_top/synth.sum $(RTL) $(wildcard tb/*.sv tb/models/*.sv model/*.sv) \
+	    scripts/workload_activity.sh scripts/workload_saif.cpp scripts/saif_activity.py, \
+	    $(ir_WINDOW_START_NS) $(ir_WINDOW_STOP_NS) $(ir_BENCH_PERIOD_NS))
+
+$(IR_ACTIVITY)/scu_top.txt: $(IR_ACTIVITY)/inputs.sum
+	@OUT=$(IR_ACTIVITY) SYNTH_SUM=$(BUILD)/scu_top/synth.sum START_NS=$(ir_WINDOW_START_NS) \
+	    STOP_NS=$(ir_WINDOW_STOP_NS) PERIOD_NS=$(ir_BENCH_PERIOD_NS) VERILATE="$(VERILATE)" THREADS=$(THREADS) \
+	    scripts/workload_activity.sh
+$(ir_ACTIVITY_scu_tile): $(IR_ACTIVITY)/scu_top.txt
+
 # One session on a finished level
 # $(1) level, $(2) output folder, $(3) source list, or nothing for the
 # level's own supply pins, $(4) mode, $(5) the tile's power in that mode
@@ -29,6 +55,7 @@ define static_ir_session
 LEVEL=$(1) OUT=$(2) MODE=$(4) DB=$($(1)_FINAL)/6_final.odb SPEF=$($(1)_FINAL)/6_final.spef \
     SDC=constraints/$(1)_$(4).sdc LIBS="$($(1)_LIBS_typical)" CLOCK=$(ir_CLOCK_$(1)_$(4)) \
     SUPPLY_VOLTS=$(scu_top_SUPPLY) LIMIT_PCT=$(call shift_ir_limit,$(1)) SOURCES=$(3) TILE_POWER=$(5) \
+    ACTIVITY="$(if $(filter func,$(4)),$(ir_ACTIVITY_$(1)))" \
     /usr/bin/time -f 'Session: %e s, %M kB peak' $(LAYOUT_SHELL) scripts/static_ir.tcl
 endef
 shift_ir_session = $(call static_ir_session,$(1),$(2),$(3),shift,$(shift_ir_TILE_POWER_$(1)))

@@ -79,14 +79,129 @@ if {!$scan_flops} {
     fail "$level: no scan flops found"
 }
 
+# Annotate one workload table of the level
+# Each register's output, each data input and each output of a macro or
+# block gets the toggle rate and time high of its RTL signal, and the logic
+# between them gets what propagates. Returns the total power in mW.
+proc annotate_workload {level path clock} {
+    set file [open $path]
+    set table [dict create]
+    set table_period ""
+    while {[gets $file line] >= 0} {
+        if {[regexp {^# period_ns (\S+)} $line -> table_period]} {
+            continue
+        } elseif {[string match #* $line]} {
+            continue
+        }
+        lassign $line name rate high
+        dict set table $name [list $rate $high]
+    }
+    close $file
+    if {![string is double -strict $table_period] || ![dict size $table]} {
+        fail "$level: $path is not a workload table"
+    }
+    set scale [expr {[get_property [get_clocks $clock] period] / (1000.0 * $table_period)}]
+
+    # Take the register names back to their RTL signals
+    set registers 0
+    set missing {}
+    foreach cell [all_registers -cells] {
+        set outputs {}
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set port [get_property $pin lib_pin_name]
+            if {$port in {Q QN}} {
+                lappend outputs $pin $port
+            }
+        }
+        if {![llength $outputs]} {
+            continue
+        }
+        regsub {\$_[A-Z0-9_]+_$} [get_full_name $cell] {} signal
+        set signal [string map {. /} $signal]
+        if {![dict exists $table $signal]} {
+            lappend missing [get_full_name $cell]
+            continue
+        }
+        lassign [dict get $table $signal] rate high
+        foreach {pin port} $outputs {
+            set_power_activity -pins $pin -activity [expr {$rate * $scale}] \
+                -duty [expr {$port eq "QN" ? 1.0 - $high : $high}] -clock $clock
+        }
+        incr registers
+    }
+    if {[llength $missing] > 0.01 * ($registers + [llength $missing])} {
+        fail "$level: [llength $missing] registers are not in $path, such as [lindex $missing 0]"
+    }
+
+    # Data inputs and the outputs of macros and blocks
+    set clock_ports {}
+    foreach each [all_clocks] {
+        foreach source [get_property $each sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set pins 0
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in $clock_ports} {
+            continue
+        }
+        if {![dict exists $table $name]} {
+            fail "$level: input $name is not in $path"
+        }
+        lassign [dict get $table $name] rate high
+        set_power_activity -input_ports $port -activity [expr {$rate * $scale}] -duty $high -clock $clock
+        incr pins
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [sta::db_to_sta_inst $inst] -filter "direction == output"] {
+            set name [string map {. /} [get_full_name $pin]]
+            if {![dict exists $table $name]} {
+                fail "$level: macro output $name is not in $path"
+            }
+            lassign [dict get $table $name] rate high
+            set_power_activity -pins $pin -activity [expr {$rate * $scale}] -duty $high -clock $clock
+            incr pins
+        }
+    }
+    puts [format "Activity: %d registers and %d pins from %s%s" $registers $pins $path \
+        [expr {[llength $missing] ? ", [llength $missing] registers not named there" : ""}]]
+
+    with_output_to_variable report {report_power}
+    if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $report -> total] || ![string is double -strict $total]} {
+        fail "$level: no total in the power report"
+    }
+    return [expr {$total * 1e3}]
+}
+
 if {$mode eq "func"} {
     # Set the heaviest functional load
-    # Every data input toggles in half the cycles, as random codes at full
-    # rate do, and the test pins and the resets are held still. The macros'
-    # own figures are replaced below by the 2.5 mW of an accessed SRAM.
-    set_power_activity -input -activity 0.5 -clock $::env(CLOCK)
-    set_power_activity -input_ports [get_ports {test_mode scan_en rst_n ring_rst_n}] -activity 0
-    puts [format "Activity: every data input toggles in half the cycles of %.1f ps" [get_property $clock period]]
+    # The bench's workload test has every tile scanning random codes with no
+    # skips while ingress loads a word every cycle. Its busy window gives
+    # each level's activity, and a tile takes the heaviest of the eight
+    # tiles' tables. The macros' own figures are replaced below by the
+    # 2.5 mW of an accessed SRAM.
+    if {![info exists ::env(ACTIVITY)] || ![llength $::env(ACTIVITY)]} {
+        fail "$level: no workload activity given"
+    }
+    set heaviest ""
+    foreach path $::env(ACTIVITY) {
+        if {![file readable $path]} {
+            fail "$level: no file $path"
+        }
+        set total [annotate_workload $level $path $::env(CLOCK)]
+        puts [format "Activity: %.2f mW before the SRAMs' figure with %s" $total [file tail $path]]
+        if {$heaviest eq "" || $total > [lindex $heaviest 0]} {
+            set heaviest [list $total $path]
+        }
+    }
+    if {[llength $::env(ACTIVITY)] > 1} {
+        annotate_workload $level [lindex $heaviest 1] $::env(CLOCK)
+        puts "Activity: the workload of [file tail [lindex $heaviest 1]], the heaviest of [llength $::env(ACTIVITY)]"
+    }
 } else {
     # Set the shift activities
     # An alternating pattern in every chain makes each scan flop take the
