@@ -47,10 +47,40 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Give M8 and M9 the resistance that the top's early analysis takes
-# The kit's LEF gives them none.
-set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.15
-set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.15
+# Take each metal's resistance from the kit's extraction rules
+# The kit's LEF gives no layer or via a resistance. The platform's RC file
+# holds placement estimates fitted to routed signal nets, 1.2 to 2.3 times
+# the rules on M1 to M3, and leaves M8 and M9 out. The grid is drawn, so the
+# wires' own resistance fits it. The vias keep the RC file's figures, the
+# only ones in the kit.
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+if {![file readable $rules]} {
+    fail "$level: no extraction rules $rules"
+}
+set file [open $rules]
+set metal ""
+set widths 0
+set metals {}
+while {[gets $file line] >= 0} {
+    if {[regexp {^Metal (\d+) RESOVER$} $line -> metal]} {
+        set widths 0
+    } elseif {$metal ne "" && [regexp {^DIST count \d+ width} $line]} {
+        set widths 1
+    } elseif {$metal ne "" && $widths && [llength $line] == 4 && [string is double -strict [lindex $line 3]]} {
+        if {[[[ord::get_db] getTech] findLayer M$metal] ne "NULL"} {
+            set_layer_rc -layer M$metal -resistance [lindex $line 3]
+            lappend metals M$metal [lindex $line 3]
+        }
+        set metal ""
+    }
+}
+close $file
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    if {![dict exists $metals $layer]} {
+        fail "$level: no resistance of $layer in $rules"
+    }
+}
+puts "Wires: [join [lmap {layer value} $metals {format "%s %.4g" $layer $value}] {, }] per um, from $rules"
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
