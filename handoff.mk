@@ -89,7 +89,7 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: $(IR_ACTIVITY)/scu_top.txt
 	@failed=0; \
 	$(foreach mode,$(HANDOFF_MODES), \
 	    $(call static_ir_session,$*,$(HANDOFF_WORK)/$*/ir_$(mode),$(handoff_SOURCES_$*),$(mode),$(if \
-	        $(filter scu_top,$*),$(HANDOFF_WORK)/scu_tile/ir_$(mode)/power_mw.txt)) \
+	        $(filter scu_top,$*),$(HANDOFF_WORK)/scu_tile/ir_$(mode)/power_map.txt)) \
 	        > $(HANDOFF_WORK)/$*/ir_$(mode).log 2>&1; \
 	    grep -h '^Power\|^Load\|^PASS\|^FAIL' $(HANDOFF_WORK)/$*/ir_$(mode).log; \
 	    grep -q '^[A-Za-z]* drop of $*: \(PASS\|FAIL\)$$' $(HANDOFF_WORK)/$*/ir_$(mode).log || failed=1; \

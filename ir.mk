@@ -4,7 +4,7 @@
 #                         with a map and the worst regions of each
 #   make shift-ir-cases   the same on bad source lists, which must fail
 #
-# The tile runs first, since the top spreads the tile's shift power over its
+# The tile runs first, since the top spreads the tile's shift power map over its
 # feed vias. Each level is held to its share of the drop in its limits file.
 # Each case file names on an "# expect:" line the failure it must cause. The
 # hand-off runs the same session in functional mode.
@@ -17,7 +17,7 @@ ir_CLOCK_scu_tile_func  := clk
 ir_CLOCK_scu_top_func   := clk
 ir_REGION_scu_tile      := 10
 ir_REGION_scu_top       := 20
-shift_ir_TILE_POWER_scu_top := $(SHIFT_IR_OUT)/scu_tile/power_mw.txt
+shift_ir_TILE_POWER_scu_top := $(SHIFT_IR_OUT)/scu_tile/power_map.txt
 shift_ir_limit = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(1).limits.toml)
 
 .PHONY: shift-ir shift-ir-cases
@@ -50,7 +50,7 @@ $(ir_ACTIVITY_scu_tile): $(IR_ACTIVITY)/scu_top.txt
 
 # One session on a finished level
 # $(1) level, $(2) output folder, $(3) source list, or nothing for the
-# level's own supply pins, $(4) mode, $(5) the tile's power in that mode
+# level's own supply pins, $(4) mode, $(5) the tile's power map in that mode
 define static_ir_session
 LEVEL=$(1) OUT=$(2) MODE=$(4) DB=$($(1)_FINAL)/6_final.odb SPEF=$($(1)_FINAL)/6_final.spef \
     SDC=constraints/$(1)_$(4).sdc LIBS="$($(1)_LIBS_typical)" CLOCK=$(ir_CLOCK_$(1)_$(4)) \

@@ -13,7 +13,7 @@ proc fail {message} {
 
 # Clear the last run's results
 file mkdir $out
-foreach name {power_mw.txt sources.toml VDD.vsrc VSS.vsrc VDD.voltage.csv VSS.voltage.csv} {
+foreach name {power_mw.txt power_map.txt sources.toml VDD.vsrc VSS.vsrc VDD.voltage.csv VSS.voltage.csv} {
     file delete $out/$name
 }
 if {![string is double -strict $limit] || ![string is double -strict $volts]} {
@@ -270,37 +270,77 @@ puts [format "Power: %.2f mW in %s (sequential %.2f, combinational %.2f, clock %
 # SRAM 2.5 mW times it, so the tiles' feeds below scale with the rest. The
 # level's share of the limit, given at the heaviest load, grows with it.
 set scale 1.0
-set own_mw [dict get $groups Total]
+set sram_mw 2.5
+set srams 0
 if {$mode eq "func"} {
     set scale 1.25
     set limit [expr {$scale * $limit}]
-    set sram_mw 2.5
-    set srams 0
-    set own_mw 0.0
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {$master eq "fakeram_256x128"} {
-            set inst_w [expr {$sram_mw * 1e-3}]
-            incr srams
-        } elseif {$master eq "scu_tile"} {
-            continue
-        } else {
-            set inst_w [lindex [sta::instance_power [sta::db_to_sta_inst $inst] [sta::cmd_scene]] 3]
-        }
-        set own_mw [expr {$own_mw + $inst_w * 1e3}]
+}
+
+# Map the level's own power in squares of 5 um
+# A parent spreads a block's power over its feeds from this map. A macro's
+# power is spread over the squares that it covers, and a cell's falls in
+# the square of its centre.
+proc add_power {name key mw} {
+    upvar $name map
+    dict set map $key [expr {([dict exists $map $key] ? [dict get $map $key] : 0.0) + $mw}]
+}
+set square [expr {5 * $dbu}]
+set die [$block getDieArea]
+set map [dict create]
+set map_mw 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "scu_tile"} {
+        continue
+    } elseif {$mode eq "func" && [$master getName] eq "fakeram_256x128"} {
+        set inst_w [expr {$sram_mw * 1e-3}]
+        incr srams
+    } else {
+        set inst_w [lindex [sta::instance_power [sta::db_to_sta_inst $inst] [sta::cmd_scene]] 3]
+    }
+    if {$mode eq "func"} {
         set_pdnsim_inst_power -inst [$inst getName] -power [expr {$scale * $inst_w}]
     }
+    set map_mw [expr {$map_mw + $inst_w * 1e3}]
+    set box [$inst getBBox]
+    if {[$master isBlock]} {
+        set area [expr {double([$box dx]) * [$box dy]}]
+        for {set column [expr {[$box xMin] / $square}]} {$column * $square < [$box xMax]} {incr column} {
+            for {set row [expr {[$box yMin] / $square}]} {$row * $square < [$box yMax]} {incr row} {
+                set dx [expr {min([$box xMax], ($column + 1) * $square) - max([$box xMin], $column * $square)}]
+                set dy [expr {min([$box yMax], ($row + 1) * $square) - max([$box yMin], $row * $square)}]
+                add_power map "$column $row" [expr {$inst_w * 1e3 * $dx * $dy / $area}]
+            }
+        }
+    } else {
+        set key "[expr {[$box xCenter] / $square}] [expr {[$box yCenter] / $square}]"
+        add_power map $key [expr {$inst_w * 1e3}]
+    }
+}
+set own_mw [expr {$mode eq "func" ? $map_mw : [dict get $groups Total]}]
+if {$mode eq "func"} {
     puts [format "Power: %.2f mW with %d SRAMs at %.1f mW, analysed at %.2f times: %.2f mW" \
         $own_mw $srams $sram_mw $scale [expr {$scale * $own_mw}]]
 }
 set file [open $out/power_mw.txt w]
 puts $file [format %.3f $own_mw]
 close $file
+set file [open $out/power_map.txt w]
+puts $file "# Power of $level in $mode by squares of 5 um, mW at each centre, written by scripts/static_ir.tcl"
+puts $file [format "# die %.3f %.3f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+foreach key [lsort -dictionary [dict keys $map]] {
+    lassign $key column row
+    puts $file [format "%.3f %.3f %.6f" [expr {($column + 0.5) * $square / double($dbu)}] \
+        [expr {($row + 0.5) * $square / double($dbu)}] [dict get $map $key]]
+}
+close $file
 
 # Spread each tile's power over the vias that feed its straps
 # The analysis hangs a block's whole current on one node of its pins. A
 # small stand-in block sits on each M6 to M7 via inside a tile instead, and
-# the stand-ins of a net share the tile's power; the tile itself draws none.
+# each square of the tile's power map feeds from the nearest via of each
+# net; the tile itself draws none.
 set tiles {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "scu_tile"} {
@@ -313,10 +353,26 @@ if {[llength $tiles]} {
         fail "$level: the tiles' $mode power is not given"
     }
     set file [open $::env(TILE_POWER)]
-    set tile_mw [string trim [read $file]]
+    set tile_map {}
+    set tile_mw 0.0
+    set tile_die {}
+    while {[gets $file line] >= 0} {
+        if {[regexp {^# die (\S+) (\S+)$} $line -> width height]} {
+            set tile_die [list [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
+        } elseif {[string match #* $line]} {
+            continue
+        } elseif {[llength $line] == 3 && [string is double -strict [lindex $line 2]]} {
+            lassign $line x y mw
+            lappend tile_map [expr {$x * $dbu}] [expr {$y * $dbu}] $mw
+            set tile_mw [expr {$tile_mw + $mw}]
+        } else {
+            close $file
+            fail "$level: a line of $::env(TILE_POWER) is not read: $line"
+        }
+    }
     close $file
-    if {![string is double -strict $tile_mw] || $tile_mw <= 0} {
-        fail "$level: no tile power in $::env(TILE_POWER)"
+    if {![llength $tile_die] || $tile_mw <= 0} {
+        fail "$level: no tile power map in $::env(TILE_POWER)"
     }
     set lef $out/tile_feed.lef
     set file [open $lef w]
@@ -350,14 +406,38 @@ if {[llength $tiles]} {
             if {![llength $points]} {
                 fail "$level: no $net via reaches [$tile getName]"
             }
+            # Give each square's power to the nearest via
+            set share [lrepeat [llength $points] 0.0]
+            lassign $tile_die width height
+            set orient [$tile getOrient]
+            if {$orient ni {R0 MX MY R180} || [$outline dx] != $width || [$outline dy] != $height} {
+                fail "$level: [$tile getName] is placed $orient in [$outline dx] x [$outline dy], not as its map"
+            }
+            foreach {x y mw} $tile_map {
+                set x [expr {[$outline xMin] + ($orient in {MY R180} ? $width - $x : $x)}]
+                set y [expr {[$outline yMin] + ($orient in {MX R180} ? $height - $y : $y)}]
+                set nearest 0
+                set best ""
+                set index 0
+                foreach point $points {
+                    set distance [expr {([lindex $point 0] - $x) ** 2 + ([lindex $point 1] - $y) ** 2}]
+                    if {$best eq "" || $distance < $best} {
+                        set best $distance
+                        set nearest $index
+                    }
+                    incr index
+                }
+                lset share $nearest [expr {[lindex $share $nearest] + $mw}]
+            }
+
             set master [[ord::get_db] findMaster tile_feed_$net]
-            foreach point $points {
+            foreach point $points mw $share {
                 lassign $point x y
                 set feed [odb::dbInst_create $block $master "tile_feed_[incr feeds]"]
                 $feed setLocation [expr {$x - 272}] [expr {$y - 144}]
                 $feed setPlacementStatus FIRM
                 [$feed findITerm $net] connect [$block findNet $net]
-                set_pdnsim_inst_power -inst [$feed getName] -power [expr {$scale * $tile_mw * 1e-3 / [llength $points]}]
+                set_pdnsim_inst_power -inst [$feed getName] -power [expr {$scale * $mw * 1e-3}]
                 dict set feed_tile [$feed getName] [$tile getName]
             }
         }
