@@ -534,6 +534,31 @@ if {[info exists ::env(SOURCES)] && $::env(SOURCES) ne ""} {
     close $file
 }
 
+# Find the spacing of the feed points along the straps of a layer
+# Points on one strap share the coordinate across the layer's direction.
+# Each point stands for the stretch of strap up to its neighbours, the
+# median step, so that the points of a bump together cover the strap under
+# the pad.
+proc feed_spacing {points layer} {
+    set direction [[[[ord::get_db] getTech] findLayer $layer] getDirection]
+    lassign [expr {$direction eq "VERTICAL" ? {2 1} : {1 2}}] along across
+    set steps {}
+    set previous ""
+    foreach point [lsort -real -index $across [lsort -real -index $along $points]] {
+        if {$previous ne "" && abs([lindex $point $across] - [lindex $previous $across]) < 1e-6} {
+            set step [expr {abs([lindex $point $along] - [lindex $previous $along])}]
+            if {$step > 1e-6} {
+                lappend steps $step
+            }
+        }
+        set previous $point
+    }
+    if {![llength $steps]} {
+        return ""
+    }
+    return [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+}
+
 # Write each rail's sources for the solver
 foreach net {VDD VSS} net_volts [list $volts 0] {
     set points [dict get $sources $net]
@@ -541,6 +566,10 @@ foreach net {VDD VSS} net_volts [list $volts 0] {
         fail "$level: no $net sources in $source_file"
     }
     set layer [top_layer $block $net]
+    set size [feed_spacing $points $layer]
+    if {$size eq ""} {
+        fail "$level: no two $net sources in $source_file share a strap"
+    }
     set file [open $out/$net.vsrc w]
     foreach point $points {
         lassign $point point_layer x y
@@ -548,10 +577,10 @@ foreach net {VDD VSS} net_volts [list $volts 0] {
             close $file
             fail "$level: a $net source in $source_file is on $point_layer, not on the grid's top layer $layer"
         }
-        puts $file [format "%.3f, %.3f, 1.0, %s" $x $y $net_volts]
+        puts $file [format "%.3f, %.3f, %.3f, %s" $x $y $size $net_volts]
     }
     close $file
-    puts [format "Sources: %d on %s for %s, from %s" [llength $points] $layer $net $source_file]
+    puts [format "Sources: %d on %s for %s, each %.3f um square, from %s" [llength $points] $layer $net $size $source_file]
 }
 
 # Solve each rail
