@@ -38,7 +38,7 @@ CI_TOP_THREADS  := 4
 # routing session up to four threads and each timing session one. Left to
 # itself it took up to 11 cores on the tile's function checks.
 CI_FUNCTION_TOP_JOBS  := 8
-CI_FUNCTION_TILE_JOBS := 4
+CI_FUNCTION_TILE_JOBS := 5
 CI_LAYOUT_TOP_JOBS    := 6
 CI_SMALL_JOBS         := 2
 
@@ -64,13 +64,14 @@ ci:
 ci-steps: ci-function ci-flow ci-layout ci-early ci-checks ci-equivalence
 
 # Lanes
-# Cores are counted as the flows' threads and sign-off's -j. Until the top
-# is routed they add up to 14. After that the layout checks of the top (6)
-# and the tile's function checks (4) leave four cores to the two lanes of
-# own checks, which mostly run one thread each, and briefly four.
+# Cores are counted as the flows' threads and sign-off's -j. They add up to
+# 14 until the top's function checks end. The top's layout checks (6), the
+# tile's function checks (5) and both early checks (2 each) then make 15 for
+# about five minutes, after which the own checks mostly run one thread, with
+# short sessions of four.
 #
 #   flow       tile flow (6), top flow (4), the top's layout checks (6)
-#   function   the top's function checks (8), then the tile's (4)
+#   function   the top's function checks (8), then the tile's (5)
 #   tile       once the tile is routed: four-state start (1), the tile's
 #              layout checks (2); once the top's function checks end: the
 #              tile's early checks (2), floorplan (1) and equivalence (4);
