@@ -538,7 +538,7 @@ if {[info exists ::env(SOURCES)] && $::env(SOURCES) ne ""} {
 # Points on one strap share the coordinate across the layer's direction.
 # Each point stands for the stretch of strap up to its neighbours, the
 # median step, so that the points of a bump together cover the strap under
-# the pad.
+# the pad. A point with no neighbour on its strap covers 1 um.
 proc feed_spacing {points layer} {
     set direction [[[[ord::get_db] getTech] findLayer $layer] getDirection]
     lassign [expr {$direction eq "VERTICAL" ? {2 1} : {1 2}}] along across
@@ -568,7 +568,7 @@ foreach net {VDD VSS} net_volts [list $volts 0] {
     set layer [top_layer $block $net]
     set size [feed_spacing $points $layer]
     if {$size eq ""} {
-        fail "$level: no two $net sources in $source_file share a strap"
+        set size 1.0
     }
     set file [open $out/$net.vsrc w]
     foreach point $points {
