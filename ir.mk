@@ -3,6 +3,9 @@
 #   make shift-ir         each rail of the finished tile and top, with every scan chain toggling,
 #                         with a map and the worst regions of each
 #   make shift-ir-cases   the same on bad source lists, which must fail
+#   make ir-activity      workload activity of both levels for the functional drop
+#   make ir-func-cases    the functional drop on bad workload tables and power maps,
+#                         and the activity on a window that is not busy, which must fail
 #
 # The tile runs first, since the top spreads the tile's shift power map over its
 # feed vias. Each level is held to its share of the drop in its limits file.
@@ -50,12 +53,13 @@ $(ir_ACTIVITY_scu_tile): $(IR_ACTIVITY)/scu_top.txt
 
 # One session on a finished level
 # $(1) level, $(2) output folder, $(3) source list, or nothing for the
-# level's own supply pins, $(4) mode, $(5) the tile's power map in that mode
+# level's own supply pins, $(4) mode, $(5) the tile's power map in that mode,
+# $(6) workload tables if not the level's own
 define static_ir_session
 LEVEL=$(1) OUT=$(2) MODE=$(4) DB=$($(1)_FINAL)/6_final.odb SPEF=$($(1)_FINAL)/6_final.spef \
     SDC=constraints/$(1)_$(4).sdc LIBS="$($(1)_LIBS_typical)" CLOCK=$(ir_CLOCK_$(1)_$(4)) \
     SUPPLY_VOLTS=$(scu_top_SUPPLY) LIMIT_PCT=$(call shift_ir_limit,$(1)) SOURCES=$(3) TILE_POWER=$(5) \
-    ACTIVITY="$(if $(filter func,$(4)),$(ir_ACTIVITY_$(1)))" \
+    ACTIVITY="$(if $(filter func,$(4)),$(or $(6),$(ir_ACTIVITY_$(1))))" \
     /usr/bin/time -f 'Session: %e s, %M kB peak' $(LAYOUT_SHELL) scripts/static_ir.tcl
 endef
 shift_ir_session = $(call static_ir_session,$(1),$(2),$(3),shift,$(shift_ir_TILE_POWER_$(1)))
@@ -121,3 +125,58 @@ shift-ir-cases:
 	    { echo "$(SHIFT_IR_OUT)/scu_tile.log: the tile's session wrote no source list or power"; exit 1; }
 	$(call shift_ir_cases,scu_tile,$(wildcard tests/cases/ir_shift_tile_*.sed),$(SHIFT_IR_OUT)/scu_tile/sources.toml)
 	$(call shift_ir_cases,scu_top,$(wildcard tests/cases/ir_shift_top_*.sed),flow/scu_top/bumps.toml)
+
+# Cases of the functional drop
+# A tile case edits tile 0's workload table and a top case the tile's
+# functional power map, each for one session. An activity case gives the
+# table script other arguments on the same dump.
+IR_FUNC_CASES := $(SHIFT_IR_OUT)/func_cases
+
+# Run each case on its edited copy of a file
+# $(1) level, $(2) case files, $(3) file that they edit, $(4) session of a copy
+define ir_func_cases
+	@[ -n "$(strip $(2))" ] || { echo "no case files for $(1)"; exit 1; }
+	@for case in $(2); do \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$expect" ] || { echo "$$case: no expected failure is named"; exit 1; }; \
+	    copy=$(IR_FUNC_CASES)/$$(basename $$case .sed); \
+	    sed -f $$case $(3) > $$copy.txt; \
+	    if cmp -s $(3) $$copy.txt; then \
+	        echo "$$case: the case changes nothing"; exit 1; \
+	    fi; \
+	    if $(4) > $$copy.log 2>&1; then \
+	        echo "$$case: the check passed a bad file"; exit 1; \
+	    fi; \
+	    if ! grep '^FAIL' $$copy.log | grep -qF "$$expect"; then \
+	        echo "$$case: the check failed, but not on '$$expect'"; grep '^FAIL\|^Error' $$copy.log; exit 1; \
+	    fi; \
+	    echo "$$case: rejected"; grep '^FAIL' $$copy.log | grep -F "$$expect" | head -n 3; \
+	done
+endef
+
+.PHONY: ir-func-cases
+ir-func-cases: $(IR_ACTIVITY)/scu_top.txt
+	@mkdir -p $(IR_FUNC_CASES)
+	@[ -n "$(wildcard tests/cases/ir_activity_*.args)" ] || { echo "no activity case files"; exit 1; }
+	@for case in $(wildcard tests/cases/ir_activity_*.args); do \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$expect" ] || { echo "$$case: no expected failure is named"; exit 1; }; \
+	    log=$(IR_FUNC_CASES)/$$(basename $$case .args).log; \
+	    if python3 scripts/saif_activity.py $(IR_ACTIVITY)/workload.saif --from-ns $(ir_WINDOW_START_NS) \
+	        --period-ns $(ir_BENCH_PERIOD_NS) --table scu_tb/scu_tb/dut=$(IR_FUNC_CASES)/table.txt \
+	        --busy scu_tb/scu_tb/dut/ingress_valid $$(grep -v '^#' $$case) > $$log 2>&1; then \
+	        echo "$$case: the check passed a window that is not busy"; exit 1; \
+	    fi; \
+	    if ! grep '^FAIL' $$log | grep -qF "$$expect"; then \
+	        echo "$$case: the check failed, but not on '$$expect'"; grep '^FAIL' $$log; exit 1; \
+	    fi; \
+	    echo "$$case: rejected"; grep '^FAIL' $$log | grep -F "$$expect"; \
+	done
+	@$(call static_ir_session,scu_tile,$(IR_FUNC_CASES)/scu_tile,,func,,$(IR_ACTIVITY)/scu_tile_0.txt) \
+	    > $(IR_FUNC_CASES)/scu_tile.log 2>&1; \
+	[ -s $(IR_FUNC_CASES)/scu_tile/power_map.txt ] || \
+	    { echo "$(IR_FUNC_CASES)/scu_tile.log: the tile's session wrote no power map"; exit 1; }
+	$(call ir_func_cases,scu_tile,$(wildcard tests/cases/ir_func_tile_*.sed),$(IR_ACTIVITY)/scu_tile_0.txt,$(call \
+	    static_ir_session,scu_tile,$$copy,,func,,$$copy.txt))
+	$(call ir_func_cases,scu_top,$(wildcard tests/cases/ir_func_top_*.sed),$(IR_FUNC_CASES)/scu_tile/power_map.txt,$(call \
+	    static_ir_session,scu_top,$$copy,flow/scu_top/bumps.toml,func,$$copy.txt))
