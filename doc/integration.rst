@@ -10,9 +10,11 @@ the sizes in the specification.
 
 The figures on this page come from the layouts of the runs tile_route_2 and
 top_eco_1, built at commit de376b0. Clock figures come from the flat timing
-run flat_1 on those layouts. Drop and port timing figures come from the
-hand-off run handoff_1, which ran ``make handoff`` with the scripts of
-commit d293c35 on the same layouts.
+run flat_1 on those layouts. Port timing figures come from the hand-off
+run handoff_1, which ran ``make handoff`` with the scripts of commit
+d293c35 on the same layouts. Drop figures come from the run ir_maps_1,
+which ran ``make handoff`` with the drop scripts of commit 32b2ae8 on the
+same layouts.
 
 Hand-off views
 --------------
@@ -134,7 +136,7 @@ net. M7 straps, 0.544 um wide on a 10.88 um pitch, cross the whole core and
 drop onto the tiles' M6 straps and the spine's rows. The chip's bumps must
 keep this pattern and pitch, because the drop figures below assume it.
 
-Static drop at the 0.7 V supply, the worst node of each rail (handoff_1):
+Static drop at the 0.7 V supply, the worst node of each rail (ir_maps_1):
 
 .. list-table::
    :header-rows: 1
@@ -145,46 +147,84 @@ Static drop at the 0.7 V supply, the worst node of each rail (handoff_1):
      - VSS
      - Share of the limit
    * - ``scu_tile``, functional at 1.25 x
-     - 72.1
-     - 0.610%
-     - 0.483%
+     - 55.6
+     - 0.350%
+     - 0.334%
      - 0.5%
    * - ``scu_top`` with its tiles, functional at 1.25 x
-     - 637.0
-     - 2.843%
-     - 2.886%
+     - 504.8
+     - 1.871%
+     - 2.014%
      - 2.5%
    * - ``scu_tile``, shift
      - 8.19
-     - 0.052%
-     - 0.046%
+     - 0.039%
+     - 0.036%
      - 0.4%
    * - ``scu_top`` with its tiles, shift
-     - 75.6
-     - 0.387%
-     - 0.427%
+     - 75.7
+     - 0.316%
+     - 0.336%
      - 2.0%
 
-The functional load is every data input toggling in half the core cycles,
-timed at TT on the routed netlist with its SPEF, with each SRAM at 2.5 mW.
-The whole load is taken 1.25 times, and each level's share of the limit
-(0.4% for a tile, 2.0% for the top, given at the heaviest load) grows by
-the same factor. A tile draws 57.7 mW at that load before the factor, of
-which 20 mW is its SRAMs. The shift load has every chain toggling, and it
-is held to the shares as they stand.
+The whole functional load is taken 1.25 times, and each level's share of
+the limit (0.4% for a tile, 2.0% for the top, given at the heaviest load)
+grows by the same factor. The shift load has every chain toggling, and it
+is held to the shares as they stand. The worst tile node and the worst top
+node together come to 2.22% on VDD and 2.35% on VSS against the 3% limit.
 
-By this analysis the tile's VDD and both rails of the top are over their
-shares in functional mode, and the worst tile node and the worst top node
-together come to 3.45% on VDD and 3.37% on VSS against the 3% limit.
-Sign-off's drop check of the same layouts gives 0.34% and 0.31% for the
-tile and 1.32% and 1.25% for the top (the run record signoff_2). The cause
-of the difference has not been traced. Until it is, you should plan the
-chip's grid with the hand-off figures.
+The analysis is ``scripts/static_ir.tcl``, one session for each level and
+mode, on the routed netlist with its SPEF at TT (0.7 V, 25 C), the corner
+whose voltage is the supply's. It rests on these inputs:
 
-The worst regions of the top in functional mode lie in stop A at the west
-end of the spine (VSS) and in the feeds of the northeast tile (VDD). Each
-``MODE_regions.txt`` lists the five worst 10 um (tile) or 20 um (top) regions
-of each rail with their drop.
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Source
+   * - Functional activity
+     - The bench's ``workload`` test, every tile scanning random codes with
+       no skips while ingress delivers a word every cycle, dumped as SAIF
+       from 1,500 to 5,000 ns (``make ir-activity``). Ingress and all 64
+       SRAMs are busy in every cycle of that window, and the step fails if
+       they are not. Each register, data input and macro output of the
+       netlist takes the toggle rate and time high of its RTL signal, and
+       the logic between them gets what propagates. The tile takes the
+       heaviest of the eight tiles' activity (tile 5, 58.5 mW in the power
+       report before the SRAMs' figure, against 57.1 mW for the lightest).
+   * - RTL of the activity
+     - The commit whose RTL matches the top's synthesis record, with that
+       commit's bench, so that every register of the netlist has its
+       signal. An array of words that synthesis joined into one index
+       (``landing[t][k]``) is matched by the bit within the word only.
+   * - SRAMs
+     - 2.5 mW each in functional mode, in place of the macro's own view
+   * - Wire resistance
+     - Every metal, M1 to M9, from the kit's extraction rules. The vias
+       keep the platform's RC figures, since the kit has no other.
+   * - Tile at the top
+     - The tile's own power map in squares of 5 um, each square fed from
+       the nearest M6 to M7 via of each net inside the tile instance
+   * - Feed points
+     - The top at ``flow/scu_top/bumps.toml``, four points 4 um apart on
+       the M9 strap under each bump, each tying a 4 um square so that the
+       points cover the strap under the pad. The tile along its own M6
+       supply pins, 1 um apart.
+
+A tile draws 44.5 mW at that load before the factor, of which 20 mW is its
+SRAMs, and the top's own cells draw 48.0 mW. The drop of each step that
+led to these inputs is given in the run record ir_maps_1.
+
+The tile's figures are within 0.03 points of sign-off's drop check of the same
+layout (0.34% on VDD and 0.31% on VSS in tile_route_2). The top's are not:
+sign-off gives 1.32% and 1.25% (signoff_2), and this analysis gives 1.87%
+and 2.01%, both within the top's share. The top's worst nodes lie in its
+own cells in stop A at the west end of the spine, and the remaining
+difference has not been traced. Until it is, you should plan the chip's
+grid with the figures above.
+
+Each ``MODE_regions.txt`` lists the five worst 10 um (tile) or 20 um (top)
+regions of each rail with their drop.
 
 Resets
 ------
