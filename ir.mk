@@ -1,4 +1,4 @@
-# Static drop in scan shift
+# Static drop
 #
 #   make shift-ir         each rail of the finished tile and top, with every scan chain toggling,
 #                         with a map and the worst regions of each

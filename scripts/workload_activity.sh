@@ -20,8 +20,8 @@ jobs=${THREADS:-3}
 mkdir -p "$out"
 rm -rf "$out/source" "$out/obj"
 mkdir -p "$out/source"
-grep ' rtl/' "$sums" > "$out/rtl.sum"
-[ -s "$out/rtl.sum" ] || { echo "FAIL $sums lists no RTL"; exit 1; }
+[ -s "$sums" ] || { echo "FAIL no synthesis record $sums"; exit 1; }
+grep ' rtl/' "$sums" > "$out/rtl.sum" || { echo "FAIL $sums lists no RTL"; exit 1; }
 if sha256sum --quiet -c "$out/rtl.sum" > /dev/null 2>&1 \
         && [ "$(ls rtl/*.sv | wc -l)" -eq "$(wc -l < "$out/rtl.sum")" ]; then
     revision=working
