@@ -266,6 +266,7 @@ scu_top_TYP_LIBS   := $(call kit_libs,TT) $(SRAM_LIB)
 scu_top_FAST_LIBS  := $(call kit_libs,FF) $(SRAM_LIB)
 scu_top_SUPPLY     := 0.7
 scu_top_place_INPUTS := tools/layout_parts.tcl
+scu_top_cts_INPUTS   := $(wildcard $(scu_top_MODELS)/scu_tile_latency_slow.txt)
 
 $(eval $(call level_rules,scu_top))
 

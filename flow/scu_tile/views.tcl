@@ -70,3 +70,28 @@ read_spef $::env(SPEF)
 # Write the model
 write_timing_model -cell_name scu_tile -library_name scu_tile_$corner $views/scu_tile_$corner.lib
 puts "Tile model of the $corner corner in $views"
+
+# Record the mean clock arrival of the tile's registers
+# The model gives each clock pin its latest tree path, but the top balances
+# its legs against the registers' mean arrival, which the port budgets and
+# the skew count from. Each arrival is taken midway between its early and
+# late edge.
+foreach clock {clk ring_clk} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        with_output_to_variable text [list report_arrival -digits 3 $pin]
+        if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            set total [expr {$total + ($early + $late) / 2}]
+            incr count
+        }
+    }
+    if {!$count} {
+        utl::error FLW 961 "No register of $clock has a clock arrival"
+    }
+    dict set latency $clock [format %.1f [expr {$total / $count}]]
+}
+set file [open $views/scu_tile_latency_$corner.txt w]
+puts $file $latency
+close $file
+puts "Tile mean register latency at the $corner corner: $latency"

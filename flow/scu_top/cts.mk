@@ -17,11 +17,11 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export TOP_RING_LEAD = 15
 
 # Clock latency inside a tile, in ps at the slow corner, where the tile's
-# model gives none
-# The routed tile's own figures give its registers a mean arrival of 156 ps
-# on clk and 147 ps on ring_clk. A model of the routed tile carries its
-# latency in its clock pins' tree paths, which then take precedence.
-export TOP_TILE_LATENCY = clk 156 ring_clk 147
+# views record none
+# The routed tile's registers arrive 144 ps after its clk pin and 140 ps
+# after its ring_clk pin on average. The views of the routed tile record
+# these means, which then take precedence.
+export TOP_TILE_LATENCY = clk 144 ring_clk 140
 
 # Hold margin, in ps, for the repairs after the tree and after global routing
 export HOLD_SLACK_MARGIN = 5

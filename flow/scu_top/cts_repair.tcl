@@ -23,36 +23,38 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Take the tile's clock latency from its model, or from the flow's setting
-# The model's rising tree path at its sharpest input slew serves, since the
-# taps drive the tile pins sharply. A model written from the placed tile has
-# clocks without a tree, and gives tree paths of zero.
-proc model_latency {port {libs SLOW_LIB_FILES}} {
+# Take the tile's clock latency from the mean register arrival that its
+# views record, or from the flow's setting
+# The port budgets and the skew count from the registers' mean arrival. The
+# model's tree path is the latest register's (164 ps at SS where the mean
+# is 144), and legs balanced to it left the tiles' registers 35 ps ahead of
+# stop A's in flat timing. A tile built only to placement has no record.
+proc recorded_latency {port corner {libs SLOW_LIB_FILES}} {
     foreach lib $::env($libs) {
         if {![string match *scu_tile* [file tail $lib]]} {
             continue
         }
-        set file [open $lib]
-        set text [read $file]
-        close $file
-        set start [string first "pin(\"$port\")" $text]
-        set end [string first "pin(" $text [expr {$start + 1}]]
-        set body [string range $text $start $end]
-        if {$start >= 0 && [regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^",]*)} $body -> value]} {
-            return $value
+        set path [file join [file dirname $lib] scu_tile_latency_$corner.txt]
+        if {[file readable $path]} {
+            set file [open $path]
+            set record [read $file]
+            close $file
+            if {[dict exists $record $port]} {
+                return [dict get $record $port]
+            }
         }
     }
     return 0
 }
 set tile_latency [dict create]
 foreach {port fallback} $::env(TOP_TILE_LATENCY) {
-    set latency [model_latency $port]
+    set latency [recorded_latency $port slow]
     if {$latency <= 0} {
         set latency $fallback
     }
     dict set tile_latency $port $latency
     puts [format "Clock tree: tile latency on %s %.1f ps (%s)" $port $latency \
-        [expr {$latency == $fallback ? "flow setting" : "tile model"}]]
+        [expr {$latency == $fallback ? "flow setting" : "tile record"}]]
 }
 
 # Measure the legs under the functional constraints
@@ -226,7 +228,7 @@ global_connect
 # model of that corner. The shift divider's two flops are clocked from the
 # trunk's end, ahead of the group muxes, and have no functional path, so
 # they are reported apart.
-set fast_latency [model_latency clk FAST_LIB_FILES]
+set fast_latency [recorded_latency clk fast FAST_LIB_FILES]
 foreach corner $::env(CORNERS) {
     set arrivals {}
     set pins [dict create]
