@@ -28,11 +28,6 @@ scu_top_CLOCKS  := clk ring_clk
 EQUIV_HOLD         := scan_en=0
 EQUIV_REMOVE_PORTS := scan_out
 
-# Let an x of the RTL take any value at the top
-# The merge reads its one-entry skid with a one-bit index, and the RTL
-# leaves that read undefined past the end.
-scu_top_EQUIV_X := any
-
 .PHONY: equiv-cases
 
 # $(1) level
