@@ -25,6 +25,7 @@ runs=(
     "+test=bist_fault +seed=1"
     "+test=bist_fault +seed=2"
     "+test=bist_fault +seed=3"
+    "+test=reset_ports"
 )
 
 # Pick the runs named on the command line, if any

@@ -1233,8 +1233,8 @@ module scu_tb;
                     break;
                 end
             end else if (ccyc - last_progress_cycle > stall_limit) begin
-                fail($sformatf("no progress for %0d core cycles: %0d words taken, %0d result words, %0d pages to push, feeder %0b, ingress_ready %b",
-                               stall_limit, words_taken, results_fired, to_push.size(), feeder_busy, ingress_ready));
+                fail($sformatf("no progress for %0d core cycles: %0d words taken, %0d result words, %0d pages to push, feeder %0b, ingress_valid %b ingress_ready %b",
+                               stall_limit, words_taken, results_fired, to_push.size(), feeder_busy, ingress_valid, ingress_ready));
                 dump_dlist();
                 end_run();
             end
@@ -3009,6 +3009,632 @@ module scu_tb;
         check_quiet("after the stuck bits");
     endtask
 
+    // Test: reset cycles at the ports
+
+    // Edge times and the ingress_ready seen at each clk edge. The counters
+    // match ccyc and rcyc, which count the same edges.
+    localparam int TIME_LOG = 8192;
+
+    longint  clk_edges = 0;
+    longint  ring_edges = 0;
+    realtime clk_edge_at[TIME_LOG];
+    realtime ring_edge_at[TIME_LOG];
+    logic    ready_at_edge[TIME_LOG];
+
+    always @(posedge clk) begin
+        clk_edges++;
+        clk_edge_at[clk_edges % TIME_LOG] = $realtime;
+        ready_at_edge[clk_edges % TIME_LOG] = ingress_ready;
+    end
+
+    always @(posedge ring_clk) begin
+        ring_edges++;
+        ring_edge_at[ring_edges % TIME_LOG] = $realtime;
+    end
+
+    // First clk edge after a time, and first ring edge after a time
+    function automatic longint clk_edge_after(realtime t);
+        longint c;
+        c = clk_edges;
+        while (c > 1 && clk_edge_at[(c - 1) % TIME_LOG] > t) begin
+            c--;
+        end
+        return c;
+    endfunction
+
+    function automatic longint ring_edge_after(realtime t);
+        longint r;
+        r = ring_edges;
+        while (r > 1 && ring_edge_at[(r - 1) % TIME_LOG] > t) begin
+            r--;
+        end
+        return r;
+    endfunction
+
+    // Probes of one reset change, by ring edge counted from R1 (R0 is 0)
+    ring_request probe_at[int];
+    int          probe_checks = 0;
+    logic        change_ready_before;
+    logic        change_valid_before;
+
+    function automatic ring_request probe(int k, bit write, int hop, logic [7:0] address, logic [31:0] data);
+        ring_request r;
+        r = new(write, hop, address, data);
+        if (probe_at.exists(k)) begin
+            fail($sformatf("two probes placed on ring edge R%0d", k));
+        end
+        probe_at[k] = r;
+        return r;
+    endfunction
+
+    function automatic ring_request probe_push(int k, logic [7:0] mask, logic [15:0] tag, int count);
+        ring_request r;
+        page_words   image;
+        image = make_image(1);
+        r = probe(k, 1'b1, 0, TOP_DESC_PUSH, 32'(count));
+        r.is_push = 1'b1;
+        r.desc = new(next_id, tag, mask, count, image);
+        next_id++;
+        return r;
+    endfunction
+
+    // Queue the probes from kmin to kmax, ID reads where none is placed, so
+    // that probe k enters on ring edge R(k), and change the resets x ns after
+    // R0. Returns R1 and C1 as edge counts.
+    task automatic probe_change(int kmin, int kmax, real x, bit set_core, bit set_ring, bit level,
+                                output longint r1, output longint c1);
+        while (ring_queue.size() > 0 || ring_driving != null) begin
+            @(posedge ring_clk);
+        end
+        @(posedge ring_clk);
+        #1.0;
+        for (int k = kmin; k <= kmax; k++) begin
+            if (!probe_at.exists(k)) begin
+                ring_request r;
+                r = probe(k, 1'b0, 0, TOP_ID, 32'd0);
+            end
+            ring_queue.push_back(probe_at[k]);
+        end
+        // Probe kmin enters two edges on, so R0 is 2 - kmin edges on
+        repeat (2 - kmin) @(posedge ring_clk);
+        #(x);
+        r1 = ring_edges + 1;
+        c1 = clk_edges + 1;
+        change_ready_before = ingress_ready;
+        change_valid_before = result_valid;
+        if (set_core) begin
+            rst_n = level;
+        end
+        if (set_ring) begin
+            ring_rst_n = level;
+        end
+    endtask
+
+    task automatic probes_done(longint r1, string where);
+        foreach (probe_at[k]) begin
+            ring_wait(probe_at[k]);
+            if (probe_at[k].entry_cycle != r1 + k - 1) begin
+                fail($sformatf("%s: probe for R%0d entered on ring edge %0d, R1 is %0d", where, k,
+                               probe_at[k].entry_cycle, r1));
+            end
+        end
+    endtask
+
+    function automatic void expect_served(int k, bit served, string where);
+        ring_request r;
+        r = probe_at[k];
+        probe_checks++;
+        if (r.answered !== served) begin
+            fail($sformatf("%s: request %012h on R%0d was %s", where, r.request_flit(), k,
+                           r.answered ? "answered" : "not answered"));
+        end else if (served && r.hop == 0 && r.address == TOP_ID && !r.write && r.response.data !== ID_VALUE) begin
+            fail($sformatf("%s: ID read on R%0d returned %08h", where, k, r.response.data));
+        end
+    endfunction
+
+    function automatic void expect_outcome(int k, bit accepted, string where);
+        ring_request r;
+        r = probe_at[k];
+        probe_checks++;
+        if (!r.answered) begin
+            fail($sformatf("%s: write %012h on R%0d was not answered", where, r.request_flit(), k));
+        end else if (r.response.data[0] !== accepted) begin
+            fail($sformatf("%s: write %012h on R%0d was %s, expected %s", where, r.request_flit(), k,
+                           r.response.data[0] ? "accepted" : "refused", accepted ? "accepted" : "refused"));
+        end
+    endfunction
+
+    function automatic void expect_value(int k, logic [31:0] value, string where);
+        ring_request r;
+        r = probe_at[k];
+        probe_checks++;
+        if (!r.answered) begin
+            fail($sformatf("%s: read %012h on R%0d was not answered", where, r.request_flit(), k));
+        end else if (r.response.data !== value) begin
+            fail($sformatf("%s: read of node %0d address %02h on R%0d returned %08h, expected %08h", where,
+                           r.hop, r.address, k, r.response.data, value));
+        end
+    endfunction
+
+    // ingress_ready low from C1 of the release, and high from the third clk
+    // edge after ring edge P + 1 for the first push accepted on edge P
+    task automatic check_ready_rise(longint c1, longint p, string where);
+        realtime after;
+        longint  first;
+        longint  third;
+        while (ring_edges < p + 1) begin
+            @(posedge ring_clk);
+        end
+        after = ring_edge_at[(p + 1) % TIME_LOG];
+        wait_core(6);
+        first = clk_edge_after(after);
+        third = first + 2;
+        if (clk_edge_at[(first - 1) % TIME_LOG] == after) begin
+            note($sformatf("%s: a clk edge meets ring edge P + 1, ingress_ready timing not judged", where));
+            return;
+        end
+        probe_checks++;
+        for (longint c = c1 + 1; c <= third; c++) begin
+            if (ready_at_edge[c % TIME_LOG] !== 1'b0) begin
+                fail($sformatf("%s: ingress_ready high after clk edge C%0d of the release, before the third clk edge after ring edge P + 1 (C%0d)",
+                               where, c - c1, third - c1 + 1));
+                return;
+            end
+        end
+        if (ready_at_edge[(third + 1) % TIME_LOG] !== 1'b1) begin
+            fail($sformatf("%s: ingress_ready %b after the third clk edge after ring edge P + 1", where,
+                           ready_at_edge[(third + 1) % TIME_LOG]));
+        end
+    endtask
+
+    function automatic int tile_with_count(logic [47:0] counts[TILES], int from, bit nonzero);
+        for (int i = 0; i < TILES; i++) begin
+            int t;
+            t = (from + i) % TILES;
+            if ((counts[t] != 0) == nonzero) begin
+                return t;
+            end
+        end
+        return from % TILES;
+    endfunction
+
+    // Commits placed so that tile t serves its write on ring edge R(serve[t])
+    int fall_serve[TILES] = '{2, 3, 3, 2, 1, 2, 3, 2};
+    int rise_serve[TILES] = '{3, 4, 3, 3, 4, 4, 2, 2};
+
+    function automatic void place_commits(int serve[TILES]);
+        for (int t = 0; t < TILES; t++) begin
+            ring_request r;
+            r = probe(serve[t] - 2 * t - 2, 1'b1, t + 1, TILE_COMMIT, 32'd1);
+        end
+    endfunction
+
+    // rst_n alone: variant v moves the pushes and count reads, x sets the phase
+    task automatic reset_core_alone(int v, real x);
+        logic [47:0] held_counts[TILES];
+        longint      r1;
+        longint      c1;
+        longint      q1;
+        int          first;
+        int          ta;
+        int          tb;
+        int          push_k;
+        string       where;
+        query_t      q[TILES];
+        where = $sformatf("rst_n variant %0d", v);
+
+        // Distinct shadows, so a commit that lands after the reset shows
+        for (int t = 0; t < TILES; t++) begin
+            q[t] = random_query(50);
+            q[t].en0 = 1'b1;
+        end
+        write_shadows(8'hFF, q);
+        expect_write(0, TOP_DESC_STAGE, {8'd0, 8'hFF, 16'(next_tag)}, 1'b1, "DESC_STAGE before rst_n");
+        ring_sync();
+        model.desc_stage = {8'hFF, 16'(next_tag)};
+        next_tag = (next_tag + 1) % 65536;
+
+        // Results held and a second page loading when the reset falls. The
+        // probes take some 200 clk cycles to line up, so they start early in
+        // the second page's load.
+        ready_pct = 0;
+        ingress_gap_pct = 0;
+        first = words_taken;
+        queue_page(8'hFF, 4096, make_image(1));
+        queue_page(8'hFF, 4096, make_image(1));
+        while (to_push.size() > 0 || feeder_busy) begin
+            @(posedge ring_clk);
+        end
+        wait_words(first + WORDS - 120);
+        for (int t = 0; t < TILES; t++) begin
+            held_counts[t] = 48'(taken_bits[t]);
+        end
+        ta = tile_with_count(held_counts, v + 2, 1'b1);
+        tb = tile_with_count(held_counts, v + 5, 1'b1);
+
+        probe_at.delete();
+        place_commits(fall_serve);
+        push_k = 1 + v;
+        void'(probe(push_k, 1'b1, 0, TOP_DESC_PUSH, 32'd4096));
+        void'(probe(v == 2 ? 2 : 3, 1'b0, 0, TOP_MATCH_LO + 8'(8 * ta), 32'd0));
+        void'(probe(4, 1'b0, 0, TOP_MATCH_LO + 8'(8 * tb), 32'd0));
+        void'(probe(5, 1'b0, 0, TOP_MATCH_HI + 8'(8 * tb), 32'd0));
+        void'(probe(6, 1'b0, 0, TOP_DESC_FREE, 32'd0));
+        note($sformatf("%s: rst_n falls %0.1f ns after R0 with ingress_ready %b and result_valid %b",
+                       where, x, ingress_ready, result_valid));
+        probe_change(-14, 6, x, 1'b1, 1'b0, 1'b0, r1, c1);
+        #(0.01);
+        if (ingress_ready !== 1'b0 || result_valid !== 1'b0) begin
+            fail($sformatf("%s: ingress_ready %b result_valid %b as rst_n falls", where, ingress_ready, result_valid));
+        end
+        if (change_ready_before !== 1'b1 || change_valid_before !== 1'b1) begin
+            note($sformatf("%s: ingress_ready was %b and result_valid %b just before the fall",
+                           where, change_ready_before, change_valid_before));
+        end
+        probes_done(r1, where);
+        foreach (probe_at[k]) begin
+            if (probe_at[k].address == TOP_ID) begin
+                expect_served(k, 1'b1, {where, ", ring served over rst_n"});
+            end
+        end
+        for (int t = 0; t < TILES; t++) begin
+            expect_outcome(fall_serve[t] - 2 * t - 2, fall_serve[t] <= 2,
+                           $sformatf("%s, COMMIT to tile %0d served on R%0d", where, t, fall_serve[t]));
+        end
+        expect_outcome(push_k, push_k <= 2, {where, ", DESC_PUSH"});
+        expect_value(v == 2 ? 2 : 3, held_counts[ta][31:0], {where, ", MATCH_LO up to R3"});
+        expect_value(4, 32'd0, {where, ", MATCH_LO from R4"});
+        expect_value(5, 32'd0, {where, ", MATCH_HI after a MATCH_LO from R4"});
+        expect_value(6, 32'd0, {where, ", DESC_FREE from R3"});
+
+        // Release: pushes refused up to R2, the FIFO empty from R3
+        probe_at.delete();
+        ingress_enable = 1'b0;
+        place_commits(rise_serve);
+        case (v)
+            0: begin
+                void'(probe(-1, 1'b0, 0, TOP_DESC_FREE, 32'd0));
+                void'(probe_push(2, 8'hFF, model.desc_stage[15:0], 4096));
+                void'(probe_push(3, 8'hFF, model.desc_stage[15:0], 4096));
+                push_k = 3;
+            end
+            1: begin
+                void'(probe(2, 1'b0, 0, TOP_DESC_FREE, 32'd0));
+                void'(probe(3, 1'b0, 0, TOP_DESC_FREE, 32'd0));
+                void'(probe_push(4, 8'hFF, model.desc_stage[15:0], 4096));
+                push_k = 4;
+            end
+            default: begin
+                void'(probe(-2, 1'b0, 0, TOP_DESC_FREE, 32'd0));
+                void'(probe_push(3, 8'hFF, model.desc_stage[15:0], 2000));
+                void'(probe(5, 1'b0, 0, TOP_MATCH_LO + 8'(8 * ta), 32'd0));
+                push_k = 3;
+            end
+        endcase
+        void'(probe(6, 1'b0, 0, TOP_MATCH_LO + 8'(8 * tb), 32'd0));
+        probe_change(-14, 6, 7.9 - x, 1'b1, 1'b0, 1'b1, r1, c1);
+        probes_done(r1, {where, " release"});
+        check_ready_rise(c1, r1 + push_k - 1, {where, " release"});
+        q1 = ring_edge_after(clk_edge_at[(c1 + 1) % TIME_LOG]);
+        note($sformatf("%s release: Q1 is R%0d", where, q1 - r1 + 1));
+        for (int t = 0; t < TILES; t++) begin
+            int k;
+            bit accepted;
+            k = rise_serve[t] - 2 * t - 2;
+            accepted = (r1 + rise_serve[t] - 1) >= q1 + 2;
+            expect_outcome(k, accepted, $sformatf("%s release, COMMIT to tile %0d served on R%0d", where, t, rise_serve[t]));
+            if (probe_at[k].answered && probe_at[k].response.data[0] === 1'b1) begin
+                model.query[t].take_idle(model.shadow[t]);
+            end
+        end
+        case (v)
+            0: begin
+                expect_value(-1, 32'd0, {where, " release, DESC_FREE while low"});
+                expect_outcome(2, 1'b0, {where, " release, DESC_PUSH on R2"});
+                expect_outcome(3, 1'b1, {where, " release, DESC_PUSH on R3"});
+            end
+            1: begin
+                expect_value(2, 32'd0, {where, " release, DESC_FREE on R2"});
+                expect_value(3, 32'd4, {where, " release, DESC_FREE on R3"});
+                expect_outcome(4, 1'b1, {where, " release, DESC_PUSH on R4"});
+            end
+            default: begin
+                expect_value(-2, 32'd0, {where, " release, DESC_FREE while low"});
+                expect_outcome(3, 1'b1, {where, " release, DESC_PUSH on R3"});
+                expect_value(5, 32'd0, {where, " release, MATCH_LO restarted"});
+            end
+        endcase
+        expect_value(6, 32'd0, {where, " release, MATCH_LO restarted"});
+
+        // Let the commits settle before the pages load
+        wait_ring(40);
+        ingress_enable = 1'b1;
+        ready_pct = 100;
+        drain(20000);
+    endtask
+
+    // ring_rst_n alone in mid-page: the started page is taken in full and no
+    // page starts from C3 on. delta places C1 after the last word of page A.
+    int ring_fall_started = 0;
+    int ring_fall_stopped = 0;
+
+    task automatic reset_ring_fall(int delta);
+        int      a_start;
+        int      w_mid;
+        longint  edge_mid;
+        longint  last_edge;
+        longint  c1;
+        realtime fall_at;
+        realtime c3_at;
+        int      slot_b;
+        string   where;
+        where = $sformatf("ring_rst_n %0d cycles after the last word of a page", delta);
+        ready_pct = 100;
+        ingress_gap_pct = 0;
+        ingress_enable = 1'b0;
+        a_start = words_taken;
+        queue_page(8'hFF, 4096, make_image(1));
+        queue_page(8'hFF, 4096, make_image(1));
+        while (to_push.size() > 0 || feeder_busy) begin
+            @(posedge ring_clk);
+        end
+        ingress_enable = 1'b1;
+        do begin
+            @(posedge clk);
+            #(0.05);
+        end while (words_taken < a_start + WORDS / 2);
+        w_mid = words_taken;
+        edge_mid = clk_edges;
+        last_edge = edge_mid + (a_start + WORDS - w_mid);
+        fall_at = clk_edge_at[edge_mid % TIME_LOG] + (real'(last_edge - edge_mid + delta) - 0.55) * period_ns;
+        #(fall_at - $realtime);
+        c1 = clk_edges + 1;
+        ring_rst_n = 1'b0;
+        wait_core(4);
+        c3_at = clk_edge_at[(c1 + 2) % TIME_LOG];
+        #(RESET_NS);
+        ring_rst_n = 1'b1;
+        wait_core(400);
+        slot_b = a_start / WORDS + 1;
+        probe_checks++;
+        if (!slot_loaded.exists(slot_b - 1)) begin
+            fail($sformatf("%s: the page loading at the fall was not taken in full", where));
+        end
+        // Words are offered on every cycle, so ingress_ready rose for the next
+        // page on the edge before its first word. Rising on C2 at the latest
+        // puts that word on C3 at the latest.
+        if (slot_first_word.exists(slot_b)) begin
+            if (slot_first_word[slot_b] > c3_at) begin
+                fail($sformatf("%s: ingress_ready rose for a new page on C3 or later (first word %0.0f ps after C3)",
+                               where, (slot_first_word[slot_b] - c3_at) * 1000.0));
+            end else if (!slot_loaded.exists(slot_b)) begin
+                fail($sformatf("%s: the page started before C3 was not taken in full", where));
+            end
+            ring_fall_started++;
+            note($sformatf("%s: the next page took its first word %0d clk cycles before C3 and was taken in full", where,
+                           int'((c3_at - slot_first_word[slot_b]) / period_ns + 0.5)));
+        end else begin
+            ring_fall_stopped++;
+            note($sformatf("%s: the next page did not start", where));
+        end
+        after_reset_checks(1'b0, 1'b1, where);
+        drain(20000);
+    endtask
+
+    // ring_rst_n alone, release: ring_in ignored on R1 and R2, DESC_STAGE
+    // cleared, commits from R3, and the counts back from Q4
+    task automatic reset_ring_rise(int v, real x);
+        logic [47:0] counts[TILES];
+        longint      r1;
+        longint      c1;
+        longint      q1;
+        int          ta;
+        int          tb;
+        string       where;
+        where = $sformatf("ring_rst_n release variant %0d", v);
+        wait_core(400);
+        for (int t = 0; t < TILES; t++) begin
+            counts[t] = 48'(taken_bits[t]);
+        end
+        ta = tile_with_count(counts, v, 1'b1);
+        tb = tile_with_count(counts, v + 3, 1'b1);
+        ingress_enable = 1'b0;
+        random_phase();
+        ring_rst_n = 1'b0;
+        #(RESET_NS);
+        probe_at.delete();
+        void'(probe(1, 1'b1, 1, TILE_COMMIT, 32'd1));
+        void'(probe(2, 1'b1, 2, TILE_COMMIT, 32'd1));
+        if (v == 0) begin
+            void'(probe(3, 1'b1, 0, TOP_DESC_PUSH, 32'd4096));
+            void'(probe(4, 1'b1, 0, TOP_DESC_STAGE, {8'd0, 8'hFF, 16'(next_tag)}));
+            void'(probe_push(5, 8'hFF, 16'(next_tag), 4096));
+            void'(probe(6, 1'b1, 3 + 1, TILE_COMMIT, 32'd1));
+        end else begin
+            void'(probe(3, 1'b1, 0, TOP_DESC_STAGE, {8'd0, 8'hFF, 16'(next_tag)}));
+            void'(probe_push(4, 8'hFF, 16'(next_tag), 4096));
+            void'(probe(5, 1'b1, 3 + 1, TILE_COMMIT, 32'd1));
+            void'(probe(6, 1'b0, 0, TOP_MATCH_LO + 8'(8 * tb), 32'd0));
+        end
+        void'(probe(7, 1'b0, 0, TOP_MATCH_LO + 8'(8 * ta), 32'd0));
+        void'(probe(8, 1'b0, 0, TOP_MATCH_HI + 8'(8 * ta), 32'd0));
+        for (int k = 3; k <= 6; k++) begin
+            if (!probe_at.exists(k)) begin
+                void'(probe(k, 1'b0, 0, TOP_MATCH_LO + 8'(8 * tb), 32'd0));
+            end
+        end
+        probe_change(-1, 10, x, 1'b0, 1'b1, 1'b1, r1, c1);
+        next_tag = (next_tag + 1) % 65536;
+        probes_done(r1, where);
+        wait_core(6);
+        q1 = ring_edge_after(clk_edge_at[(c1 + 2) % TIME_LOG]);
+        note($sformatf("%s: Q1 is R%0d", where, q1 - r1 + 1));
+        expect_served(-1, 1'b0, {where, ", ring_in while low"});
+        expect_served(0, 1'b0, {where, ", ring_in while low"});
+        expect_served(1, 1'b0, {where, ", ring_in on R1"});
+        expect_served(2, 1'b0, {where, ", ring_in on R2"});
+        for (int k = 3; k <= 10; k++) begin
+            expect_served(k, 1'b1, $sformatf("%s, ring_in on R%0d", where, k));
+        end
+        if (v == 0) begin
+            expect_outcome(3, 1'b0, {where, ", DESC_PUSH with DESC_STAGE cleared"});
+            expect_outcome(4, 1'b1, {where, ", DESC_STAGE on R4"});
+            expect_outcome(5, 1'b1, {where, ", DESC_PUSH on R5"});
+            expect_outcome(6, 1'b1, {where, ", COMMIT on R6"});
+        end else begin
+            expect_outcome(3, 1'b1, {where, ", DESC_STAGE on R3"});
+            expect_outcome(4, 1'b1, {where, ", DESC_PUSH on R4"});
+            expect_outcome(5, 1'b1, {where, ", COMMIT on R5"});
+        end
+        model.desc_stage = {8'hFF, 16'(next_tag - 1)};
+        model.query[3].take_idle(model.shadow[3]);
+        for (int k = 3; k <= 7; k++) begin
+            if (probe_at[k].hop == 0 && !probe_at[k].write &&
+                (probe_at[k].address == TOP_MATCH_LO + 8'(8 * ta) || probe_at[k].address == TOP_MATCH_LO + 8'(8 * tb))) begin
+                int t;
+                t = (probe_at[k].address - TOP_MATCH_LO) / 8;
+                expect_value(k, (r1 + k - 1) <= q1 + 2 ? 32'd0 : counts[t][31:0],
+                             $sformatf("%s, MATCH_LO of tile %0d on R%0d", where, t, k));
+            end
+        end
+        expect_value(8, 32'(counts[ta][47:32]), {where, ", MATCH_HI"});
+        wait_ring(40);
+        ingress_enable = 1'b1;
+        drain(20000);
+    endtask
+
+    // Both resets; stagger is how many ring cycles ring_rst_n rises before
+    // rst_n (negative: after)
+    task automatic reset_both(int stagger, real x);
+        longint r1;
+        longint c1;
+        longint q1;
+        longint p;
+        string  where;
+        where = $sformatf("both resets, ring_rst_n released %0d ring cycles before rst_n", stagger);
+        ready_pct = 100;
+        ingress_enable = 1'b1;
+        queue_page(8'hFF, 4096, make_image(1));
+        wait_words(words_taken + 100);
+        while (to_push.size() > 0 || feeder_busy) begin
+            @(posedge ring_clk);
+        end
+
+        // Fall together: the ring stops at once
+        probe_at.delete();
+        void'(probe(1, 1'b1, 0, TOP_DESC_PUSH, 32'd4096));
+        probe_change(-1, 3, x, 1'b1, 1'b1, 1'b0, r1, c1);
+        probes_done(r1, where);
+        for (int k = -1; k <= 3; k++) begin
+            expect_served(k, 1'b0, $sformatf("%s, ring_in on R%0d of the fall", where, k));
+        end
+        ingress_enable = 1'b0;
+        #(RESET_NS);
+
+        // Release: the rows follow the reset that rises last
+        probe_at.delete();
+        if (stagger == 0) begin
+            void'(probe(3, 1'b1, 0, TOP_DESC_STAGE, {8'd0, 8'hFF, 16'(next_tag)}));
+            void'(probe_push(4, 8'hFF, 16'(next_tag), 4096));
+            void'(probe(5, 1'b1, 1, TILE_COMMIT, 32'd1));
+            void'(probe(6, 1'b0, 0, TOP_MATCH_LO, 32'd0));
+            probe_change(-1, 8, x, 1'b1, 1'b1, 1'b1, r1, c1);
+            p = r1 + 3;
+        end else if (stagger > 0) begin
+            ring_rst_n = 1'b1;
+            wait_ring(stagger);
+            void'(probe(-1, 1'b1, 0, TOP_DESC_STAGE, {8'd0, 8'hFF, 16'(next_tag)}));
+            void'(probe_push(2, 8'hFF, 16'(next_tag), 4096));
+            void'(probe_push(3, 8'hFF, 16'(next_tag), 4096));
+            void'(probe(1, 1'b1, 1, TILE_COMMIT, 32'd1));
+            void'(probe(4, 1'b1, 2, TILE_COMMIT, 32'd1));
+            probe_change(-1, 8, x, 1'b1, 1'b0, 1'b1, r1, c1);
+            p = r1 + 2;
+        end else begin
+            rst_n = 1'b1;
+            wait_ring(-stagger);
+            void'(probe(3, 1'b1, 0, TOP_DESC_STAGE, {8'd0, 8'hFF, 16'(next_tag)}));
+            void'(probe_push(4, 8'hFF, 16'(next_tag), 4096));
+            void'(probe(5, 1'b1, 1, TILE_COMMIT, 32'd1));
+            probe_change(-1, 8, x, 1'b0, 1'b1, 1'b1, r1, c1);
+            p = r1 + 3;
+        end
+        probes_done(r1, {where, " release"});
+        check_ready_rise(c1, p, {where, " release"});
+        model.desc_stage = {8'hFF, 16'(next_tag)};
+        next_tag = (next_tag + 1) % 65536;
+        if (stagger > 0) begin
+            q1 = ring_edge_after(clk_edge_at[(c1 + 1) % TIME_LOG]);
+            for (int k = -1; k <= 8; k++) begin
+                expect_served(k, 1'b1, $sformatf("%s, ring_in on R%0d", where, k));
+            end
+            expect_outcome(-1, 1'b1, {where, ", DESC_STAGE before rst_n rises"});
+            expect_outcome(2, 1'b0, {where, ", DESC_PUSH on R2"});
+            expect_outcome(3, 1'b1, {where, ", DESC_PUSH on R3"});
+            expect_outcome(1, (r1 + 2) >= q1 + 2, {where, ", COMMIT to tile 0 served on R3"});
+            expect_outcome(4, 1'b1, {where, ", COMMIT to tile 1 served on R8"});
+            if (probe_at[1].answered && probe_at[1].response.data[0] === 1'b1) begin
+                model.query[0].take_idle(model.shadow[0]);
+            end
+            model.query[1].take_idle(model.shadow[1]);
+        end else begin
+            expect_served(1, 1'b0, {where, ", ring_in on R1"});
+            expect_served(2, 1'b0, {where, ", ring_in on R2"});
+            for (int k = 3; k <= 8; k++) begin
+                expect_served(k, 1'b1, $sformatf("%s, ring_in on R%0d", where, k));
+            end
+            expect_outcome(3, 1'b1, {where, ", DESC_STAGE on R3"});
+            expect_outcome(4, 1'b1, {where, ", DESC_PUSH on R4"});
+            expect_outcome(5, 1'b1, {where, ", COMMIT on R5"});
+            model.query[0].take_idle(model.shadow[0]);
+            if (stagger == 0) begin
+                expect_value(6, 32'd0, {where, ", MATCH_LO after rst_n"});
+            end
+        end
+        wait_ring(40);
+        ingress_enable = 1'b1;
+        drain(20000);
+    endtask
+
+    task automatic test_reset_ports();
+        bring_up();
+        new_anchors();
+        random_queries(8'hFF, 70);
+        ready_pct = 100;
+        queue_page(8'hFF, 4096, make_image(1));
+        queue_page(8'hFF, 4096, make_image(1));
+        drain(20000);
+        wait_core(400);
+
+        for (int v = 0; v < 3; v++) begin
+            note($sformatf("rst_n alone, variant %0d", v));
+            reset_core_alone(v, 1.3 + 2.4 * v);
+        end
+
+        note("ring_rst_n alone around the last word of a page");
+        begin
+            int deltas[6];
+            deltas = '{-3, -2, -1, 0, 1, 3};
+            foreach (deltas[i]) begin
+                reset_ring_fall(deltas[i]);
+            end
+        end
+        note($sformatf("the next page started in %0d and did not start in %0d of the ring resets",
+                       ring_fall_started, ring_fall_stopped));
+        for (int v = 0; v < 2; v++) begin
+            note($sformatf("ring_rst_n release, variant %0d", v));
+            reset_ring_rise(v, v == 0 ? 1.5 : 7.3);
+        end
+
+        note("both resets");
+        reset_both(0, 2.2);
+        reset_both(5, 4.1);
+        reset_both(-5, 6.3);
+
+        note($sformatf("%0d port and handshake checks on exact reset cycles", probe_checks));
+        check_quiet("after the port reset cycles");
+    endtask
+
     function automatic real test_watchdog_ns(string name);
         case (name)
             "workload":                 return 40000.0;
@@ -3032,6 +3658,7 @@ module scu_tb;
             "both_resets": test_both_resets();
             "ready":       test_ready();
             "bist_fault":  test_bist_fault();
+            "reset_ports": test_reset_ports();
             default:       fail($sformatf("unknown test %s", name));
         endcase
     endtask
