@@ -59,17 +59,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=hold",
+      "+test=random,bist_fault +seed=1",
+      "+test=random,bist_fault +seed=2",
+      "+test=hold,ready",
       "+test=skew",
       "+test=desc_fifo",
       "+test=counts",
-      "+test=bist",
+      "+test=bist,bist_fault +seed=3",
       "+test=commit",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=both_resets"
+      "+test=both_resets,reset_ports"
     ],
     "instance": "dut.u_tile_0"
   },
