@@ -30,6 +30,17 @@ foreach mode {func shift} {
     set_propagated_clock [all_clocks]
 }
 
+# Keep 45 ps in hand on the result outputs in the functional mode
+# Flat timing counts their half period from the mean clock arrival over
+# every register, most of them in the tiles, whose clock shares only the
+# trunk with stop A's registers. It read these outputs 33 to 41 ps later
+# than the top with its tile models does, while the inputs read alike in
+# both. The repairs below keep that much more on the outputs alone;
+# sign-off's own constraints stay as they are.
+set_mode func
+set result_ports [get_ports {result_valid result_data[*] result_tag[*] result_block[*] result_mask[*]}]
+set_output_delay {*}[at_mean_arrival clk] -max [expr {333.33 + 45}] $result_ports
+
 proc worst {scene side} {
     expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $side]}
 }
@@ -121,6 +132,27 @@ foreach bterm [$block getBTerms] {
 foreach net $port_nets {
     $net setDoNotTouch 1
 }
+
+# Repair slew and load on the extracted wires
+# A few pins that met their slew limit on the estimates of the flow's
+# repairs went over it once routed, such as the test-mode select of a
+# clock mux behind a long net, and sign-off's extraction read two pins 10%
+# over that this session's own extraction had passed, so 15% is kept in
+# hand.
+# The test controls are constant under each mode's case analysis, so the
+# repair would leave their nets alone, while sign-off reads their slew: the
+# scan enable's 78 um net between two inverters towards the far tiles was
+# 10% over. The controls are freed while the slews are repaired.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {test_mode scan_en}]
+}
+repair_design -slew_margin 15
+set_mode shift
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+set_mode func
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+slack_line "after slew repair"
 
 # Repair setup by sizing alone
 # Only resized cells move, so that the rest of the routing stands. With
