@@ -91,3 +91,13 @@ cell area without macros. Each run's record is the file of its name.
      - 524
      - 0
      - 5,266
+   * - top_closure_1
+     - scu_top
+     - GDS, after the ECO
+     - +4.6 (sign-off)
+     - 0
+     - +1,732
+     - +7.0 (sign-off)
+     - 50
+     - 0
+     - 4,557
