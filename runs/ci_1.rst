@@ -1,0 +1,159 @@
+ci_1: CI steps side by side
+===========================
+
+``make ci`` used to run its phases strictly one after another: the function
+checks of both levels, then the flow of the tile and of the top with the
+top's ECO and sign-off's layout and timing checks, then the early checks,
+the own checks and the equivalence checks. Two runs on clean clones took
+132.6 and 104.9 minutes on a loaded machine, against an aim of 30. Their
+logs carry no clock, so the phase times below come from sign-off's own run
+times and the equivalence checker's, and the rest of each run is the flows,
+the own checks and the package install together.
+
+Where the time went
+-------------------
+
+The function checks took 39 minutes in both runs, and nothing else ran
+beside them, although they read only the RTL and the bench. The mutants
+were the last check to end in each of their runs, for example::
+
+    PASS  mutants      2 of 2 items passed, 1197 s     (tile, slower run)
+    OPEN  mutants      2 of 3 items passed, 1652 s     (top, faster run)
+
+Sign-off's layout checks took 17 to 47 minutes, most of it the top's
+routing check, which runs its eight rule-check windows one after another
+at four threads each::
+
+    PASS  routing      5 of 5 items passed, 2054 s     (top, slower run)
+
+The early checks, the own checks and the equivalence checks then each
+waited for the phase before them, though each needs only the placed or the
+finished layouts.
+
+What changed
+------------
+
+Every step now runs under a small timer, which prints a ``ci-time start``
+and a ``ci-time end`` line with the wall clock and the seconds since the
+run began, keeps the step's output in ``build/ci/logs``, and shows the
+last 40 lines of that log when the step fails. The run ends with a table of
+every phase and step and a line such as ``steps: 24 passed, 0 failed``.
+``grep '^ci-time'`` collects them.
+
+The steps run under ``make -j`` in four lanes, each in its order, and each
+step starts as soon as its inputs exist:
+
+============  ================================================================
+Lane          Steps (cores)
+============  ================================================================
+flow          tile flow (6), top flow with its ECO and bumps (4), the top's
+              layout checks (6)
+function      the top's function checks (8), then the tile's (5)
+tile          four-state start (1) and the tile's layout checks (2) once the
+              tile is routed; its early checks (2), floorplan (1) and
+              equivalence (4) once the top's function checks end; shift
+              simulation (1) and shift drop (4) once the top is routed
+top           once the top is routed and its function checks end: the top's
+              early checks (2), chains and cells (1), flat timing (4),
+              equivalence of the top and the cases (4)
+============  ================================================================
+
+The flows keep their pinned thread counts. Sign-off took up to 11 cores on
+the tile's function checks when left to itself, and the top's at ``-j 4``
+took 26 minutes in a trial on the loaded machine, so each sign-off run now gets its own ``-j``, chosen so
+that the lanes add up to 14 cores until the top's function checks end, and
+to 15 for about five minutes after that, while both early checks run.
+Steps after the flows call make with ``-o`` on every finished stage, so
+that makes running side by side read the layouts as they stand and never
+rewrite a stage's sums at the same time. A failing step still fails
+``make ci``: make starts no further step, waits for those running, prints
+the failed step's tail again under the table, and exits non-zero.
+
+No check was left out or changed. Every sign-off check, own check and case
+of the old run still runs on the same inputs, and the flows and own checks
+at the same thread counts. Sign-off's ``-j`` sets only how many of its
+sessions run at once, and with how many threads.
+
+Results
+-------
+
+Both new runs were made on clean clones of main, each with an empty build
+folder under ``/var/cache`` and an empty home, through ``.ci/run``. Other
+long jobs ran on the machine at the same time: its load average had a
+median of 14 to 15 and reached 22 to 23 during both runs. Sampled every
+2 s, the CI's own processes used 7.4 and 7.7 cores on average and never
+more than 14.
+
+======================  ==============  ==============  ============  ============
+Phase, minutes          before, 132.6   before, 104.9   after, run A  after, run B
+======================  ==============  ==============  ============  ============
+function checks         38.7            39.1            31.3          29.4
+flows                   in the rest     in the rest     13.4          16.8
+layout checks           47.1            17.3            25.5          27.6
+early checks            4.0             5.4             5.2           6.0
+own checks              in the rest     in the rest     23.8          25.6
+equivalence             about 2         about 2               5.9           4.7
+rest: flows, own        40.8            41.1
+checks and install
+**whole run**           **132.6**       **104.9**       **31.4**      **30.6**
+======================  ==============  ==============  ============  ============
+
+Before, the phases ran one after another, so the whole run is their sum.
+After, a phase is the span from its first step's start to its last step's
+end, and the spans overlap. Run A was made on commit abeb45d with the
+tile's function checks at ``-j 4`` and passed. Run B, on commit abcb9e9
+with them at ``-j 5``, failed one case of the shift drop (see below). Its
+failing step was the last one of its lane and took 12 s, so its time is
+that of a whole run. The steps of the two runs:
+
+=========================  ============  ============
+Step, seconds              run A         run B
+=========================  ============  ============
+flow/scu_tile              144           170
+flow/scu_top               658           837
+function/scu_top (-j 8)    893           1038
+function/scu_tile          988 (-j 4)    725 (-j 5)
+layout/scu_tile (-j 2)     685           815
+layout/scu_top (-j 6)      874           823
+early/scu_tile (-j 2)      313           357
+early/scu_top (-j 2)       233           256
+checks/flat                232           173
+checks/shift_sim           318           285
+checks/shift_ir            34            12, failed
+equivalence/cases          85            74
+=========================  ============  ============
+
+The floorplan, chain, cell and four-state checks with their cases took 2 to
+14 s each, and each level's equivalence 8 to 18 s. In run A the tile's
+function checks ran on alone for the last three and a half minutes, which
+``-j 5`` removed. In run B the run ends with the flow lane, at the sum of
+the tile's flow, the top's flow and the top's layout checks.
+
+What failed or is still slow
+----------------------------
+
+Run B failed in ``shift-ir-cases``: the case
+``tests/cases/ir_shift_tile_one_point.sed`` expects ``FAIL scu_tile VDD``,
+and the drop analysis of commits 66e4245 and a4be995 now rejects that
+source list earlier, with ``FAIL scu_tile: no two VDD sources in ... share a
+strap``. The case or its expected failure needs to follow the new check.
+The old ``make ci`` runs the same case, so it fails there as well.
+
+The flow lane is now the floor of the run: 28 and 30.6 minutes, of which
+the top's flow took 11 and 14 and the top's layout checks about 14, mostly
+the routing check's eight windows in series. The early checks take twice
+as long at ``-j 2`` as before (4 to 6 minutes), off that lane. Work is still
+repeated in the flow and the own checks, which this change left as they
+were:
+
+- The top's final stage runs the stock flow's final report and GDS merge on
+  its base layout, which nothing reads, and its ECO then runs both again on
+  its own result (53 s and 34 s in the older runs), in the flow lane.
+- Each of the nine flat timing sessions loads both netlists and both SPEFs
+  again (20 to 40 s a session); one loaded design could take every case.
+- Each shift simulation case compiles both netlists again (about 85 s a
+  case with its run).
+- Each equivalence case writes the reference again, a small part of its
+  35 s.
+- The tile's bench is the top's, through the level above, so its bench
+  runs repeat the top's. These are sign-off's own checks and stay.
