@@ -3125,11 +3125,18 @@ module scu_tb;
         r = probe_at[k];
         probe_checks++;
         if (r.answered !== served) begin
-            fail($sformatf("%s: request %012h on R%0d was %s", where, r.request_flit(), k,
-                           r.answered ? "answered" : "not answered"));
+            fail($sformatf("%s: request %012h on R%0d was%s answered", where, r.request_flit(), k,
+                           r.answered ? "" : " not"));
         end else if (served && r.hop == 0 && r.address == TOP_ID && !r.write && r.response.data !== ID_VALUE) begin
             fail($sformatf("%s: ID read on R%0d returned %08h", where, k, r.response.data));
         end
+    endfunction
+
+    function automatic string outcome_text(logic accepted);
+        if (accepted) begin
+            return "accepted";
+        end
+        return "refused";
     endfunction
 
     function automatic void expect_outcome(int k, bit accepted, string where);
@@ -3139,8 +3146,8 @@ module scu_tb;
         if (!r.answered) begin
             fail($sformatf("%s: write %012h on R%0d was not answered", where, r.request_flit(), k));
         end else if (r.response.data[0] !== accepted) begin
-            fail($sformatf("%s: write %012h on R%0d was %s, expected %s", where, r.request_flit(), k,
-                           r.response.data[0] ? "accepted" : "refused", accepted ? "accepted" : "refused"));
+            fail($sformatf("%s: write %012h on R%0d was %0s, expected %0s", where, r.request_flit(), k,
+                           outcome_text(r.response.data[0]), outcome_text(accepted)));
         end
     endfunction
 
@@ -3234,18 +3241,20 @@ module scu_tb;
         model.desc_stage = {8'hFF, 16'(next_tag)};
         next_tag = (next_tag + 1) % 65536;
 
-        // Results held and a second page loading when the reset falls. The
-        // probes take some 200 clk cycles to line up, so they start early in
-        // the second page's load.
+        // Results held and a second page loading when the reset falls. Both
+        // pages are queued before any word is offered, and the probes take
+        // some 200 clk cycles to line up, so they start late in the first page.
         ready_pct = 0;
         ingress_gap_pct = 0;
+        ingress_enable = 1'b0;
         first = words_taken;
         queue_page(8'hFF, 4096, make_image(1));
         queue_page(8'hFF, 4096, make_image(1));
         while (to_push.size() > 0 || feeder_busy) begin
             @(posedge ring_clk);
         end
-        wait_words(first + WORDS - 120);
+        ingress_enable = 1'b1;
+        wait_words(first + WORDS - 40);
         for (int t = 0; t < TILES; t++) begin
             held_counts[t] = 48'(taken_bits[t]);
         end
@@ -3412,7 +3421,7 @@ module scu_tb;
             end
             ring_fall_started++;
             note($sformatf("%s: the next page took its first word %0d clk cycles before C3 and was taken in full", where,
-                           int'((c3_at - slot_first_word[slot_b]) / period_ns + 0.5)));
+                           int'((c3_at - slot_first_word[slot_b]) / period_ns)));
         end else begin
             ring_fall_stopped++;
             note($sformatf("%s: the next page did not start", where));
