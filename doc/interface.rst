@@ -426,7 +426,7 @@ When a reset falls:
      - ``ring_rst_n`` falls
    * - ``ingress_ready``
      - Low at once
-     - Not closed. A page already started is taken in full. No page starts from C3 on.
+     - Not closed. A page already started is taken in full. From C3 on, ``ingress_ready`` does not rise for a new page, although the first word of a page for which it rose on C2 is still taken on C3.
    * - ``result_valid``
      - Low at once
      - Not affected
