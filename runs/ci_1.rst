@@ -77,74 +77,79 @@ sessions run at once, and with how many threads.
 Results
 -------
 
-Both new runs were made on clean clones of main, each with an empty build
+Three new runs were made on clean clones of main, each with an empty build
 folder under ``/var/cache`` and an empty home, through ``.ci/run``. Other
 long jobs ran on the machine at the same time: its load average had a
-median of 14 to 15 and reached 22 to 23 during both runs. Sampled every
-2 s, the CI's own processes used 7.4 and 7.7 cores on average and never
-more than 14.
+median of 14 to 17 during the runs, and reached 22 to 23 in runs A and B
+and 39 in run C. Sampled every 2 s, the CI's own processes used 6.5 to 7.7
+cores on average, and 14.3 at most in single samples.
 
-======================  ==============  ==============  ============  ============
-Phase, minutes          before, 132.6   before, 104.9   after, run A  after, run B
-======================  ==============  ==============  ============  ============
-function checks         38.7            39.1            31.3          29.4
-flows                   in the rest     in the rest     13.4          16.8
-layout checks           47.1            17.3            25.5          27.6
-early checks            4.0             5.4             5.2           6.0
-own checks              in the rest     in the rest     23.8          25.6
-equivalence             about 2         about 2               5.9           4.7
-rest: flows, own        40.8            41.1
-checks and install
-**whole run**           **132.6**       **104.9**       **31.4**      **30.6**
-======================  ==============  ==============  ============  ============
+==================  =============  =============  ========  ========  ========
+Phase, minutes      before, 132.6  before, 104.9  run A     run B     run C
+==================  =============  =============  ========  ========  ========
+function checks     38.7           39.1           31.3      29.4      34.0
+flows               in the rest    in the rest    13.4      16.8      18.9
+layout checks       47.1           17.3           25.5      27.6      26.4
+early checks        4.0            5.4            5.2       6.0       4.9
+own checks          in the rest    in the rest    23.8      25.6      27.3
+equivalence         about 2        about 2        5.9       4.7       3.8
+rest: flows, own    40.8           41.1
+checks, install
+**whole run**       **132.6**      **104.9**      **31.4**  **30.6**  **34.1**
+==================  =============  =============  ========  ========  ========
 
 Before, the phases ran one after another, so the whole run is their sum.
 After, a phase is the span from its first step's start to its last step's
 end, and the spans overlap. Run A was made on commit abeb45d with the
-tile's function checks at ``-j 4`` and passed. Run B, on commit abcb9e9
-with them at ``-j 5``, failed one case of the shift drop (see below). Its
-failing step was the last one of its lane and took 12 s, so its time is
-that of a whole run. The steps of the two runs:
+tile's function checks at ``-j 4``, and passed. Runs B (commit abcb9e9) and
+C (commit da9da75) had them at ``-j 5``. Run B failed one case of the shift
+drop (see below), in the last step of its lane, which took 12 s, so its
+time is that of a whole run. Run C passed. The steps of the three runs:
 
-=========================  ============  ============
-Step, seconds              run A         run B
-=========================  ============  ============
-flow/scu_tile              144           170
-flow/scu_top               658           837
-function/scu_top (-j 8)    893           1038
-function/scu_tile          988 (-j 4)    725 (-j 5)
-layout/scu_tile (-j 2)     685           815
-layout/scu_top (-j 6)      874           823
-early/scu_tile (-j 2)      313           357
-early/scu_top (-j 2)       233           256
-checks/flat                232           173
-checks/shift_sim           318           285
-checks/shift_ir            34            12, failed
-equivalence/cases          85            74
-=========================  ============  ============
+=========================  ==========  ==========  ==========
+Step, seconds              run A       run B       run C
+=========================  ==========  ==========  ==========
+flow/scu_tile              144         170         228
+flow/scu_top               658         837         907
+function/scu_top (-j 8)    893         1038        1320
+function/scu_tile          988 (-j 4)  725 (-j 5)  719 (-j 5)
+layout/scu_tile (-j 2)     685         815         913
+layout/scu_top (-j 6)      874         823         681
+early/scu_tile (-j 2)      313         357         292
+early/scu_top (-j 2)       233         256         188
+checks/flat                232         173         123
+checks/shift_sim           318         285         216
+checks/shift_ir            34          12, failed  24
+equivalence/cases          85          74          71
+=========================  ==========  ==========  ==========
 
-The floorplan, chain, cell and four-state checks with their cases took 2 to
-14 s each, and each level's equivalence 8 to 18 s. In run A the tile's
+The floorplan, chain, cell and four-state checks with their cases took 1 to
+16 s each, and each level's equivalence 8 to 18 s. In run A the tile's
 function checks ran on alone for the last three and a half minutes, which
-``-j 5`` removed. In run B the run ends with the flow lane, at the sum of
-the tile's flow, the top's flow and the top's layout checks.
+``-j 5`` removed. Run B ended with the flow lane, at the sum of the tile's
+flow, the top's flow and the top's layout checks. In run C, under the
+heaviest load, the top's function checks took 22 minutes, and the function
+lane ended the run.
 
 What failed or is still slow
 ----------------------------
 
 Run B failed in ``shift-ir-cases``: the case
 ``tests/cases/ir_shift_tile_one_point.sed`` expects ``FAIL scu_tile VDD``,
-and the drop analysis of commits 66e4245 and a4be995 now rejects that
-source list earlier, with ``FAIL scu_tile: no two VDD sources in ... share a
-strap``. The case or its expected failure needs to follow the new check.
-The old ``make ci`` runs the same case, so it fails there as well.
+and the drop analysis of commits 66e4245 and a4be995 rejected that source
+list earlier, with ``FAIL scu_tile: no two VDD sources in ... share a
+strap``. The old ``make ci`` runs the same case. Commit b8464c1 lets a lone
+feed point be solved again: ``make shift-ir-cases`` on run B's layouts then
+rejected all four cases, the one-point case with ``FAIL scu_tile VDD: 8.19
+mW, worst drop 213.00 mV``, and run C passed.
 
-The flow lane is now the floor of the run: 28 and 30.6 minutes, of which
-the top's flow took 11 and 14 and the top's layout checks about 14, mostly
-the routing check's eight windows in series. The early checks take twice
-as long at ``-j 2`` as before (4 to 6 minutes), off that lane. Work is still
-repeated in the flow and the own checks, which this change left as they
-were:
+The run now ends with the flow lane or the function lane, whichever the
+load slows more, at 28 to 34 minutes. The top's flow took 11 to 15 minutes
+and the top's layout checks 11 to 15, mostly the routing check's eight
+windows in series. The top's function checks took 15 to 22 minutes at
+``-j 8``. The early checks take about twice as long at ``-j 2`` as before
+(3 to 6 minutes), off both lanes. Work is still repeated in the flow and
+the own checks, which this change left as they were:
 
 - The top's final stage runs the stock flow's final report and GDS merge on
   its base layout, which nothing reads, and its ECO then runs both again on
