@@ -162,6 +162,7 @@ ci-shift-sim: ci-flow-scu_top | ci-equiv-scu_tile
 
 ci-shift-ir: ci-flow-scu_top | ci-shift-sim
 	@$(CI_STEP) checks/shift_ir $(CI_LOGS)/shift_ir.log 8 $(CI_READ) shift-ir-cases
+	@$(CI_STEP) checks/ir_func $(CI_LOGS)/ir_func.log 8 $(CI_READ) ir-func-cases
 
 ci-checks: ci-xstart ci-floorplan ci-scan-cells ci-flat ci-shift-sim ci-shift-ir
 	@$(CI_STEP) --end checks
