@@ -321,6 +321,10 @@ following:
   bounds inside the cluster are not in the arcs, which makes a model
   somewhat tight
 - wire corners, since the SPEF is the same at every corner
+- crosstalk, which was neither repaired nor timed at either level; the
+  top's long spine nets run beside each other over hundreds of microns, so
+  your chip-level noise analysis should include the cluster's netlist and
+  SPEF
 
 The SRAM has a typical timing view only. Every arc of a tile's model that
 passes through an SRAM, and every figure built on one, is an estimate.
