@@ -65,10 +65,10 @@
       "+test=skew",
       "+test=desc_fifo",
       "+test=counts",
-      "+test=bist,bist_fault +seed=3",
+      "+test=bist,bist_fault +seed=8",
       "+test=commit",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset,reset_tiles",
       "+test=both_resets,reset_ports"
     ],
     "instance": "dut.u_tile_0"

@@ -68,7 +68,7 @@
       "+test=bist,bist_fault +seed=3",
       "+test=commit",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset,reset_tiles",
       "+test=both_resets,reset_ports"
     ]
   },

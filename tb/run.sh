@@ -26,6 +26,8 @@ runs=(
     "+test=bist_fault +seed=2"
     "+test=bist_fault +seed=3"
     "+test=reset_ports"
+    "+test=reset_tiles"
+    "+test=bist_fault +seed=8"
 )
 
 # Pick the runs named on the command line, if any

@@ -3644,6 +3644,152 @@ module scu_tb;
         check_quiet("after the port reset cycles");
     endtask
 
+    // Test: reset cycles on every tile
+
+    // Every tile has marched once, then rst_n alone. Each tile is sent a BIST
+    // start served on Q2 and one served on Q3 of the release.
+    task automatic reset_core_bist(real x);
+        longint  r1;
+        longint  c1;
+        longint  q1;
+        int      q3;
+        realtime entry;
+        realtime last_running;
+        bit      hold_seen;
+        string   where;
+        where = $sformatf("rst_n after a march on every tile, phase %0.1f ns", x);
+        for (int t = 0; t < TILES; t++) begin
+            bist_start(t, 1'b1, entry);
+        end
+        for (int t = 0; t < TILES; t++) begin
+            bist_wait(t, last_running, hold_seen);
+        end
+
+        // Fall with ID reads only
+        probe_at.delete();
+        probe_change(-1, 2, x, 1'b1, 1'b0, 1'b0, r1, c1);
+        probes_done(r1, where);
+        #(RESET_NS);
+
+        // Release: Q1 is R1 for an early change and R2 for a late one
+        q3 = x < 5.5 ? 3 : 4;
+        probe_at.delete();
+        for (int t = 0; t < TILES; t++) begin
+            void'(probe(q3 - 1 - 2 * t - 2, 1'b1, t + 1, TILE_BIST, 32'd1));
+            void'(probe(q3 - 2 * t - 2, 1'b1, t + 1, TILE_BIST, 32'd1));
+        end
+        probe_change(-14, 2, x, 1'b1, 1'b0, 1'b1, r1, c1);
+        probes_done(r1, {where, " release"});
+        q1 = ring_edge_after(clk_edge_at[(c1 + 1) % TIME_LOG]);
+        note($sformatf("%s release: Q1 is R%0d", where, q1 - r1 + 1));
+        if (q1 - r1 + 3 != q3) begin
+            note($sformatf("%s release: Q3 is R%0d, not R%0d as placed", where, q1 - r1 + 3, q3));
+        end
+        for (int t = 0; t < TILES; t++) begin
+            for (int s = q3 - 1; s <= q3; s++) begin
+                expect_outcome(s - 2 * t - 2, (r1 + s - 1) >= q1 + 2,
+                               $sformatf("%s release, BIST to tile %0d served on R%0d", where, t, s));
+            end
+        end
+
+        // Let the started marches end and report a pass
+        for (int t = 0; t < TILES; t++) begin
+            bist_wait(t, last_running, hold_seen);
+        end
+    endtask
+
+    // Give every tile a count and let the copies settle
+    task automatic count_page();
+        ingress_enable = 1'b1;
+        ready_pct = 100;
+        queue_page(8'hFF, 4096, make_image(1));
+        drain(20000);
+        wait_core(400);
+    endtask
+
+    // rst_n alone: tile t's MATCH_LO holds its copy up to R3 and reads 0 from R4
+    task automatic reset_core_counts(int t, real x);
+        logic [47:0] held;
+        longint      r1;
+        longint      c1;
+        string       where;
+        where = $sformatf("rst_n, counts of tile %0d", t);
+        count_page();
+        held = 48'(taken_bits[t]);
+        if (held == 0) begin
+            fail($sformatf("%s: no match counted before the reset", where));
+        end
+        probe_at.delete();
+        void'(probe(3, 1'b0, 0, TOP_MATCH_LO + 8'(8 * t), 32'd0));
+        void'(probe(4, 1'b0, 0, TOP_MATCH_LO + 8'(8 * t), 32'd0));
+        void'(probe(5, 1'b0, 0, TOP_MATCH_HI + 8'(8 * t), 32'd0));
+        probe_change(1, 5, x, 1'b1, 1'b0, 1'b0, r1, c1);
+        probes_done(r1, where);
+        expect_value(3, held[31:0], {where, ", MATCH_LO on R3"});
+        expect_value(4, 32'd0, {where, ", MATCH_LO on R4"});
+        expect_value(5, 32'd0, {where, ", MATCH_HI after a MATCH_LO on R4"});
+        #(RESET_NS);
+        rst_n = 1'b1;
+        wait_ring_usable();
+    endtask
+
+    // ring_rst_n alone: tile t's MATCH_LO reads 0 from R3 up to Q3 and its
+    // count from Q4, with Q1 the first ring edge after C3
+    task automatic reset_ring_counts(int t, real x);
+        logic [47:0] counts;
+        longint      r1;
+        longint      c1;
+        longint      q1;
+        string       where;
+        where = $sformatf("ring_rst_n release, counts of tile %0d", t);
+        counts = 48'(taken_bits[t]);
+        ring_rst_n = 1'b0;
+        #(RESET_NS);
+        probe_at.delete();
+        for (int k = 3; k <= 6; k++) begin
+            void'(probe(k, 1'b0, 0, TOP_MATCH_LO + 8'(8 * t), 32'd0));
+        end
+        void'(probe(7, 1'b0, 0, TOP_MATCH_HI + 8'(8 * t), 32'd0));
+        probe_change(1, 7, x, 1'b0, 1'b1, 1'b1, r1, c1);
+        probes_done(r1, where);
+        wait_core(6);
+        q1 = ring_edge_after(clk_edge_at[(c1 + 2) % TIME_LOG]);
+        expect_served(1, 1'b0, {where, ", ring_in on R1"});
+        expect_served(2, 1'b0, {where, ", ring_in on R2"});
+        for (int k = 3; k <= 6; k++) begin
+            expect_value(k, (r1 + k - 1) <= q1 + 2 ? 32'd0 : counts[31:0],
+                         $sformatf("%s, MATCH_LO on R%0d with Q1 on R%0d", where, k, q1 - r1 + 1));
+        end
+        expect_value(7, 32'(counts[47:32]), {where, ", MATCH_HI"});
+        wait_ring(8);
+    endtask
+
+    task automatic test_reset_tiles();
+        bring_up();
+        new_anchors();
+        ready_pct = 100;
+        queue_page(8'hFF, 4096, make_image(1));
+        drain(20000);
+
+        note("BIST starts on every tile around the release of rst_n");
+        reset_core_bist(1.5);
+        reset_core_bist(7.4);
+
+        note("count reads of every tile as rst_n falls");
+        for (int t = 0; t < TILES; t++) begin
+            reset_core_counts(t, 0.9 * real'(t) + 0.4);
+        end
+
+        note("count reads of every tile as ring_rst_n rises");
+        count_page();
+        for (int t = 0; t < TILES; t++) begin
+            reset_ring_counts(t, t % 2 == 0 ? 1.2 + 0.3 * real'(t) : 7.6 - 0.2 * real'(t));
+        end
+
+        note($sformatf("%0d port and handshake checks on exact reset cycles", probe_checks));
+        check_quiet("after the reset cycles of every tile");
+    endtask
+
     function automatic real test_watchdog_ns(string name);
         case (name)
             "workload":                 return 40000.0;
@@ -3668,6 +3814,7 @@ module scu_tb;
             "ready":       test_ready();
             "bist_fault":  test_bist_fault();
             "reset_ports": test_reset_ports();
+            "reset_tiles": test_reset_tiles();
             default:       fail($sformatf("unknown test %s", name));
         endcase
     endtask
