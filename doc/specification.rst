@@ -157,7 +157,10 @@ the whole cluster. A designed trunk runs north along the west strip on M7
 midpoint. From there, balanced legs of matched wire and cells feed stop A,
 stop B and one tap for each tile column, which drives the clock pins of both
 tiles of that column. The non-common part of any two paths stays short, so
-on-chip variation and corner spread use little of the skew budget.
+on-chip variation and corner spread use little of the skew budget. The legs are
+balanced to the mean clock arrival of each tile's registers, which the
+routed tile's views record, because the port budgets and the skew count from
+the registers' mean.
 
 .. list-table::
    :header-rows: 1
