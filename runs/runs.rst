@@ -101,3 +101,23 @@ cell area without macros. Each run's record is the file of its name.
      - 50
      - 0
      - 4,557
+   * - release_1
+     - scu_tile
+     - GDS, whole sign-off: PASS
+     - +44.3 (sign-off)
+     - 0
+     - met
+     - +3.9 (sign-off)
+     - 1
+     - 0
+     - 4,042
+   * - release_1
+     - scu_top
+     - GDS, whole sign-off: FAIL (ir), mutants open
+     - +4.6 (sign-off)
+     - 0
+     - +1,732
+     - +7.0 (sign-off)
+     - 50
+     - 0
+     - 4,557

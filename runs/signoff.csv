@@ -16,17 +16,17 @@ scu_tile,timed_endpoints,22816
 scu_tile,wire_length_um,257465
 scu_top,bench_codes_per_cycle,15.91
 scu_top,bench_cycles,10156
-scu_top,cell_area_um2,5266.03
+scu_top,cell_area_um2,4556.47
 scu_top,core_area_um2,241623
 scu_top,die_area_um2,243957
-scu_top,excepted_endpoints,19052
+scu_top,excepted_endpoints,19196
 scu_top,exceptions,27
-scu_top,hold_slack_ns,0.0069
+scu_top,hold_slack_ns,0.006998
 scu_top,max_delays_ns,21.3333
 scu_top,multicycles,3
 scu_top,period_ns,0.66667
-scu_top,power_mw,453.953
-scu_top,setup_slack_ns,-0.026049
-scu_top,synth_cells,18335
-scu_top,timed_endpoints,31796
-scu_top,wire_length_um,965281
+scu_top,power_mw,453.712
+scu_top,setup_slack_ns,0.004608
+scu_top,synth_cells,19109
+scu_top,timed_endpoints,31940
+scu_top,wire_length_um,963645
