@@ -8,13 +8,10 @@ timing models, and the tile's views beside it for reference. What the ports
 and registers do is given in the interface page, and the reasons behind
 the sizes in the specification.
 
-The figures on this page come from the layouts of the runs tile_route_2 and
-top_eco_1, built at commit de376b0. Clock figures come from the flat timing
-run flat_1 on those layouts. Port timing figures come from the hand-off
-run handoff_1, which ran ``make handoff`` with the scripts of commit
-d293c35 on the same layouts. Drop figures come from the run ir_maps_1,
-which ran ``make handoff`` with the drop scripts of commit 32b2ae8 on the
-same layouts.
+The figures on this page come from release_1, a clean checkout of
+commit 6f36319 that ran ``make signoff`` and ``make handoff``: clock figures
+from its flat timing, port timing and drop figures from its hand-off, and
+chain lengths from its chain check.
 
 Hand-off views
 --------------
@@ -22,8 +19,8 @@ Hand-off views
 ``make handoff`` writes each level into ``build/handoff/scu_top`` and
 ``build/handoff/scu_tile`` from the level's finished layout, checks every
 view and lists each file with its SHA-256 in ``MANIFEST``. It fails if any
-view cannot be written or fails its check. It took 163 s for both levels
-(handoff_1).
+view cannot be written or fails its check. It took 205 s for both levels
+(release_1).
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +96,7 @@ included. You must drive both pins from the chip's clock trees with the
 insertion below in mind. In shift mode the tester drives ``clk`` at 400 MHz.
 
 Core clock insertion delay and skew over every register of the flat
-design (flat_1, layouts of commit de376b0):
+design (release_1):
 
 .. list-table::
    :header-rows: 1
@@ -109,17 +106,17 @@ design (flat_1, layouts of commit de376b0):
      - Insertion, longest (ps)
      - Skew (ps)
    * - SS
-     - 534.9
-     - 598.7
-     - 63.8
+     - 466.5
+     - 503.8
+     - 37.3
    * - TT
-     - 414.2
-     - 463.0
-     - 48.8
+     - 362.1
+     - 400.9
+     - 38.9
    * - FF
-     - 350.3
-     - 394.8
-     - 44.6
+     - 307.1
+     - 348.9
+     - 41.8
 
 The timing models carry this insertion in their arcs, so the chip's timer
 needs no latency of its own for the cluster's clock pins.
@@ -136,7 +133,8 @@ net. M7 straps, 0.544 um wide on a 10.88 um pitch, cross the whole core and
 drop onto the tiles' M6 straps and the spine's rows. The chip's bumps must
 keep this pattern and pitch, because the drop figures below assume it.
 
-Static drop at the 0.7 V supply, the worst node of each rail (ir_maps_1):
+Static drop at the 0.7 V supply, the worst node of each rail (release_1,
+with the analysis inputs of ir_maps_1):
 
 .. list-table::
    :header-rows: 1
@@ -152,9 +150,9 @@ Static drop at the 0.7 V supply, the worst node of each rail (ir_maps_1):
      - 0.334%
      - 0.5%
    * - ``scu_top`` with its tiles, functional at 1.25 x
-     - 504.8
-     - 1.871%
-     - 2.014%
+     - 508.0
+     - 2.121%
+     - 2.357%
      - 2.5%
    * - ``scu_tile``, shift
      - 8.19
@@ -162,16 +160,16 @@ Static drop at the 0.7 V supply, the worst node of each rail (ir_maps_1):
      - 0.036%
      - 0.4%
    * - ``scu_top`` with its tiles, shift
-     - 75.7
-     - 0.316%
-     - 0.336%
+     - 75.8
+     - 0.363%
+     - 0.360%
      - 2.0%
 
 The whole functional load is taken 1.25 times, and each level's share of
 the limit (0.4% for a tile, 2.0% for the top, given at the heaviest load)
 grows by the same factor. The shift load has every chain toggling, and it
 is held to the shares as they stand. The worst tile node and the worst top
-node together come to 2.22% on VDD and 2.35% on VSS against the 3% limit.
+node together come to 2.47% on VDD and 2.69% on VSS against the 3% limit.
 
 The analysis is ``scripts/static_ir.tcl``, one session for each level and
 mode, on the routed netlist with its SPEF at TT (0.7 V, 25 C), the corner
@@ -212,16 +210,18 @@ whose voltage is the supply's. It rests on these inputs:
        supply pins, 1 um apart.
 
 A tile draws 44.5 mW at that load before the factor, of which 20 mW is its
-SRAMs, and the top's own cells draw 48.0 mW. The drop of each step that
+SRAMs, and the top's own cells draw 50.4 mW. The drop of each step that
 led to these inputs is given in the run record ir_maps_1.
 
-The tile's figures are within 0.03 points of sign-off's drop check of the same
-layout (0.34% on VDD and 0.31% on VSS in tile_route_2). The top's are not:
-sign-off gives 1.32% and 1.25% (signoff_2), and this analysis gives 1.87%
-and 2.01%, both within the top's share. The top's worst nodes lie in its
-own cells in stop A at the west end of the spine, and the remaining
-difference has not been traced. Until it is, you should plan the chip's
-grid with the figures above.
+The tile's figures are within 0.03 points of sign-off's drop check of the
+same layout (0.35% on VDD and 0.31% on VSS at the workload's load in
+release_1). The top's are not. Sign-off reads 1.84% and 2.11% at the
+workload's load, which is 2.30% and 2.64% at 1.25 times, against 2.12% and
+2.36% here. Both put the worst nodes in the spine's top rows at stop A,
+between x = 60 and 120 um, and sign-off's VSS figure is over the top's
+share (``signoff/pending``). The difference between the two analyses has
+not been traced. You should plan the chip's grid with the larger figures,
+and note the hot band at stop A (``doc/images/scu_top_ir_func_vss.png``).
 
 Each ``MODE_regions.txt`` lists the five worst 10 um (tile) or 20 um (top)
 regions of each rail with their drop.
@@ -285,11 +285,11 @@ after that edge.
    * - 0
      - top
      - 0
-     - 1,312
+     - 1,321
    * - 1 to 3
      - top
      - 0
-     - 1,313 each
+     - 1,322 each
    * - ``4t + 4`` to ``4t + 6``
      - tile ``t``
      - column of tile ``t``
@@ -299,9 +299,9 @@ after that edge.
      - column of tile ``t``
      - 1,272
 
-The lengths are traced through the layouts of commit de376b0 (``make
+The lengths are traced through the layouts of release_1 (``make
 check-chains``), and ``make shift-sim`` shifts a pattern through all 36
-chains of those netlists with the stagger. A full load takes 1,313 shift
+chains of those netlists with the stagger. A full load takes 1,322 shift
 cycles of 10 ns. The interface page, section Test, gives the counter's
 start and the chain pattern.
 
@@ -342,7 +342,7 @@ in a shell and once from its netlist with its SPEF and the tile's models.
 Both take the same port constraints, counted from the clock edge at the
 port, so each slack below includes the whole clock insertion and only the
 difference between the two views matters. Lead is the model's slack less the
-netlist's (handoff_1, layouts of commit de376b0).
+netlist's (release_1).
 
 .. list-table::
    :header-rows: 1
@@ -353,54 +353,54 @@ netlist's (handoff_1, layouts of commit de376b0).
      - Setup lead at FF (ps)
      - Hold lead at FF (ps)
    * - ``ingress_valid``, ``ingress_data``
-     - +0.7
-     - -1.0
-     - +1.2
-     - -0.6
-   * - ``ingress_ready``
-     - -2.0
-     - +0.6
-     - -1.9
-     - +0.7
-   * - ``result_ready``
-     - 0.0
-     - -0.4
-     - -0.5
-     - -0.7
-   * - ``result_valid``, ``result_data``, tag, block, mask
-     - -2.2
      - +1.0
-     - -2.2
+     - -0.8
+     - -1.3
+     - +1.6
+   * - ``ingress_ready``
+     - -2.1
+     - +0.8
+     - -1.9
+     - +0.8
+   * - ``result_ready``
+     - +0.5
+     - -0.9
+     - +0.9
+     - -1.5
+   * - ``result_valid``, ``result_data``, tag, block, mask
+     - -2.0
+     - +0.7
+     - -1.8
      - +1.1
    * - ``ring_in_valid``, ``ring_in_flit``
-     - -1.4
-     - -1.4
-     - -0.8
+     - -2.0
+     - -1.5
+     - -1.1
      - -1.9
    * - ``ring_out_valid``, ``ring_out_flit``
-     - -2.2
-     - +1.3
-     - -2.2
+     - -2.3
      - +0.9
+     - -2.1
+     - +1.3
    * - ``rst_n``, ``ring_rst_n`` (bounded, no hold check)
-     - -0.3
+     - -0.4
      - no path
      - -0.2
      - no path
    * - ``scan_in`` (idle in this mode)
-     - -0.6
-     - -1.0
-     - +1.4
-     - -0.5
+     - -1.4
+     - -1.3
+     - +1.3
+     - +0.2
    * - ``scan_out``, ``scan_clk_out`` (held at 0, no path)
      - no path
      - no path
      - no path
      - no path
 
-The model follows the netlist within 2.2 ps in every group at both
+The model follows the netlist within 2.3 ps in every group at both
 corners. A negative lead is the model's pessimism. The largest is on the
-outputs' setup (-2.2 ps on the result bus and the ring), and the largest
-optimism is 1.4 ps on the idle ``scan_in`` setup at FF and 1.2 ps on the
-ingress setup at FF. ``port_timing.txt`` in the top's folder gives each
+outputs' setup (-2.3 ps on the ring and -2.1 ps on ``ingress_ready``), and
+the largest optimism is 1.6 ps on the ingress hold at FF and 1.3 ps on the
+ring outputs' hold and the idle ``scan_in`` setup at FF. ``port_timing.txt`` in the top's folder gives each
 figure with both slacks and the worst port.
