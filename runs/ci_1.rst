@@ -162,3 +162,9 @@ the own checks, which this change left as they were:
   35 s.
 - The tile's bench is the top's, through the level above, so its bench
   runs repeat the top's. These are sign-off's own checks and stay.
+
+A fourth clean-clone run, of commit dda893a with the release's bench and the
+functional drop's failure cases added as a step, passed in 30.2 minutes
+(``steps: 25 passed, 0 failed``), while no other long job ran beside it.
+The function checks ended last (1,814 s), the top's layout checks at
+1,594 s.
