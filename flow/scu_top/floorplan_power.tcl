@@ -24,20 +24,28 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
+# Halve the M5 pitch under stop A
+# Stop A's rows draw several times the die's mean power, and there the rails
+# and their via stacks up to M5 gave a third of the top's worst drop. The
+# extra straps end at x = 157 um, since each adds a via stack at every rail,
+# which takes M4 tracks from the spine's long data routes further east.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.0 -number_of_straps 29
+
 # Run M7 over the whole core
 # The straps cross every tile's M6 supply pins and the spine's M6 straps.
 # The 4.9 um between neighbours leave the trunk and other signals room.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.896 -pitch 10.88 -offset 2.0 -extend_to_boundary
 
 # Align the M8 and M9 straps with the bumps
-# Each layer carries VDD and VSS straps 5 um apart, a pair every 10 um, and
+# Each layer carries VDD and VSS straps 2.5 um apart, a pair every 5 um, and
 # each bump row and column has a pair centred under it. A bump of either
-# net therefore lands on straps of its own net, and never on the other's.
-# The stripe offsets count to the first strap's centre.
+# net therefore lands on three straps of its own net. The straps are 1.5 um
+# wide, since the layers allow 2 um at most and want 1 um between wide
+# straps. The stripe offsets count to the first strap's centre.
 set bumps [bump_array [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $::env(TOP_BUMP_PITCH)]
 lassign [lindex $bumps 0] bump_x bump_y
-set strap 2.0
-set pair 10.0
+set strap 1.5
+set pair 5.0
 proc first_offset {centre origin strap pair} {
     set offset [expr {$centre - $origin}]
     set offset [expr {$offset - floor($offset / $pair) * $pair}]
