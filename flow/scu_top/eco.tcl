@@ -200,10 +200,60 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5
 }
 slack_line "after $mended delay cells"
 
-# Give spare slack back for leakage
-# Only cells of the same footprint are taken, which swaps threshold
-# voltages and leaves every cell where it stands and every wire in place.
-repair_timing -recover_power 100 -match_cell_footprint -skip_cell_moves
+# Swap SLVT cells back to LVT where the slack allows
+# The repair's own power recovery changed no cell here. Each SLVT cell
+# outside the clock network takes its LVT twin, which has the same size and
+# pins, from the most slack down. A swap stands only while every pin of the
+# cell keeps 40 ps of setup slack in both modes at the slow corner. With
+# 15 ps, sign-off read a path from stop A to stop B at -8 ps that this
+# session gave +21 ps, mostly on stop A's clock leg, whose long wires its
+# extraction reads faster. Hold is read again after the swaps.
+proc cell_setup_slack {inst} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            set pin [sta::db_to_sta_pin $iterm]
+            set worst [expr {min($worst, [get_property $pin slack_max])}]
+        }
+    }
+    return $worst
+}
+set vt_keep 40.0
+set candidates {}
+foreach inst [logic_cells $block] {
+    set name [[$inst getMaster] getName]
+    if {![string match *_SL $name] || [$inst isDoNotTouch]} {
+        continue
+    }
+    set twin [[ord::get_db] findMaster [regsub {_SL$} $name _L]]
+    set clock 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            set clock 1
+        }
+    }
+    if {$twin eq "NULL" || $clock} {
+        continue
+    }
+    lappend candidates [list $inst $twin [cell_setup_slack $inst]]
+}
+set swapped 0
+foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+    lassign $candidate inst twin
+    if {[cell_setup_slack $inst] < $vt_keep} {
+        continue
+    }
+    set own [$inst getMaster]
+    $inst swapMaster $twin
+    if {[cell_setup_slack $inst] < $vt_keep} {
+        $inst swapMaster $own
+    } else {
+        incr swapped
+    }
+}
+puts "ECO $swapped of [llength $candidates] SLVT cells swapped to LVT"
+
 slack_line "after recovery"
 puts [format "ECO SLVT share after the round %.1f%%" [slvt_share $block]]
 
