@@ -95,8 +95,9 @@ their ``+test=`` argument.
        under each bump, and the split is 2.0% for the top and 0.4% for a
        tile.
      - IR estimate on the first floorplan (top_place_1); sign-off's drop
-       check on the tile (0.34% VDD, 0.31% VSS in tile_route_2) and on the
-       top (1.32% VDD, 1.25% VSS in signoff_2)
+       check on the tile (0.35% VDD, 0.31% VSS) and on the top (1.22% VDD,
+       1.24% VSS) in release_2, after three straps per bump and denser M5
+       under stop A (top_drop_1)
    * - R10
      - With both buffers full, scanning resumed and the last block's
        column 0 read released the credit. The next page's writes reached
