@@ -8,8 +8,8 @@ timing models, and the tile's views beside it for reference. What the ports
 and registers do is given in the interface page, and the reasons behind
 the sizes in the specification.
 
-The figures on this page come from release_1, a clean checkout of
-commit 6f36319 that ran ``make signoff`` and ``make handoff``: clock figures
+The figures on this page come from release_2, a clean checkout of
+commit d85ad4f that ran ``make signoff`` and ``make handoff``: clock figures
 from its flat timing, port timing and drop figures from its hand-off, and
 chain lengths from its chain check.
 
@@ -19,8 +19,8 @@ Hand-off views
 ``make handoff`` writes each level into ``build/handoff/scu_top`` and
 ``build/handoff/scu_tile`` from the level's finished layout, checks every
 view and lists each file with its SHA-256 in ``MANIFEST``. It fails if any
-view cannot be written or fails its check. It took 205 s for both levels
-(release_1).
+view cannot be written or fails its check. It took 129 s for both levels
+(release_2).
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,7 @@ included. You must drive both pins from the chip's clock trees with the
 insertion below in mind. In shift mode the tester drives ``clk`` at 400 MHz.
 
 Core clock insertion delay and skew over every register of the flat
-design (release_1):
+design (release_2):
 
 .. list-table::
    :header-rows: 1
@@ -106,17 +106,17 @@ design (release_1):
      - Insertion, longest (ps)
      - Skew (ps)
    * - SS
-     - 466.5
-     - 503.8
-     - 37.3
+     - 477.5
+     - 515.2
+     - 37.7
    * - TT
-     - 362.1
-     - 400.9
-     - 38.9
+     - 370.0
+     - 407.2
+     - 37.2
    * - FF
-     - 307.1
-     - 348.9
-     - 41.8
+     - 313.5
+     - 354.0
+     - 40.5
 
 The timing models carry this insertion in their arcs, so the chip's timer
 needs no latency of its own for the cluster's clock pins.
@@ -126,14 +126,15 @@ Power
 
 Bumps of 16 um stand on a 50 um pitch over the whole die, 90 in all, with
 VDD and VSS alternating along every row and column (``flow/scu_top/bumps.toml``).
-M9 runs vertical and M8 horizontal straps, each 2 um wide, in VDD and VSS
-pairs 5 um apart with a pair every 10 um. Each bump row and column has a
-pair centred under it, so a bump of either net lands on straps of its own
-net. M7 straps, 0.544 um wide on a 10.88 um pitch, cross the whole core and
-drop onto the tiles' M6 straps and the spine's rows. The chip's bumps must
-keep this pattern and pitch, because the drop figures below assume it.
+M9 runs vertical and M8 horizontal straps, each 1.5 um wide, in VDD and
+VSS pairs 2.5 um apart with a pair every 5 um. Each bump row and column has
+a pair centred under it, so a bump of either net lands on three straps of
+its own net. M7 straps, 0.544 um wide on a 10.88 um pitch, cross the whole
+core and drop onto the tiles' M6 straps and the spine's rows. The chip's
+bumps must keep this pattern and pitch, because the drop figures below
+assume it.
 
-Static drop at the 0.7 V supply, the worst node of each rail (release_1,
+Static drop at the 0.7 V supply, the worst node of each rail (release_2,
 with the analysis inputs of ir_maps_1):
 
 .. list-table::
@@ -150,9 +151,9 @@ with the analysis inputs of ir_maps_1):
      - 0.334%
      - 0.5%
    * - ``scu_top`` with its tiles, functional at 1.25 x
-     - 508.0
-     - 2.121%
-     - 2.357%
+     - 507.0
+     - 1.229%
+     - 1.281%
      - 2.5%
    * - ``scu_tile``, shift
      - 8.19
@@ -160,16 +161,16 @@ with the analysis inputs of ir_maps_1):
      - 0.036%
      - 0.4%
    * - ``scu_top`` with its tiles, shift
-     - 75.8
-     - 0.363%
-     - 0.360%
+     - 75.9
+     - 0.221%
+     - 0.216%
      - 2.0%
 
 The whole functional load is taken 1.25 times, and each level's share of
 the limit (0.4% for a tile, 2.0% for the top, given at the heaviest load)
 grows by the same factor. The shift load has every chain toggling, and it
 is held to the shares as they stand. The worst tile node and the worst top
-node together come to 2.47% on VDD and 2.69% on VSS against the 3% limit.
+node together come to 1.58% on VDD and 1.62% on VSS against the 3% limit.
 
 The analysis is ``scripts/static_ir.tcl``, one session for each level and
 mode, on the routed netlist with its SPEF at TT (0.7 V, 25 C), the corner
@@ -205,23 +206,24 @@ whose voltage is the supply's. It rests on these inputs:
        the nearest M6 to M7 via of each net inside the tile instance
    * - Feed points
      - The top at ``flow/scu_top/bumps.toml``, four points 4 um apart on
-       the M9 strap under each bump, each tying a 4 um square so that the
-       points cover the strap under the pad. The tile along its own M6
-       supply pins, 1 um apart.
+       each of the three M9 straps under each bump, each tying a 4 um
+       square so that the points cover the straps under the pad. The tile
+       along its own M6 supply pins, 1 um apart.
 
 A tile draws 44.5 mW at that load before the factor, of which 20 mW is its
-SRAMs, and the top's own cells draw 50.4 mW. The drop of each step that
+SRAMs, and the top's own cells draw 49.9 mW. The drop of each step that
 led to these inputs is given in the run record ir_maps_1.
 
 The tile's figures are within 0.03 points of sign-off's drop check of the
 same layout (0.35% on VDD and 0.31% on VSS at the workload's load in
-release_1). The top's are not. Sign-off reads 1.84% and 2.11% at the
-workload's load, which is 2.30% and 2.64% at 1.25 times, against 2.12% and
-2.36% here. Both put the worst nodes in the spine's top rows at stop A,
-between x = 60 and 120 um, and sign-off's VSS figure is over the top's
-share (``signoff/pending``). The difference between the two analyses has
-not been traced. You should plan the chip's grid with the larger figures,
-and note the hot band at stop A (``doc/images/scu_top_ir_func_vss.png``).
+release_2). Sign-off reads the top at 1.22% and 1.24% at the workload's
+load, which is 1.53% and 1.55% at 1.25 times, against 1.23% and 1.28%
+here. Its worst nodes are the points at the tiles' centres where it hangs
+each tile's whole current, and its worst cells lie where these figures
+put theirs, in the spine's top rows under stop A (8.4 mV on VSS at
+x = 97 um). The difference between the two analyses has not been traced.
+You should plan the chip's grid with the larger figures, and note the
+band at stop A (``doc/images/scu_top_ir_func_vss.png``).
 
 Each ``MODE_regions.txt`` lists the five worst 10 um (tile) or 20 um (top)
 regions of each rail with their drop.
@@ -299,7 +301,7 @@ after that edge.
      - column of tile ``t``
      - 1,272
 
-The lengths are traced through the layouts of release_1 (``make
+The lengths are traced through the layouts of release_2 (``make
 check-chains``), and ``make shift-sim`` shifts a pattern through all 36
 chains of those netlists with the stagger. A full load takes 1,322 shift
 cycles of 10 ns. The interface page, section Test, gives the counter's
@@ -342,7 +344,7 @@ in a shell and once from its netlist with its SPEF and the tile's models.
 Both take the same port constraints, counted from the clock edge at the
 port, so each slack below includes the whole clock insertion and only the
 difference between the two views matters. Lead is the model's slack less the
-netlist's (release_1).
+netlist's (release_2).
 
 .. list-table::
    :header-rows: 1
@@ -353,54 +355,57 @@ netlist's (release_1).
      - Setup lead at FF (ps)
      - Hold lead at FF (ps)
    * - ``ingress_valid``, ``ingress_data``
-     - +1.0
-     - -0.8
-     - -1.3
-     - +1.6
+     - +0.8
+     - +10.2
+     - +1.2
+     - -1.0
    * - ``ingress_ready``
      - -2.1
-     - +0.8
-     - -1.9
-     - +0.8
+     - +1.0
+     - -2.0
+     - +1.1
    * - ``result_ready``
      - +0.5
-     - -0.9
-     - +0.9
-     - -1.5
-   * - ``result_valid``, ``result_data``, tag, block, mask
-     - -2.0
-     - +0.7
-     - -1.8
-     - +1.1
-   * - ``ring_in_valid``, ``ring_in_flit``
-     - -2.0
-     - -1.5
+     - -0.7
+     - +0.6
      - -1.1
-     - -1.9
-   * - ``ring_out_valid``, ``ring_out_flit``
-     - -2.3
-     - +0.9
+   * - ``result_valid``, ``result_data``, tag, block, mask
      - -2.1
+     - +0.8
+     - -2.0
+     - +1.2
+   * - ``ring_in_valid``, ``ring_in_flit``
+     - +0.3
+     - -1.4
+     - +1.0
+     - -1.8
+   * - ``ring_out_valid``, ``ring_out_flit``
+     - -2.2
+     - +1.0
+     - -2.0
      - +1.3
    * - ``rst_n``, ``ring_rst_n`` (bounded, no hold check)
-     - -0.4
+     - -0.3
      - no path
-     - -0.2
+     - -0.1
      - no path
    * - ``scan_in`` (idle in this mode)
+     - +1.2
      - -1.4
-     - -1.3
-     - +1.3
-     - +0.2
+     - +1.5
+     - -1.8
    * - ``scan_out``, ``scan_clk_out`` (held at 0, no path)
      - no path
      - no path
      - no path
      - no path
 
-The model follows the netlist within 2.3 ps in every group at both
-corners. A negative lead is the model's pessimism. The largest is on the
-outputs' setup (-2.3 ps on the ring and -2.1 ps on ``ingress_ready``), and
-the largest optimism is 1.6 ps on the ingress hold at FF and 1.3 ps on the
-ring outputs' hold and the idle ``scan_in`` setup at FF. ``port_timing.txt`` in the top's folder gives each
+The model follows the netlist within 2.2 ps in every group at both
+corners but one. A negative lead is the model's pessimism. The largest is
+on the outputs' setup (-2.2 ps on the ring and -2.1 ps on ``ingress_ready``
+and the result outputs). The exception is the ingress hold at SS, where the
+model is 10.2 ps optimistic (``ingress_data[469]``); at FF, the corner
+that binds hold, its lead is -1.0 ps. The cause of the SS figure is not
+traced, so you should allow for it if your chip times ingress hold at SS.
+``port_timing.txt`` in the top's folder gives each
 figure with both slacks and the worst port.

@@ -121,3 +121,33 @@ cell area without macros. Each run's record is the file of its name.
      - 50
      - 0
      - 4,557
+   * - top_drop_1
+     - scu_top
+     - GDS, after the ECO
+     - +8.5 (sign-off)
+     - 0
+     - +1,741
+     - +7.4 (sign-off)
+     - 50
+     - 0
+     - 4,628
+   * - release_2
+     - scu_tile
+     - GDS, whole sign-off: PASS
+     - +44.3 (sign-off)
+     - 0
+     - met
+     - +3.9 (sign-off)
+     - 1
+     - 0
+     - 4,042
+   * - release_2
+     - scu_top
+     - GDS, whole sign-off: OPEN (mutants)
+     - +8.5 (sign-off)
+     - 0
+     - +1,741
+     - +7.4 (sign-off)
+     - 50
+     - 0
+     - 4,628
