@@ -323,9 +323,11 @@ Power
 Bumps on a 50 um pitch cover the die, with VDD and VSS alternating along
 every row and column, so each rail has one bump in every 5,000 um2. M9
 (vertical) and M8 (horizontal) straps run in VDD and VSS pairs, so that
-every bump lands on a strap of its own net. M7 straps drop into the tiles'
-M6 straps and into the spine's rows. A tile's grid is M1 rails with M5 and
-M6 straps, and M5 crosses the macros' M4 supply pins.
+every bump lands on three straps of its own net. M7 straps drop into the
+tiles' M6 straps and into the spine's rows. A tile's grid is M1 rails with
+M5 and M6 straps, and M5 crosses the macros' M4 supply pins. The spine's
+rows under stop A draw several times the die's mean power, so its M5
+straps there run at half the tile's pitch.
 
 The drop limit is 3% at 1.25 times the heaviest functional load, which is
 2.4% at that load. It is shared out as 2.0% for the top and 0.4% for a
