@@ -168,3 +168,9 @@ functional drop's failure cases added as a step, passed in 30.2 minutes
 (``steps: 25 passed, 0 failed``), while no other long job ran beside it.
 The function checks ended last (1,814 s), the top's layout checks at
 1,594 s.
+
+A fifth clean-clone run, of commit d85ad4f with release 1.1's grid and ECO,
+passed in 31.0 minutes (``steps: 25 passed, 0 failed``), with no other long
+job beside it. The flows took 12.3 minutes (the top's with its ECO 10.1),
+the function checks ended last (1,858 s), and the top's layout checks at
+1,725 s.
