@@ -16,6 +16,9 @@ EQUIV_TOOL  := eqcheck
 SYNTH_EFFORT ?= medium
 SYNTHESIZE = $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl
 
+# The same synthesis with each module's cells counted apart, for UNITS_REPORT
+SYNTHESIZE_UNITS = $(SYNTH_TOOL) $(TOOLS_DIR)/synth_units.tcl
+
 # Place and route
 # The stock flow runs with the router as its OpenROAD, from our own
 # netlist. Each stage is called by its do- target, so that the stock
