@@ -10,6 +10,7 @@
 #   make scu_tile-STAGE-figures  slack, clocks and area of the tile at cts, grt, route or final
 #   make scu_tile-route-image    picture of the routed tile
 #   make scu_tile-views          abstract and timing models of the finished tile for the top
+#   make LEVEL-units             cells and registers of each unit, from a synthesis that keeps the modules
 #
 # Stages are synth, floorplan, place, cts, route and final, each with a
 # target LEVEL-STAGE. A stage is redone only when the content of what it
@@ -415,6 +416,22 @@ scu_top-ir-early: flow/scu_top/bumps.toml $(BUILD)/scu_top/place.done $(scu_top_
 	    TILE_POWER=$(scu_top_VIEWS)/scu_tile_power.txt VSRC_DIR=$(BUILD)/scu_top/bumps \
 	    SUPPLY_VOLTS=$(scu_top_SUPPLY) $(LAYOUT_SHELL) flow/scu_top/ir_early.tcl > $(BUILD)/scu_top/ir_early.txt 2>&1
 	@grep '^Load\|^Drop' $(BUILD)/scu_top/ir_early.txt
+
+# Cell count of each unit
+# A synthesis of the level that keeps its modules apart and counts each one's
+# cells. The top reads the tile's models, so it needs the tile's views.
+.PHONY: scu_tile-units scu_top-units
+scu_tile-units scu_top-units: %-units:
+	@mkdir -p $(BUILD)/$*/units
+	@for lib in $($*_EXTRA_LIBS); do [ -s $$lib ] || { echo "$*-units: $$lib is missing"; exit 1; }; done
+	DESIGN_NAME=$* RTL_FILES="$(RTL)" SYNTH_SDC=$($*_SYNTH_SDC) SYNTH_BLACKBOXES="$($*_BLACKBOXES)" \
+	SYNTH_LIB_FILES="$(SLOW_LIBS) $($*_EXTRA_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_TIEHI="$(TIE_HIGH)" SYNTH_TIELO="$(TIE_LOW)" SYNTH_EFFORT=$(SYNTH_EFFORT) THREADS=$(THREADS) \
+	UNITS_REPORT=$(BUILD)/$*/units/units.txt \
+	$(SYNTHESIZE_UNITS) > $(BUILD)/$*/units/units.log 2>&1 \
+	    || { echo "$*-units: synthesis failed, see $(BUILD)/$*/units/units.log"; exit 1; }
+	@grep -q '^cells ' $(BUILD)/$*/units/units.txt || { echo "$*-units: no cell count"; exit 1; }
+	@python3 scripts/unit_cells.py $(BUILD)/$*/units/units.txt
 
 # Checks of the targets that sign-off does not measure
 include checks.mk

@@ -292,6 +292,94 @@ the per-group select copies of the skip loop the tile has 5,089. The two
 result word slots with their read selects bring the top to 5,293, so the
 tile is 4% below the top.
 
+Size
+----
+
+The plan estimated about 34,000 cells for a tile and 25,000 for the top,
+about 297,000 in all. That estimate scaled the register budget above at
+about eight cells a register. At 64 lanes, the top of the accepted range,
+the corrected planned size is the measured one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Registers
+     - Synthesized
+     - Routed
+   * - ``scu_tile``
+     - about 34,000
+     - 5,089
+     - 20,447
+     - 26,110
+   * - ``scu_top``, without its tiles
+     - about 25,000
+     - 5,293
+     - 19,109
+     - 33,301
+   * - Whole design
+     - about 297,000
+     - 46,005
+     - 182,685
+     - 242,181
+
+Routed counts are standard cells without taps, fill and decap, from the
+release_2 run of commit d85ad4f. The whole design is eight tiles and the
+top, with 64 SRAM macros on top of the cells.
+
+Synthesis with the modules kept (``make scu_tile-units`` and
+``make scu_top-units``) splits the counts by unit. A tile holds about four
+cells a register, half the plan's ratio, because most of its registers
+only store: the mask banks, the read data and load registers and the
+reorder buffer each need a flop and one or two gates of select or enable
+logic a bit, since the kit has no flop with an enable. A lane's own compare
+logic is about 84 cells. The kept modules add up to 20,475 cells, within
+0.2% of the flat synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit of ``scu_tile``
+     - Cells
+     - Registers
+   * - Lane array (64 lanes and the mask banks)
+     - 8,537
+     - 2,084
+   * - Match evaluation, reorder buffer and bitmap link
+     - 4,788
+     - 1,128
+   * - Page buffers (select, read data and load registers)
+     - 3,144
+     - 1,066
+   * - Ring node, configuration and status
+     - 2,075
+     - 544
+   * - Address generator
+     - 667
+     - 236
+   * - BIST
+     - 494
+     - 27
+   * - Reset synchronizers and glue logic
+     - 770
+     - 4
+
+Measured against the plan's eight cells a register, every tile unit but
+the BIST came in under the estimate. The lane array, the match evaluation
+and the page buffers hold 84% of the registers and came in at 2.9 to 4.2
+cells a register, so they account for most of the difference. The BIST's
+address and pattern logic is 494 cells around 27 registers. The tile also
+has 18% more registers than the budget, mostly from the reorder depth of
+16.
+
+The top synthesizes to 19,109 cells, also under its estimate, with the
+merge unit (landing FIFOs, result word slots and match counts) at 9,765 of
+them. Routed, the top grows to 33,301 cells, over its estimate, because the
+spine's buses run up to 700 um and need repeaters, and the clock legs, port
+buffers and hold buffers of both modes are added in layout. A tile grows by
+28% in layout, the top by 74%.
+
 Floorplan
 ---------
 
