@@ -69,9 +69,11 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: $(IR_ACTIVITY)/scu_top.txt
 
 	@echo "handoff: $* abstract and models, one session for each corner"
 	@grep -v '^set_driving_cell' constraints/$*_func.sdc > $(HANDOFF_WORK)/$*/views.sdc
+	@grep '^set_driving_cell' constraints/$*_func.sdc > $(HANDOFF_WORK)/$*/drivers.sdc || true
 	@$(foreach corner,slow typical fast, \
-	    VIEWS=$(HANDOFF_OUT)/$* DB=$($*_FINAL)/6_final.odb SPEF=$($*_FINAL)/6_final.spef \
-	    SDC=$(HANDOFF_WORK)/$*/views.sdc CORNER=$(corner) LIBS="$(handoff_LIBS_$*_$(corner))" \
+	    VIEWS=$(HANDOFF_OUT)/$* WORK=$(HANDOFF_WORK)/$* DB=$($*_FINAL)/6_final.odb SPEF=$($*_FINAL)/6_final.spef \
+	    SDC=$(HANDOFF_WORK)/$*/views.sdc DRIVERS=$(HANDOFF_WORK)/$*/drivers.sdc \
+	    CORNER=$(corner) LIBS="$(handoff_LIBS_$*_$(corner))" \
 	    $(LAYOUT_SHELL) flow/$*/views.tcl > $(HANDOFF_WORK)/$*/views_$(corner).log 2>&1 \
 	    || $(call handoff_fail,the $(corner) views,$(HANDOFF_WORK)/$*/views_$(corner).log);)
 	@grep -h '^Tile\|^Top' $(HANDOFF_WORK)/$*/views_*.log
