@@ -1,7 +1,8 @@
 # Hand-off to chip integration
 #
-#   make handoff         views of both finished levels, in build/handoff/scu_tile and build/handoff/scu_top
-#   make handoff-cases   the view check on bad views, which must fail
+#   make handoff              views of both finished levels, in build/handoff/scu_tile and build/handoff/scu_top
+#   make handoff-cases        the view check on bad views, which must fail, then the port cases
+#   make handoff-port-cases   the bound on the top's port timing with bad models, which must fail
 #
 # The finished layouts are read as they stand in the build folder and never
 # remade from here. The tile goes first, since the top's models and drop
@@ -26,7 +27,7 @@ handoff_SOURCES_scu_top  := flow/scu_top/bumps.toml
 handoff_GDS_BLOCKS_scu_tile :=
 handoff_GDS_BLOCKS_scu_top  := scu_tile:8
 
-.PHONY: handoff handoff-cases $(addprefix handoff-,$(HANDOFF_LEVELS))
+.PHONY: handoff handoff-cases handoff-port-cases $(addprefix handoff-,$(HANDOFF_LEVELS))
 
 handoff:
 	@start=$$(date +%s); \
@@ -110,33 +111,55 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: $(IR_ACTIVITY)/scu_top.txt
 # Each view is timed at SS and at FF in a session of its own, the netlist
 # with its extraction and the tile's models of that corner. The table gives
 # each port group's worst setup and hold slack in both views and the model's
-# lead over the netlist. A group timed in one view and not the other fails.
+# lead over the netlist. A group timed in one view and not the other fails,
+# and so does a group whose model leads by more than HANDOFF_LEAD ps, as an
+# optimistic model hides misses from the chip.
 HANDOFF_PORTS := $(HANDOFF_OUT)/scu_top/port_timing.txt
+HANDOFF_LEAD  := 2.0
 handoff_PORT_LIBS_slow := $(SLOW_LIBS)
 handoff_PORT_LIBS_fast := $(scu_top_FAST_LIBS)
+
+# One view of the top at one corner
+# $(1) model or netlist, $(2) corner, $(3) model, $(4) output file
+handoff_port_session = VIEW=$(1) CORNER=$(2) OUT=$(4) \
+    LIBS="$(handoff_PORT_LIBS_$(2)) $(if $(filter netlist,$(1)),$(HANDOFF_OUT)/scu_tile/scu_tile_$(2).lib)" \
+    MODEL=$(3) NETLIST=$(HANDOFF_OUT)/scu_top/scu_top.v \
+    SPEF=$(HANDOFF_OUT)/scu_top/scu_top.spef SDC=constraints/scu_top_func.sdc \
+    $(LAYOUT_SHELL) scripts/port_timing.tcl > $(basename $(4)).log 2>&1
+
+# Table of both views' slacks
+# $(1) model files and $(2) netlist files, each without _CORNER.txt,
+# $(3) corners, $(4) table
+handoff_port_table = \
+	{ echo "\# Port timing of scu_top in functional mode, worst slack in ps of each port group"; \
+	  printf '%-8s %-12s %-6s %9s %9s %9s  %s\n' corner group check model netlist lead 'worst port of the netlist'; \
+	  for corner in $(3); do \
+	      awk 'FNR == NR { model[$$2 " " $$3 " " $$4] = $$5; next } \
+	           { key = $$2 " " $$3 " " $$4; lead = "-"; \
+	             if (model[key] != "-" && $$5 != "-") lead = sprintf("%.1f", model[key] - $$5); \
+	             else if (model[key] != $$5) lead = "MISMATCH"; \
+	             printf "%-8s %-12s %-6s %9s %9s %9s  %s\n", $$2, $$3, $$4, model[key], $$5, lead, $$6 }' \
+	          $(1)_$$corner.txt $(2)_$$corner.txt; \
+	  done; } > $(4)
+
+# Name each group of the table whose model leads by more than the bound
+handoff_port_bound = awk -v bound=$(HANDOFF_LEAD) \
+    '/^\#/ || $$1 == "corner" || $$6 !~ /^-?[0-9.]+$$/ { next } \
+     $$6 + 0 > bound { printf "handoff: the model is %s ps optimistic on %s %s at %s, over the bound of %s ps\n", \
+                       $$6, $$2, $$3, $$1, bound; over = 1 } \
+     END { exit over }' $(1)
 
 .PHONY: handoff-port-timing
 handoff-port-timing:
 	@[ -s $(HANDOFF_OUT)/scu_top/scu_top_slow.lib ] || { echo "handoff: the top's views are missing"; exit 1; }
 	@$(foreach corner,slow fast,$(foreach view,model netlist, \
-	    VIEW=$(view) CORNER=$(corner) OUT=$(HANDOFF_WORK)/scu_top/ports_$(view)_$(corner).txt \
-	    LIBS="$(handoff_PORT_LIBS_$(corner)) $(if $(filter netlist,$(view)),$(HANDOFF_OUT)/scu_tile/scu_tile_$(corner).lib)" \
-	    MODEL=$(HANDOFF_OUT)/scu_top/scu_top_$(corner).lib NETLIST=$(HANDOFF_OUT)/scu_top/scu_top.v \
-	    SPEF=$(HANDOFF_OUT)/scu_top/scu_top.spef SDC=constraints/scu_top_func.sdc \
-	    $(LAYOUT_SHELL) scripts/port_timing.tcl > $(HANDOFF_WORK)/scu_top/ports_$(view)_$(corner).log 2>&1 \
+	    $(call handoff_port_session,$(view),$(corner),$(HANDOFF_OUT)/scu_top/scu_top_$(corner).lib,$(HANDOFF_WORK)/scu_top/ports_$(view)_$(corner).txt) \
 	    || $(call handoff_fail,the $(view) port timing at $(corner),$(HANDOFF_WORK)/scu_top/ports_$(view)_$(corner).log);))
-	@{ echo "# Port timing of scu_top in functional mode, worst slack in ps of each port group"; \
-	   printf '%-8s %-12s %-6s %9s %9s %9s  %s\n' corner group check model netlist lead 'worst port of the netlist'; \
-	   for corner in slow fast; do \
-	       awk 'FNR == NR { model[$$2 " " $$3 " " $$4] = $$5; next } \
-	            { key = $$2 " " $$3 " " $$4; lead = "-"; \
-	              if (model[key] != "-" && $$5 != "-") lead = sprintf("%.1f", model[key] - $$5); \
-	              else if (model[key] != $$5) lead = "MISMATCH"; \
-	              printf "%-8s %-12s %-6s %9s %9s %9s  %s\n", $$2, $$3, $$4, model[key], $$5, lead, $$6 }' \
-	           $(HANDOFF_WORK)/scu_top/ports_model_$$corner.txt $(HANDOFF_WORK)/scu_top/ports_netlist_$$corner.txt; \
-	   done; } > $(HANDOFF_PORTS)
+	@$(call handoff_port_table,$(HANDOFF_WORK)/scu_top/ports_model,$(HANDOFF_WORK)/scu_top/ports_netlist,slow fast,$(HANDOFF_PORTS))
 	@cat $(HANDOFF_PORTS)
 	@! grep -q MISMATCH $(HANDOFF_PORTS) || { echo "handoff: a port group is timed in one view only"; exit 1; }
+	@$(call handoff_port_bound,$(HANDOFF_PORTS)) || { echo "handoff: the top's model is optimistic, see $(HANDOFF_PORTS)"; exit 1; }
+	@echo "handoff: no port group of the top's model leads its netlist by more than $(HANDOFF_LEAD) ps"
 
 # Cases
 # Each case is a sed script for one view of a copy of the tile's hand-off
@@ -186,3 +209,33 @@ handoff-cases:
 	    fi; \
 	    echo "$$case: rejected"; grep '  FAIL' $$log | head -n 3; \
 	done
+	@$(MAKE) --no-print-directory handoff-port-cases
+
+# Port timing cases
+# Each names a model of the top in its work folder (model=) and its corner
+# (corner=). The model is timed in the shell and tabulated against the
+# netlist's slacks of the last make handoff, and the bound must fail on the
+# group named on its "# expect:" line.
+handoff_port_case = \
+	copy=$(HANDOFF_CASES)/$(basename $(notdir $(1))); expect="$(shell sed -n 's/^\# expect: //p' $(1))"; \
+	[ -n "$$expect" ] && [ -n "$(2)" ] && [ -f "$(3)" ] \
+	    || { echo "$(1): no corner, model or expected failure is named"; exit 1; }; \
+	rm -rf $$copy; mkdir -p $$copy; \
+	echo "$(1): timing $(notdir $(3)) at $(2)"; \
+	$(call handoff_port_session,model,$(2),$(3),$$copy/ports_model_$(2).txt) \
+	    || { echo "$(1): the model's session failed, see $$copy/ports_model_$(2).log"; exit 1; }; \
+	$(call handoff_port_table,$$copy/ports_model,$(HANDOFF_WORK)/scu_top/ports_netlist,$(2),$$copy/port_timing.txt); \
+	if $(call handoff_port_bound,$$copy/port_timing.txt) > $$copy.log; then \
+	    echo "$(1): the bound passed a bad model"; exit 1; \
+	fi; \
+	if ! grep -qF "$$expect" $$copy.log; then \
+	    echo "$(1): the bound failed, but not on '$$expect'"; cat $$copy.log; exit 1; \
+	fi; \
+	echo "$(1): rejected"; cat $$copy.log
+
+handoff-port-cases:
+	@[ -s $(HANDOFF_OUT)/scu_top/MANIFEST ] || { echo "$(HANDOFF_OUT)/scu_top is not finished: make handoff"; exit 1; }
+	@[ -n "$(wildcard tests/cases/handoff_ports_*.env)" ] || { echo "no port timing case files"; exit 1; }
+	@$(call handoff_port_bound,$(HANDOFF_PORTS)) > /dev/null || { echo "the bound fails without a case"; exit 1; }
+	@$(foreach case,$(wildcard tests/cases/handoff_ports_*.env), \
+	    $(call handoff_port_case,$(case),$(shell sed -n 's/^corner=//p' $(case)),$(HANDOFF_WORK)/scu_top/$(shell sed -n 's/^model=//p' $(case)));)
