@@ -341,10 +341,13 @@ Port timing of the model against the netlist
 
 ``make handoff`` times the top's ports at SS and FF, once from its own model
 in a shell and once from its netlist with its SPEF and the tile's models.
-Both take the same port constraints, counted from the clock edge at the
-port, so each slack below includes the whole clock insertion and only the
-difference between the two views matters. Lead is the model's slack less the
-netlist's (release_2).
+Both take the same port constraints, with the BUFx4 driving cell on every
+input, counted from the clock edge at the port, so each slack below includes
+the whole clock insertion and only the difference between the two views
+matters. Lead is the model's slack less the netlist's, and a negative lead
+is the model's pessimism. ``make handoff`` fails if the lead of any group
+is over +2.0 ps. The figures come from ``make handoff`` on the current
+layouts, those of release_2.
 
 .. list-table::
    :header-rows: 1
@@ -356,9 +359,9 @@ netlist's (release_2).
      - Hold lead at FF (ps)
    * - ``ingress_valid``, ``ingress_data``
      - +0.8
-     - +10.2
+     - -4.2
      - +1.2
-     - -1.0
+     - -4.7
    * - ``ingress_ready``
      - -2.1
      - +1.0
@@ -366,9 +369,9 @@ netlist's (release_2).
      - +1.1
    * - ``result_ready``
      - +0.5
-     - -0.7
+     - -1.5
      - +0.6
-     - -1.1
+     - -2.1
    * - ``result_valid``, ``result_data``, tag, block, mask
      - -2.1
      - +0.8
@@ -378,7 +381,7 @@ netlist's (release_2).
      - +0.3
      - -1.4
      - +1.0
-     - -1.8
+     - -1.9
    * - ``ring_out_valid``, ``ring_out_flit``
      - -2.2
      - +1.0
@@ -400,12 +403,38 @@ netlist's (release_2).
      - no path
      - no path
 
-The model follows the netlist within 2.2 ps in every group at both
-corners but one. A negative lead is the model's pessimism. The largest is
-on the outputs' setup (-2.2 ps on the ring and -2.1 ps on ``ingress_ready``
-and the result outputs). The exception is the ingress hold at SS, where the
-model is 10.2 ps optimistic (``ingress_data[469]``); at FF, the corner
-that binds hold, its lead is -1.0 ps. The cause of the SS figure is not
-traced, so you should allow for it if your chip times ingress hold at SS.
-``port_timing.txt`` in the top's folder gives each
-figure with both slacks and the worst port.
+The model is at most 1.5 ps optimistic in any group. Most of the small
+leads come from the clock input, whose 80 um wire the model puts on the pin
+as a lumped load. The driving cell is 2.4 to 2.9 ps slower there than on
+the routed wire at SS, which delays the model's clock, so its input setup
+and output hold are slightly optimistic and its output setup slightly
+pessimistic.
+
+Long input wires
+~~~~~~~~~~~~~~~~
+
+Some ingress inputs reach their input buffer over up to 120 um of wire
+(``ingress_data[469]`` has 27 fF and 3.5 kOhm). The model as written puts
+the whole wire on the pin, so the driving cell sees 27 fF at once and takes
+38.8 ps at SS, against 24.4 ps on the routed wire, whose resistance hides
+the far part. The clock input and the hold arc give back 4.2 ps of that,
+which left the ingress hold 10.2 ps optimistic at SS in release_2's
+hand-off. Port by port it was up to 16.8 ps optimistic at SS and 7.6 ps at
+FF, where the group showed -1.0 ps only because its worst ports differ
+between the two views.
+
+Each input's hold arcs in the top's models are therefore raised by the
+driving cell's delay into its lumped wire less its delay into the routed
+one, measured in the session that writes the model (up to 30.9 ps at SS,
+on ``ingress_data[362]``). Setup keeps the lumped delay, which is the later
+one. Port by port, no input of the corrected model is more than 1.6 ps
+optimistic at either corner. On the longest ingress wires its hold is up to
+10 ps pessimistic, because the lumped wire also gives the pin a sharper
+edge, and its setup up to 23 ps pessimistic at SS.
+
+The correction is measured with the BUFx4 driving cell of the constraints.
+A weaker cell loses more delay to a lumped wire, and with BUFx2 one ingress
+input came out 2.2 ps optimistic at SS. If you drive the ingress inputs
+with a cell weaker than BUFx4, you should time their hold from the netlist
+and its SPEF. ``port_timing.txt`` in the top's folder gives each figure
+with both slacks and the worst port.
