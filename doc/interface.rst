@@ -171,6 +171,18 @@ has no free buffer. The data of a page may arrive at any pace, and the
 cluster never takes a word of the next page before the last word of the
 current one. Every masked tile scans the page with its own query.
 
+A page starts on the ``clk`` edge after which ``ingress_ready`` is high for
+its first word. A queued page can start when every tile in its mask has a
+free buffer and ``load_hold`` low and fewer than four earlier pages still
+owe result words. If it can start on the edge that takes the last word of
+the page before it, it starts on that edge, so ``ingress_ready`` stays high
+from one page to the next. A tile that holds no other page starts to scan a
+page on the second ``clk`` edge after the page's last word is taken.
+
+Tiles 2 to 5 sit one register stage further from the ingress port than
+tiles 0, 1, 6 and 7. Every step between such a tile and the ingress port
+takes one ``clk`` edge more, so the scan above starts on the third edge.
+
 A tile returns a page buffer to the distributor once every block of the
 page has been handed to the scan engine, and the next page into that
 buffer is written only after the last read of the old page. With skips
@@ -201,10 +213,10 @@ copies all 48 bits of a count into the ring domain at once, at least once
 every 64 core cycles. A read of ``MATCH_LO`` returns bits 31:0 of the latest
 copy and latches its bits 47:32, which the next read of that tile's
 ``MATCH_HI`` returns. A pair read in this order is never torn, however the
-count moves between the two reads. A count read reflects all result words
-taken more than 200 core cycles plus 4 ring cycles before the read reaches
-node 0. The one exception is the start after a ``ring_rst_n`` release, in
-which a read still returns the cleared copy (0), as given under Resets.
+count moves between the two reads. Which result words a count read
+reflects is given under Crossing latency. The one exception is the start
+after a ``ring_rst_n`` release, in which a read still returns the cleared
+copy (0), as given under Resets.
 
 Ring
 ----
@@ -239,9 +251,12 @@ node that receives a request with ``hop`` equal to 0 serves it and sends
 on a response with ``response`` set and the same ``write``, ``hop`` and
 ``address``. Every other node passes a request on with ``hop`` decreased
 by one, and passes a response unchanged. A request for a node above 8
-leaves ``ring_out`` as a request with its ``hop`` decreased by nine. Each
-flit leaves ``ring_out`` a fixed number of ring cycles after it entered,
-the same for every flit, and flits never overtake each other.
+leaves ``ring_out`` as a request with its ``hop`` decreased by nine.
+
+A request is sampled on ``ring_in`` on one ``ring_clk`` edge, and node 0
+serves it on that same edge. Tile ``t`` serves it ``2t + 2`` ring cycles
+later. Every flit leaves ``ring_out`` 17 ring cycles after it entered, so
+flits never overtake each other.
 
 A read response carries the register's value, with unused bits 0. A write
 response carries 1 in bit 0 if the write took effect and 0 if it was
@@ -361,9 +376,10 @@ A commit is pending from the write to ``COMMIT`` until the scan engine
 takes the query. The engine takes it at a page boundary: immediately if
 no block is in flight and no page has started, else after the last block
 of the page in scan has been evaluated and before the first block of the
-next page starts. The first page that starts after the commit reaches the
-core domain therefore uses the new query in full, and every earlier page
-uses the old one in full. ``STATUS`` bits 31:16 give the tag of the first
+next page starts. The first page whose scan starts after the commit reaches
+the core domain therefore uses the new query in full, and every earlier
+page uses the old one in full. The edges are given under Crossing latency.
+``STATUS`` bits 31:16 give the tag of the first
 page scanned with the query now active. After ``rst_n`` the active query
 is the reset value (both predicates disabled, AND, skips disabled), so
 every valid code matches.
@@ -381,6 +397,73 @@ complete and correct. ``STATUS`` shows BIST running until the march ends,
 and then BIST done with the outcome. The march leaves the buffers' contents
 undefined, which no later page can see. Pages whose masks do not name the
 tile go on during the march.
+
+Crossing latency
+----------------
+
+Every handshake between ``clk`` and ``ring_clk`` passes a toggle, a level or
+a Gray-coded pointer through a two-stage synchronizer, and some pass
+through two or three synchronizers in turn. A synchronizer takes a new
+level on the first edge of its clock after the change, or on the next edge
+when the change comes too close to the first one to settle. For each
+handshake, the table gives the earliest edge, on which every synchronizer
+on the way took its level on the first edge, and the latest, which is one
+edge later for each synchronizer. An entry such as "C3 to C4" gives both.
+If you see an effect before its earliest edge, a synchronizer stage is
+missing.
+
+Edges are counted from the edge that launches the handshake. For a
+``ring_clk`` edge S, S + 1 and S + 2 are the ring edges after it, C1 is the
+first ``clk`` edge after S and C2 is the next. For a ``clk`` edge K, K + 1
+is the next ``clk`` edge and Q1 is the first ``ring_clk`` edge after K. A
+``clk`` edge that meets a ``ring_clk`` edge exactly may count on either side
+of it. A ring read or write counts on the edge on which its node serves
+it. In simulation every synchronizer takes its level on the first edge.
+The status snapshot and the count copy also wait for a loop that runs on
+its own, so a testbench can see them anywhere within their bounds.
+
+The edges are those of tiles 0, 1, 6 and 7. Tiles 2 to 5 take one ``clk``
+edge more where a row says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Handshake
+     - Launched on
+     - Takes effect
+     - Seen at the ports
+   * - Descriptor push
+     - S, the edge after the one on which node 0 serves the push. S writes the FIFO entry.
+     - The distributor sees the entry, C2 to C3.
+     - With no page loading and every masked tile ready, the page starts (``ingress_ready`` rises) on C3 to C4.
+   * - Descriptor pop
+     - K, the edge on which the page starts
+     - Node 0 counts the entry free, Q2 to Q3.
+     - ``DESC_FREE`` and ``DESC_PUSH`` count the entry free from Q3 to Q4.
+   * - ``COMMIT``
+     - S, the edge on which the tile serves the write
+     - A tile with no page in scan takes the query, C3 to C4. A tile with a page in scan takes it when that page ends.
+     - A page whose scan starts on C2 or earlier uses the old query, and one whose scan starts on C4 or later uses the new one. ``STATUS`` shows the commit pending on S + 1 and S + 2. For a tile with no page in scan, it no longer does from S + 3 to S + 4.
+   * - BIST start
+     - S, the edge on which the tile serves the write
+     - ``load_hold`` rises, C3 to C4. The distributor holds back pages for the tile from C5 to C6, or from C6 to C7 for tiles 2 to 5.
+     - A page naming the tile that can start on C4 or earlier still starts, and none starts on C6 or later. For tiles 2 to 5 these edges are C5 and C7. Node 0 ``STATUS`` shows the hold from S + 3 to S + 4, and the tile's ``STATUS`` from S + 4 to S + 9.
+   * - BIST outcome
+     - K, the edge after ``load_hold`` falls at the end of the march. A page held by the march starts on K + 1, or on K + 2 for tiles 2 to 5.
+     - The ring side takes the outcome, Q3 to Q4.
+     - ``STATUS`` shows BIST running up to Q3, and BIST done with the outcome from Q4 to Q5.
+   * - Hold in node 0 ``STATUS``
+     - K, the edge on which the distributor takes a change of a tile's ``load_hold``. A page held by the march starts on K + 1.
+     - Node 0 takes the level, Q2 to Q3.
+     - Node 0 ``STATUS`` shows the change from Q3 to Q4.
+   * - Status snapshot
+     - K, an edge that changes a tile's ``load_hold``, ``PAGES`` or ``STATUS`` tag. The tag changes on the edge on which the scan of its page starts.
+     - The ring side copies the change with the next snapshot, Q3 to Q8.
+     - The tile's ``STATUS`` and ``PAGES`` show the change from Q4 to Q9.
+   * - Match-count copy
+     - K, the edge on which the core requests a copy. A result word taken on edge T is in the count from T + 2.
+     - The ring side copies the counts, Q3 to Q4. The core requests the next copy C3 to C4 after that ring edge.
+     - A count read shows a result word taken on edge T from Q4 to Q9, where Q1 is the first ``ring_clk`` edge after T + 2.
 
 Resets
 ------
@@ -405,10 +488,9 @@ any time, with the other domain running.
 The cycles below count rising edges from the moment a reset changes. R1 is
 the first rising edge of ``ring_clk`` that samples the reset's new level, R2
 is the next, and R0 is the last edge before the change. C1, C2 and so on
-count the rising edges of ``clk`` in the same way. A ring request is sampled
-on ``ring_in`` on one edge, node 0 serves it on that same edge, tile ``t``
-serves it ``2t + 2`` ring cycles later, and it leaves ``ring_out`` 17 ring
-cycles after it entered.
+count the rising edges of ``clk`` in the same way. Each edge is the earliest
+one of Crossing latency, with every synchronizer taking the new level on
+its first edge.
 
 Two rows depend on a signal that the core domain raises on a fixed ``clk``
 edge after the reset changes and that the ring domain then synchronizes. For
