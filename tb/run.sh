@@ -18,6 +18,7 @@ runs=(
     "+test=counts"
     "+test=bist"
     "+test=commit"
+    "+test=crossings"
     "+test=core_reset"
     "+test=ring_reset"
     "+test=both_resets"

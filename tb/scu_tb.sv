@@ -63,6 +63,7 @@ module scu_tb;
     string        test_name = "workload";
     int           seed = 1;
     real          period_ns = 0.6667;
+    real          ring_period_ns = RING_PERIOD_NS;
     real          watchdog_ns = 200000.0;
     int           errors = 0;
     bit           stopping = 1'b0;
@@ -107,9 +108,9 @@ module scu_tb;
         #(RING_OFFSET_NS);
         forever begin
             ring_clk = 1'b1;
-            #(RING_PERIOD_NS / 2.0);
+            #(ring_period_ns / 2.0);
             ring_clk = 1'b0;
-            #(RING_PERIOD_NS / 2.0);
+            #(ring_period_ns / 2.0);
         end
     end
 
@@ -161,6 +162,7 @@ module scu_tb;
     realtime      slot_loaded[int];
     realtime      slot_first_word[int];
     realtime      slot_finished[int];
+    longint       slot_last_edge[int];
     result_beat   res_q[$];
     int           next_id = 0;
     int           unstarted_survivors = 0;
@@ -347,6 +349,11 @@ module scu_tb;
     logic [7:0]   stall_mask;
     longint  last_progress_cycle = 0;
 
+    // An ingress word held back until it can be taken on a chosen clk edge
+    // (0: held until an edge is chosen)
+    longint  gate_word = -1;
+    longint  gate_edge = 0;
+
     // result_ready driver and what the port saw of it
     typedef enum int {READY_RANDOM, READY_HOLDS, READY_TOGGLE} ready_mode_t;
     localparam int HOLD_HIST = 64;
@@ -381,6 +388,7 @@ module scu_tb;
             slot_loaded.delete();
             slot_first_word.delete();
             slot_finished.delete();
+            slot_last_edge.delete();
             model.core_reset($realtime);
             for (int t = 0; t < TILES; t++) begin
                 taken_bits[t] = 0;
@@ -452,6 +460,7 @@ module scu_tb;
             words_taken++;
             if (w == WORDS - 1) begin
                 slot_loaded[slot] = $realtime;
+                slot_last_edge[slot] = ccyc;
             end
             last_progress_cycle = ccyc;
             check_capacity("ingress");
@@ -496,8 +505,10 @@ module scu_tb;
         // Next ingress offer
         begin
             descriptor d;
+            bit        gated;
             d = offer_for(words_taken / WORDS);
-            if (ingress_enable && d != null && d.image != null && !noise.chance(ingress_gap_pct)) begin
+            gated = words_taken == gate_word && (gate_edge == 0 || ccyc + 1 < gate_edge);
+            if (ingress_enable && d != null && d.image != null && !gated && !noise.chance(ingress_gap_pct)) begin
                 ingress_valid <= 1'b1;
                 ingress_data  <= d.image.word[words_taken % WORDS];
             end else if (ingress_junk) begin
@@ -1265,10 +1276,10 @@ module scu_tb;
             fail($sformatf("MATCH_HI[%0d] reads %08h", t, rhi.response.data));
         end
         v  = {rhi.response.data[15:0], rlo.response.data};
-        lo = rlo.entry_time - 200.0 * period_ns - 4.0 * RING_PERIOD_NS;
+        lo = count_must_time(rlo.entry_cycle);
         // The first 16 ring cycles after ring_rst_n may still show the cleared copy
         if (!model.count[t].held_between(v, lo, rlo.response_time)
-            && !(v == 0 && rlo.entry_time - last_ring_rise < 16.0 * RING_PERIOD_NS)) begin
+            && !(v == 0 && rlo.entry_time - last_ring_rise < 16.0 * ring_period_ns)) begin
             fail($sformatf("match count of tile %0d reads %0d; between %0.3f and %0.3f ns it held:%s (MATCH_LO entered %0.1f ns after ring_rst_n and %0.1f ns after rst_n last rose)",
                            t, v, lo, rlo.response_time, model.count[t].window_text(lo, rlo.response_time),
                            rlo.entry_time - last_ring_rise, rlo.entry_time - last_core_rise));
@@ -3790,10 +3801,613 @@ module scu_tb;
         check_quiet("after the reset cycles of every tile");
     endtask
 
+    // Test: crossing latency
+
+    // The ring period is 0.5% long in this test, so each ring edge lands about
+    // 40 ps earlier in the clk period than the last, and the launch edges of
+    // the trials can be placed in every sixteenth of it.
+    localparam real CROSSING_RING_PERIOD_NS = 8.04;
+    localparam int  PHASE_BINS = 16;
+
+    bit tag_armed[TILES];
+    bit phase_seen[PHASE_BINS];
+    int judged_fifo = 0;
+    int judged_commit = 0;
+    int judged_start = 0;
+    int judged_outcome = 0;
+    int judged_snapshot = 0;
+    int judged_counts = 0;
+    int unjudged = 0;
+
+    // Tiles 2 to 5 sit one register stage further from the ingress port
+    function automatic int stop_b(int t);
+        return (t >= 2 && t <= 5) ? 1 : 0;
+    endfunction
+
+    // Last clk edge before a time, or at it with at_or_before set
+    function automatic longint clk_edge_before(realtime t, bit at_or_before);
+        longint c;
+        c = clk_edge_after(t) - 1;
+        if (!at_or_before && clk_edge_at[c % TIME_LOG] == t) begin
+            c--;
+        end
+        return c;
+    endfunction
+
+    // First ring edge after a clk edge, or -1 when a ring edge meets it
+    function automatic longint ring_edge_past(longint c);
+        longint q;
+        q = ring_edge_after(clk_edge_at[c % TIME_LOG]);
+        if (ring_edge_at[(q - 1) % TIME_LOG] == clk_edge_at[c % TIME_LOG]) begin
+            return -1;
+        end
+        return q;
+    endfunction
+
+    // First clk edge after a ring edge, or -1 when a clk edge meets it
+    function automatic longint clk_edge_past(longint r);
+        longint c;
+        c = clk_edge_after(ring_edge_at[r % TIME_LOG]);
+        if (clk_edge_at[(c - 1) % TIME_LOG] == ring_edge_at[r % TIME_LOG]) begin
+            return -1;
+        end
+        return c;
+    endfunction
+
+    function automatic query_t crossing_query(bit all);
+        query_t q;
+        q = reset_query();
+        q.en0 = 1'b1;
+        q.lo0 = all ? 32'h0000_0000 : 32'hFFFF_FFFF;
+        q.hi0 = all ? 32'hFFFF_FFFF : 32'h0000_0000;
+        return q;
+    endfunction
+
+    // Wait for the ring edge after which a request queued at once is served
+    // by tile t on an edge S whose first clk edge falls in the given sixteenth
+    // of the clk period. Returns that clk edge, C1, as predicted.
+    task automatic aim_launch(int t, int bin, output longint c1);
+        real    clk_ps;
+        real    served_ps;
+        real    last_ps;
+        real    phase_ps;
+        longint steps;
+        int     waited;
+        while (ring_queue.size() > 0 || ring_driving != null) begin
+            @(posedge ring_clk);
+        end
+        clk_ps = period_ns * 1000.0;
+        waited = 0;
+        forever begin
+            @(posedge ring_clk);
+            #0.1;
+            // The request enters two ring edges on and tile t serves it 2t + 2 after that
+            served_ps = ring_edge_at[ring_edges % TIME_LOG] * 1000.0 + real'(2 * t + 4) * ring_period_ns * 1000.0;
+            last_ps   = clk_edge_at[clk_edges % TIME_LOG] * 1000.0;
+            steps     = longint'($floor((served_ps - last_ps) / clk_ps)) + 1;
+            phase_ps  = last_ps + real'(steps) * clk_ps - served_ps;
+            if (phase_ps > 2.0 && phase_ps < clk_ps - 2.0 && int'($floor(phase_ps / clk_ps * PHASE_BINS)) == bin) begin
+                c1 = clk_edges + steps;
+                return;
+            end
+            waited++;
+            if (waited > 2000) begin
+                fail($sformatf("no ring edge in phase bin %0d after %0d ring cycles; is ring_clk drifting?", bin, waited));
+                c1 = clk_edges + steps;
+                return;
+            end
+        end
+    endtask
+
+    // Time from ring edge S to C1 in ps, marking its sixteenth of the clk period as seen
+    function automatic real take_phase(longint s, longint c1);
+        real phase;
+        phase = clk_edge_at[c1 % TIME_LOG] - ring_edge_at[s % TIME_LOG];
+        phase_seen[int'($floor(phase / period_ns * PHASE_BINS)) % PHASE_BINS] = 1'b1;
+        return phase * 1000.0;
+    endfunction
+
+    // Push one page with nothing queued or loading, and read DESC_FREE on the
+    // ring edges after the push. The page starts on C3 or C4 after P + 1, the
+    // edge that writes the entry, and the entry reads free again from Q3 or
+    // Q4 after the start.
+    task automatic push_watched(descriptor template, string where);
+        ring_request rs;
+        ring_request rp;
+        ring_request reads[$];
+        descriptor   d;
+        longint      p;
+        longint      c1;
+        longint      start;
+        longint      q1;
+        d = new(next_id, template.tag, template.mask, template.count, template.image);
+        next_id++;
+        rs = ring_post(1'b1, 0, TOP_DESC_STAGE, {8'd0, template.mask, template.tag});
+        rp = ring_post(1'b1, 0, TOP_DESC_PUSH, 32'(template.count));
+        rp.is_push = 1'b1;
+        rp.desc = d;
+        push_attempts++;
+        for (int k = 0; k < 10; k++) begin
+            reads.push_back(ring_post(1'b0, 0, TOP_DESC_FREE, 32'd0));
+        end
+        ring_wait(rs);
+        if (rs.answered && rs.response.data[0] === 1'b1) begin
+            model.desc_stage = {template.mask, template.tag};
+        end
+        ring_wait(reads[$]);
+        if (!rp.answered || rp.response.data[0] !== 1'b1) begin
+            fail($sformatf("%s: push of page %04h into an empty FIFO was not accepted", where, template.tag));
+            return;
+        end
+
+        // Start of the page: the edge before ingress_ready is first seen high
+        p = rp.entry_cycle;
+        c1 = clk_edge_past(p + 1);
+        start = clk_edge_after(ring_edge_at[(p + 1) % TIME_LOG]);
+        while (start < clk_edges && ready_at_edge[start % TIME_LOG] !== 1'b1) begin
+            start++;
+        end
+        start--;
+        if (c1 < 0) begin
+            unjudged++;
+            return;
+        end
+        judged_fifo++;
+        if (start - c1 + 1 < 3 || start - c1 + 1 > 4) begin
+            fail($sformatf("%s: push served on ring edge P, and ingress_ready rose on C%0d after P + 1, not on C3 or C4",
+                           where, start - c1 + 1));
+        end
+        q1 = ring_edge_past(start);
+        if (q1 < 0) begin
+            unjudged++;
+            return;
+        end
+        foreach (reads[i]) begin
+            longint k;
+            k = reads[i].entry_cycle;
+            if (!reads[i].answered) begin
+                fail($sformatf("%s: DESC_FREE read on ring edge P + %0d was not answered", where, k - p));
+            end else if (k <= q1 + 1 && reads[i].response.data !== 32'd3) begin
+                fail($sformatf("%s: DESC_FREE reads %0d on Q%0d after the page started, before the freed entry can cross (Q3)",
+                               where, reads[i].response.data, k - q1 + 1));
+            end else if (k >= q1 + 3 && reads[i].response.data !== 32'd4) begin
+                fail($sformatf("%s: DESC_FREE reads %0d on Q%0d after the page started, though the entry is free from Q4",
+                               where, reads[i].response.data, k - q1 + 1));
+            end
+        end
+    endtask
+
+    // COMMIT against the last word of a page for that tile alone. The page's
+    // last word is taken so that its scan starts on C2 (late = 0) or C4
+    // (late = 1) after S, the edge on which the tile serves the commit.
+    task automatic commit_trial(int t, bit late, int bin);
+        int          f;
+        int          slot;
+        int          index;
+        bit          first_under_query;
+        bit          used_old;
+        bit          used_new;
+        real         phase_ps;
+        longint      c1_plan;
+        longint      s;
+        longint      c1;
+        longint      scan;
+        longint      q1_early;
+        longint      q1_late;
+        query_t      q;
+        query_t      qs[TILES];
+        descriptor   page;
+        ring_request rc;
+        ring_request polls[$];
+        string       where;
+        f = stop_b(t);
+        q = model.query[t].active == crossing_query(1'b0) ? crossing_query(1'b1) : crossing_query(1'b0);
+        qs[t] = q;
+        write_shadows(8'(1 << t), qs);
+        page = new_template(8'(1 << t), 4096, make_image(0));
+        where = $sformatf("COMMIT to tile %0d against page %04h", t, page.tag);
+
+        // Load all but the last word
+        slot = words_taken / WORDS;
+        gate_word = words_taken + WORDS - 1;
+        gate_edge = 0;
+        push_watched(page, where);
+        wait_words(int'(gate_word));
+        first_under_query = late || tag_armed[t];
+        model.query[t].start_pending(q);
+
+        // Serve the commit on S and take the last word on C(-f) or C(2 - f)
+        aim_launch(t, bin, c1_plan);
+        rc = ring_post(1'b1, t + 1, TILE_COMMIT, 32'd1);
+        for (int k = 0; k < 14; k++) begin
+            polls.push_back(ring_post(1'b0, t + 1, TILE_STATUS, 32'd0));
+        end
+        gate_edge = c1_plan - 1 - f + (late ? 2 : 0);
+        wait_words(int'(gate_word) + 1);
+        ring_wait(polls[$]);
+        gate_word = -1;
+        if (!rc.answered || rc.response.data[0] !== 1'b1) begin
+            fail($sformatf("%s: the commit was not accepted", where));
+        end
+        s = rc.entry_cycle + 2 * t + 2;
+        c1 = clk_edge_past(s);
+        phase_ps = c1 < 0 ? 0.0 : take_phase(s, c1);
+        scan = slot_last_edge[slot] + 2 + f;
+        q1_early = c1 < 0 ? -1 : ring_edge_past(scan);
+        q1_late  = c1 < 0 ? -1 : ring_edge_past(scan + 1);
+        drain(20000);
+
+        // Check which query the page used
+        index = -1;
+        for (int i = 0; i < model.query[t].page_tag.size(); i++) begin
+            if (model.query[t].page_tag[i] == page.tag && index < 0) begin
+                index = i;
+            end
+        end
+        used_old = index >= 0 && model.query[t].page_old[index];
+        used_new = index >= 0 && model.query[t].page_new[index];
+        if (index < 0) begin
+            fail($sformatf("%s: no result word of the page was seen", where));
+        end else if (c1 < 0) begin
+            unjudged++;
+        end else begin
+            judged_commit++;
+            note($sformatf("%s: C1 comes %0.0f ps after ring edge S, the scan is due on C%0d and used the %s query",
+                           where, phase_ps, scan - c1 + 1, used_new ? "new" : "old"));
+            if (scan - c1 + 1 <= 2 && !used_old) begin
+                fail($sformatf("%s: the page's scan was due on C%0d after the commit was served on ring edge S, yet it used the new query; a commit takes effect from C3 at the earliest",
+                               where, scan - c1 + 1));
+            end
+            if (scan - c1 + 1 >= 4 && !used_new) begin
+                fail($sformatf("%s: the page's scan was due on C%0d after the commit was served on ring edge S, yet it used the old query; a commit takes effect by C4",
+                               where, scan - c1 + 1));
+            end
+        end
+
+        // Check STATUS after S, pending until the query is taken and naming
+        // the page once the snapshot carries its tag
+        foreach (polls[i]) begin
+            longint k;
+            logic [31:0] v;
+            k = polls[i].entry_cycle + 2 * t + 2;
+            v = polls[i].response.data;
+            if (!polls[i].answered) begin
+                fail($sformatf("%s: STATUS read served on S + %0d was not answered", where, k - s));
+                continue;
+            end
+            if (k - s <= 2 && v[ST_COMMIT_PENDING] !== 1'b1) begin
+                fail($sformatf("%s: STATUS %08h on S + %0d shows no commit pending", where, v, k - s));
+            end
+            if (c1 >= 0 && scan - c1 + 1 >= 4 && k - s >= 4 && v[ST_COMMIT_PENDING] !== 1'b0) begin
+                fail($sformatf("%s: STATUS %08h on S + %0d still shows the commit pending, though the tile held no page in scan",
+                               where, v, k - s));
+            end
+            if (first_under_query && q1_early >= 0 && q1_late >= 0) begin
+                judged_snapshot++;
+                if (k <= q1_early + 2 && v[31:16] === page.tag) begin
+                    fail($sformatf("%s: STATUS %08h names the page on Q%0d after its scan started, before Q4",
+                                   where, v, k - q1_early + 1));
+                end
+                if (k >= q1_late + 8 && v[31:16] !== page.tag) begin
+                    fail($sformatf("%s: STATUS %08h on Q%0d after the scan started does not name page %04h by Q9",
+                                   where, v, k - q1_late + 1, page.tag));
+                end
+            end
+        end
+
+        // Let the commit be taken, then carry on from the new query
+        begin
+            logic [31:0] v;
+            bit ok;
+            int polls_left;
+            polls_left = 100;
+            do begin
+                read_status(t, v, ok);
+                polls_left--;
+            end while ((!ok || v[ST_COMMIT_PENDING]) && polls_left > 0);
+            if (v[ST_COMMIT_PENDING]) begin
+                fail($sformatf("%s: the commit is still pending after the page", where));
+            end
+        end
+        model.query[t].finish_pending(1'b1);
+        model.query[t].status_known = first_under_query;
+        model.query[t].status_tag = page.tag;
+        model.query[t].status_due = used_old;
+        tag_armed[t] = used_old;
+    endtask
+
+    // BIST start against the last word of a page for another tile, with two
+    // pages for tile t queued behind it. The first of them can start on C4
+    // (late = 0) or C6 (late = 1) after S, one edge later behind stop B.
+    task automatic bist_trial(int t, bit late, int bin);
+        int          f;
+        int          u;
+        int          slot;
+        int          n;
+        longint      c1_plan;
+        longint      s;
+        longint      c1;
+        longint      x;
+        longint      scan_from;
+        longint      rise;
+        longint      q_ack;
+        longint      q_hold;
+        longint      q_drop;
+        bit          started;
+        bit          start_known;
+        real         phase_ps;
+        descriptor   first;
+        descriptor   held;
+        descriptor   behind;
+        ring_request rb;
+        ring_request polls[$];
+        string       where;
+        f = stop_b(t);
+        u = (t + 3) % TILES;
+        first  = new_template(8'(1 << u), 4096, make_image(0));
+        held   = new_template(8'(1 << t), 4096, make_image(0));
+        behind = late ? null : new_template(8'(1 << t), 4096, make_image(0));
+        where = $sformatf("BIST start on tile %0d against page %04h", t, held.tag);
+
+        // The page for tile u loads but for its last word, and the pages for
+        // tile t wait. A page that starts before the march must have another
+        // behind it, which shows when the march ends.
+        slot = words_taken / WORDS;
+        gate_word = words_taken + WORDS - 1;
+        gate_edge = 0;
+        push_watched(first, where);
+        push_expect(held, 1, where);
+        if (behind != null) begin
+            push_expect(behind, 1, where);
+        end
+        wait_words(int'(gate_word));
+
+        aim_launch(t, bin, c1_plan);
+        rb = ring_post(1'b1, t + 1, TILE_BIST, 32'd1);
+        gate_edge = c1_plan + (late ? 5 : 3) + f;
+
+        // Read the tile's and node 0's STATUS on alternate ring edges until
+        // the march has ended and a page for the tile has started
+        s = -1;
+        c1 = -1;
+        x = -1;
+        rise = -1;
+        scan_from = -1;
+        start_known = 1'b0;
+        started = 1'b0;
+        n = 0;
+        forever begin
+            @(posedge ring_clk);
+            if (n % 2 == 0) begin
+                polls.push_back(ring_post(1'b0, t + 1, TILE_STATUS, 32'd0));
+            end else begin
+                polls.push_back(ring_post(1'b0, 0, TOP_STATUS, 32'd0));
+            end
+            n++;
+            if (s < 0 && rb.entered && ring_edges > rb.entry_cycle + 2 * t + 3) begin
+                s = rb.entry_cycle + 2 * t + 2;
+                c1 = clk_edge_past(s);
+                phase_ps = c1 < 0 ? 0.0 : take_phase(s, c1);
+            end
+            if (x < 0 && slot_last_edge.exists(slot)) begin
+                x = slot_last_edge[slot];
+                scan_from = x + 2;
+            end
+            if (x >= 0 && !start_known && clk_edges > x + 1) begin
+                started = ready_at_edge[(x + 1) % TIME_LOG] === 1'b1;
+                start_known = 1'b1;
+            end
+            while (scan_from >= 0 && rise < 0 && scan_from < clk_edges) begin
+                if (ready_at_edge[scan_from % TIME_LOG] === 1'b1 && ready_at_edge[(scan_from - 1) % TIME_LOG] === 1'b0) begin
+                    rise = scan_from - 1;
+                end
+                scan_from++;
+            end
+            if (rise >= 0 && $realtime > clk_edge_at[rise % TIME_LOG] + 14.0 * ring_period_ns) begin
+                break;
+            end
+            if (n > 4000) begin
+                fail($sformatf("%s: no page for the tile started within %0d ring cycles", where, n));
+                break;
+            end
+        end
+        gate_word = -1;
+        if (!rb.answered || rb.response.data[0] !== 1'b1) begin
+            fail($sformatf("%s: the BIST start was not accepted", where));
+        end
+
+        // Check the page for tile t after the last word for tile u
+        if (c1 < 0 || x < 0) begin
+            unjudged++;
+        end else begin
+            judged_start++;
+            note($sformatf("%s: C1 comes %0.0f ps after ring edge S, the page could start on C%0d and %s",
+                           where, phase_ps, x - c1 + 1, started ? "started" : "was held"));
+            if (x - c1 + 1 <= 4 + f && !started) begin
+                fail($sformatf("%s: the page could start on C%0d after the BIST start was served on ring edge S and was held, but pages are held back from C%0d at the earliest",
+                               where, x - c1 + 1, 5 + f));
+            end
+            if (x - c1 + 1 >= 6 + f && started) begin
+                fail($sformatf("%s: the page started on C%0d after the BIST start was served on ring edge S, but pages are held back from C%0d at the latest",
+                               where, x - c1 + 1, 6 + f));
+            end
+        end
+
+        // The march ended on the edge rise - 2 - f, the tile acknowledged it on
+        // rise - 1 - f, and the distributor saw the hold drop on rise - 1
+        q_ack  = rise < 0 ? -1 : ring_edge_past(rise - 1 - f);
+        q_hold = rise < 0 ? -1 : ring_edge_past(rise - 1);
+        q_drop = rise < 0 ? -1 : ring_edge_past(rise - 2 - f);
+        ring_wait(polls[$]);
+        foreach (polls[i]) begin
+            longint k;
+            logic [31:0] v;
+            v = polls[i].response.data;
+            if (!polls[i].answered) begin
+                fail($sformatf("%s: STATUS read %0d was not answered", where, i));
+                continue;
+            end
+            if (polls[i].hop == 0) begin
+                k = polls[i].entry_cycle;
+                if ((v & ~(32'd1 << t)) !== 32'd0) begin
+                    fail($sformatf("%s: node 0 STATUS %08h shows a hold of another tile", where, v));
+                end
+                if (s < 0) begin
+                    continue;
+                end
+                if (k <= s + 2 && v[t] !== 1'b0) begin
+                    fail($sformatf("%s: node 0 STATUS %08h on S + %0d shows the hold before S + 3", where, v, k - s));
+                end
+                if (k >= s + 4 && (q_hold < 0 || k <= q_hold + 1) && v[t] !== 1'b1) begin
+                    fail($sformatf("%s: node 0 STATUS %08h on S + %0d does not show the hold", where, v, k - s));
+                end
+                if (q_hold >= 0 && k >= q_hold + 3 && v[t] !== 1'b0) begin
+                    fail($sformatf("%s: node 0 STATUS %08h still shows the hold on Q%0d after the distributor saw it drop",
+                                   where, v, k - q_hold + 1));
+                end
+            end else begin
+                k = polls[i].entry_cycle + 2 * t + 2;
+                if (v[ST_COMMIT_PENDING] !== 1'b0 || v[ST_BIST_FAILED] !== 1'b0) begin
+                    fail($sformatf("%s: tile STATUS %08h shows a commit pending or a failed march", where, v));
+                end
+                if (s < 0) begin
+                    continue;
+                end
+                if (q_ack >= 0) begin
+                    judged_outcome++;
+                    if (k <= q_ack + 2 && (v[ST_BIST_RUNNING] !== 1'b1 || v[ST_BIST_DONE] !== 1'b0)) begin
+                        fail($sformatf("%s: tile STATUS %08h on Q%0d after the march's acknowledge shows it done, before Q4",
+                                       where, v, k - q_ack + 1));
+                    end
+                    if (k >= q_ack + 4 && (v[ST_BIST_RUNNING] !== 1'b0 || v[ST_BIST_DONE] !== 1'b1)) begin
+                        fail($sformatf("%s: tile STATUS %08h on Q%0d after the march's acknowledge does not show it done by Q5",
+                                       where, v, k - q_ack + 1));
+                    end
+                end
+                if (k <= s + 3 && v[ST_LOAD_HOLD] !== 1'b0) begin
+                    fail($sformatf("%s: tile STATUS %08h on S + %0d shows load_hold before S + 4", where, v, k - s));
+                end
+                if (k >= s + 9 && (q_drop < 0 || k <= q_drop + 2) && v[ST_LOAD_HOLD] !== 1'b1) begin
+                    fail($sformatf("%s: tile STATUS %08h on S + %0d does not show load_hold by S + 9", where, v, k - s));
+                end
+                if (q_drop >= 0 && k >= q_drop + 8 && v[ST_LOAD_HOLD] !== 1'b0) begin
+                    fail($sformatf("%s: tile STATUS %08h on Q%0d after the march ended still shows load_hold, past Q9",
+                                   where, v, k - q_drop + 1));
+                end
+            end
+        end
+        if (q_ack < 0 || q_hold < 0 || q_drop < 0) begin
+            unjudged++;
+        end
+        drain(20000);
+    endtask
+
+    // A MATCH_LO read served on ring edge e: a word taken on clk edge T is in
+    // the copy when the first ring edge after T + 2 is e - 8 or earlier, and
+    // may be when it is e - 3 or earlier. These give the times of the last
+    // clk edges T of either kind.
+    function automatic realtime count_must_time(longint e);
+        longint c;
+        c = clk_edge_before(ring_edge_at[(e - 8) % TIME_LOG], 1'b0);
+        return clk_edge_at[(c - 2) % TIME_LOG];
+    endfunction
+
+    function automatic realtime count_may_time(longint e);
+        longint c;
+        c = clk_edge_before(ring_edge_at[(e - 3) % TIME_LOG], 1'b1);
+        return clk_edge_at[(c - 2) % TIME_LOG];
+    endfunction
+
+    task automatic check_count_window(ring_request rlo, ring_request rhi, int t);
+        realtime         lo;
+        realtime         hi;
+        longint unsigned v;
+        ring_wait(rlo);
+        ring_wait(rhi);
+        if (!rlo.answered || !rhi.answered) begin
+            fail($sformatf("count read of tile %0d was not answered", t));
+            return;
+        end
+        lo = count_must_time(rlo.entry_cycle);
+        hi = count_may_time(rlo.entry_cycle);
+        v = {rhi.response.data[15:0], rlo.response.data};
+        judged_counts++;
+        if (!model.count[t].held_between(v, lo, hi)) begin
+            fail($sformatf("MATCH_LO/HI of tile %0d read on ring edge e give %0d, but the words taken up to %0.3f ns must be in it and none after %0.3f ns may be; it held:%s",
+                           t, v, lo, hi, model.count[t].window_text(lo, hi)));
+        end
+    endtask
+
+    // Count pairs of every tile in turn while pages flow with result_ready random
+    task automatic count_windows();
+        ring_request lo_q[$];
+        ring_request hi_q[$];
+        int          tile_q[$];
+        random_queries(8'hFF, 60);
+        ready_pct = 70;
+        ingress_gap_pct = 10;
+        for (int i = 0; i < 10; i++) begin
+            queue_page(random_mask(), random_count(), make_image(1));
+        end
+        for (int i = 0; i < 12 * TILES; i++) begin
+            lo_q.push_back(ring_post(1'b0, 0, TOP_MATCH_LO + 8'(8 * (i % TILES)), 32'd0));
+            hi_q.push_back(ring_post(1'b0, 0, TOP_MATCH_HI + 8'(8 * (i % TILES)), 32'd0));
+            tile_q.push_back(i % TILES);
+            wait_ring(3);
+            while (lo_q.size() > 0 && hi_q[0].done) begin
+                check_count_window(lo_q.pop_front(), hi_q.pop_front(), tile_q.pop_front());
+            end
+        end
+        while (lo_q.size() > 0) begin
+            check_count_window(lo_q.pop_front(), hi_q.pop_front(), tile_q.pop_front());
+        end
+        ready_pct = 100;
+        ingress_gap_pct = 0;
+        drain(20000);
+    endtask
+
+    task automatic test_crossings();
+        int covered;
+        ring_period_ns = CROSSING_RING_PERIOD_NS;
+        bring_up();
+        new_anchors();
+        ready_pct = 100;
+        ingress_gap_pct = 0;
+        for (int t = 0; t < TILES; t++) begin
+            tag_armed[t] = 1'b1;
+        end
+
+        note("COMMIT on every tile, scan starting on C2 and then on C4");
+        for (int i = 0; i < 2 * TILES; i++) begin
+            commit_trial(i % TILES, i >= TILES, (5 * i) % PHASE_BINS);
+        end
+        note("BIST start on every tile, page able to start on C4 and then on C6");
+        for (int i = 0; i < 2 * TILES; i++) begin
+            bist_trial(i % TILES, i >= TILES, (5 * i + 2) % PHASE_BINS);
+        end
+        note("match counts read on every tile while words are taken");
+        count_windows();
+
+        covered = 0;
+        foreach (phase_seen[b]) begin
+            covered += phase_seen[b];
+        end
+        note($sformatf("bounds judged: %0d FIFO, %0d commit, %0d BIST start, %0d BIST outcome, %0d snapshot, %0d count reads; %0d of %0d phase bins; %0d not judged (edges met)",
+                       judged_fifo, judged_commit, judged_start, judged_outcome, judged_snapshot, judged_counts,
+                       covered, PHASE_BINS, unjudged));
+        if (judged_commit < 12 || judged_start < 12 || judged_fifo < 24 || judged_outcome < 100 ||
+            judged_snapshot < 100 || judged_counts < 12 * TILES || covered < PHASE_BINS) begin
+            fail("too few crossing bounds were judged");
+        end
+        check_quiet("after the crossing bounds");
+        ring_period_ns = RING_PERIOD_NS;
+    endtask
+
     function automatic real test_watchdog_ns(string name);
         case (name)
             "workload":                 return 40000.0;
             "core_reset", "ring_reset": return 400000.0;
+            "crossings":                return 250000.0;
             default:                    return 150000.0;
         endcase
     endfunction
@@ -3815,6 +4429,7 @@ module scu_tb;
             "bist_fault":  test_bist_fault();
             "reset_ports": test_reset_ports();
             "reset_tiles": test_reset_tiles();
+            "crossings":   test_crossings();
             default:       fail($sformatf("unknown test %s", name));
         endcase
     endtask
