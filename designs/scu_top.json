@@ -66,7 +66,7 @@
       "+test=desc_fifo",
       "+test=counts",
       "+test=bist,bist_fault +seed=3",
-      "+test=commit",
+      "+test=commit,crossings",
       "+test=core_reset",
       "+test=ring_reset,reset_tiles",
       "+test=both_resets,reset_ports"
