@@ -65,13 +65,19 @@ Outline and pins
      - Signal pins
    * - ``scu_top``
      - 763.128 x 319.68
-     - 1,233 on the west edge, alternating M4 and M6, from y = 100.716 to 218.988 um. ``clk`` and ``ring_clk`` on M7 at the south edge.
+     - 1,233 on the west edge, on M4 and M6, from y = 118.764 to 190.764 um. ``clk`` and ``ring_clk`` on M7 at the south edge.
    * - ``scu_tile``
      - 183.6 x 131.76
      - 729 on M5 along the south edge, which faces the spine
 
-Every pin is 0.192 um deep. The top's west pins stand 0.096 um apart, so
-each of M4 and M6 keeps three or four tracks between its own pins. The
+Every pin is 0.192 um deep. The top's west pins take every second track of
+M4 and M6, so a pin stands 0.096 um from the next one on M4 and 0.128 um from
+the next one on M6, with one free track between them. Along the edge the two
+layers interleave as their tracks fall. No M6 pin stands in the rows of the
+M6 supply straps, which begin 1.3 um inside the edge. The ports from
+``ingress_data`` to ``result_mask`` run from y = 190.764 to 128.940 um,
+centred on the spine (y = 132.84 to 186.84 um), so that their wires run
+straight into it. The ring, scan and test ports follow below them. The
 memory controller and the DMA engine should sit west of the cluster. The
 west pins run north to south in this order: ``ingress_data``, the ingress
 handshakes, ``rst_n`` with the result handshakes, ``result_data``,
