@@ -41,6 +41,10 @@ export ADDITIONAL_LEFS = $(TILE_LEF)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Gates in front of stop B's registers join its group before global
+# placement, which would otherwise keep them out of its region
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_stop_b.tcl
+
 include $(TOP_FLOW_DIR)/floorplan.mk
 include $(TOP_FLOW_DIR)/place.mk
 include $(TOP_FLOW_DIR)/cts.mk
