@@ -438,6 +438,7 @@ include checks.mk
 include ir.mk
 include shift.mk
 include flat.mk
+include xtalk.mk
 
 # Equivalence of the last netlist with the RTL
 include equiv.mk

@@ -1,0 +1,138 @@
+# Crosstalk bound on the routed design
+#
+#   make xtalk-timing        setup at SS with coupling counted twice, hold at FF without it, every level and mode
+#   make xtalk-timing-cases  the same sessions on bad inputs, which must fail
+#   make xtalk-couplings     the most coupled nets of the top, from its extraction
+#
+# Each level is timed alone (the top with the tile's models) and flat, from
+# the finished layouts' extractions as they stand in the build folder.
+
+XTALK_OUT     := $(BUILD)/xtalk
+XTALK_LEVELS  := tile top flat
+XTALK_MODES   := func shift
+XTALK_SETUP_COUPLING ?= 2
+XTALK_HOLD_COUPLING  ?= 0
+XTALK_SESSIONS := $(foreach level,$(XTALK_LEVELS),$(foreach mode,$(XTALK_MODES),$(level)_$(mode)_slow $(level)_$(mode)_fast))
+
+.PHONY: xtalk-timing xtalk-timing-cases xtalk-couplings $(addprefix xtalk-session-,$(XTALK_SESSIONS))
+
+# Inputs of each level
+# $(1) mode, $(2) corner
+xtalk_tile = LIBS="$(scu_tile_LIBS_$(2))" TOP=scu_tile NETLISTS="$(scu_tile_FINAL)/6_final.v" \
+    SPEF=$(scu_tile_FINAL)/6_final.spef SDC=constraints/scu_tile_$(1).sdc
+xtalk_top = LIBS="$(scu_top_LIBS_$(2))" TOP=scu_top NETLISTS="$(scu_top_FINAL)/6_final.v" \
+    SPEF=$(scu_top_FINAL)/6_final.spef SDC=constraints/scu_top_$(1).sdc
+xtalk_flat = LIBS="$(scu_tile_LIBS_$(2))" TOP=scu_top TILES="$(FLAT_TILES)" \
+    NETLISTS="$(scu_tile_FINAL)/6_final.v $(scu_top_FINAL)/6_final.v" \
+    SPEF=$(scu_top_FINAL)/6_final.spef TILE_SPEF=$(scu_tile_FINAL)/6_final.spef SDC=constraints/scu_top_$(1).sdc
+
+# The slow corner judges setup and the fast one hold
+xtalk_check_slow    := setup
+xtalk_check_fast    := hold
+xtalk_coupling_slow  = $(XTALK_SETUP_COUPLING)
+xtalk_coupling_fast  = $(XTALK_HOLD_COUPLING)
+
+# $(1) level, $(2) mode, $(3) corner, $(4) log without its extension, $(5) replaced inputs
+xtalk_run = env LEVEL=$(1) MODE=$(2) CORNER=$(3) CHECK=$(xtalk_check_$(3)) COUPLING=$(xtalk_coupling_$(3)) \
+    $(call xtalk_$(1),$(2),$(3)) REPORT=$(dir $(4))reports $(5) \
+    /usr/bin/time -v -o $(4).time $(LAYOUT_SHELL) scripts/xtalk_timing.tcl > $(4).log 2>&1
+
+$(addprefix xtalk-session-,$(XTALK_SESSIONS)): xtalk-session-%:
+	@mkdir -p $(XTALK_OUT)
+	@rm -f $(XTALK_OUT)/$*.log $(XTALK_OUT)/$*.time
+	@echo "xtalk: $* started"
+	@$(call xtalk_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(word 3,$(subst _, ,$*)),$(XTALK_OUT)/$*); \
+	    echo "xtalk: $* ended: $$(tail -n 1 $(XTALK_OUT)/$*.log)"
+
+# Run the sessions two at a time where memory allows, then judge them all
+# A session passes only with its own PASS line and a slack on both sides.
+xtalk-timing: override THREADS := $(FLAT_THREADS)
+xtalk-timing:
+	@mkdir -p $(XTALK_OUT)
+	@free_gb=$$(awk '/^MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo); \
+	jobs=1; [ "$${free_gb:-0}" -ge $(FLAT_PAIR_GB) ] && jobs=2; \
+	echo "xtalk: coupling x$(XTALK_SETUP_COUPLING) for setup at SS, x$(XTALK_HOLD_COUPLING) for hold at FF, $$jobs sessions at a time"; \
+	$(MAKE) --no-print-directory -k -j $$jobs $(addprefix xtalk-session-,$(XTALK_SESSIONS)) THREADS=$(THREADS) || true
+	@status=0; \
+	printf '%-18s %-6s %9s %9s %6s  %s\n' session check slack tns time verdict; \
+	for session in $(XTALK_SESSIONS); do \
+	    log=$(XTALK_OUT)/$$session.log; \
+	    line=$$(grep -h '^xtalk .* bound$$' $$log 2>/dev/null | tail -n 1); \
+	    verdict=$$(grep -h '^PASS xtalk\|^FAIL xtalk' $$log 2>/dev/null | tail -n 1); \
+	    [ -n "$$verdict" ] || verdict="FAIL, no verdict: $$(grep -h 'Error' $$log 2>/dev/null | tail -n 1)"; \
+	    [ -n "$$line" ] || { case "$$verdict" in PASS*) verdict="FAIL, no slack read";; esac; }; \
+	    case "$$verdict" in PASS*) ;; *) status=1;; esac; \
+	    seconds=$$(sed -n 's/.*Elapsed (wall clock) time (h:mm:ss or m:ss): //p' $(XTALK_OUT)/$$session.time 2>/dev/null); \
+	    set -- $$line; \
+	    printf '%-18s %-6s %9s %9s %6s  %s\n' $$session "$${5:--}" "$${7:--}" "$${9:--}" "$${seconds:--}" "$$verdict"; \
+	done; \
+	exit $$status
+
+# Cases
+# A case runs at one session, named on its "# session:" line, and must make
+# it fail with the text of its "# expect:" line. The same session without
+# the case must pass first, so that every rejection is the case's own doing.
+# A case is an SDC fragment read after the mode's constraints (.sdc), a sed
+# script for a copy of the level's extraction (.sed), or NAME=VALUE lines
+# that replace the session's inputs (.env).
+XTALK_CASES := $(XTALK_OUT)/cases
+
+xtalk-timing-cases: override THREADS := $(FLAT_THREADS)
+xtalk-timing-cases:
+	@mkdir -p $(XTALK_CASES)
+	@rm -f $(XTALK_CASES)/*.passed
+	@[ -n "$(wildcard tests/cases/xtalk_timing_*)" ] || { echo "no case files"; exit 1; }
+	@for case in $(wildcard tests/cases/xtalk_timing_*); do \
+	    name=$$(basename $$case); \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    session=$$(sed -n 's/^# session: //p' $$case); \
+	    [ -n "$$expect" ] && [ -n "$$session" ] || { echo "$$case: no session or expected failure is named"; exit 1; }; \
+	    set -- $$(echo $$session | tr _ ' '); level=$$1; mode=$$2; corner=$$3; \
+	    case $$corner in slow) check=setup; coupling=$(XTALK_SETUP_COUPLING);; \
+	        fast) check=hold; coupling=$(XTALK_HOLD_COUPLING);; \
+	        *) echo "$$case: unknown session $$session"; exit 1;; esac; \
+	    if [ ! -f $(XTALK_CASES)/$$session.passed ]; then \
+	        echo "xtalk case: $$session without a case"; \
+	        case "$$level $$corner" in \
+	            "tile slow") $(call xtalk_run,tile,$$mode,slow,$(XTALK_CASES)/$$session);; \
+	            "tile fast") $(call xtalk_run,tile,$$mode,fast,$(XTALK_CASES)/$$session);; \
+	            "top slow") $(call xtalk_run,top,$$mode,slow,$(XTALK_CASES)/$$session);; \
+	            "top fast") $(call xtalk_run,top,$$mode,fast,$(XTALK_CASES)/$$session);; \
+	            "flat slow") $(call xtalk_run,flat,$$mode,slow,$(XTALK_CASES)/$$session);; \
+	            "flat fast") $(call xtalk_run,flat,$$mode,fast,$(XTALK_CASES)/$$session);; \
+	        esac || { echo "$$case: $$session fails without the case"; tail -n 3 $(XTALK_CASES)/$$session.log; exit 1; }; \
+	        touch $(XTALK_CASES)/$$session.passed; \
+	    fi; \
+	    case $$case in \
+	        *.sdc) inputs="EXTRA_SDC=$$case";; \
+	        *.sed) spef=$(scu_top_FINAL)/6_final.spef; [ $$level = tile ] && spef=$(scu_tile_FINAL)/6_final.spef; \
+	               sed -f $$case $$spef > $(XTALK_CASES)/case.spef; \
+	               if cmp -s $$spef $(XTALK_CASES)/case.spef; then echo "$$case: the case changes nothing"; exit 1; fi; \
+	               inputs="SPEF=$(XTALK_CASES)/case.spef";; \
+	        *.env) inputs=$$(grep -v '^#' $$case | grep '=');; \
+	        *) echo "$$case: unknown kind of case"; exit 1;; \
+	    esac; \
+	    echo "xtalk case: $$name on $$session"; \
+	    case "$$level $$corner" in \
+	        "tile slow") $(call xtalk_run,tile,$$mode,slow,$(XTALK_CASES)/$$name,$$inputs);; \
+	        "tile fast") $(call xtalk_run,tile,$$mode,fast,$(XTALK_CASES)/$$name,$$inputs);; \
+	        "top slow") $(call xtalk_run,top,$$mode,slow,$(XTALK_CASES)/$$name,$$inputs);; \
+	        "top fast") $(call xtalk_run,top,$$mode,fast,$(XTALK_CASES)/$$name,$$inputs);; \
+	        "flat slow") $(call xtalk_run,flat,$$mode,slow,$(XTALK_CASES)/$$name,$$inputs);; \
+	        "flat fast") $(call xtalk_run,flat,$$mode,fast,$(XTALK_CASES)/$$name,$$inputs);; \
+	    esac && { echo "$$case: the session passed a bad input"; exit 1; }; \
+	    if ! grep '^FAIL xtalk' $(XTALK_CASES)/$$name.log | grep -qF "$$expect"; then \
+	        echo "$$case: the session failed, but not on '$$expect'"; tail -n 3 $(XTALK_CASES)/$$name.log; exit 1; \
+	    fi; \
+	    echo "$$case: rejected"; grep '^FAIL xtalk' $(XTALK_CASES)/$$name.log; \
+	done; \
+	rm -f $(XTALK_CASES)/*.passed $(XTALK_CASES)/case.spef
+
+# Most coupled nets of the spine's buses, each named by the register or
+# port that drives it through its buffers
+XTALK_BUSES := u_distributor|u_stop_b|u_merge|u_tile_
+
+xtalk-couplings:
+	@mkdir -p $(XTALK_OUT)
+	python3 scripts/xtalk_couplings.py $(scu_top_FINAL)/6_final.spef --count 20 --match '$(XTALK_BUSES)' \
+	    | tee $(XTALK_OUT)/couplings.txt
