@@ -128,6 +128,30 @@ xtalk-timing-cases:
 	done; \
 	rm -f $(XTALK_CASES)/*.passed $(XTALK_CASES)/case.spef
 
+# Tile models under the bound, which the top's ECO times its bound scenes
+# with, from the functional constraints without their driving cells
+XTALK_TILE_MODELS := $(BUILD)/scu_tile/xtalk_views
+export XTALK_TILE_MODELS_DIR := $(CURDIR)/$(XTALK_TILE_MODELS)
+XTALK_MODEL_FILES := $(XTALK_TILE_MODELS)/scu_tile_bound_slow.lib $(XTALK_TILE_MODELS)/scu_tile_bound_fast.lib
+.PHONY: xtalk-tile-models
+xtalk-tile-models: $(XTALK_MODEL_FILES)
+
+$(XTALK_TILE_MODELS)/scu_tile_bound_slow.lib: $(scu_tile_FINAL)/6_final.odb $(scu_tile_FINAL)/6_final.spef \
+    flow/scu_top/xtalk_tile_models.tcl constraints/scu_tile_func.sdc
+	@mkdir -p $(XTALK_TILE_MODELS)
+	grep -v '^set_driving_cell' constraints/scu_tile_func.sdc > $(XTALK_TILE_MODELS)/scu_tile_views.sdc
+	$(foreach corner,slow fast, \
+	    CORNER=$(corner) MODEL=$(XTALK_TILE_MODELS)/scu_tile_bound_$(corner).lib LIBS="$(scu_tile_LIBS_$(corner))" \
+	    DB=$(scu_tile_FINAL)/6_final.odb SPEF=$(scu_tile_FINAL)/6_final.spef SDC=$(XTALK_TILE_MODELS)/scu_tile_views.sdc \
+	    COUPLING=$(xtalk_coupling_$(corner)) $(LAYOUT_SHELL) flow/scu_top/xtalk_tile_models.tcl \
+	    > $(XTALK_TILE_MODELS)/$(corner).log 2>&1 || { tail -n 20 $(XTALK_TILE_MODELS)/$(corner).log; exit 1; };)
+	@grep -h '^Tile model' $(XTALK_TILE_MODELS)/*.log
+
+$(XTALK_TILE_MODELS)/scu_tile_bound_fast.lib: $(XTALK_TILE_MODELS)/scu_tile_bound_slow.lib
+
+# The ECO is redone when these models change
+$(BUILD)/scu_top/eco.done: $(XTALK_MODEL_FILES)
+
 # Most coupled nets of the spine's buses, each named by the register or
 # port that drives it through its buffers
 XTALK_BUSES := u_distributor|u_stop_b|u_merge|u_tile_

@@ -3,7 +3,13 @@
 set out $::env(ECO_RESULTS)
 
 # Read the routed top
-foreach lib [concat $::env(ECO_SLOW_LIBS) $::env(ECO_FAST_LIBS)] {
+# The crosstalk bound's scenes take the tile's models under the same bound
+# in place of its own.
+set bound_slow_libs [concat [lsearch -all -inline -not -glob $::env(ECO_SLOW_LIBS) */scu_tile_slow.lib] \
+    $::env(XTALK_TILE_MODELS_DIR)/scu_tile_bound_slow.lib]
+set bound_fast_libs [concat [lsearch -all -inline -not -glob $::env(ECO_FAST_LIBS) */scu_tile_fast.lib] \
+    $::env(XTALK_TILE_MODELS_DIR)/scu_tile_bound_fast.lib]
+foreach lib [lsort -unique [concat $::env(ECO_SLOW_LIBS) $::env(ECO_FAST_LIBS) $bound_slow_libs $bound_fast_libs]] {
     read_liberty $lib
 }
 read_db $::env(ECO_DB)
@@ -17,6 +23,13 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $out/eco_in.spef
 read_spef -name routed $out/eco_in.spef
+
+# Read the crosstalk bound's two views of the same wires
+# Setup is bounded with every coupling capacitance counted twice, as if
+# each neighbour switched against the net, and hold with none, as if each
+# switched with it.
+read_spef -name bound_late -coupling_reduction_factor 2 $out/eco_in.spef
+read_spef -name bound_early -coupling_reduction_factor 0 $out/eco_in.spef
 file delete $out/eco_in.spef
 
 # Time both modes at both corners at once
@@ -28,6 +41,20 @@ foreach mode {func shift} {
     define_scene ${mode}_fast -mode $mode -liberty $::env(ECO_FAST_LIBS) -spef routed
     read_sdc $::env(ECO_[string toupper $mode]_SDC)
     set_propagated_clock [all_clocks]
+}
+
+# Time the bound in scenes of its own
+# A scene takes one view of the wires for both sides, since a scene with
+# one view for each side stopped the session with an internal error.
+set bound_scenes 0
+proc add_bound_scenes {} {
+    set ::bound_scenes 1
+    foreach mode {func shift} {
+        set_mode $mode
+        define_scene ${mode}_bound_slow -mode $mode -liberty $::bound_slow_libs -spef bound_late
+        define_scene ${mode}_bound_fast -mode $mode -liberty $::bound_fast_libs -spef bound_early
+    }
+    set_mode func
 }
 
 # Keep 45 ps in hand on the result outputs in the functional mode
@@ -49,6 +76,10 @@ proc slack_line {label} {
     foreach mode {func shift} {
         puts [format "ECO %-18s %-5s setup %8.1f ps, hold %7.1f ps slow and %7.1f ps fast" $label $mode \
             [worst ${mode}_slow max] [worst ${mode}_slow min] [worst ${mode}_fast min]]
+        if {$::bound_scenes} {
+            puts [format "ECO %-18s %-5s bound setup %8.1f ps slow, hold %7.1f ps fast" $label $mode \
+                [worst ${mode}_bound_slow max] [worst ${mode}_bound_fast min]]
+        }
     }
 }
 
@@ -154,6 +185,13 @@ set_mode func
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 slack_line "after slew repair"
 
+# Bring in the bound after the slew repair
+# Slew limits are sign-off's, on the wires as extracted. With the bound's
+# scenes in view, the repair buffered against slews of coupling counted
+# twice and cost the bound 68 ps on the spine.
+add_bound_scenes
+slack_line "under the bound"
+
 # Repair setup by sizing alone
 # Only resized cells move, so that the rest of the routing stands. With
 # buffering allowed, the repair timed its new wires worse than the routed
@@ -161,6 +199,93 @@ slack_line "after slew repair"
 repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_buffering -skip_gate_cloning \
     -skip_pin_swap -skip_buffer_removal -skip_remap
 slack_line "after setup repair"
+
+# Size up the cells on paths that miss setup under the bound
+# The long nets of the spine's buses couple for about three quarters of
+# their capacitance, so counted twice it cost the ingress copies to stop B
+# and the tiles up to 240 ps. The repair above takes back every such
+# sizing as too dear in area, so each cell on a failing path tries its
+# larger sizes and the SLVT twins of those, up to x12, and keeps the one
+# that leaves the most slack at its own output and at the drivers of its
+# inputs. Hold is repaired afterwards.
+proc drive_steps {master} {
+    if {![regexp {^([A-Z0-9]+?)x(\d+)f?_ASAP7_75t_(\w+)$} [$master getName] -> kind size vt]} {
+        return {}
+    }
+    set steps {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            if {[regexp "^${kind}x(\\d+)f?_ASAP7_75t_(\\w+)\$" [$other getName] -> other_size other_vt]
+                && $other_size <= 12 && ($other_vt eq $vt && $other_size > $size
+                    || $other_vt eq "SL" && $vt ne "SL" && $other_size >= $size)} {
+                lappend steps [list $other_size $other]
+            }
+        }
+    }
+    lmap step [lsort -integer -index 0 $steps] {lindex $step 1}
+}
+
+proc stage_slack {inst} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal]} {
+                    set worst [expr {min($worst, [get_property [sta::db_to_sta_pin $driver] slack_max])}]
+                }
+            }
+        } else {
+            set worst [expr {min($worst, [get_property [sta::db_to_sta_pin $iterm] slack_max])}]
+        }
+    }
+    return $worst
+}
+
+set bound_sized {}
+for {set round 1} {$round <= 4} {incr round} {
+    set stages {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock] && $inst ni $stages} {
+                lappend stages $inst
+            }
+        }
+    }
+    if {![llength $stages]} {
+        break
+    }
+    foreach inst $stages {
+        set own [$inst getMaster]
+        set best $own
+        set best_slack [stage_slack $inst]
+        if {$best_slack >= 0} {
+            continue
+        }
+        foreach step [drive_steps $own] {
+            $inst swapMaster $step
+            set slack [stage_slack $inst]
+            if {$slack > $best_slack + 0.5} {
+                set best $step
+                set best_slack $slack
+            }
+        }
+        $inst swapMaster $best
+        if {$best ne $own && $inst ni $bound_sized} {
+            lappend bound_sized $inst
+        }
+    }
+    puts "ECO bound sizing round $round: [llength $stages] cells on failing paths, [llength $bound_sized] sized"
+}
+slack_line "after bound sizing"
 
 # Repair hold in both modes
 # The shift constraints time the scan ports against their group's phase,
