@@ -287,6 +287,43 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 slack_line "after bound sizing"
 
+# Space out the long nets that still miss the bound, in the first round
+# What sizing leaves is delay in the wires themselves, such as the ingress
+# pins' 120 um nets to their input buffers. Each net of a failing path with
+# more than 30 um of wire gets three times the spacing on every layer,
+# which took the coupling of the first such nets from 50 to 70% of their
+# capacitance down to 9 to 24%, and is routed again below. The new routes
+# move their neighbours too, which only a later round times: spaced in
+# the last round, they cost flat timing a result output (-1.2 ps). So the
+# rule is created and given out in the first round alone, and the nets
+# keep it after.
+set spaced {}
+if {[$block findNonDefaultRule xtalk_space] eq "NULL"} {
+    create_ndr -name xtalk_space -spacing *3
+    set spacing_rule [$block findNonDefaultRule xtalk_space]
+    set late_paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+} else {
+    set late_paths {}
+}
+foreach path $late_paths {
+    foreach point [get_property $path points] {
+        set sta_net [get_nets -quiet -of_objects [get_property $point pin]]
+        if {![llength $sta_net]} {
+            continue
+        }
+        set net [sta::sta_to_db_net $sta_net]
+        if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL" || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [ord::dbu_to_microns [$wire getLength]] > 30} {
+            $net setNonDefaultRule $spacing_rule
+            lappend spaced $net
+        }
+    }
+}
+puts "ECO [llength $spaced] long nets of failing paths spaced out"
+
 # Repair hold in both modes
 # The shift constraints time the scan ports against their group's phase,
 # which the flow's own constraints relax, so the flow leaves these to here.
@@ -430,6 +467,9 @@ foreach inst [concat $added $moved] {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach net $spaced {
+    dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
     set wire [$net getWire]
