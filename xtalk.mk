@@ -3,6 +3,7 @@
 #   make xtalk-timing        setup at SS with coupling counted twice, hold at FF without it, every level and mode
 #   make xtalk-timing-cases  the same sessions on bad inputs, which must fail
 #   make xtalk-couplings     the most coupled nets of the top, from its extraction
+#   make xtalk-tile-models   the tile's SS and FF models under the bound, for the top's ECO
 #
 # Each level is timed alone (the top with the tile's models) and flat, from
 # the finished layouts' extractions as they stand in the build folder.
@@ -159,4 +160,5 @@ XTALK_BUSES := u_distributor|u_stop_b|u_merge|u_tile_
 xtalk-couplings:
 	@mkdir -p $(XTALK_OUT)
 	python3 scripts/xtalk_couplings.py $(scu_top_FINAL)/6_final.spef --count 20 --match '$(XTALK_BUSES)' \
-	    | tee $(XTALK_OUT)/couplings.txt
+	    > $(XTALK_OUT)/couplings.txt
+	@cat $(XTALK_OUT)/couplings.txt
