@@ -78,6 +78,13 @@ xtalk-timing:
 # that replace the session's inputs (.env).
 XTALK_CASES := $(XTALK_OUT)/cases
 
+# One session of a case, picked by the shell's level, mode and corner
+# $(1) log without its extension, $(2) replaced inputs
+xtalk_case_arm = "$(1) $(2)") $(call xtalk_run,$(1),$$mode,$(2),$(3),$(4));;
+xtalk_case_run = case "$$level $$corner" in \
+    $(foreach level,$(XTALK_LEVELS),$(foreach corner,slow fast,$(call xtalk_case_arm,$(level),$(corner),$(1),$(2)))) \
+    *) echo "no session $$level $$mode $$corner"; false;; esac
+
 xtalk-timing-cases: override THREADS := $(FLAT_THREADS)
 xtalk-timing-cases:
 	@mkdir -p $(XTALK_CASES)
@@ -89,19 +96,10 @@ xtalk-timing-cases:
 	    session=$$(sed -n 's/^# session: //p' $$case); \
 	    [ -n "$$expect" ] && [ -n "$$session" ] || { echo "$$case: no session or expected failure is named"; exit 1; }; \
 	    set -- $$(echo $$session | tr _ ' '); level=$$1; mode=$$2; corner=$$3; \
-	    case $$corner in slow) check=setup; coupling=$(XTALK_SETUP_COUPLING);; \
-	        fast) check=hold; coupling=$(XTALK_HOLD_COUPLING);; \
-	        *) echo "$$case: unknown session $$session"; exit 1;; esac; \
 	    if [ ! -f $(XTALK_CASES)/$$session.passed ]; then \
 	        echo "xtalk case: $$session without a case"; \
-	        case "$$level $$corner" in \
-	            "tile slow") $(call xtalk_run,tile,$$mode,slow,$(XTALK_CASES)/$$session);; \
-	            "tile fast") $(call xtalk_run,tile,$$mode,fast,$(XTALK_CASES)/$$session);; \
-	            "top slow") $(call xtalk_run,top,$$mode,slow,$(XTALK_CASES)/$$session);; \
-	            "top fast") $(call xtalk_run,top,$$mode,fast,$(XTALK_CASES)/$$session);; \
-	            "flat slow") $(call xtalk_run,flat,$$mode,slow,$(XTALK_CASES)/$$session);; \
-	            "flat fast") $(call xtalk_run,flat,$$mode,fast,$(XTALK_CASES)/$$session);; \
-	        esac || { echo "$$case: $$session fails without the case"; tail -n 3 $(XTALK_CASES)/$$session.log; exit 1; }; \
+	        $(call xtalk_case_run,$(XTALK_CASES)/$$session) \
+	            || { echo "$$case: $$session fails without the case"; tail -n 3 $(XTALK_CASES)/$$session.log; exit 1; }; \
 	        touch $(XTALK_CASES)/$$session.passed; \
 	    fi; \
 	    case $$case in \
@@ -114,14 +112,9 @@ xtalk-timing-cases:
 	        *) echo "$$case: unknown kind of case"; exit 1;; \
 	    esac; \
 	    echo "xtalk case: $$name on $$session"; \
-	    case "$$level $$corner" in \
-	        "tile slow") $(call xtalk_run,tile,$$mode,slow,$(XTALK_CASES)/$$name,$$inputs);; \
-	        "tile fast") $(call xtalk_run,tile,$$mode,fast,$(XTALK_CASES)/$$name,$$inputs);; \
-	        "top slow") $(call xtalk_run,top,$$mode,slow,$(XTALK_CASES)/$$name,$$inputs);; \
-	        "top fast") $(call xtalk_run,top,$$mode,fast,$(XTALK_CASES)/$$name,$$inputs);; \
-	        "flat slow") $(call xtalk_run,flat,$$mode,slow,$(XTALK_CASES)/$$name,$$inputs);; \
-	        "flat fast") $(call xtalk_run,flat,$$mode,fast,$(XTALK_CASES)/$$name,$$inputs);; \
-	    esac && { echo "$$case: the session passed a bad input"; exit 1; }; \
+	    if $(call xtalk_case_run,$(XTALK_CASES)/$$name,$$inputs); then \
+	        echo "$$case: the session passed a bad input"; exit 1; \
+	    fi; \
 	    if ! grep '^FAIL xtalk' $(XTALK_CASES)/$$name.log | grep -qF "$$expect"; then \
 	        echo "$$case: the session failed, but not on '$$expect'"; tail -n 3 $(XTALK_CASES)/$$name.log; exit 1; \
 	    fi; \
