@@ -151,3 +151,13 @@ cell area without macros. Each run's record is the file of its name.
      - 50
      - 0
      - 4,628
+   * - xtalk_1
+     - scu_top
+     - GDS, after the ECO with the crosstalk bound
+     - +10.8 (sign-off)
+     - 0
+     - +1,756 (sign-off)
+     - +7.1 (sign-off)
+     - 50
+     - 0
+     - 4,738
