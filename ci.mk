@@ -5,8 +5,8 @@
 # The run holds the function checks of each level, the flow of each level at
 # full size to its finished layout with the top's ECO, sign-off's layout,
 # timing and early checks of each level, the floorplan, scan, cell,
-# four-state, flat timing, shift and drop checks with the failure cases of
-# every own check, and the equivalence check of each finished netlist.
+# four-state, flat timing, crosstalk, shift and drop checks with the failure
+# cases of every own check, and the equivalence check of each finished netlist.
 #
 # Steps run side by side in four lanes. Each step keeps its output in
 # build/ci/logs, prints a start and an end line that begin with "ci-time",
@@ -156,6 +156,7 @@ ci-scan-cells: ci-early-scu_tile ci-early-scu_top
 
 ci-flat: ci-flow-scu_top | ci-scan-cells
 	@$(CI_STEP) checks/flat $(CI_LOGS)/flat.log 17 $(CI_READ) flat-timing-cases
+	@$(CI_STEP) checks/xtalk $(CI_LOGS)/xtalk.log 12 $(CI_READ) xtalk-timing-cases
 
 ci-shift-sim: ci-flow-scu_top | ci-equiv-scu_tile
 	@$(CI_STEP) checks/shift_sim $(CI_LOGS)/shift_sim.log 9 $(CI_READ) shift-sim-cases

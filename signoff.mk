@@ -13,7 +13,7 @@ SIGNOFF_LEVELS := scu_tile scu_top
 SIGNOFF_ARGS   ?=
 
 # The project's own checks, after the command
-SIGNOFF_CHECKS := check-floorplan check-chains check-xstart flat-timing shift-sim shift-ir \
+SIGNOFF_CHECKS := check-floorplan check-chains check-xstart flat-timing xtalk-timing shift-sim shift-ir \
     signoff-cells-scu_tile signoff-cells-scu_top
 
 .PHONY: signoff signoff-layouts signoff-command signoff-checks $(addprefix signoff-cells-,$(SIGNOFF_LEVELS))
