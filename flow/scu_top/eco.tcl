@@ -296,7 +296,9 @@ slack_line "after bound sizing"
 # move their neighbours too, which only a later round times: spaced in
 # the last round, they cost flat timing a result output (-1.2 ps). So the
 # rule is created and given out in the first round alone, and the nets
-# keep it after.
+# keep it after. Port nets are left alone: they end among the west pins two
+# tracks apart, where the wider rule sent result_data[307] round on M2 and
+# M3, 34 um further, and cost it 33 ps in normal timing.
 set spaced {}
 if {[$block findNonDefaultRule xtalk_space] eq "NULL"} {
     create_ndr -name xtalk_space -spacing *3
@@ -312,7 +314,8 @@ foreach path $late_paths {
             continue
         }
         set net [sta::sta_to_db_net $sta_net]
-        if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL" || [$net getSigType] eq "CLOCK"} {
+        if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL" || [$net getSigType] eq "CLOCK"
+            || [llength [$net getBTerms]]} {
             continue
         }
         set wire [$net getWire]
