@@ -296,19 +296,9 @@ slack_line "after bound sizing"
 # move their neighbours too, which only a later round times: spaced in
 # the last round, they cost flat timing a result output (-1.2 ps). So the
 # rule is created and given out in the first round alone, and the nets
-# keep it after. Output port nets are left alone: they end among the west
-# pins two tracks apart, where the wider rule sent result_data[307] round on
-# M2 and M3, 34 um further, and cost it 33 ps in normal timing. The ingress
-# nets keep it, since without it their hold under the bound failed by up to
-# 16 ps at FF, and their setup has some 500 ps in hand.
-proc drives_output_port {net} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-            return 1
-        }
-    }
-    return 0
-}
+# keep it after. Port nets are left alone: they end among the west pins two
+# tracks apart, where the wider rule sent result_data[307] round on M2 and
+# M3, 34 um further, and cost it 33 ps in normal timing.
 set spaced {}
 if {[$block findNonDefaultRule xtalk_space] eq "NULL"} {
     create_ndr -name xtalk_space -spacing *3
@@ -325,7 +315,7 @@ foreach path $late_paths {
         }
         set net [sta::sta_to_db_net $sta_net]
         if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL" || [$net getSigType] eq "CLOCK"
-            || [drives_output_port $net]} {
+            || [llength [$net getBTerms]]} {
             continue
         }
         set wire [$net getWire]
