@@ -3820,7 +3820,7 @@ module scu_tb;
     int unjudged = 0;
 
     // Tiles 2 to 5 sit one register stage further from the ingress port
-    function automatic int stop_b(int t);
+    function automatic int extra_edge(int t);
         return (t >= 2 && t <= 5) ? 1 : 0;
     endfunction
 
@@ -3892,7 +3892,7 @@ module scu_tb;
             end
             waited++;
             if (waited > 2000) begin
-                fail($sformatf("no ring edge in phase bin %0d after %0d ring cycles; is ring_clk drifting?", bin, waited));
+                fail($sformatf("no ring edge fell in phase bin %0d within %0d ring cycles", bin, waited));
                 c1 = clk_edges + steps;
                 return;
             end
@@ -3940,7 +3940,7 @@ module scu_tb;
             return;
         end
 
-        // Start of the page: the edge before ingress_ready is first seen high
+        // Find the page's start, the edge before ingress_ready is first seen high
         p = rp.entry_cycle;
         c1 = clk_edge_past(p + 1);
         start = clk_edge_after(ring_edge_at[(p + 1) % TIME_LOG]);
@@ -4000,7 +4000,7 @@ module scu_tb;
         ring_request rc;
         ring_request polls[$];
         string       where;
-        f = stop_b(t);
+        f = extra_edge(t);
         q = model.query[t].active == crossing_query(1'b0) ? crossing_query(1'b1) : crossing_query(1'b0);
         qs[t] = q;
         write_shadows(8'(1 << t), qs);
@@ -4142,7 +4142,7 @@ module scu_tb;
         ring_request rb;
         ring_request polls[$];
         string       where;
-        f = stop_b(t);
+        f = extra_edge(t);
         u = (t + 3) % TILES;
         first  = new_template(8'(1 << u), 4096, make_image(0));
         held   = new_template(8'(1 << t), 4096, make_image(0));
