@@ -161,3 +161,33 @@ cell area without macros. Each run's record is the file of its name.
      - 50
      - 0
      - 4,738
+   * - top_overflow_1
+     - scu_top
+     - GDS, after the ECO
+     - +6.9 (sign-off)
+     - 0
+     - +1,756 (sign-off)
+     - +7.9 (sign-off)
+     - 8
+     - 0
+     - not read
+   * - release_3
+     - scu_tile
+     - GDS, whole sign-off: PASS
+     - +44.3 (sign-off)
+     - 0
+     - met
+     - +3.9 (sign-off)
+     - 1
+     - 0
+     - 4,042
+   * - release_3
+     - scu_top
+     - GDS, whole sign-off: PASS
+     - +11.7 (sign-off)
+     - 0
+     - +1,756
+     - +7.2 (sign-off)
+     - 9
+     - 0
+     - 4,686

@@ -16,17 +16,17 @@ scu_tile,timed_endpoints,22816
 scu_tile,wire_length_um,257465
 scu_top,bench_codes_per_cycle,15.91
 scu_top,bench_cycles,10156
-scu_top,cell_area_um2,4627.95
+scu_top,cell_area_um2,4685.75
 scu_top,core_area_um2,241623
 scu_top,die_area_um2,243957
-scu_top,excepted_endpoints,19196
+scu_top,excepted_endpoints,19198
 scu_top,exceptions,27
-scu_top,hold_slack_ns,0.007417
+scu_top,hold_slack_ns,0.00717
 scu_top,max_delays_ns,21.3333
 scu_top,multicycles,3
 scu_top,period_ns,0.66667
-scu_top,power_mw,452.875
-scu_top,setup_slack_ns,0.00847
+scu_top,power_mw,453.121
+scu_top,setup_slack_ns,0.011656
 scu_top,synth_cells,19109
 scu_top,timed_endpoints,31940
-scu_top,wire_length_um,968471
+scu_top,wire_length_um,928540
