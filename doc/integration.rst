@@ -8,8 +8,8 @@ timing models, and the tile's views beside it for reference. What the ports
 and registers do is given in the interface page, and the reasons behind
 the sizes in the specification.
 
-The figures on this page come from release_2, a clean checkout of
-commit d85ad4f that ran ``make signoff`` and ``make handoff``: clock figures
+The figures on this page come from release_3, a clean checkout of
+commit 78763e4 that ran ``make signoff`` and ``make handoff``: clock figures
 from its flat timing, port timing and drop figures from its hand-off, and
 chain lengths from its chain check.
 
@@ -19,8 +19,8 @@ Hand-off views
 ``make handoff`` writes each level into ``build/handoff/scu_top`` and
 ``build/handoff/scu_tile`` from the level's finished layout, checks every
 view and lists each file with its SHA-256 in ``MANIFEST``. It fails if any
-view cannot be written or fails its check. It took 129 s for both levels
-(release_2).
+view cannot be written or fails its check. It took 229 s for both levels
+(release_3).
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +102,7 @@ included. You must drive both pins from the chip's clock trees with the
 insertion below in mind. In shift mode the tester drives ``clk`` at 400 MHz.
 
 Core clock insertion delay and skew over every register of the flat
-design (release_2):
+design (release_3):
 
 .. list-table::
    :header-rows: 1
@@ -112,17 +112,17 @@ design (release_2):
      - Insertion, longest (ps)
      - Skew (ps)
    * - SS
-     - 477.5
-     - 515.2
-     - 37.7
+     - 512.1
+     - 541.9
+     - 29.8
    * - TT
-     - 370.0
-     - 407.2
-     - 37.2
+     - 397.7
+     - 423.6
+     - 25.9
    * - FF
-     - 313.5
-     - 354.0
-     - 40.5
+     - 336.8
+     - 367.1
+     - 30.4
 
 The timing models carry this insertion in their arcs, so the chip's timer
 needs no latency of its own for the cluster's clock pins.
@@ -140,7 +140,7 @@ core and drop onto the tiles' M6 straps and the spine's rows. The chip's
 bumps must keep this pattern and pitch, because the drop figures below
 assume it.
 
-Static drop at the 0.7 V supply, the worst node of each rail (release_2,
+Static drop at the 0.7 V supply, the worst node of each rail (release_3,
 with the analysis inputs of ir_maps_1):
 
 .. list-table::
@@ -157,9 +157,9 @@ with the analysis inputs of ir_maps_1):
      - 0.334%
      - 0.5%
    * - ``scu_top`` with its tiles, functional at 1.25 x
-     - 507.0
-     - 1.229%
-     - 1.281%
+     - 508.0
+     - 1.116%
+     - 1.227%
      - 2.5%
    * - ``scu_tile``, shift
      - 8.19
@@ -167,16 +167,16 @@ with the analysis inputs of ir_maps_1):
      - 0.036%
      - 0.4%
    * - ``scu_top`` with its tiles, shift
-     - 75.9
-     - 0.221%
-     - 0.216%
+     - 76.1
+     - 0.230%
+     - 0.227%
      - 2.0%
 
 The whole functional load is taken 1.25 times, and each level's share of
 the limit (0.4% for a tile, 2.0% for the top, given at the heaviest load)
 grows by the same factor. The shift load has every chain toggling, and it
 is held to the shares as they stand. The worst tile node and the worst top
-node together come to 1.58% on VDD and 1.62% on VSS against the 3% limit.
+node together come to 1.47% on VDD and 1.56% on VSS against the 3% limit.
 
 The analysis is ``scripts/static_ir.tcl``, one session for each level and
 mode, on the routed netlist with its SPEF at TT (0.7 V, 25 C), the corner
@@ -217,17 +217,17 @@ whose voltage is the supply's. It rests on these inputs:
        along its own M6 supply pins, 1 um apart.
 
 A tile draws 44.5 mW at that load before the factor, of which 20 mW is its
-SRAMs, and the top's own cells draw 49.9 mW. The drop of each step that
+SRAMs, and the top's own cells draw 50.2 mW. The drop of each step that
 led to these inputs is given in the run record ir_maps_1.
 
 The tile's figures are within 0.03 points of sign-off's drop check of the
 same layout (0.35% on VDD and 0.31% on VSS at the workload's load in
-release_2). Sign-off reads the top at 1.22% and 1.24% at the workload's
-load, which is 1.53% and 1.55% at 1.25 times, against 1.23% and 1.28%
+release_3). Sign-off reads the top at 1.22% and 1.24% at the workload's
+load, which is 1.52% and 1.55% at 1.25 times, against 1.12% and 1.23%
 here. Its worst nodes are the points at the tiles' centres where it hangs
 each tile's whole current, and its worst cells lie where these figures
-put theirs, in the spine's top rows under stop A (8.4 mV on VSS at
-x = 97 um). The difference between the two analyses has not been traced.
+put theirs, in the spine's top rows under stop A (7.7 mV on VSS at
+x = 97 um at the workload's load, where these figures read 6.9 mV). The difference between the two analyses has not been traced.
 You should plan the chip's grid with the larger figures, and note the
 band at stop A (``doc/images/scu_top_ir_func_vss.png``).
 
@@ -271,6 +271,10 @@ a request for a node above 8 leaves with its hop count decreased by nine.
      - ``LO0``, ``HI0``, ``LO1``, ``HI1``, ``CTRL``, ``COMMIT``, ``STATUS``, ``BIST``, ``PAGES``
 
 Addresses, fields and reset values are in the interface page, section Ring.
+Its section Crossing latency gives the earliest and the latest edge at
+which each handshake between ``ring_clk`` and ``clk`` takes effect and is
+seen at the ports, so you can time a commit, a BIST start or a count read
+from the ring.
 
 Scan
 ----
@@ -307,7 +311,7 @@ after that edge.
      - column of tile ``t``
      - 1,272
 
-The lengths are traced through the layouts of release_2 (``make
+The lengths are traced through the layouts of release_3 (``make
 check-chains``), and ``make shift-sim`` shifts a pattern through all 36
 chains of those netlists with the stagger. A full load takes 1,322 shift
 cycles of 10 ns. The interface page, section Test, gives the counter's
@@ -329,10 +333,7 @@ following:
   bounds inside the cluster are not in the arcs, which makes a model
   somewhat tight
 - wire corners, since the SPEF is the same at every corner
-- crosstalk, which was neither repaired nor timed at either level; the
-  top's long spine nets run beside each other over hundreds of microns, so
-  your chip-level noise analysis should include the cluster's netlist and
-  SPEF
+- crosstalk, whose bound is given under Crosstalk below
 
 The SRAM has a typical timing view only. Every arc of a tile's model that
 passes through an SRAM, and every figure built on one, is an estimate.
@@ -341,6 +342,51 @@ The port budgets of ``LEVEL_func.sdc`` count from the mean clock arrival at
 the level's registers and name one register's clock pin as the reference.
 They are the budgets the cluster was built to. Your own constraints at the
 chip should time the cluster's ports through the model.
+
+Crosstalk
+---------
+
+Neither level is repaired for crosstalk by the router, whose own cures
+stay off. ``make xtalk-timing`` bounds the effect instead: it times each
+level alone and the flat design in both modes from the routed SPEF, with
+the coupling capacitance counted twice for setup at SS and not at all for
+hold at FF. The top's ECO carries the same bound in scenes of its own. It
+sizes up the drivers of the spine's nets that miss it and gives their long
+nets, port nets excepted, three times the normal spacing.
+
+The cluster does not meet the bound everywhere. Release_3 reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Setup at SS, coupling twice (ps)
+     - Hold at FF, no coupling (ps)
+   * - Tile, func
+     - -35.7
+     - +1.9
+   * - Tile, shift
+     - +5,426
+     - +1.8
+   * - Top, func
+     - -4.2
+     - -5.3
+   * - Top, shift
+     - +1,709
+     - -13.9
+   * - Flat, func
+     - -35.7
+     - -10.5
+   * - Flat, shift
+     - +1,684
+     - -18.4
+
+The tile's misses lie inside it, on its lane array's group-equal
+registers, which the top's ECO cannot reach. The top's setup misses are
+ingress copies along the spine, and its hold misses are ingress pins into
+the distributor's data register, whose port nets run up to 120 um from
+the west edge to their input buffers. If your chip's noise analysis is
+stricter than this bound, include the cluster's netlist and SPEF in it.
 
 Port timing of the model against the netlist
 --------------------------------------------
@@ -352,8 +398,7 @@ input, counted from the clock edge at the port, so each slack below includes
 the whole clock insertion and only the difference between the two views
 matters. Lead is the model's slack less the netlist's, and a negative lead
 is the model's pessimism. ``make handoff`` fails if the lead of any group
-is over +2.0 ps. The figures come from ``make handoff`` on the current
-layouts, those of release_2.
+is over +2.0 ps. The figures come from ``make handoff`` in release_3.
 
 .. list-table::
    :header-rows: 1
@@ -365,41 +410,41 @@ layouts, those of release_2.
      - Hold lead at FF (ps)
    * - ``ingress_valid``, ``ingress_data``
      - +0.8
-     - -4.2
-     - +1.2
-     - -4.7
+     - -1.2
+     - +0.7
+     - -1.8
    * - ``ingress_ready``
      - -2.1
-     - +1.0
+     - +0.7
+     - -2.0
+     - +1.2
+   * - ``result_ready``
+     - +1.1
+     - -1.3
+     - +1.3
+     - -1.9
+   * - ``result_valid``, ``result_data``, tag, block, mask
      - -2.0
      - +1.1
-   * - ``result_ready``
-     - +0.5
-     - -1.5
-     - +0.6
-     - -2.1
-   * - ``result_valid``, ``result_data``, tag, block, mask
-     - -2.1
-     - +0.8
      - -2.0
      - +1.2
    * - ``ring_in_valid``, ``ring_in_flit``
-     - +0.3
+     - +1.2
      - -1.4
-     - +1.0
-     - -1.9
+     - -0.3
+     - -1.8
    * - ``ring_out_valid``, ``ring_out_flit``
-     - -2.2
-     - +1.0
-     - -2.0
+     - -2.3
+     - +1.1
+     - -1.9
      - +1.3
    * - ``rst_n``, ``ring_rst_n`` (bounded, no hold check)
-     - -0.3
+     - -1.4
      - no path
-     - -0.1
+     - -1.7
      - no path
    * - ``scan_in`` (idle in this mode)
-     - +1.2
+     - +0.5
      - -1.4
      - +1.5
      - -1.8
@@ -419,11 +464,11 @@ pessimistic.
 Long input wires
 ~~~~~~~~~~~~~~~~
 
-Some ingress inputs reach their input buffer over up to 120 um of wire
-(``ingress_data[469]`` has 27 fF and 3.5 kOhm). The model as written puts
-the whole wire on the pin, so the driving cell sees 27 fF at once and takes
-38.8 ps at SS, against 24.4 ps on the routed wire, whose resistance hides
-the far part. The clock input and the hold arc give back 4.2 ps of that,
+In release_2's layout some ingress inputs reached their input buffer over
+up to 120 um of wire (``ingress_data[469]`` had 27 fF and 3.5 kOhm). The
+model as written puts the whole wire on the pin, so the driving cell saw
+27 fF at once and took 38.8 ps at SS, against 24.4 ps on the routed wire,
+whose resistance hides the far part. The clock input and the hold arc give back 4.2 ps of that,
 which left the ingress hold 10.2 ps optimistic at SS in release_2's
 hand-off. Port by port it was up to 16.8 ps optimistic at SS and 7.6 ps at
 FF, where the group showed -1.0 ps only because its worst ports differ
@@ -431,12 +476,15 @@ between the two views.
 
 Each input's hold arcs in the top's models are therefore raised by the
 driving cell's delay into its lumped wire less its delay into the routed
-one, measured in the session that writes the model (up to 30.9 ps at SS,
-on ``ingress_data[362]``). Setup keeps the lumped delay, which is the later
-one. Port by port, no input of the corrected model is more than 1.6 ps
-optimistic at either corner. On the longest ingress wires its hold is up to
-10 ps pessimistic, because the lumped wire also gives the pin a sharper
-edge, and its setup up to 23 ps pessimistic at SS.
+one, measured in the session that writes the model. On release_2's layout
+that was up to 30.9 ps at SS (``ingress_data[362]``), and port by port no
+input of the corrected model was more than 1.6 ps optimistic at either
+corner. On the longest ingress wires its hold was up to 10 ps pessimistic,
+because the lumped wire also gives the pin a sharper edge, and its setup up
+to 23 ps pessimistic at SS. Release_3's west pins stand closer to their
+buffers, and the correction there is at most 8.6 ps at SS and 7.0 ps at FF
+(``ingress_data[468]``). Setup keeps the lumped delay, which is the later
+one.
 
 The correction is measured with the BUFx4 driving cell of the constraints.
 A weaker cell loses more delay to a lumped wire, and with BUFx2 one ingress

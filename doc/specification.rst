@@ -317,15 +317,15 @@ the corrected planned size is the measured one:
      - about 25,000
      - 5,293
      - 19,109
-     - 33,301
+     - 32,734
    * - Whole design
      - about 297,000
      - 46,005
      - 182,685
-     - 242,181
+     - 241,614
 
 Routed counts are standard cells without taps, fill and decap, from the
-release_2 run of commit d85ad4f. The whole design is eight tiles and the
+release_3 run of commit 78763e4. The whole design is eight tiles and the
 top, with 64 SRAM macros on top of the cells.
 
 Synthesis with the modules kept (``make scu_tile-units`` and
@@ -375,10 +375,10 @@ has 18% more registers than the budget, mostly from the reorder depth of
 
 The top synthesizes to 19,109 cells, also under its estimate, with the
 merge unit (landing FIFOs, result word slots and match counts) at 9,765 of
-them. Routed, the top grows to 33,301 cells, over its estimate, because the
+them. Routed, the top grows to 32,734 cells, over its estimate, because the
 spine's buses run up to 700 um and need repeaters, and the clock legs, port
 buffers and hold buffers of both modes are added in layout. A tile grows by
-28% in layout, the top by 74%.
+28% in layout, the top by 71%.
 
 Floorplan
 ---------
