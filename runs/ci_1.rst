@@ -174,3 +174,12 @@ passed in 31.0 minutes (``steps: 25 passed, 0 failed``), with no other long
 job beside it. The flows took 12.3 minutes (the top's with its ECO 10.1),
 the function checks ended last (1,858 s), and the top's layout checks at
 1,725 s.
+
+A sixth clean-clone run, of commit 9aafe70 (release 1.2's commit 78763e4
+with its records and documents), passed in 43.5 minutes (``steps: 26
+passed, 0 failed``), with an empty HOME and no other long job beside it.
+The top's flow took 17.4 minutes, since its ECO now times the crosstalk
+bound in scenes of its own and routes the spaced nets, and the top's
+layout checks, which start after it, took 23 minutes and ended last
+(2,608 s). The crosstalk bound's five failure cases
+took 20 s.
