@@ -41,7 +41,7 @@ module scu_merge #(
     localparam int SelectGroup    = 32;
     localparam int SelectCopies   = (WordWidth + SelectGroup - 1) / SelectGroup;
 
-    // A copy is in flight for at most 3 ring cycles and 3 core cycles, about 40
+    // A copy is in flight for at most 4 ring cycles and 4 core cycles, about 52
     // core cycles, so 12 bits hold 63 cycles of full-rate popcounts.
     localparam int PendingWidth   = 12;
 
