@@ -6,6 +6,7 @@
 #   make check-floorplan         the placed tile against the floorplan targets
 #   make check-floorplan-cases   the same check on bad floorplans, which must fail
 #   make scu_tile-final          clock tree, routing, fill and GDS of the tile
+#   make scu_tile-eco            crosstalk ECO of the routed tile, whose result every later step reads
 #   make scu_tile-grt            global routes of the tile's clock tree stage, to judge before routing
 #   make scu_tile-STAGE-figures  slack, clocks and area of the tile at cts, grt, route or final
 #   make scu_tile-route-image    picture of the routed tile
@@ -205,10 +206,40 @@ $(scu_tile_FIGURES): scu_tile-%-figures:
 	       2>/dev/null | tail -2; \
 	} | tee $(BUILD)/scu_tile/figures_$*.txt
 
+# Crosstalk ECO of the routed tile
+# Two rounds on the finished tile time the crosstalk bound beside the
+# normal scenes, speed up the cells on paths that miss it, space out its
+# long nets and route what changed. The stock flow's final report and GDS
+# merge then run on the result as a flow variant of its own, which every
+# later step reads.
+scu_tile_ECO := $(BUILD)/scu_tile/results/asap7/scu_tile/eco
+scu_tile_UTIL_LIMIT := 64
+.PHONY: scu_tile-eco
+scu_tile-eco: $(BUILD)/scu_tile/eco.done
+
+$(BUILD)/scu_tile/eco.sum: $(BUILD)/scu_tile/final.done FORCE
+	$(call write_sum,$(BUILD)/scu_tile/final.sum flow/scu_tile/eco.tcl constraints/scu_tile_func.sdc \
+	    constraints/scu_tile_shift.sdc,$(scu_tile_UTIL_LIMIT))
+
+$(BUILD)/scu_tile/eco.done: $(BUILD)/scu_tile/eco.sum
+	@mkdir -p $(scu_tile_ECO) $(BUILD)/scu_tile/logs/asap7/scu_tile/eco
+	cp $(scu_tile_RESULTS)/5_route.sdc $(scu_tile_RESULTS)/6_1_fill.sdc $(scu_tile_ECO)/
+	$(foreach round,1 2, \
+	    ECO_ROUND=$(round) ECO_DB=$(if $(filter 1,$(round)),$(scu_tile_RESULTS)/6_final.odb,$(scu_tile_ECO)/6_0_eco1.odb) \
+	    ECO_OUT=$(scu_tile_ECO)/$(if $(filter 1,$(round)),6_0_eco1.odb,6_1_fill.odb) ECO_RESULTS=$(scu_tile_ECO) \
+	    ECO_SLOW_LIBS="$(scu_tile_LIBS_slow)" ECO_FAST_LIBS="$(scu_tile_LIBS_fast)" \
+	    ECO_FUNC_SDC=constraints/scu_tile_func.sdc ECO_SHIFT_SDC=constraints/scu_tile_shift.sdc \
+	    ECO_UTIL_LIMIT=$(scu_tile_UTIL_LIMIT) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 \
+	    $(LAYOUT_SHELL) flow/scu_tile/eco.tcl > $(BUILD)/scu_tile/logs/asap7/scu_tile/eco/6_0_eco$(round).log 2>&1 \
+	    || { tail -n 20 $(BUILD)/scu_tile/logs/asap7/scu_tile/eco/6_0_eco$(round).log; exit 1; };)
+	@grep -h '^ECO' $(BUILD)/scu_tile/logs/asap7/scu_tile/eco/6_0_eco[12].log
+	$(scu_tile_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	touch $@
+
 # Routed tile: picture
-scu_tile_ROUTED := $(scu_tile_RESULTS)/6_final
+scu_tile_ROUTED := $(scu_tile_ECO)/6_final
 .PHONY: scu_tile-route-image
-scu_tile-route-image: $(BUILD)/scu_tile/final.done
+scu_tile-route-image: $(BUILD)/scu_tile/eco.done
 	DEF=$(scu_tile_ROUTED).def LEFS="$(KIT_LEFS)" PNG=$(CURDIR)/doc/images/scu_tile_route.png \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/common/save_route_image.tcl
 	magick doc/images/scu_tile_route.png -colors 32 doc/images/scu_tile_route.png
@@ -220,7 +251,7 @@ scu_tile_VIEWS := $(BUILD)/scu_tile/views
 .PHONY: scu_tile-views
 scu_tile-views: $(scu_tile_VIEWS)/scu_tile.lef
 
-$(scu_tile_VIEWS)/scu_tile.lef: $(BUILD)/scu_tile/final.done flow/scu_tile/views.tcl constraints/scu_tile_func.sdc
+$(scu_tile_VIEWS)/scu_tile.lef: $(BUILD)/scu_tile/eco.done flow/scu_tile/views.tcl constraints/scu_tile_func.sdc
 	@mkdir -p $(scu_tile_VIEWS)
 	grep -v '^set_driving_cell' constraints/scu_tile_func.sdc > $(scu_tile_VIEWS)/scu_tile_views.sdc
 	$(foreach corner,$(scu_tile_CORNERS), \
@@ -254,7 +285,7 @@ clean:
 scu_top_MODELS := $(if $(wildcard $(scu_tile_VIEWS)/scu_tile_slow.lib),$(scu_tile_VIEWS),$(BUILD)/scu_top/tile_views)
 export TILE_MODELS := $(CURDIR)/$(scu_top_MODELS)
 export TILE_VIEWS  := $(CURDIR)/$(BUILD)/scu_top/tile_views
-export TILE_GDS    := $(CURDIR)/$(scu_tile_RESULTS)/6_final.gds
+export TILE_GDS    := $(CURDIR)/$(scu_tile_ECO)/6_final.gds
 
 scu_top_SYNTH_SDC  := constraints/scu_top_flow.sdc
 scu_top_SDC        := constraints/scu_top_flow.sdc constraints/scu_top_func.sdc constraints/scu_top_shift.sdc
@@ -394,7 +425,7 @@ $(BUILD)/scu_top/eco.done: $(BUILD)/scu_top/eco.sum
 
 # Last layout of each level
 # Sign-off, the hand-off and the project's own checks read these.
-scu_tile_FINAL := $(scu_tile_RESULTS)
+scu_tile_FINAL := $(scu_tile_ECO)
 scu_top_FINAL  := $(scu_top_ECO)
 
 # Bumps and drop

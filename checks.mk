@@ -28,7 +28,9 @@ $(foreach level,scu_tile scu_top, \
     $(eval $(call stage_def,$(level),5_route,route)) \
     $(eval $(call stage_def,$(level),6_final,final)))
 
-# The top's last layout comes from its ECO
+# The last layout of each level comes from its ECO
+$(scu_tile_FINAL)/6_final.def: $(BUILD)/scu_tile/eco.done
+	@test -f $@
 $(scu_top_FINAL)/6_final.def: $(BUILD)/scu_top/eco.done
 	@test -f $@
 

@@ -50,7 +50,7 @@ CI_MAKE = $(MAKE) -j1 --no-print-directory
 # each of them would rewrite the stages' sums, and two makes doing that at
 # once can corrupt a sum and redo a stage under the others.
 CI_DONE = $(foreach level,$(CI_LEVELS),$(foreach stage,$(STAGES),$(BUILD)/$(level)/$(stage).done)) \
-    $(BUILD)/scu_top/eco.done
+    $(BUILD)/scu_tile/eco.done $(BUILD)/scu_top/eco.done
 CI_READ = $(CI_MAKE) $(addprefix -o ,$(CI_DONE))
 
 .PHONY: ci ci-steps ci-function ci-flow ci-layout ci-early ci-checks ci-equivalence
@@ -101,7 +101,7 @@ ci-function: $(CI_FUNCTION_STEPS)
 .PHONY: ci-flow-scu_tile ci-flow-scu_top
 ci-flow-scu_tile:
 	@$(CI_STEP) flow/scu_tile $(CI_LOGS)/scu_tile.flow.log 2 \
-	    $(CI_MAKE) scu_tile-final scu_tile-views THREADS=$(CI_TILE_THREADS)
+	    $(CI_MAKE) scu_tile-eco scu_tile-views THREADS=$(CI_TILE_THREADS)
 
 ci-flow-scu_top: ci-flow-scu_tile
 	@$(CI_STEP) flow/scu_top $(CI_LOGS)/scu_top.flow.log 2 \

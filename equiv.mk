@@ -8,7 +8,7 @@
 
 # Last stage of the flow, and the saved database of each stage
 EQUIV_STAGE  ?= place
-scu_tile_EQUIV_STAGE ?= final
+scu_tile_EQUIV_STAGE ?= eco
 scu_top_EQUIV_STAGE  ?= eco
 EQUIV_BUDGET ?= 480
 equiv_db_place := 3_place

@@ -29,7 +29,7 @@ signoff:
 
 # Build both levels, the top's ECO included
 signoff-layouts:
-	$(MAKE) --no-print-directory scu_tile-final scu_tile-views THREADS=$(CI_TILE_THREADS)
+	$(MAKE) --no-print-directory scu_tile-eco scu_tile-views THREADS=$(CI_TILE_THREADS)
 	$(MAKE) --no-print-directory scu_top-eco scu_top-bumps THREADS=$(CI_TOP_THREADS)
 
 # Run the command on each level in turn

@@ -15,8 +15,8 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [files]
 synth = "build/scu_tile/synth/scu_tile.v"
-def = "build/scu_tile/results/asap7/scu_tile/base/6_final.def"
-gds = "build/scu_tile/results/asap7/scu_tile/base/6_final.gds"
+def = "build/scu_tile/results/asap7/scu_tile/eco/6_final.def"
+gds = "build/scu_tile/results/asap7/scu_tile/eco/6_final.gds"
 
 # Tile ports are registered on both sides; the budget is derived in the tile's constraints
 [[timing.port]]

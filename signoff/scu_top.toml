@@ -23,7 +23,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "scu_tile"
 lef = "build/scu_top/tile_views/scu_tile.lef"
-gds = "build/scu_tile/results/asap7/scu_tile/base/6_final.gds"
+gds = "build/scu_tile/results/asap7/scu_tile/eco/6_final.gds"
 lib = { slow = "build/scu_tile/views/scu_tile_slow.lib", typical = "build/scu_tile/views/scu_tile_typical.lib", fast = "build/scu_tile/views/scu_tile_fast.lib" }
 
 [[inserted]]
