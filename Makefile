@@ -39,13 +39,26 @@ scu_tile_MODES     := func shift
 all: $(foreach level,$(LEVELS),$(level)-place)
 
 # Content sums
-# A stage's sum file holds the sums of all that the stage reads. It is
-# rewritten only when that content changes, so its date moves only then, and
-# make redoes the stage exactly when one of its inputs has changed.
+# A stage's sum file holds the sums of all that the stage reads, and so does
+# the sum of every other slow product. The stage or product depends on its
+# sum, whose rule is always run and whose own prerequisites are the build
+# products it waits for. The sum is rewritten only when that content
+# changes, so its date moves only then, and make redoes the stage exactly
+# when one of its inputs has changed.
+#
+# A sum written for the first time takes the date of its newest
+# prerequisite, so that a product which is already newer than those is kept,
+# as in a build folder copied from another clone.
 define write_sum
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.$$$$; { sha256sum $(1) < /dev/null; echo '$(2)'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; \
+	elif [ -f $@ ]; then mv $$new $@; echo "$@: inputs changed"; \
+	else \
+	    touch -d @0 $$new; \
+	    for prior in $(filter-out FORCE,$^); do [ $$prior -ot $$new ] || touch -r $$prior $$new; done; \
+	    mv $$new $@; echo "$@: first sum"; \
+	fi
 endef
 
 # Rules of one level
