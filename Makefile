@@ -264,7 +264,11 @@ scu_tile_VIEWS := $(BUILD)/scu_tile/views
 .PHONY: scu_tile-views
 scu_tile-views: $(scu_tile_VIEWS)/scu_tile.lef
 
-$(scu_tile_VIEWS)/scu_tile.lef: $(BUILD)/scu_tile/eco.done flow/scu_tile/views.tcl constraints/scu_tile_func.sdc
+$(scu_tile_VIEWS)/views.sum: $(BUILD)/scu_tile/eco.done FORCE
+	$(call write_sum,$(scu_tile_ROUTED).odb $(scu_tile_ROUTED).spef flow/scu_tile/views.tcl \
+	    constraints/scu_tile_func.sdc flow/common/asap7.mk)
+
+$(scu_tile_VIEWS)/scu_tile.lef: $(scu_tile_VIEWS)/views.sum
 	@mkdir -p $(scu_tile_VIEWS)
 	grep -v '^set_driving_cell' constraints/scu_tile_func.sdc > $(scu_tile_VIEWS)/scu_tile_views.sdc
 	$(foreach corner,$(scu_tile_CORNERS), \
@@ -326,7 +330,10 @@ scu_top-tile-views: $(scu_top_VIEWS)/scu_tile.lef
 $(scu_top_TILE_DB):
 	$(MAKE) scu_tile-place
 
-$(scu_top_VIEWS)/scu_tile.lef: $(scu_top_TILE_DB) flow/scu_top/tile_views.tcl
+$(scu_top_VIEWS)/views.sum: $(scu_top_TILE_DB) FORCE
+	$(call write_sum,$(scu_top_TILE_DB) flow/scu_top/tile_views.tcl constraints/scu_tile_func.sdc flow/common/asap7.mk)
+
+$(scu_top_VIEWS)/scu_tile.lef: $(scu_top_VIEWS)/views.sum
 	@mkdir -p $(scu_top_VIEWS)
 	VIEWS=$(scu_top_VIEWS) TILE_DB=$(scu_top_TILE_DB) TILE_SDC=constraints/scu_tile_func.sdc CORNER=slow \
 	    LIBS="$(SLOW_LIBS)" $(LAYOUT_SHELL) flow/scu_top/tile_views.tcl > $(scu_top_VIEWS)/slow.log 2>&1
@@ -340,9 +347,18 @@ $(scu_top_VIEWS)/scu_tile_slow.lib $(scu_top_VIEWS)/scu_tile_typical.lib $(scu_t
     $(scu_top_VIEWS)/scu_tile.lef
 $(BUILD)/scu_top/synth.sum: $(scu_top_VIEWS)/scu_tile.lef
 
-# Redo the layout stages when the tile's views change, which the stages'
-# sums leave out while the top's own netlist stays the same
-$(BUILD)/scu_top/floorplan.done $(BUILD)/scu_top/place.done: $(scu_top_VIEWS)/scu_tile.lef
+# Tile in the top's layout
+# Every layout stage of the top reads the tile's abstract and its slow and
+# fast models, and the final stage and the ECO merge its GDS. The stages'
+# own sums leave these out, so these sums redo each stage that reads them.
+$(BUILD)/scu_top/tile.sum: $(scu_top_VIEWS)/scu_tile.lef FORCE
+	$(call write_sum,$(scu_top_EXTRA_LEFS) $(scu_top_MODELS)/scu_tile_slow.lib $(scu_top_MODELS)/scu_tile_fast.lib)
+
+$(BUILD)/scu_top/tile_gds.sum: $(wildcard $(scu_tile_ECO)/6_final.gds) FORCE
+	$(call write_sum,$(wildcard $(scu_tile_ECO)/6_final.gds))
+
+$(foreach stage,floorplan place cts route final eco,$(BUILD)/scu_top/$(stage).done): $(BUILD)/scu_top/tile.sum
+$(BUILD)/scu_top/final.done $(BUILD)/scu_top/eco.done: $(BUILD)/scu_top/tile_gds.sum
 
 # Placed top: slack, routes, picture
 scu_top_PLACED := $(scu_top_RESULTS)/3_place
