@@ -124,12 +124,21 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# Layout of a stage as DEF
+# $(1) level, $(2) saved database, $(3) stage
+define stage_def
+$(BUILD)/$(1)/$(2).def.sum: $(BUILD)/$(1)/$(3).done FORCE
+	$$(call write_sum,$$($(1)_RESULTS)/$(2).odb flow/common/write_def.tcl)
+
+$$($(1)_RESULTS)/$(2).def: $(BUILD)/$(1)/$(2).def.sum
+	DB=$$($(1)_RESULTS)/$(2).odb DEF=$$@ $$(LAYOUT_SHELL) flow/common/write_def.tcl
+endef
+
 # Placed tile: DEF, slack and picture
 scu_tile_PLACED := $(scu_tile_RESULTS)/3_place
 .PHONY: scu_tile-place-timing scu_tile-place-image
 
-$(scu_tile_PLACED).def: $(BUILD)/scu_tile/place.done
-	DB=$(scu_tile_PLACED).odb DEF=$@ $(LAYOUT_SHELL) flow/common/write_def.tcl
+$(eval $(call stage_def,scu_tile,3_place,place))
 
 scu_tile-place-timing: $(BUILD)/scu_tile/place.done
 	@for mode in $(scu_tile_MODES); do \
@@ -178,7 +187,10 @@ scu_tile_LIBS_fast    := $(call kit_libs,FF) $(SRAM_LIB)
 .PHONY: scu_tile-grt
 scu_tile-grt: $(scu_tile_RESULTS)/5_1_grt.odb
 
-$(scu_tile_RESULTS)/5_1_grt.odb: $(BUILD)/scu_tile/cts.done
+$(BUILD)/scu_tile/grt.sum: $(BUILD)/scu_tile/cts.done FORCE
+	$(call write_sum,$(scu_tile_RESULTS)/4_cts.odb flow/scu_tile/route.mk $(wildcard flow/scu_tile/route_*.tcl))
+
+$(scu_tile_RESULTS)/5_1_grt.odb: $(BUILD)/scu_tile/grt.sum
 	$(scu_tile_FLOW) do-5_1_grt
 
 # Stage figures
@@ -363,8 +375,7 @@ $(BUILD)/scu_top/final.done $(BUILD)/scu_top/eco.done: $(BUILD)/scu_top/tile_gds
 # Placed top: slack, routes, picture
 scu_top_PLACED := $(scu_top_RESULTS)/3_place
 
-$(scu_top_PLACED).def: $(BUILD)/scu_top/place.done
-	DB=$(scu_top_PLACED).odb DEF=$@ $(LAYOUT_SHELL) flow/common/write_def.tcl
+$(eval $(call stage_def,scu_top,3_place,place))
 
 scu_top-place-timing: $(BUILD)/scu_top/place.done
 	@for mode in $(scu_top_MODES); do \
@@ -399,7 +410,10 @@ scu_top_FIGURES := $(foreach stage,cts grt route final,scu_top-$(stage)-figures)
 
 scu_top-grt: $(scu_top_RESULTS)/5_1_grt.odb
 
-$(scu_top_RESULTS)/5_1_grt.odb: $(BUILD)/scu_top/cts.done
+$(BUILD)/scu_top/grt.sum: $(BUILD)/scu_top/cts.done FORCE
+	$(call write_sum,$(scu_top_RESULTS)/4_cts.odb flow/scu_top/route.mk $(wildcard flow/scu_top/route_*.tcl))
+
+$(scu_top_RESULTS)/5_1_grt.odb: $(BUILD)/scu_top/grt.sum
 	$(scu_top_FLOW) do-5_1_grt
 
 scu_top-cts-figures: $(BUILD)/scu_top/cts.done

@@ -18,11 +18,6 @@ STAGE ?= final
 .PHONY: check-cells check-cells-cases check-chains check-chains-cases check-xstart check-xstart-cases
 
 # Layouts of later stages as DEF
-# $(1) level, $(2) saved database, $(3) stage
-define stage_def
-$$($(1)_RESULTS)/$(2).def: $(BUILD)/$(1)/$(3).done
-	DB=$$($(1)_RESULTS)/$(2).odb DEF=$$@ $$(LAYOUT_SHELL) flow/common/write_def.tcl
-endef
 $(foreach level,scu_tile scu_top, \
     $(eval $(call stage_def,$(level),4_cts,cts)) \
     $(eval $(call stage_def,$(level),5_route,route)) \
