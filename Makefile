@@ -478,7 +478,11 @@ scu_top_FINAL  := $(scu_top_ECO)
 scu_top-bumps: flow/scu_top/bumps.toml
 scu_top_BUMPS = $(shell sed -n 's/^export \(TOP_BUMP_[A-Z]*\) *= *\(.*\)/\1=\2/p' flow/scu_top/floorplan.mk)
 
-flow/scu_top/bumps.toml: $(BUILD)/scu_top/floorplan.done flow/scu_top/bumps.tcl flow/scu_top/bump_array.tcl
+$(BUILD)/scu_top/bumps.sum: $(BUILD)/scu_top/floorplan.done FORCE
+	$(call write_sum,$(scu_top_RESULTS)/2_floorplan.odb flow/scu_top/bumps.tcl \
+	    flow/scu_top/bump_array.tcl,$(scu_top_BUMPS) $(scu_top_SUPPLY))
+
+flow/scu_top/bumps.toml: $(BUILD)/scu_top/bumps.sum
 	DB=$(scu_top_RESULTS)/2_floorplan.odb SOURCES=$@ VSRC_DIR=$(BUILD)/scu_top/bumps \
 	    $(scu_top_BUMPS) SUPPLY_VOLTS=$(scu_top_SUPPLY) \
 	    $(LAYOUT_SHELL) flow/scu_top/bumps.tcl > $(BUILD)/scu_top/bumps.log 2>&1
