@@ -130,8 +130,11 @@ XTALK_MODEL_FILES := $(XTALK_TILE_MODELS)/scu_tile_bound_slow.lib $(XTALK_TILE_M
 .PHONY: xtalk-tile-models
 xtalk-tile-models: $(XTALK_MODEL_FILES)
 
-$(XTALK_TILE_MODELS)/scu_tile_bound_slow.lib: $(scu_tile_FINAL)/6_final.odb $(scu_tile_FINAL)/6_final.spef \
-    flow/scu_top/xtalk_tile_models.tcl constraints/scu_tile_func.sdc
+$(XTALK_TILE_MODELS)/models.sum: $(scu_tile_FINAL)/6_final.odb $(scu_tile_FINAL)/6_final.spef FORCE
+	$(call write_sum,$(scu_tile_FINAL)/6_final.odb $(scu_tile_FINAL)/6_final.spef flow/scu_top/xtalk_tile_models.tcl \
+	    constraints/scu_tile_func.sdc flow/common/asap7.mk,$(XTALK_SETUP_COUPLING) $(XTALK_HOLD_COUPLING))
+
+$(XTALK_TILE_MODELS)/scu_tile_bound_slow.lib: $(XTALK_TILE_MODELS)/models.sum
 	@mkdir -p $(XTALK_TILE_MODELS)
 	grep -v '^set_driving_cell' constraints/scu_tile_func.sdc > $(XTALK_TILE_MODELS)/scu_tile_views.sdc
 	$(foreach corner,slow fast, \
@@ -144,7 +147,10 @@ $(XTALK_TILE_MODELS)/scu_tile_bound_slow.lib: $(scu_tile_FINAL)/6_final.odb $(sc
 $(XTALK_TILE_MODELS)/scu_tile_bound_fast.lib: $(XTALK_TILE_MODELS)/scu_tile_bound_slow.lib
 
 # The ECO is redone when these models change
-$(BUILD)/scu_top/eco.done: $(XTALK_MODEL_FILES)
+$(BUILD)/scu_top/bound_models.sum: $(XTALK_MODEL_FILES) FORCE
+	$(call write_sum,$(XTALK_MODEL_FILES))
+
+$(BUILD)/scu_top/eco.done: $(BUILD)/scu_top/bound_models.sum
 
 # Most coupled nets of the spine's buses, each named by the register or
 # port that drives it through its buffers
