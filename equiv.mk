@@ -39,9 +39,14 @@ $(1)_EQUIV_ENV  = EQUIV_TOP=$(1) EQUIV_RTL="$(RTL)" EQUIV_LIBS="$(SLOW_LIBS) $($
     EQUIV_STAGES=$(BUILD)/$(1)/synth/stages EQUIV_BUDGET=$(EQUIV_BUDGET) THREADS=$(THREADS)
 
 # Netlist of the last stage without the removed ports
-$$($(1)_EQUIV_DIR)/netlist.v: $(BUILD)/$(1)/$($(1)_EQUIV_STAGE).done flow/common/write_netlist.tcl
+$(1)_EQUIV_DB := $$(call equiv_dir,$(1),$($(1)_EQUIV_STAGE))/$(equiv_db_$($(1)_EQUIV_STAGE)).odb
+
+$$($(1)_EQUIV_DIR)/netlist.sum: $(BUILD)/$(1)/$($(1)_EQUIV_STAGE).done FORCE
+	$$(call write_sum,$$($(1)_EQUIV_DB) flow/common/write_netlist.tcl,$(EQUIV_REMOVE_PORTS))
+
+$$($(1)_EQUIV_DIR)/netlist.v: $$($(1)_EQUIV_DIR)/netlist.sum
 	@mkdir -p $$(dir $$@)
-	DB=$$(call equiv_dir,$(1),$($(1)_EQUIV_STAGE))/$(equiv_db_$($(1)_EQUIV_STAGE)).odb NETLIST=$$@ REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
+	DB=$$($(1)_EQUIV_DB) NETLIST=$$@ REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
 	    $$(LAYOUT_SHELL) flow/common/write_netlist.tcl > $$($(1)_EQUIV_DIR)/netlist.log 2>&1 \
 	    || { tail -n 20 $$($(1)_EQUIV_DIR)/netlist.log; exit 1; }
 
