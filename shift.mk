@@ -25,7 +25,10 @@ SHIFT_TIMER        := $(if $(wildcard /usr/bin/time),/usr/bin/time -f 'shift: th
 .PHONY: shift-sim shift-sim-cases shift-layout-lengths
 
 # Cell models from the typical Liberty of every flavour
-$(SHIFT_MODELS): scripts/cell_models.py $(SHIFT_LIBS)
+$(SHIFT_OUT)/cells.sum: $(SHIFT_LIBS) FORCE
+	$(call write_sum,scripts/cell_models.py $(SHIFT_LIBS))
+
+$(SHIFT_MODELS): $(SHIFT_OUT)/cells.sum
 	@mkdir -p $(SHIFT_OUT)
 	python3 scripts/cell_models.py $@.new $(SHIFT_LIBS) > $(SHIFT_OUT)/cells.log 2>&1 \
 	    || { tail -n 3 $(SHIFT_OUT)/cells.log; exit 1; }
