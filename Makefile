@@ -14,8 +14,9 @@
 #   make LEVEL-units             cells and registers of each unit, from a synthesis that keeps the modules
 #
 # Stages are synth, floorplan, place, cts, route and final, each with a
-# target LEVEL-STAGE. A stage is redone only when the content of what it
-# reads has changed, and the database of every stage stays in build/.
+# target LEVEL-STAGE. A stage, and each view, model, DEF or netlist made
+# from the stages, is redone only when the content of what it reads has
+# changed, and the database of every stage stays in build/.
 
 THREADS ?= 4
 BUILD   := build
@@ -39,16 +40,18 @@ scu_tile_MODES     := func shift
 all: $(foreach level,$(LEVELS),$(level)-place)
 
 # Content sums
-# A stage's sum file holds the sums of all that the stage reads, and so does
-# the sum of every other slow product. The stage or product depends on its
-# sum, whose rule is always run and whose own prerequisites are the build
-# products it waits for. The sum is rewritten only when that content
-# changes, so its date moves only then, and make redoes the stage exactly
-# when one of its inputs has changed.
+# A stage, or any other slow product, depends on a sum file of all that it
+# reads. The sum's rule always runs, waits for the build products named as
+# its prerequisites, and rewrites the file only when that content changes,
+# so make redoes the product exactly when one of its inputs has changed.
 #
-# A sum written for the first time takes the date of its newest
-# prerequisite, so that a product which is already newer than those is kept,
-# as in a build folder copied from another clone.
+# A stage added after another, such as an ECO, sums the stage before it by
+# its sum file, together with its own scripts. Whatever reads a stage's
+# results sums those files, so it follows the stage however it was redone.
+#
+# A first sum takes the date of its newest prerequisite, so a product that
+# is already newer than those is kept, as in a build folder copied from
+# another clone.
 define write_sum
 	@mkdir -p $(dir $@)
 	@new=$@.$$$$; { sha256sum $(1) < /dev/null; echo '$(2)'; } > $$new; \
