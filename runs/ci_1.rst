@@ -183,3 +183,53 @@ bound in scenes of its own and routes the spaced nets, and the top's
 layout checks, which start after it, took 23 minutes and ended last
 (2,608 s). The crosstalk bound's five failure cases
 took 20 s.
+
+Planned lanes with the tile's ECO
+---------------------------------
+
+The sixth run's time was set by one chain of steps: the tile's flow
+(166 s), the top's flow with its ECO (1,046 s) and the top's layout checks
+(1,393 s), of which the routing check alone took 1,389 s. Sign-off runs that
+check's rule-check sessions one after another at four threads each, so
+neither a larger ``-j`` nor a split of the layout checks makes it shorter.
+The tile's coming ECO, about 10 minutes at six threads, adds to the same
+chain.
+
+The lanes below are a plan, not a measurement. Their times are the sixth
+run's step times with 600 s added to the tile's flow, and the run is to be
+timed on a clean clone once the tile's ECO is in. The top's flow now stops
+once after placement, and writes its bumps there, so that the top's early
+checks, scan chains and cells run beside its clock tree, routing and ECO.
+The top's routing check runs in a sign-off run of its own at ``-j 4``,
+beside the top's other layout checks at ``-j 2``, each with its own output
+folder. The tile's function checks get ``-j 4``, since their lane no longer
+ends the run.
+
+===========================================================  ========  ==============
+Step (cores)                                                 Lane      Planned, s
+===========================================================  ========  ==============
+tile flow with its ECO (6)                                   flow      3 to 770
+top up to placement, with its bumps (4)                      flow      770 to 920
+top flow to the end of its ECO (4)                           flow      920 to 1,820
+the top's routing check (4)                                  flow      1,820 to 3,210
+the top's function checks (8)                                function  3 to 1,165
+the tile's function checks (4)                               function  1,165 to 2,165
+four-state start (1), the tile's layout checks (2)           tile      770 to 1,610
+the tile's early checks (2), floorplan (1), equivalence (4)  tile      1,165 to 1,505
+flat timing, crosstalk, the top's equivalence, cases (4)     tile      1,820 to 2,095
+the top's early checks (2), chains and cells (1)             top       1,165 to 1,520
+the top's other layout checks (2)                            top       1,820 to 2,175
+shift simulation (1), shift and functional drop (4)          top       2,175 to 2,560
+===========================================================  ========  ==============
+
+The planned run takes about 3,210 s (53.5 minutes), which is also what the
+old lanes give with the same step times. The new lanes change when checks
+report and how the cores are shared, not the length of the run. The cores
+add up to 14, with peaks of 15 for a few seconds, and from about 2,560 s
+only the routing check runs. The 30-minute aim cannot be reached by lanes
+while both flows and the top's routing check run one after another, since
+the two flows alone take about 30 minutes. Three short steps on the chain
+could still move beside it, about a minute in all: the top's abstract of
+the placed tile (23 s), the tile's models under the crosstalk bound (19 s),
+and the GDS merge of the top's layout before its ECO (25 s), which nothing
+reads.
