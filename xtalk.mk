@@ -2,7 +2,7 @@
 #
 #   make xtalk-timing        setup at SS with coupling counted twice, hold at FF without it, every level and mode
 #   make xtalk-timing-cases  the same sessions on bad inputs, which must fail
-#   make xtalk-couplings     the most coupled nets of the top, from its extraction
+#   make xtalk-couplings     the most coupled nets of each level, from its extraction
 #   make xtalk-tile-models   the tile's SS and FF models under the bound, for the top's ECO
 #
 # Each level is timed alone (the top with the tile's models) and flat, from
@@ -152,12 +152,17 @@ $(BUILD)/scu_top/bound_models.sum: $(XTALK_MODEL_FILES) FORCE
 
 $(BUILD)/scu_top/eco.done: $(BUILD)/scu_top/bound_models.sum
 
-# Most coupled nets of the spine's buses, each named by the register or
-# port that drives it through its buffers
-XTALK_BUSES := u_distributor|u_stop_b|u_merge|u_tile_
+# Most coupled nets of each level's buses, each named by the register or
+# port that drives it through its buffers: the spine's at the top, and the
+# lane array's, page buffer's and address generator's in the tile
+xtalk_buses_top  := u_distributor|u_stop_b|u_merge|u_tile_
+xtalk_buses_tile := u_lane_array|u_page_buffer|u_addr_gen|u_bist
 
-xtalk-couplings:
+.PHONY: xtalk-couplings-top xtalk-couplings-tile
+xtalk-couplings: xtalk-couplings-top xtalk-couplings-tile
+
+xtalk-couplings-top xtalk-couplings-tile: xtalk-couplings-%:
 	@mkdir -p $(XTALK_OUT)
-	python3 scripts/xtalk_couplings.py $(scu_top_FINAL)/6_final.spef --count 20 --match '$(XTALK_BUSES)' \
-	    > $(XTALK_OUT)/couplings.txt
-	@cat $(XTALK_OUT)/couplings.txt
+	python3 scripts/xtalk_couplings.py $(scu_$*_FINAL)/6_final.spef --count 20 --match '$(xtalk_buses_$*)' \
+	    > $(XTALK_OUT)/couplings_$*.txt
+	@cat $(XTALK_OUT)/couplings_$*.txt
