@@ -207,7 +207,10 @@ slack_line "after setup repair"
 # sizing as too dear in area, so each cell on a failing path tries its
 # larger sizes and the SLVT twins of those, up to x12, and keeps the one
 # that leaves the most slack at its own output and at the drivers of its
-# inputs. Hold is repaired afterwards.
+# inputs. The register at the end of each such path tries the same, since
+# the SLVT twin's shorter setup time gained 4 to 13 ps at the ingress
+# valid's registers in the merge and the distributor, where every cell
+# ahead was already sized. Hold is repaired afterwards.
 proc drive_steps {master} {
     if {![regexp {^([A-Z0-9]+?)x(\d+)f?_ASAP7_75t_(\w+)$} [$master getName] -> kind size vt]} {
         return {}
@@ -255,6 +258,13 @@ for {set round 1} {$round <= 4} {incr round} {
                 continue
             }
             set inst [sta::sta_to_db_inst [$pin instance]]
+            if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock] && $inst ni $stages} {
+                lappend stages $inst
+            }
+        }
+        set end [get_property $path endpoint]
+        if {![get_property $end is_port]} {
+            set inst [sta::sta_to_db_inst [$end instance]]
             if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock] && $inst ni $stages} {
                 lappend stages $inst
             }
@@ -334,35 +344,109 @@ repair_timing -hold -hold_margin 5 -skip_cell_moves
 slack_line "after hold repair"
 
 # Mend the hold misses that the repair leaves, one delay cell at a time
-# The repair can give up on a few endpoints, such as those behind
-# result_ready in shift at FF. Each gets one delay cell of its own ahead of
-# its pin, from the shortest up, and keeps it only if the pin then meets
-# hold and setup in every scene.
+# The repair gives up where a delay cell would cost the same pin its setup
+# under the bound. At the ingress pins into the distributor's data register
+# a BUFx2 input buffer drives a long wire, which the bound reads with its
+# coupling twice for setup and without it for hold, so a delay cell there
+# costs about 2.5 times more setup at SS than it gains hold at FF. Each
+# missed pin gets one delay cell of its own ahead of it, from the shortest
+# up. Where none fits, the cells on the pin's latest path first take larger
+# sizes of their own threshold voltage, which speeds the late path on the
+# coupled wire far more than the early one, and the delay cells are tried
+# again. A cell stays only if the pin keeps 2 ps of hold and of setup in
+# every scene, the bound's too.
+set every_scene [lmap scene [sta::scenes] {$scene name}]
+set delay_margin 2.0
+
 proc pin_slack {pin side} {
     set worst 1e30
-    foreach path [find_timing_paths -to $pin -path_delay $side -group_path_count 1] {
+    foreach path [find_timing_paths -to $pin -path_delay $side -group_path_count 1 -scenes $::every_scene] {
         set worst [expr {min($worst, [get_property $path slack])}]
     }
     return $worst
 }
-set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
-set mended 0
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    set pin_name [get_full_name $pin]
-    foreach cell $delay_cells {
-        set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-            -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended]
+
+proc try_delay_cells {pin name} {
+    foreach cell $::delay_cells {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net]
         set hold [pin_slack $pin min]
         set setup [pin_slack $pin max]
-        if {$hold >= 0 && $setup >= 0} {
-            puts [format "ECO delay cell %s ahead of %s: hold %.1f ps, setup %.1f ps" $cell $pin_name $hold $setup]
-            incr mended
-            break
+        if {$hold >= $::delay_margin && $setup >= $::delay_margin} {
+            return [list $cell $hold $setup]
         }
         remove_buffers [list $buffer]
     }
+    return {}
 }
+
+proc speed_up_latest_path {pin} {
+    set sized {}
+    set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1 -scenes $::every_scene] 0]
+    foreach point [get_property $path points] {
+        set stage_pin [get_property $point pin]
+        if {[get_property $stage_pin direction] ne "output" || [get_property $stage_pin is_port]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$stage_pin instance]]
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set own [$inst getMaster]
+        set vt [lindex [split [$own getName] _] end]
+        set best $own
+        set best_slack [pin_slack $pin max]
+        set stage_floor [expr {min([stage_slack $inst], 0.0)}]
+        foreach step [drive_steps $own] {
+            if {[lindex [split [$step getName] _] end] ne $vt} {
+                continue
+            }
+            $inst swapMaster $step
+            set slack [pin_slack $pin max]
+            if {$slack > $best_slack + 0.5 && [stage_slack $inst] >= $stage_floor} {
+                set best $step
+                set best_slack $slack
+            }
+        }
+        $inst swapMaster $best
+        if {$best ne $own} {
+            lappend sized [list $inst $own]
+        }
+    }
+    return $sized
+}
+
+set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set mended 0
+set path_sized 0
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1 \
+        -scenes $every_scene] {
+    set pin [get_property $path endpoint]
+    set pin_name [get_full_name $pin]
+    if {[pin_slack $pin min] >= 0} {
+        continue
+    }
+    set fit [try_delay_cells $pin eco_hold_$mended]
+    if {![llength $fit]} {
+        set sized [speed_up_latest_path $pin]
+        set fit [try_delay_cells $pin eco_hold_$mended]
+        if {[llength $fit]} {
+            incr path_sized [llength $sized]
+        } else {
+            foreach change $sized {
+                [lindex $change 0] swapMaster [lindex $change 1]
+            }
+        }
+    }
+    if {[llength $fit]} {
+        lassign $fit cell hold setup
+        puts [format "ECO delay cell %s ahead of %s: hold %.1f ps, setup %.1f ps" $cell $pin_name $hold $setup]
+        incr mended
+    } else {
+        puts [format "ECO no delay cell fits ahead of %s: hold %.1f ps, setup %.1f ps" $pin_name \
+            [pin_slack $pin min] [pin_slack $pin max]]
+    }
+}
+puts "ECO $path_sized cells sized on the latest paths of delayed pins"
 slack_line "after $mended delay cells"
 
 # Swap SLVT cells back to LVT where the slack allows
