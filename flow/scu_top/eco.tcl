@@ -381,7 +381,8 @@ proc try_delay_cells {pin name} {
 
 proc speed_up_latest_path {pin} {
     set sized {}
-    set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1 -scenes $::every_scene] 0]
+    set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1 -sort_by_slack \
+        -scenes $::every_scene] 0]
     foreach point [get_property $path points] {
         set stage_pin [get_property $point pin]
         if {[get_property $stage_pin direction] ne "output" || [get_property $stage_pin is_port]} {
@@ -395,7 +396,7 @@ proc speed_up_latest_path {pin} {
         set vt [lindex [split [$own getName] _] end]
         set best $own
         set best_slack [pin_slack $pin max]
-        set stage_floor [expr {min([stage_slack $inst], 0.0)}]
+        set stage_floor [expr {min([stage_slack $inst] - 0.5, 0.0)}]
         foreach step [drive_steps $own] {
             if {[lindex [split [$step getName] _] end] ne $vt} {
                 continue
@@ -432,7 +433,7 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5
         if {[llength $fit]} {
             incr path_sized [llength $sized]
         } else {
-            foreach change $sized {
+            foreach change [lreverse $sized] {
                 [lindex $change 0] swapMaster [lindex $change 1]
             }
         }
