@@ -304,20 +304,22 @@ slack_line "after bound sizing"
 # which took the coupling of the first such nets from 50 to 70% of their
 # capacitance down to 9 to 24%, and is routed again below. The new routes
 # move their neighbours too, which only a later round times: spaced in
-# the last round, they cost flat timing a result output (-1.2 ps). So the
-# rule is created and given out in the first round alone, and the nets
-# keep it after. Port nets are left alone: they end among the west pins two
-# tracks apart, where the wider rule sent result_data[307] round on M2 and
-# M3, 34 um further, and cost it 33 ps in normal timing.
-set spaced {}
-if {[$block findNonDefaultRule xtalk_space] eq "NULL"} {
+# the last round, they cost flat timing a result output (-1.2 ps), and
+# spaced in the second of three rounds, they cost the third 11 ps of
+# normal setup as routed. So the rule is created and given out in the
+# first round alone, and the nets keep it after. Port nets are left alone:
+# they end among the west pins two tracks apart, where the wider rule sent
+# result_data[307] round on M2 and M3, 34 um further, and cost it 33 ps in
+# normal timing.
+set first_round [expr {[$block findNonDefaultRule xtalk_space] eq "NULL"}]
+if {$first_round} {
     create_ndr -name xtalk_space -spacing *3
-    set spacing_rule [$block findNonDefaultRule xtalk_space]
-    set late_paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
-} else {
-    set late_paths {}
 }
-foreach path $late_paths {
+set spacing_rule [$block findNonDefaultRule xtalk_space]
+set spaced {}
+
+proc space_long_nets {path} {
+    set count 0
     foreach point [get_property $path points] {
         set sta_net [get_nets -quiet -of_objects [get_property $point pin]]
         if {![llength $sta_net]} {
@@ -330,9 +332,17 @@ foreach path $late_paths {
         }
         set wire [$net getWire]
         if {$wire ne "NULL" && [ord::dbu_to_microns [$wire getLength]] > 30} {
-            $net setNonDefaultRule $spacing_rule
-            lappend spaced $net
+            $net setNonDefaultRule $::spacing_rule
+            lappend ::spaced $net
+            incr count
         }
+    }
+    return $count
+}
+
+if {$first_round} {
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        space_long_nets $path
     }
 }
 puts "ECO [llength $spaced] long nets of failing paths spaced out"
@@ -354,7 +364,9 @@ slack_line "after hold repair"
 # sizes of their own threshold voltage, which speeds the late path on the
 # coupled wire far more than the early one, and the delay cells are tried
 # again. A cell stays only if the pin keeps 2 ps of hold and of setup in
-# every scene, the bound's too.
+# every scene, the bound's too. Where still none fits in the first round,
+# the long nets of that path are spaced out as above, so that the second
+# round finds more setup on the pin and no less hold.
 set every_scene [lmap scene [sta::scenes] {$scene name}]
 set delay_margin 2.0
 
@@ -445,6 +457,11 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5
     } else {
         puts [format "ECO no delay cell fits ahead of %s: hold %.1f ps, setup %.1f ps" $pin_name \
             [pin_slack $pin min] [pin_slack $pin max]]
+        if {$first_round} {
+            set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1 -sort_by_slack \
+                -scenes $every_scene] 0]
+            puts "ECO [space_long_nets $path] long nets on its latest path spaced out"
+        }
     }
 }
 puts "ECO $path_sized cells sized on the latest paths of delayed pins"
