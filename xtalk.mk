@@ -2,6 +2,7 @@
 #
 #   make xtalk-timing        setup at SS with coupling counted twice, hold at FF without it, every level and mode
 #   make xtalk-timing-cases  the same sessions on bad inputs, which must fail
+#   make xtalk-verdict-cases the verdicts on fixed logs against pending lists
 #   make xtalk-couplings     the most coupled nets of each level, from its extraction
 #   make xtalk-tile-models   the tile's SS and FF models under the bound, for the top's ECO
 #
@@ -46,7 +47,10 @@ $(addprefix xtalk-session-,$(XTALK_SESSIONS)): xtalk-session-%:
 	    echo "xtalk: $* ended: $$(tail -n 1 $(XTALK_OUT)/$*.log)"
 
 # Run the sessions two at a time where memory allows, then judge them all
-# A session passes only with its own PASS line and a slack on both sides.
+# A session passes only with its own PASS line and a slack on the judged
+# side, or fails under a row of the pending list, keyed
+# xtalk-timing-SESSION, which must go once the session passes.
+XTALK_PENDING := signoff/pending
 xtalk-timing: override THREADS := $(FLAT_THREADS)
 xtalk-timing:
 	@mkdir -p $(XTALK_OUT)
@@ -54,20 +58,7 @@ xtalk-timing:
 	jobs=1; [ "$${free_gb:-0}" -ge $(FLAT_PAIR_GB) ] && jobs=2; \
 	echo "xtalk: coupling x$(XTALK_SETUP_COUPLING) for setup at SS, x$(XTALK_HOLD_COUPLING) for hold at FF, $$jobs sessions at a time"; \
 	$(MAKE) --no-print-directory -k -j $$jobs $(addprefix xtalk-session-,$(XTALK_SESSIONS)) THREADS=$(THREADS) || true
-	@status=0; \
-	printf '%-18s %-6s %9s %9s %6s  %s\n' session check slack tns time verdict; \
-	for session in $(XTALK_SESSIONS); do \
-	    log=$(XTALK_OUT)/$$session.log; \
-	    line=$$(grep -h '^xtalk .* bound$$' $$log 2>/dev/null | tail -n 1); \
-	    verdict=$$(grep -h '^PASS xtalk\|^FAIL xtalk' $$log 2>/dev/null | tail -n 1); \
-	    [ -n "$$verdict" ] || verdict="FAIL, no verdict: $$(grep -h 'Error' $$log 2>/dev/null | tail -n 1)"; \
-	    [ -n "$$line" ] || { case "$$verdict" in PASS*) verdict="FAIL, no slack read";; esac; }; \
-	    case "$$verdict" in PASS*) ;; *) status=1;; esac; \
-	    seconds=$$(sed -n 's/.*Elapsed (wall clock) time (h:mm:ss or m:ss): //p' $(XTALK_OUT)/$$session.time 2>/dev/null); \
-	    set -- $$line; \
-	    printf '%-18s %-6s %9s %9s %6s  %s\n' $$session "$${5:--}" "$${7:--}" "$${9:--}" "$${seconds:--}" "$$verdict"; \
-	done; \
-	exit $$status
+	@scripts/xtalk_verdicts.sh $(XTALK_OUT) $(XTALK_PENDING) $(XTALK_SESSIONS)
 
 # Cases
 # A case runs at one session, named on its "# session:" line, and must make
@@ -121,6 +112,29 @@ xtalk-timing-cases:
 	    echo "$$case: rejected"; grep '^FAIL xtalk' $(XTALK_CASES)/$$name.log; \
 	done; \
 	rm -f $(XTALK_CASES)/*.passed $(XTALK_CASES)/case.spef
+
+# Verdicts on fixed session logs, each with a pending list that must give
+# the outcome named: a listed failure passes, and an unlisted failure, a
+# listed pass or a pass without its slack fails
+XTALK_VERDICT_CASES := tests/cases/xtalk_verdicts
+xtalk_verdict_case = scripts/xtalk_verdicts.sh $(XTALK_VERDICT_CASES) $(XTALK_VERDICT_CASES)/$(1) $(2) \
+    > $(XTALK_OUT)/verdicts.log 2>&1; result=$$?; \
+    if [ $(3) = pass ] && [ $$result -ne 0 ] || [ $(3) = fail ] && [ $$result -eq 0 ]; then \
+        echo "xtalk verdicts: $(1) on $(2) should $(3)"; cat $(XTALK_OUT)/verdicts.log; exit 1; \
+    fi; \
+    if [ -n "$(4)" ] && ! grep -qF "$(4)" $(XTALK_OUT)/verdicts.log; then \
+        echo "xtalk verdicts: $(1) on $(2) did not say '$(4)'"; cat $(XTALK_OUT)/verdicts.log; exit 1; \
+    fi; \
+    echo "xtalk verdicts: $(1) on $(2): $(3), as it should"
+
+.PHONY: xtalk-verdict-cases
+xtalk-verdict-cases:
+	@mkdir -p $(XTALK_OUT)
+	@$(call xtalk_verdict_case,pending_listed,top_func_slow top_func_fast,pass,pending:)
+	@$(call xtalk_verdict_case,pending_other,top_func_slow top_func_fast,fail,setup slack below zero)
+	@$(call xtalk_verdict_case,pending_stale,top_func_slow top_func_fast,fail,remove the row)
+	@$(call xtalk_verdict_case,pending_listed,top_func_slow tile_func_slow,fail,no slack read)
+	@$(call xtalk_verdict_case,pending_listed,top_func_slow top_shift_fast,fail,no verdict)
 
 # Tile models under the bound, which the top's ECO times its bound scenes
 # with, from the functional constraints without their driving cells
