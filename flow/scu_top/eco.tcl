@@ -248,6 +248,20 @@ proc stage_slack {inst} {
     return $worst
 }
 
+# A faster cell speeds the early paths through it too. In the second round
+# the sizing left 0.7 ps of hold at FF, and the hold repair's 57 pads then
+# cost 7 ps of setup on the same paths, so a size stands only while the
+# cell's pins keep 2 ps of hold in every scene, or what they had.
+proc stage_hold {inst} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            set worst [expr {min($worst, [get_property [sta::db_to_sta_pin $iterm] slack_min])}]
+        }
+    }
+    return $worst
+}
+
 set bound_sized {}
 for {set round 1} {$round <= 4} {incr round} {
     set stages {}
@@ -280,10 +294,11 @@ for {set round 1} {$round <= 4} {incr round} {
         if {$best_slack >= 0} {
             continue
         }
+        set hold_floor [expr {min([stage_hold $inst], 2.0)}]
         foreach step [drive_steps $own] {
             $inst swapMaster $step
             set slack [stage_slack $inst]
-            if {$slack > $best_slack + 0.5} {
+            if {$slack > $best_slack + 0.5 && [stage_hold $inst] >= $hold_floor} {
                 set best $step
                 set best_slack $slack
             }
@@ -350,7 +365,10 @@ puts "ECO [llength $spaced] long nets of failing paths spaced out"
 # Repair hold in both modes
 # The shift constraints time the scan ports against their group's phase,
 # which the flow's own constraints relax, so the flow leaves these to here.
-repair_timing -hold -hold_margin 5 -skip_cell_moves
+# The repair pads every endpoint within its margin in the bound's FF scenes
+# too. With 5 ps it took normal setup from +3.4 to -3.7 ps and the bound's
+# from -9.2 to -15.8 ps in the second round, so 2 ps is kept in hand.
+repair_timing -hold -hold_margin 2 -skip_cell_moves
 slack_line "after hold repair"
 
 # Mend the hold misses that the repair leaves, one delay cell at a time
@@ -467,6 +485,150 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5
 puts "ECO $path_sized cells sized on the latest paths of delayed pins"
 slack_line "after $mended delay cells"
 
+# Give back delay on paths that miss setup
+# Hold repair pads endpoints that meet hold only narrowly, and a port's own
+# buffer can end as a delay cell. On result_ready's paths into the merge,
+# two such cells cost 74 ps at SS while the same endpoints kept 20 to 30 ps
+# of hold at FF. Each pad or delay cell on a path that misses setup in any
+# scene is taken out if hold repair added it, or else takes a plain buffer. A
+# change stands only if the path's endpoint gains setup and every endpoint
+# that the cell drives keeps 2 ps of hold in every scene, or what it had
+# if that was less.
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc fanout_endpoints {inst} {
+    set ends {}
+    set front [list $inst]
+    set seen [dict create]
+    for {set level 0} {$level < 8 && [llength $front]} {incr level} {
+        set next {}
+        foreach cell $front {
+            set out [output_iterm $cell]
+            if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+                continue
+            }
+            foreach bterm [[$out getNet] getBTerms] {
+                lappend ends [get_ports [$bterm getName]]
+            }
+            foreach iterm [[$out getNet] getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram)} [[$load getMaster] getName]] || [[$load getMaster] isBlock]} {
+                    lappend ends [sta::db_to_sta_pin $iterm]
+                } elseif {![dict exists $seen [$load getName]]} {
+                    dict set seen [$load getName] 1
+                    lappend next $load
+                }
+            }
+        }
+        set front $next
+    }
+    if {[llength $front] || [llength $ends] > 64} {
+        return {}
+    }
+    return $ends
+}
+
+proc holds_kept {pins before} {
+    foreach pin $pins old $before {
+        if {[pin_slack $pin min] < min($old, $::delay_margin)} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Each endpoint's path is found again when its turn comes, since a cell
+# taken out for one endpoint leaves the paths found before it stale.
+set plain_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set given_back 0
+set rejoined {}
+set late_ends [lmap path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1 \
+    -sort_by_slack -scenes $every_scene] {get_property $path endpoint}]
+foreach end $late_ends {
+    set path [lindex [find_timing_paths -to $end -path_delay max -group_path_count 1 -sort_by_slack \
+        -scenes $every_scene] 0]
+    if {$path eq "" || [get_property $path slack] >= 0} {
+        continue
+    }
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [$inst getMaster]
+        set name [$inst getName]
+        set padding [regexp {^(hold|eco_hold)} $name]
+        if {!$padding && ![string match HB* [$master getName]] || [$inst isDoNotTouch]
+            || ![regexp {^(HB|BUF)} [$master getName]]} {
+            continue
+        }
+        set ends [fanout_endpoints $inst]
+        if {![llength $ends]} {
+            continue
+        }
+        set holds [lmap end_pin $ends {pin_slack $end_pin min}]
+        set setup_before [pin_slack $end max]
+
+        # Take out a pad that hold repair added
+        if {$padding} {
+            set loads {}
+            foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            set place [$inst getLocation]
+            if {[catch {remove_buffers [list $name]} message]} {
+                puts "ECO kept $name: $message"
+                continue
+            }
+            set setup_after [pin_slack $end max]
+            if {$setup_after > $setup_before + 0.5 && [holds_kept $ends $holds]} {
+                lappend rejoined [[[lindex $loads 0] getNet] getName]
+                incr given_back
+                puts [format "ECO took out %s ahead of %s: setup %.1f to %.1f ps" $name \
+                    [get_full_name $end] $setup_before $setup_after]
+                continue
+            }
+            set made [insert_buffer -buffer_cell [$master getName] -buffer_name $name -net_name ${name}_net \
+                -load_pins [lmap iterm $loads {sta::db_to_sta_pin $iterm}]]
+            set inst [[ord::get_db_block] findInst $made]
+            if {$inst eq "NULL"} {
+                set inst [sta::sta_to_db_inst $made]
+            }
+            $inst setLocation {*}$place
+            $inst setPlacementStatus PLACED
+            lappend rejoined [[[lindex $loads 0] getNet] getName] [[[output_iterm $inst] getNet] getName]
+        }
+
+        # Or give it a plain buffer
+        if {$master eq $plain_buffer} {
+            continue
+        }
+        $inst swapMaster $plain_buffer
+        set setup_after [pin_slack $end max]
+        if {$setup_after > $setup_before + 0.5 && [holds_kept $ends $holds]} {
+            incr given_back
+            puts [format "ECO plain buffer for %s ahead of %s: setup %.1f to %.1f ps" $name \
+                [get_full_name $end] $setup_before $setup_after]
+        } else {
+            $inst swapMaster $master
+        }
+    }
+}
+slack_line "after $given_back delay cells given back"
+
 # Swap SLVT cells back to LVT where the slack allows
 # The repair's own power recovery changed no cell here. Each SLVT cell
 # outside the clock network takes its LVT twin, which has the same size and
@@ -575,6 +737,12 @@ foreach inst [concat $added $moved] {
 }
 foreach net $spaced {
     dict set touched [$net getName] $net
+}
+foreach name $rejoined {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
+    }
 }
 foreach net [dict values $touched] {
     set wire [$net getWire]
