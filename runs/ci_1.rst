@@ -233,3 +233,16 @@ could still move beside it, about a minute in all: the top's abstract of
 the placed tile (23 s), the tile's models under the crosstalk bound (19 s),
 and the GDS merge of the top's layout before its ECO (25 s), which nothing
 reads.
+
+A seventh clean-clone run, of commit 36b3145 with these lanes and the
+tile's ECO, passed in 54.3 minutes (``steps: 28 passed, 0 failed``), with
+an empty HOME. It ran beside the release_4 run of the same commit, whose
+flows and sign-off runs took 6 to 11 cores the whole time, so every step
+ran under load and the time is not the lanes' own. The tile's flow with
+its ECO took 235 s, not the 770 s planned. The flow lane ended at 1,265 s
+(the top's flow with its ECO 913 s), and the top's routing check then ran
+alone to the end, 1,992 s against 1,389 s in the sixth run. The other
+lanes ended between 2,863 s (the tile's function checks) and 3,037 s
+(the own checks). With the sixth run's routing check, the same chain
+comes to about 44 minutes; it stays over the 30-minute aim for the reason
+given above.
