@@ -191,3 +191,53 @@ cell area without macros. Each run's record is the file of its name.
      - 9
      - 0
      - 4,686
+   * - xtalk_2
+     - scu_tile
+     - GDS, after the tile's crosstalk ECO
+     - +44.3 (sign-off)
+     - 0
+     - met
+     - +4.2 (sign-off)
+     - as release_3
+     - 0
+     - 4,043
+   * - xtalk_3
+     - scu_top
+     - GDS, after the ECO, on release_3's layout
+     - +12.4 (sign-off)
+     - 0
+     - met
+     - +7.0 (sign-off)
+     - 9
+     - 0
+     - not read
+   * - xtalk_4
+     - scu_top
+     - GDS, after the ECO, on the new tile's views
+     - +1.5 (sign-off)
+     - 0
+     - +1,716 (ECO)
+     - +4.6 (sign-off)
+     - 14
+     - 0
+     - 4,582
+   * - release_4
+     - scu_tile
+     - GDS, whole sign-off: PASS
+     - +44.3 (sign-off)
+     - 0
+     - met
+     - +4.2 (sign-off)
+     - as release_3
+     - 0
+     - 4,043
+   * - release_4
+     - scu_top
+     - GDS, whole sign-off: PASS
+     - +1.5 (sign-off)
+     - 0
+     - +1,716 (ECO)
+     - +4.6 (sign-off)
+     - 14
+     - 0
+     - 4,582

@@ -1,32 +1,32 @@
 name,figure,value
 scu_tile,bench_codes_per_cycle,15.91
 scu_tile,bench_cycles,10156
-scu_tile,cell_area_um2,4042.23
+scu_tile,cell_area_um2,4043.09
 scu_tile,core_area_um2,24042.4
 scu_tile,die_area_um2,24191.1
 scu_tile,excepted_endpoints,20724
 scu_tile,exceptions,14
-scu_tile,hold_slack_ns,0.003932
+scu_tile,hold_slack_ns,0.004245
 scu_tile,max_delays_ns,18.6667
 scu_tile,period_ns,0.66667
-scu_tile,power_mw,51.1911
-scu_tile,setup_slack_ns,0.044312
+scu_tile,power_mw,51.2005
+scu_tile,setup_slack_ns,0.044311
 scu_tile,synth_cells,20447
 scu_tile,timed_endpoints,22816
-scu_tile,wire_length_um,257465
+scu_tile,wire_length_um,257477
 scu_top,bench_codes_per_cycle,15.91
 scu_top,bench_cycles,10156
-scu_top,cell_area_um2,4685.75
+scu_top,cell_area_um2,4581.46
 scu_top,core_area_um2,241623
 scu_top,die_area_um2,243957
-scu_top,excepted_endpoints,19198
+scu_top,excepted_endpoints,19196
 scu_top,exceptions,27
-scu_top,hold_slack_ns,0.00717
+scu_top,hold_slack_ns,0.004603
 scu_top,max_delays_ns,21.3333
 scu_top,multicycles,3
 scu_top,period_ns,0.66667
-scu_top,power_mw,453.121
-scu_top,setup_slack_ns,0.011656
-scu_top,synth_cells,19109
+scu_top,power_mw,452.891
+scu_top,setup_slack_ns,0.001494
+scu_top,synth_cells,19387
 scu_top,timed_endpoints,31940
-scu_top,wire_length_um,928540
+scu_top,wire_length_um,933041
