@@ -8,8 +8,8 @@ timing models, and the tile's views beside it for reference. What the ports
 and registers do is given in the interface page, and the reasons behind
 the sizes in the specification.
 
-The figures on this page come from release_3, a clean checkout of
-commit 78763e4 that ran ``make signoff`` and ``make handoff``: clock figures
+The figures on this page come from release_4, a clean checkout of
+commit 36b3145 that ran ``make signoff`` and ``make handoff``: clock figures
 from its flat timing, port timing and drop figures from its hand-off, and
 chain lengths from its chain check.
 
@@ -19,8 +19,8 @@ Hand-off views
 ``make handoff`` writes each level into ``build/handoff/scu_top`` and
 ``build/handoff/scu_tile`` from the level's finished layout, checks every
 view and lists each file with its SHA-256 in ``MANIFEST``. It fails if any
-view cannot be written or fails its check. It took 229 s for both levels
-(release_3).
+view cannot be written or fails its check. It took 195 s for both levels
+(release_4).
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +102,7 @@ included. You must drive both pins from the chip's clock trees with the
 insertion below in mind. In shift mode the tester drives ``clk`` at 400 MHz.
 
 Core clock insertion delay and skew over every register of the flat
-design (release_3):
+design (release_4):
 
 .. list-table::
    :header-rows: 1
@@ -112,17 +112,17 @@ design (release_3):
      - Insertion, longest (ps)
      - Skew (ps)
    * - SS
-     - 512.1
-     - 541.9
-     - 29.8
+     - 470.4
+     - 507.9
+     - 37.6
    * - TT
-     - 397.7
-     - 423.6
-     - 25.9
+     - 364.6
+     - 402.9
+     - 38.3
    * - FF
-     - 336.8
-     - 367.1
-     - 30.4
+     - 308.8
+     - 349.6
+     - 40.8
 
 The timing models carry this insertion in their arcs, so the chip's timer
 needs no latency of its own for the cluster's clock pins.
@@ -140,7 +140,7 @@ core and drop onto the tiles' M6 straps and the spine's rows. The chip's
 bumps must keep this pattern and pitch, because the drop figures below
 assume it.
 
-Static drop at the 0.7 V supply, the worst node of each rail (release_3,
+Static drop at the 0.7 V supply, the worst node of each rail (release_4,
 with the analysis inputs of ir_maps_1):
 
 .. list-table::
@@ -154,29 +154,29 @@ with the analysis inputs of ir_maps_1):
    * - ``scu_tile``, functional at 1.25 x
      - 55.6
      - 0.350%
-     - 0.334%
+     - 0.335%
      - 0.5%
    * - ``scu_top`` with its tiles, functional at 1.25 x
-     - 508.0
-     - 1.116%
-     - 1.227%
+     - 507.0
+     - 1.192%
+     - 1.353%
      - 2.5%
    * - ``scu_tile``, shift
-     - 8.19
+     - 8.20
      - 0.039%
      - 0.036%
      - 0.4%
    * - ``scu_top`` with its tiles, shift
-     - 76.1
-     - 0.230%
-     - 0.227%
+     - 76.0
+     - 0.232%
+     - 0.236%
      - 2.0%
 
 The whole functional load is taken 1.25 times, and each level's share of
 the limit (0.4% for a tile, 2.0% for the top, given at the heaviest load)
 grows by the same factor. The shift load has every chain toggling, and it
 is held to the shares as they stand. The worst tile node and the worst top
-node together come to 1.47% on VDD and 1.56% on VSS against the 3% limit.
+node together come to 1.54% on VDD and 1.69% on VSS against the 3% limit.
 
 The analysis is ``scripts/static_ir.tcl``, one session for each level and
 mode, on the routed netlist with its SPEF at TT (0.7 V, 25 C), the corner
@@ -221,13 +221,14 @@ SRAMs, and the top's own cells draw 50.2 mW. The drop of each step that
 led to these inputs is given in the run record ir_maps_1.
 
 The tile's figures are within 0.03 points of sign-off's drop check of the
-same layout (0.35% on VDD and 0.31% on VSS at the workload's load in
-release_3). Sign-off reads the top at 1.22% and 1.24% at the workload's
-load, which is 1.52% and 1.55% at 1.25 times, against 1.12% and 1.23%
+same layout (0.35% on VDD and 0.32% on VSS at the workload's load in
+release_4). Sign-off reads the top at 1.22% and 1.23% at the workload's
+load, which is 1.52% and 1.54% at 1.25 times, against 1.19% and 1.35%
 here. Its worst nodes are the points at the tiles' centres where it hangs
-each tile's whole current, and its worst cells lie where these figures
-put theirs, in the spine's top rows under stop A (7.7 mV on VSS at
-x = 97 um at the workload's load, where these figures read 6.9 mV). The difference between the two analyses has not been traced.
+each tile's whole current. In release_3 its worst cells lay where these
+figures put theirs, in the spine's top rows under stop A (7.7 mV on VSS
+at x = 97 um at the workload's load, where these figures read 6.9 mV).
+The difference between the two analyses has not been traced.
 You should plan the chip's grid with the larger figures, and note the
 band at stop A (``doc/images/scu_top_ir_func_vss.png``).
 
@@ -311,7 +312,7 @@ after that edge.
      - column of tile ``t``
      - 1,272
 
-The lengths are traced through the layouts of release_3 (``make
+The lengths are traced through the layouts of release_4 (``make
 check-chains``), and ``make shift-sim`` shifts a pattern through all 36
 chains of those netlists with the stagger. A full load takes 1,322 shift
 cycles of 10 ns. The interface page, section Test, gives the counter's
@@ -350,11 +351,15 @@ Neither level is repaired for crosstalk by the router, whose own cures
 stay off. ``make xtalk-timing`` bounds the effect instead: it times each
 level alone and the flat design in both modes from the routed SPEF, with
 the coupling capacitance counted twice for setup at SS and not at all for
-hold at FF. The top's ECO carries the same bound in scenes of its own. It
-sizes up the drivers of the spine's nets that miss it and gives their long
-nets, port nets excepted, three times the normal spacing.
+hold at FF. Each level's ECO carries the same bound in scenes of its own.
+The tile's ECO speeds up the cells on paths within 5 ps of the bound,
+SLVT twins of the same size first, since the tile sits at the top of its
+utilization band. The top's ECO sizes up the spine's drivers, spaces out
+long nets on failing paths (port nets excepted), puts delay cells on
+ingress pins that miss hold under the bound, and gives back hold pads on
+paths that miss setup.
 
-The cluster does not meet the bound everywhere. Release_3 reads:
+Release_4 reads:
 
 .. list-table::
    :header-rows: 1
@@ -363,30 +368,36 @@ The cluster does not meet the bound everywhere. Release_3 reads:
      - Setup at SS, coupling twice (ps)
      - Hold at FF, no coupling (ps)
    * - Tile, func
-     - -35.7
-     - +1.9
+     - +6.8
+     - +1.6
    * - Tile, shift
      - +5,426
-     - +1.8
+     - +1.3
    * - Top, func
-     - -4.2
-     - -5.3
+     - -12.2 (pending)
+     - +4.7
    * - Top, shift
-     - +1,709
-     - -13.9
+     - +1,663
+     - +3.1
    * - Flat, func
-     - -35.7
-     - -10.5
+     - -11.5 (pending)
+     - +4.7
    * - Flat, shift
-     - +1,684
-     - -18.4
+     - +1,603
+     - +1.1
 
-The tile's misses lie inside it, on its lane array's group-equal
-registers, which the top's ECO cannot reach. The top's setup misses are
-ingress copies along the spine, and its hold misses are ingress pins into
-the distributor's data register, whose port nets run up to 120 um from
-the west edge to their input buffers. If your chip's noise analysis is
-stricter than this bound, include the cluster's netlist and SPEF in it.
+Every hold is met under the bound, and so is the tile's setup. Setup
+still misses in functional mode at the top and in the flat design. At the
+top, 72 of the 88 late endpoints are reached from ``ingress_valid``: the
+merge's page information and the distributor's counts, credits and masks,
+through up to 14 levels of logic with every cell at its fastest size, into
+registers that take the clock about 70 ps before the mean arrival from
+which the input delays count. Flat, the misses are outputs whose budget
+counts from the same mean, ``ingress_ready`` behind the core reset
+synchronizer and a few result words. Both stand in the pending list. If
+your chip's noise analysis is stricter than this bound, or your
+``ingress_valid`` arrives later than the constraints' 40% of the period,
+include the cluster's netlist and SPEF in it.
 
 Port timing of the model against the netlist
 --------------------------------------------
@@ -398,7 +409,7 @@ input, counted from the clock edge at the port, so each slack below includes
 the whole clock insertion and only the difference between the two views
 matters. Lead is the model's slack less the netlist's, and a negative lead
 is the model's pessimism. ``make handoff`` fails if the lead of any group
-is over +2.0 ps. The figures come from ``make handoff`` in release_3.
+is over +2.0 ps. The figures come from ``make handoff`` in release_4.
 
 .. list-table::
    :header-rows: 1
@@ -409,45 +420,45 @@ is over +2.0 ps. The figures come from ``make handoff`` in release_3.
      - Setup lead at FF (ps)
      - Hold lead at FF (ps)
    * - ``ingress_valid``, ``ingress_data``
-     - +0.8
-     - -1.2
-     - +0.7
-     - -1.8
+     - +1.0
+     - -1.3
+     - +1.5
+     - -1.9
    * - ``ingress_ready``
      - -2.1
-     - +0.7
-     - -2.0
+     - +1.2
+     - -2.3
      - +1.2
    * - ``result_ready``
-     - +1.1
-     - -1.3
+     - +0.7
+     - -1.6
      - +1.3
-     - -1.9
+     - -2.1
    * - ``result_valid``, ``result_data``, tag, block, mask
-     - -2.0
-     - +1.1
-     - -2.0
-     - +1.2
-   * - ``ring_in_valid``, ``ring_in_flit``
-     - +1.2
-     - -1.4
-     - -0.3
-     - -1.8
-   * - ``ring_out_valid``, ``ring_out_flit``
-     - -2.3
+     - -2.1
      - +1.1
      - -1.9
-     - +1.3
+     - +1.0
+   * - ``ring_in_valid``, ``ring_in_flit``
+     - +1.1
+     - -1.5
+     - +1.5
+     - -1.9
+   * - ``ring_out_valid``, ``ring_out_flit``
+     - -2.0
+     - +1.1
+     - -2.1
+     - +1.2
    * - ``rst_n``, ``ring_rst_n`` (bounded, no hold check)
-     - -1.4
+     - -0.4
      - no path
-     - -1.7
+     - -0.1
      - no path
    * - ``scan_in`` (idle in this mode)
-     - +0.5
-     - -1.4
-     - +1.5
-     - -1.8
+     - -0.9
+     - -0.7
+     - +0.9
+     - -1.3
    * - ``scan_out``, ``scan_clk_out`` (held at 0, no path)
      - no path
      - no path
@@ -456,7 +467,7 @@ is over +2.0 ps. The figures come from ``make handoff`` in release_3.
 
 The model is at most 1.5 ps optimistic in any group. Most of the small
 leads come from the clock input, whose 80 um wire the model puts on the pin
-as a lumped load. The driving cell is 2.4 to 2.9 ps slower there than on
+as a lumped load. In release_3 the driving cell was 2.4 to 2.9 ps slower there than on
 the routed wire at SS, which delays the model's clock, so its input setup
 and output hold are slightly optimistic and its output setup slightly
 pessimistic.

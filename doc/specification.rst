@@ -316,16 +316,16 @@ the corrected planned size is the measured one:
    * - ``scu_top``, without its tiles
      - about 25,000
      - 5,293
-     - 19,109
-     - 32,734
+     - 19,387
+     - 33,105
    * - Whole design
      - about 297,000
      - 46,005
-     - 182,685
-     - 241,614
+     - 182,963
+     - 241,985
 
 Routed counts are standard cells without taps, fill and decap, from the
-release_3 run of commit 78763e4. The whole design is eight tiles and the
+release_4 run of commit 36b3145. The whole design is eight tiles and the
 top, with 64 SRAM macros on top of the cells.
 
 Synthesis with the modules kept (``make scu_tile-units`` and
@@ -373,12 +373,14 @@ address and pattern logic is 494 cells around 27 registers. The tile also
 has 18% more registers than the budget, mostly from the reorder depth of
 16.
 
-The top synthesizes to 19,109 cells, also under its estimate, with the
+The top synthesizes to 19,387 cells, also under its estimate, with the
 merge unit (landing FIFOs, result word slots and match counts) at 9,765 of
-them. Routed, the top grows to 32,734 cells, over its estimate, because the
-spine's buses run up to 700 um and need repeaters, and the clock legs, port
-buffers and hold buffers of both modes are added in layout. A tile grows by
-28% in layout, the top by 71%.
+the 19,109 that release_3's synthesis gave. The count moves with the
+tile's timing models, which synthesis reads. Routed, the top grows to
+33,105 cells, over its estimate, because the spine's buses run up to
+700 um and need repeaters, and the clock legs, port buffers and hold
+buffers of both modes are added in layout. A tile grows by 28% in layout,
+the top by 71%.
 
 Floorplan
 ---------
