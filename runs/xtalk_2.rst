@@ -55,7 +55,7 @@ Runs
 ----
 
 ===================================  ==========  ==========  ==========  ==========
-Bound sessions (``xtalk-timing``)    release 1.2 run A       run B       run C
+Bound sessions (``xtalk-timing``)    rel. 1.2    run A       run B       run C
 ===================================  ==========  ==========  ==========  ==========
 tile func setup at SS, x2 (ps)       -35.7       +0.3        +0.3        +6.8
 tile func hold at FF, x0 (ps)        +1.9        +6.4        +1.6        +1.6
@@ -64,7 +64,7 @@ normal func setup, ECO timer (ps)    +38.8       +38.8       +38.8       +38.8
 cells changed / added                --          285 / 320   9 / 0       16 / 0
 hold buffers, share of cell area     4.59%       5.02%       4.59%       4.59%
 utilization (check-cells)            64.0%       64.04%      64.0%       63.97%
-router violations after the ECO     0           0           0           0
+router violations after the ECO      0           0           0           0
 ===================================  ==========  ==========  ==========  ==========
 
 Run A closed the bound with nine swaps, but its hold repair, with a 2 ps

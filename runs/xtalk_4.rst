@@ -1,5 +1,5 @@
 xtalk_4: the top on the new tile under the crosstalk bound
-=========================================================
+==========================================================
 
 The tile's crosstalk ECO (``runs/xtalk_2.rst``) changed sixteen cells and
 so the tile's views, which the top's synthesis, floorplan and every later
