@@ -1,7 +1,14 @@
 # Tile constraints, functional mode
 
+# Core clock
+# The 1.6 GHz grade's constraints set core_clock_mhz before reading this file.
+if {![info exists core_clock_mhz]} {
+    set core_clock_mhz 1500
+}
+set core_period [format %.2f [expr {1e6 / $core_clock_mhz}]]
+
 # Clocks
-create_clock -name clk -period 666.67 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 8000 [get_ports ring_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -39,7 +46,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # For hold an input may change right at the clock edge, so the tile's input
 # registers hold without help from the top. Ring ports are registered the
 # same way and get 40% of the ring period.
-set core_period 666.67
 set ring_period 8000
 set core_inputs [get_ports {load_valid load_data* load_start load_tag* load_count* bitmap_credit scan_in*}]
 set core_outputs [get_ports {load_credit load_hold bitmap_valid bitmap_data* bitmap_block* scan_out*}]

@@ -13,12 +13,13 @@ unset_case_analysis [get_ports scan_en]
 # are stitched after placement, so before then there are no scan inputs.
 set scan_inputs [get_pins -quiet */SI]
 if {[llength $scan_inputs]} {
-    set_max_delay 666.67 -ignore_clock_latency -from [get_clocks clk] -through $scan_inputs -to [get_clocks ring_clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -through $scan_inputs -to [get_clocks ring_clk]
     set_false_path -hold -from [get_clocks clk] -through $scan_inputs -to [get_clocks ring_clk]
 }
 
 # The tiles' scan inputs and every scan output carry data in shift alone,
-# where each has half of a 10 ns phase, 15 core periods. Against the core
+# where each has half of a 10 ns phase, 15 core periods at 1.5 GHz (at
+# 1.6 GHz the phase holds 16, so 15 stays inside it). Against the core
 # clock they would hold the paths from the far tiles' chain ends to a third
 # of a period, so their setup gets those 15 periods and their hold stays at
 # the launching edge. The top's own scan inputs reach their chains' first

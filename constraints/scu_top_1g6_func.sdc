@@ -1,0 +1,5 @@
+# scu_top constraints, 1.6 GHz grade, functional mode
+# The released grade's constraints with the core clock at 1.6 GHz
+
+set core_clock_mhz 1600
+source [file join [file dirname [info script]] scu_top_func.sdc]
