@@ -11,7 +11,7 @@
 #
 # Each case file names on an "# expect:" line the failure it must cause.
 
-CHECKS_OUT := $(BUILD)/checks
+CHECKS_OUT := $(BUILD)/checks$(G)
 LEVEL ?= scu_tile
 STAGE ?= final
 
@@ -24,9 +24,9 @@ $(foreach level,scu_tile scu_top, \
     $(eval $(call stage_def,$(level),6_final,final)))
 
 # The last layout of each level comes from its ECO
-$(scu_tile_FINAL)/6_final.def: $(BUILD)/scu_tile/eco.done
+$(scu_tile_FINAL)/6_final.def: $(BUILD)/scu_tile$(G)/eco.done
 	@test -f $@
-$(scu_top_FINAL)/6_final.def: $(BUILD)/scu_top/eco.done
+$(scu_top_FINAL)/6_final.def: $(BUILD)/scu_top$(G)/eco.done
 	@test -f $@
 
 check_db_place := 3_place
@@ -91,7 +91,7 @@ check-chains-cases: $(scu_tile_PLACED).def $(scu_top_PLACED).def
 # Four-state start
 # $(1) folder of the RTL, $(2) run folder. The simulator's exit status does
 # not tell a failing bench, so the log's verdict is read.
-XSTART_OUT := $(BUILD)/xstart
+XSTART_OUT := $(BUILD)/xstart$(G)
 define run_xstart
 	mkdir -p $(2); \
 	ls tb/models/*.sv $(1)/*.sv tb/xstart_tb.sv > $(2)/files.f; \

@@ -1,6 +1,7 @@
 # Continuous integration
 #
-#   make ci    the checks that every landing must pass
+#   make ci                  the checks that every landing must pass, on both grades
+#   make ci-grade GRADE=1g6  the same on one grade
 #
 # The run holds the function checks of each level, the flow of each level at
 # full size to its finished layout with the top's ECO, sign-off's layout,
@@ -13,7 +14,7 @@
 # and shows the tail of its log when it fails. The run ends with a table of
 # every step's times, and fails if any step failed.
 
-CI_OUT    := $(BUILD)/ci
+CI_OUT    := $(BUILD)/ci$(G)
 CI_LOGS   := $(CI_OUT)/logs
 CI_STEP   := scripts/ci_step.sh
 CI_LEVELS := scu_tile scu_top
@@ -57,12 +58,20 @@ CI_MAKE = $(MAKE) -j1 --no-print-directory
 # top's flow runs on. Without -o each of them would rewrite the stages' sums,
 # and two makes doing that at once can corrupt a sum and redo a stage under
 # the others.
-CI_DONE = $(foreach level,$(CI_LEVELS),$(foreach stage,$(STAGES) eco,$(BUILD)/$(level)/$(stage).done))
+CI_DONE = $(foreach level,$(CI_LEVELS),$(foreach stage,$(STAGES) eco,$(BUILD)/$(level)$(G)/$(stage).done))
 CI_READ = $(CI_MAKE) $(addprefix -o ,$(CI_DONE))
 
-.PHONY: ci ci-steps ci-function ci-flow ci-layout ci-early ci-checks ci-equivalence
+.PHONY: ci ci-grade ci-steps ci-function ci-flow ci-layout ci-early ci-checks ci-equivalence
 
+# Both grades run in turn, each with its own folder and table of times
+CI_GRADES := 1g5 1g6
 ci:
+	@status=0; for grade in $(CI_GRADES); do \
+	    echo "ci: grade $$grade"; \
+	    $(MAKE) --no-print-directory ci-grade GRADE=$$grade || status=1; \
+	done; exit $$status
+
+ci-grade:
 	@$(if $(filter command line environment,$(origin CI_START)),,rm -rf $(CI_TIMES))
 	@mkdir -p $(CI_LOGS)
 	@status=0; $(MAKE) --no-print-directory -j 8 ci-steps || status=1; \
@@ -98,7 +107,7 @@ CI_FUNCTION_STEPS := $(addprefix ci-function-,$(CI_LEVELS))
 ci-function-scu_tile: | ci-function-scu_top
 $(CI_FUNCTION_STEPS): ci-function-%:
 	@$(CI_STEP) function/$* $(CI_LOGS)/$*.function.log 25 \
-	    signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_$(if $(filter scu_top,$*),TOP,TILE)_JOBS) \
+	    signoff run signoff/$*$(G).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_$(if $(filter scu_top,$*),TOP,TILE)_JOBS) \
 	    --out $(CI_OUT)/$*.function
 
 ci-function: $(CI_FUNCTION_STEPS)
@@ -136,17 +145,17 @@ CI_LAYOUT_STEPS := ci-layout-scu_tile ci-layout-scu_top ci-routing-scu_top
 .PHONY: $(CI_LAYOUT_STEPS)
 ci-layout-scu_tile: ci-flow-scu_tile | ci-xstart
 	@$(CI_STEP) layout/scu_tile $(CI_LOGS)/scu_tile.layout.log 20 \
-	    signoff run signoff/scu_tile.toml --only $(call ci_list,$(CI_LAYOUT_CHECKS)) -j $(CI_SMALL_JOBS) \
+	    signoff run signoff/scu_tile$(G).toml --only $(call ci_list,$(CI_LAYOUT_CHECKS)) -j $(CI_SMALL_JOBS) \
 	    --out $(CI_OUT)/scu_tile.layout
 
 ci-layout-scu_top: ci-flow-scu_top | ci-scan-cells
 	@$(CI_STEP) layout/scu_top $(CI_LOGS)/scu_top.layout.log 20 \
-	    signoff run signoff/scu_top.toml --only $(call ci_list,$(filter-out routing,$(CI_LAYOUT_CHECKS))) \
+	    signoff run signoff/scu_top$(G).toml --only $(call ci_list,$(filter-out routing,$(CI_LAYOUT_CHECKS))) \
 	    -j $(CI_SMALL_JOBS) --out $(CI_OUT)/scu_top.layout
 
 ci-routing-scu_top: ci-flow-scu_top
 	@$(CI_STEP) layout/scu_top_routing $(CI_LOGS)/scu_top.routing.log 20 \
-	    signoff run signoff/scu_top.toml --only routing -j $(CI_ROUTING_JOBS) --out $(CI_OUT)/scu_top.routing
+	    signoff run signoff/scu_top$(G).toml --only routing -j $(CI_ROUTING_JOBS) --out $(CI_OUT)/scu_top.routing
 
 ci-layout: $(CI_LAYOUT_STEPS)
 	@$(CI_STEP) --end layout
@@ -159,7 +168,7 @@ ci-early-scu_top: ci-place-scu_top | ci-function-scu_top
 $(CI_EARLY_STEPS): ci-early-%:
 	@$(CI_STEP) early/$*_def $(CI_LOGS)/$*.placed_def.log 0 $(CI_READ) $($*_PLACED).def
 	@$(CI_STEP) early/$* $(CI_LOGS)/$*.early.log 12 \
-	    signoff run signoff/$*.toml --early $($*_PLACED).def -j $(CI_SMALL_JOBS) --out $(CI_OUT)/$*.early
+	    signoff run signoff/$*$(G).toml --early $($*_PLACED).def -j $(CI_SMALL_JOBS) --out $(CI_OUT)/$*.early
 
 ci-early: $(CI_EARLY_STEPS)
 	@$(CI_STEP) --end early

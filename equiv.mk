@@ -32,16 +32,16 @@ EQUIV_REMOVE_PORTS := scan_out
 
 # $(1) level
 define equiv_rules
-$(1)_EQUIV_DIR := $(BUILD)/$(1)/equiv
+$(1)_EQUIV_DIR := $(BUILD)/$(1)$(G)/equiv
 $(1)_EQUIV_ENV  = EQUIV_TOP=$(1) EQUIV_RTL="$(RTL)" EQUIV_LIBS="$(SLOW_LIBS) $($(1)_EXTRA_LIBS)" \
     EQUIV_BLACKBOXES="$($(1)_BLACKBOXES)" EQUIV_CLOCKS="$($(1)_CLOCKS)" EQUIV_HOLD="$(EQUIV_HOLD)" \
     EQUIV_REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" EQUIV_X=$($(1)_EQUIV_X) \
-    EQUIV_STAGES=$(BUILD)/$(1)/synth/stages EQUIV_BUDGET=$(EQUIV_BUDGET) THREADS=$(THREADS)
+    EQUIV_STAGES=$(BUILD)/$(1)$(G)/synth/stages EQUIV_BUDGET=$(EQUIV_BUDGET) THREADS=$(THREADS)
 
 # Netlist of the last stage without the removed ports
 $(1)_EQUIV_DB := $$(call equiv_dir,$(1),$($(1)_EQUIV_STAGE))/$(equiv_db_$($(1)_EQUIV_STAGE)).odb
 
-$$($(1)_EQUIV_DIR)/netlist.sum: $(BUILD)/$(1)/$($(1)_EQUIV_STAGE).done FORCE
+$$($(1)_EQUIV_DIR)/netlist.sum: $(BUILD)/$(1)$(G)/$($(1)_EQUIV_STAGE).done FORCE
 	$$(call write_sum,$$($(1)_EQUIV_DB) flow/common/write_netlist.tcl,$(EQUIV_REMOVE_PORTS))
 
 $$($(1)_EQUIV_DIR)/netlist.v: $$($(1)_EQUIV_DIR)/netlist.sum
@@ -65,20 +65,20 @@ define equiv_cases
 	for case in $$cases; do \
 	    expect=$$(sed -n 's/^# expect: //p' $$case); \
 	    [ -n "$$expect" ] || { echo "$$case: no expected failure is named"; exit 1; }; \
-	    mkdir -p $(BUILD)/$(1)/equiv_case; \
-	    sed -f $$case $($(1)_EQUIV_DIR)/netlist.v > $(BUILD)/$(1)/equiv_case/netlist.v; \
-	    if cmp -s $($(1)_EQUIV_DIR)/netlist.v $(BUILD)/$(1)/equiv_case/netlist.v; then \
+	    mkdir -p $(BUILD)/$(1)$(G)/equiv_case; \
+	    sed -f $$case $($(1)_EQUIV_DIR)/netlist.v > $(BUILD)/$(1)$(G)/equiv_case/netlist.v; \
+	    if cmp -s $($(1)_EQUIV_DIR)/netlist.v $(BUILD)/$(1)$(G)/equiv_case/netlist.v; then \
 	        echo "$$case: the case changes nothing"; exit 1; \
 	    fi; \
-	    echo "$$case: changed lines"; diff $($(1)_EQUIV_DIR)/netlist.v $(BUILD)/$(1)/equiv_case/netlist.v | grep '^>'; \
-	    if $($(1)_EQUIV_ENV) EQUIV_NETLIST=$(BUILD)/$(1)/equiv_case/netlist.v EQUIV_DIR=$(BUILD)/$(1)/equiv_case \
-	        $(EQUIVALENCE) > $(BUILD)/$(1)/equiv_case/check.log 2>&1; then \
+	    echo "$$case: changed lines"; diff $($(1)_EQUIV_DIR)/netlist.v $(BUILD)/$(1)$(G)/equiv_case/netlist.v | grep '^>'; \
+	    if $($(1)_EQUIV_ENV) EQUIV_NETLIST=$(BUILD)/$(1)$(G)/equiv_case/netlist.v EQUIV_DIR=$(BUILD)/$(1)$(G)/equiv_case \
+	        $(EQUIVALENCE) > $(BUILD)/$(1)$(G)/equiv_case/check.log 2>&1; then \
 	        echo "$$case: the check passed a bad netlist"; exit 1; \
 	    fi; \
-	    if ! grep '^FAIL' $(BUILD)/$(1)/equiv_case/check.log | grep -qF "$$expect"; then \
-	        echo "$$case: the check failed, but not on '$$expect'"; tail -n 3 $(BUILD)/$(1)/equiv_case/check.log; exit 1; \
+	    if ! grep '^FAIL' $(BUILD)/$(1)$(G)/equiv_case/check.log | grep -qF "$$expect"; then \
+	        echo "$$case: the check failed, but not on '$$expect'"; tail -n 3 $(BUILD)/$(1)$(G)/equiv_case/check.log; exit 1; \
 	    fi; \
-	    echo "$$case: rejected"; grep '^FAIL' $(BUILD)/$(1)/equiv_case/check.log; \
+	    echo "$$case: rejected"; grep '^FAIL' $(BUILD)/$(1)$(G)/equiv_case/check.log; \
 	done
 endef
 

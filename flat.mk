@@ -8,7 +8,7 @@
 # script for a copy of the tile's SPEF (.sed), or NAME=VALUE lines that
 # replace the session's inputs (.env).
 
-FLAT_OUT      := $(BUILD)/flat
+FLAT_OUT      := $(BUILD)/flat$(G)
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast func_typical
 FLAT_TILES    := $(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile))
 FLAT_THREADS  := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
@@ -23,7 +23,7 @@ flat-timing flat-timing-cases $(addprefix flat-session-,$(FLAT_SESSIONS)): overr
 # Inputs of one session
 # $(1) mode, $(2) corner. The finished netlists and extractions are read as
 # they stand in the build folder and never remade from here.
-flat_env = env MODE=$(1) CORNER=$(2) LIBS="$(scu_tile_LIBS_$(2))" SDC=constraints/scu_top_$(1).sdc \
+flat_env = env MODE=$(1) CORNER=$(2) LIBS="$(scu_tile_LIBS_$(2))" SDC=constraints/scu_top$(G)_$(1).sdc \
     TOP=scu_top TILES="$(FLAT_TILES)" NETLISTS="$(scu_tile_FINAL)/6_final.v $(scu_top_FINAL)/6_final.v" \
     TOP_SPEF=$(scu_top_FINAL)/6_final.spef TILE_SPEF=$(scu_tile_FINAL)/6_final.spef
 

@@ -8,7 +8,7 @@
 # remade from here. The tile goes first, since the top's models and drop
 # read the tile's. Sessions and their logs stay in build/handoff/work.
 
-HANDOFF_OUT    := $(BUILD)/handoff
+HANDOFF_OUT    := $(BUILD)/handoff$(G)
 HANDOFF_WORK   := $(HANDOFF_OUT)/work
 HANDOFF_LEVELS := scu_tile scu_top
 HANDOFF_MODES  := func shift
@@ -69,7 +69,7 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: $(IR_ACTIVITY)/scu_top.txt
 	    || $(call handoff_fail,the pin check,$(HANDOFF_WORK)/$*/pins.log)
 
 	@echo "handoff: $* abstract and models, one session for each corner"
-	@grep -v '^set_driving_cell' constraints/$*_func.sdc > $(HANDOFF_WORK)/$*/views.sdc
+	@$(call views_sdc,$*) > $(HANDOFF_WORK)/$*/views.sdc
 	@grep '^set_driving_cell' constraints/$*_func.sdc > $(HANDOFF_WORK)/$*/drivers.sdc || true
 	@$(foreach corner,slow typical fast, \
 	    VIEWS=$(HANDOFF_OUT)/$* WORK=$(HANDOFF_WORK)/$* DB=$($*_FINAL)/6_final.odb SPEF=$($*_FINAL)/6_final.spef \
@@ -82,7 +82,7 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: $(IR_ACTIVITY)/scu_top.txt
 	@echo "handoff: $* constraints of each mode"
 	@$(foreach mode,$(HANDOFF_MODES), \
 	    LIBS="$(handoff_LIBS_$*_slow)" DB=$($*_FINAL)/6_final.odb SPEF=$($*_FINAL)/6_final.spef \
-	    SDC=constraints/$*_$(mode).sdc OUT=$(HANDOFF_OUT)/$*/$*_$(mode).sdc \
+	    SDC=constraints/$*$(G)_$(mode).sdc OUT=$(HANDOFF_OUT)/$*/$*_$(mode).sdc \
 	    $(LAYOUT_SHELL) scripts/write_mode_sdc.tcl > $(HANDOFF_WORK)/$*/sdc_$(mode).log 2>&1 \
 	    || $(call handoff_fail,the $(mode) constraints,$(HANDOFF_WORK)/$*/sdc_$(mode).log);)
 
@@ -124,7 +124,7 @@ handoff_PORT_LIBS_fast := $(scu_top_FAST_LIBS)
 handoff_port_session = VIEW=$(1) CORNER=$(2) OUT=$(4) \
     LIBS="$(handoff_PORT_LIBS_$(2)) $(if $(filter netlist,$(1)),$(HANDOFF_OUT)/scu_tile/scu_tile_$(2).lib)" \
     MODEL=$(3) NETLIST=$(HANDOFF_OUT)/scu_top/scu_top.v \
-    SPEF=$(HANDOFF_OUT)/scu_top/scu_top.spef SDC=constraints/scu_top_func.sdc \
+    SPEF=$(HANDOFF_OUT)/scu_top/scu_top.spef SDC=constraints/scu_top$(G)_func.sdc \
     $(LAYOUT_SHELL) scripts/port_timing.tcl > $(basename $(4)).log 2>&1
 
 # Table of both views' slacks

@@ -12,7 +12,7 @@
 # Each case file names on an "# expect:" line the failure it must cause. The
 # hand-off runs the same session in functional mode.
 
-SHIFT_IR_OUT := $(BUILD)/shift_ir
+SHIFT_IR_OUT := $(BUILD)/shift_ir$(G)
 
 ir_CLOCK_scu_tile_shift := shift_clk
 ir_CLOCK_scu_top_shift  := shift_clk0
@@ -21,7 +21,7 @@ ir_CLOCK_scu_top_func   := clk
 ir_REGION_scu_tile      := 10
 ir_REGION_scu_top       := 20
 shift_ir_TILE_POWER_scu_top := $(SHIFT_IR_OUT)/scu_tile/power_map.txt
-shift_ir_limit = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(1).limits.toml)
+shift_ir_limit = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(1)$(G).limits.toml)
 
 .PHONY: shift-ir shift-ir-cases
 
@@ -30,10 +30,10 @@ shift_ir_limit = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(1).limits.tom
 # period. Ingress and every SRAM are busy in every cycle of that window, and
 # the script fails if they are not. The tables are made again when the top's
 # synthesis record, the bench or these scripts change.
-IR_ACTIVITY := $(BUILD)/ir_activity
+IR_ACTIVITY := $(BUILD)/ir_activity$(G)
 ir_WINDOW_START_NS := 1500
 ir_WINDOW_STOP_NS  := 5000
-ir_BENCH_PERIOD_NS := 0.6667
+ir_BENCH_PERIOD_NS := $(CORE_PERIOD_NS)
 ir_ACTIVITY_scu_tile := $(foreach tile,0 1 2 3 4 5 6 7,$(IR_ACTIVITY)/scu_tile_$(tile).txt)
 ir_ACTIVITY_scu_top  := $(IR_ACTIVITY)/scu_top.txt
 
@@ -41,12 +41,12 @@ ir_ACTIVITY_scu_top  := $(IR_ACTIVITY)/scu_top.txt
 ir-activity: $(IR_ACTIVITY)/scu_top.txt
 
 $(IR_ACTIVITY)/inputs.sum: FORCE
-	$(call write_sum,$(BUILD)/scu_top/synth.sum $(RTL) $(wildcard tb/*.sv tb/models/*.sv model/*.sv) \
+	$(call write_sum,$(BUILD)/scu_top$(G)/synth.sum $(RTL) $(wildcard tb/*.sv tb/models/*.sv model/*.sv) \
 	    scripts/workload_activity.sh scripts/workload_saif.cpp scripts/saif_activity.py, \
 	    $(ir_WINDOW_START_NS) $(ir_WINDOW_STOP_NS) $(ir_BENCH_PERIOD_NS))
 
 $(IR_ACTIVITY)/scu_top.txt: $(IR_ACTIVITY)/inputs.sum
-	@OUT=$(IR_ACTIVITY) SYNTH_SUM=$(BUILD)/scu_top/synth.sum START_NS=$(ir_WINDOW_START_NS) \
+	@OUT=$(IR_ACTIVITY) SYNTH_SUM=$(BUILD)/scu_top$(G)/synth.sum START_NS=$(ir_WINDOW_START_NS) \
 	    STOP_NS=$(ir_WINDOW_STOP_NS) PERIOD_NS=$(ir_BENCH_PERIOD_NS) VERILATE="$(VERILATE)" THREADS=$(THREADS) \
 	    scripts/workload_activity.sh
 $(ir_ACTIVITY_scu_tile): $(IR_ACTIVITY)/scu_top.txt
@@ -57,7 +57,7 @@ $(ir_ACTIVITY_scu_tile): $(IR_ACTIVITY)/scu_top.txt
 # $(6) workload tables if not the level's own
 define static_ir_session
 LEVEL=$(1) OUT=$(2) MODE=$(4) DB=$($(1)_FINAL)/6_final.odb SPEF=$($(1)_FINAL)/6_final.spef \
-    SDC=constraints/$(1)_$(4).sdc LIBS="$($(1)_LIBS_typical)" CLOCK=$(ir_CLOCK_$(1)_$(4)) \
+    SDC=constraints/$(1)$(G)_$(4).sdc LIBS="$($(1)_LIBS_typical)" CLOCK=$(ir_CLOCK_$(1)_$(4)) \
     SUPPLY_VOLTS=$(scu_top_SUPPLY) LIMIT_PCT=$(call shift_ir_limit,$(1)) SOURCES=$(3) TILE_POWER=$(5) \
     ACTIVITY="$(if $(filter func,$(4)),$(or $(6),$(ir_ACTIVITY_$(1))))" \
     /usr/bin/time -f 'Session: %e s, %M kB peak' $(LAYOUT_SHELL) scripts/static_ir.tcl

@@ -6,7 +6,7 @@
 # Each case file is a sed script for a copy of the top's netlist, and names on
 # an "# expect:" line the failure it must cause.
 
-SHIFT_OUT          := $(BUILD)/shift
+SHIFT_OUT          := $(BUILD)/shift$(G)
 SHIFT_MODELS       := $(SHIFT_OUT)/cells.v
 SHIFT_LIBS         := $(call kit_libs,TT)
 

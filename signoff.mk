@@ -22,9 +22,9 @@ signoff:
 	@$(MAKE) --no-print-directory signoff-layouts
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
-	echo "signoff: the project's own checks, logged in $(SIGNOFF_OUT)/checks.log"; \
-	$(MAKE) --no-print-directory -k signoff-checks > $(SIGNOFF_OUT)/checks.log 2>&1 || status=1; \
-	grep -h 'PASS\|FAIL\|rror' $(SIGNOFF_OUT)/checks.log | tail -n 60; \
+	echo "signoff: the project's own checks, logged in $(SIGNOFF_OUT)/checks$(G).log"; \
+	$(MAKE) --no-print-directory -k signoff-checks > $(SIGNOFF_OUT)/checks$(G).log 2>&1 || status=1; \
+	grep -h 'PASS\|FAIL\|rror' $(SIGNOFF_OUT)/checks$(G).log | tail -n 60; \
 	exit $$status
 
 # Build both levels, the top's ECO included
@@ -38,9 +38,9 @@ signoff-command:
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    echo "signoff: $$level"; \
-	    signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$$level \
-	        > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
-	    grep '^PASS\|^FAIL\|^OPEN\|^SIGNOFF\|^figures' $(SIGNOFF_OUT)/$$level.log; \
+	    signoff run signoff/$$level$(G).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$$level$(G) \
+	        > $(SIGNOFF_OUT)/$$level$(G).log 2>&1 || status=1; \
+	    grep '^PASS\|^FAIL\|^OPEN\|^SIGNOFF\|^figures' $(SIGNOFF_OUT)/$$level$(G).log; \
 	done; \
 	exit $$status
 

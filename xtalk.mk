@@ -9,7 +9,7 @@
 # Each level is timed alone (the top with the tile's models) and flat, from
 # the finished layouts' extractions as they stand in the build folder.
 
-XTALK_OUT     := $(BUILD)/xtalk
+XTALK_OUT     := $(BUILD)/xtalk$(G)
 XTALK_LEVELS  := tile top flat
 XTALK_MODES   := func shift
 XTALK_SETUP_COUPLING ?= 2
@@ -21,12 +21,12 @@ XTALK_SESSIONS := $(foreach level,$(XTALK_LEVELS),$(foreach mode,$(XTALK_MODES),
 # Inputs of each level
 # $(1) mode, $(2) corner
 xtalk_tile = LIBS="$(scu_tile_LIBS_$(2))" TOP=scu_tile NETLISTS="$(scu_tile_FINAL)/6_final.v" \
-    SPEF=$(scu_tile_FINAL)/6_final.spef SDC=constraints/scu_tile_$(1).sdc
+    SPEF=$(scu_tile_FINAL)/6_final.spef SDC=constraints/scu_tile$(G)_$(1).sdc
 xtalk_top = LIBS="$(scu_top_LIBS_$(2))" TOP=scu_top NETLISTS="$(scu_top_FINAL)/6_final.v" \
-    SPEF=$(scu_top_FINAL)/6_final.spef SDC=constraints/scu_top_$(1).sdc
+    SPEF=$(scu_top_FINAL)/6_final.spef SDC=constraints/scu_top$(G)_$(1).sdc
 xtalk_flat = LIBS="$(scu_tile_LIBS_$(2))" TOP=scu_top TILES="$(FLAT_TILES)" \
     NETLISTS="$(scu_tile_FINAL)/6_final.v $(scu_top_FINAL)/6_final.v" \
-    SPEF=$(scu_top_FINAL)/6_final.spef TILE_SPEF=$(scu_tile_FINAL)/6_final.spef SDC=constraints/scu_top_$(1).sdc
+    SPEF=$(scu_top_FINAL)/6_final.spef TILE_SPEF=$(scu_tile_FINAL)/6_final.spef SDC=constraints/scu_top$(G)_$(1).sdc
 
 # The slow corner judges setup and the fast one hold
 xtalk_check_slow    := setup
@@ -58,7 +58,7 @@ xtalk-timing:
 	jobs=1; [ "$${free_gb:-0}" -ge $(FLAT_PAIR_GB) ] && jobs=2; \
 	echo "xtalk: coupling x$(XTALK_SETUP_COUPLING) for setup at SS, x$(XTALK_HOLD_COUPLING) for hold at FF, $$jobs sessions at a time"; \
 	$(MAKE) --no-print-directory -k -j $$jobs $(addprefix xtalk-session-,$(XTALK_SESSIONS)) THREADS=$(THREADS) || true
-	@scripts/xtalk_verdicts.sh $(XTALK_OUT) $(XTALK_PENDING) $(XTALK_SESSIONS)
+	@XTALK_KEY=xtalk-timing$(G) scripts/xtalk_verdicts.sh $(XTALK_OUT) $(XTALK_PENDING) $(XTALK_SESSIONS)
 
 # Cases
 # A case runs at one session, named on its "# session:" line, and must make
@@ -138,7 +138,7 @@ xtalk-verdict-cases:
 
 # Tile models under the bound, which the top's ECO times its bound scenes
 # with, from the functional constraints without their driving cells
-XTALK_TILE_MODELS := $(BUILD)/scu_tile/xtalk_views
+XTALK_TILE_MODELS := $(BUILD)/scu_tile$(G)/xtalk_views
 export XTALK_TILE_MODELS_DIR := $(CURDIR)/$(XTALK_TILE_MODELS)
 XTALK_MODEL_FILES := $(XTALK_TILE_MODELS)/scu_tile_bound_slow.lib $(XTALK_TILE_MODELS)/scu_tile_bound_fast.lib
 .PHONY: xtalk-tile-models
@@ -146,11 +146,11 @@ xtalk-tile-models: $(XTALK_MODEL_FILES)
 
 $(XTALK_TILE_MODELS)/models.sum: $(scu_tile_FINAL)/6_final.odb $(scu_tile_FINAL)/6_final.spef FORCE
 	$(call write_sum,$(scu_tile_FINAL)/6_final.odb $(scu_tile_FINAL)/6_final.spef flow/scu_top/xtalk_tile_models.tcl \
-	    constraints/scu_tile_func.sdc flow/common/asap7.mk,$(XTALK_SETUP_COUPLING) $(XTALK_HOLD_COUPLING))
+	    constraints/scu_tile$(G)_func.sdc flow/common/asap7.mk,$(XTALK_SETUP_COUPLING) $(XTALK_HOLD_COUPLING))
 
 $(XTALK_TILE_MODELS)/scu_tile_bound_slow.lib: $(XTALK_TILE_MODELS)/models.sum
 	@mkdir -p $(XTALK_TILE_MODELS)
-	grep -v '^set_driving_cell' constraints/scu_tile_func.sdc > $(XTALK_TILE_MODELS)/scu_tile_views.sdc
+	$(call views_sdc,scu_tile) > $(XTALK_TILE_MODELS)/scu_tile_views.sdc
 	$(foreach corner,slow fast, \
 	    CORNER=$(corner) MODEL=$(XTALK_TILE_MODELS)/scu_tile_bound_$(corner).lib LIBS="$(scu_tile_LIBS_$(corner))" \
 	    DB=$(scu_tile_FINAL)/6_final.odb SPEF=$(scu_tile_FINAL)/6_final.spef SDC=$(XTALK_TILE_MODELS)/scu_tile_views.sdc \
@@ -161,10 +161,10 @@ $(XTALK_TILE_MODELS)/scu_tile_bound_slow.lib: $(XTALK_TILE_MODELS)/models.sum
 $(XTALK_TILE_MODELS)/scu_tile_bound_fast.lib: $(XTALK_TILE_MODELS)/scu_tile_bound_slow.lib
 
 # The ECO is redone when these models change
-$(BUILD)/scu_top/bound_models.sum: $(XTALK_MODEL_FILES) FORCE
+$(BUILD)/scu_top$(G)/bound_models.sum: $(XTALK_MODEL_FILES) FORCE
 	$(call write_sum,$(XTALK_MODEL_FILES))
 
-$(BUILD)/scu_top/eco.done: $(BUILD)/scu_top/bound_models.sum
+$(BUILD)/scu_top$(G)/eco.done: $(BUILD)/scu_top$(G)/bound_models.sum
 
 # Most coupled nets of each level's buses, each named by the register or
 # port that drives it through its buffers: the spine's at the top, and the

@@ -50,18 +50,39 @@ if {$::env(VIEW) eq "model"} {
 proc at_mean_arrival {clock} {
     list -clock $clock
 }
+#
+# A grade's file sets the core clock and reads the released grade's file,
+# whose lines are then taken in its place. The clock's block and the
+# budgets derived from it are kept whole.
 set keep {^(create_clock|set_clock_uncertainty|set_case_analysis|set_driving_cell|set_load|set_input_delay|set_output_delay)\s}
-set file [open $::env(SDC)]
-set kept {}
-foreach line [split [read $file] \n] {
-    if {[regexp $keep $line]
-        || [regexp {^set_timing_derate -(early|late) [0-9.]+ -(cell|net)_delay$} $line]
-        || [regexp {^set (core|ring|ingress_in|result_out|ring_in|ring_out) \[} $line]
-        || [regexp {^(set_max_delay|set_false_path -hold) .*-from \[get_ports [a-z_]+\]} $line]} {
-        lappend kept $line
+proc keep_lines {sdc} {
+    set file [open $sdc]
+    set lines [split [read $file] \n]
+    close $file
+    set kept {}
+    set in_block 0
+    foreach line $lines {
+        if {$in_block} {
+            lappend kept $line
+            if {$line eq "\}"} {
+                set in_block 0
+            }
+        } elseif {[regexp {^source .*\] ([A-Za-z0-9_]+\.sdc)\]$} $line -> base]} {
+            lappend kept {*}[keep_lines [file join [file dirname $sdc] $base]]
+        } elseif {[regexp {^if \{!\[info exists core_clock_mhz\]\} \{$} $line]} {
+            lappend kept $line
+            set in_block 1
+        } elseif {[regexp $::keep $line]
+            || [regexp {^set_timing_derate -(early|late) [0-9.]+ -(cell|net)_delay$} $line]
+            || [regexp {^set (core|ring|ingress_in|result_out|ring_in|ring_out) \[} $line]
+            || [regexp {^set (core_clock_mhz|core_period|ingress_budget|result_budget) } $line]
+            || [regexp {^(set_max_delay|set_false_path -hold) .*-from \[get_ports [a-z_]+\]} $line]} {
+            lappend kept $line
+        }
     }
+    return $kept
 }
-close $file
+set kept [keep_lines $::env(SDC)]
 set sdc $out.sdc
 set file [open $sdc w]
 puts $file [join $kept \n]

@@ -5,12 +5,14 @@
 #
 # A session passes only with its own PASS line and a slack on the judged
 # side. A failing session may stand in the pending list under the key
-# xtalk-timing-SESSION, and a listed session that passes fails the check,
+# xtalk-timing-SESSION (xtalk-timing_1g6-SESSION for the 1.6 GHz grade, as
+# XTALK_KEY gives it), and a listed session that passes fails the check,
 # since its row must then be removed.
 set -uo pipefail
 
 out=$1
 pending=$2
+key=${XTALK_KEY:-xtalk-timing}
 shift 2
 [ $# -gt 0 ] || { echo "xtalk: no sessions named"; exit 1; }
 
@@ -22,7 +24,7 @@ for session in "$@"; do
     verdict=$(grep -h '^PASS xtalk\|^FAIL xtalk' "$log" 2>/dev/null | tail -n 1)
     [ -n "$verdict" ] || verdict="FAIL, no verdict: $(grep -h 'Error' "$log" 2>/dev/null | tail -n 1)"
     [ -n "$line" ] || { case "$verdict" in PASS*) verdict="FAIL, no slack read";; esac; }
-    row=$(awk -v key="xtalk-timing-$session" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' "$pending" 2>/dev/null)
+    row=$(awk -v key="$key-$session" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' "$pending" 2>/dev/null)
 
     # Judge the session against its pending row
     case "$verdict" in

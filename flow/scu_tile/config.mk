@@ -10,7 +10,7 @@ export DESIGN_NICKNAME = scu_tile
 export PLATFORM        = asap7
 
 # Constraints of the flow's own stages
-export SDC_FILE = $(PROJECT_DIR)/constraints/scu_tile_flow.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/scu_tile$(GRADE_SUFFIX)_flow.sdc
 
 # Libraries
 # Synthesis and timing run at the slow corner; repair sees both.

@@ -15,7 +15,7 @@ export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts_repair.tcl
 
 # Repair after the tree, against the flow's constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1
-export TILE_SDC = $(PROJECT_DIR)/constraints/scu_tile_flow.sdc
+export TILE_SDC = $(PROJECT_DIR)/constraints/scu_tile$(GRADE_SUFFIX)_flow.sdc
 
 # Hold margin, in ps, for repair after the tree and after global routing
 # The global-route estimate of hold came within 1 ps of sign-off's at the

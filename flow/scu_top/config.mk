@@ -10,12 +10,12 @@ export DESIGN_NICKNAME = scu_top
 export PLATFORM        = asap7
 
 # Constraints for the flow's own stages, read again after the clock tree
-export TOP_SDC  = $(PROJECT_DIR)/constraints/scu_top_flow.sdc
+export TOP_SDC  = $(PROJECT_DIR)/constraints/scu_top$(GRADE_SUFFIX)_flow.sdc
 export SDC_FILE = $(TOP_SDC)
 
 # Sign-off's modes, which the repairs time from placement on
-export TOP_FUNC_SDC  = $(PROJECT_DIR)/constraints/scu_top_func.sdc
-export TOP_SHIFT_SDC = $(PROJECT_DIR)/constraints/scu_top_shift.sdc
+export TOP_FUNC_SDC  = $(PROJECT_DIR)/constraints/scu_top$(GRADE_SUFFIX)_func.sdc
+export TOP_SHIFT_SDC = $(PROJECT_DIR)/constraints/scu_top$(GRADE_SUFFIX)_shift.sdc
 
 # Tile views
 # The abstract of the tile's latest layout, with a Liberty model of each
