@@ -97,10 +97,12 @@ ready four cycles after its previous one.
      - OR of the four group flags, skip or next column, next block, next row address
      - About 8 gate levels, 300 ps
 
-Each stage leaves at least 150 ps of the 626 ps that remain after the
-20 ps uncertainty and 5% derate. The skip decision of a block is therefore
-ready exactly when its context's next slot comes round, and a block never
-waits for its own decision.
+After the 20 ps setup uncertainty, 646.67 ps of the period remain, and
+under the 5% late derate a stage's delays at SS may add up to 616 ps
+(646.67 / 1.05). Each stage leaves at least 150 ps of that, and cycle 3
+leaves the least (166 ps). The skip decision of a block is therefore ready
+exactly when its context's next slot comes round, and a block never waits
+for its own decision.
 
 Cycle 3 starts from registers that every lane reads: the select of the
 context being updated, the column-0 flag and the four bound bytes. The
