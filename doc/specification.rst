@@ -7,7 +7,8 @@ chip. Pages of a 32-bit dictionary-coded column arrive byte-sliced on a
 evaluates its own two-range query over the page. The top merges the tiles'
 64-bit match bitmaps onto a 512-bit result bus and counts matches for each
 tile. The cluster is built in the ASAP7 kit and runs at 1.5 GHz
-(666.67 ps) at the SS corner (0.63 V, 100 C).
+(666.67 ps) at the SS corner (0.63 V, 100 C). A second grade runs the same
+design at 1.6 GHz (see `1.6 GHz grade`_).
 
 What the ports and registers do is given in the interface page. This page
 gives the structure, the clocking and floorplan, and the main sizes and
@@ -428,3 +429,264 @@ random codes with skips disabled while ingress delivers a word every cycle.
 Every macro is accessed in every cycle of that load and counts 2.5 mW in
 the IR analysis. Shift-mode drop with every chain toggling is held to the
 same 3%.
+
+1.6 GHz grade
+-------------
+
+The cluster is also built with ``clk`` at 625 ps (1.6 GHz). This grade
+serves HBM3 stacks at 6.4 Gb/s, whose four pseudo-channels deliver
+102.4 GB/s, which is one 512-bit ingress word every 625 ps. The RTL, the
+outline, the ports and their cycle behaviour, the ring, scan shift and
+every other target are the same in both grades, and only the period of
+``clk`` changes. The other sections of this page give the figures of the
+1.5 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.5 GHz grade
+     - 1.6 GHz grade
+   * - ``clk``
+     - 666.67 ps
+     - 625 ps
+   * - ``ring_clk``
+     - 8 ns
+     - 8 ns
+   * - ``test_clk`` (top)
+     - 2.5 ns
+     - 2.5 ns
+   * - ``shift_clk0`` to ``shift_clk3`` (top), ``shift_clk`` (tile)
+     - 10 ns
+     - 10 ns
+   * - Sign-off configurations
+     - ``scu_tile``, ``scu_top``
+     - ``scu_tile_1g6``, ``scu_top_1g6``
+   * - Build folders
+     - ``build/scu_tile``, ``build/scu_top``
+     - ``build/scu_tile_1g6``, ``build/scu_top_1g6``
+   * - Make variable
+     - none
+     - ``GRADE=1g6``
+
+You select the grade by giving ``GRADE=1g6`` to any make target. Without it
+every target builds the 1.5 GHz grade, so ``make signoff`` still builds the
+released design. Modules and instances keep their names in both grades.
+
+This section gives budgets only, because no layout of the grade has been
+timed yet.
+
+Skip loop at 625 ps
+~~~~~~~~~~~~~~~~~~~
+
+The stage budgets of `The skip loop`_ are delays at SS and do not change
+with the period. After the 20 ps setup uncertainty 605 ps remain, and under
+the 5% late derate a stage's delays may add up to 576 ps (605 / 1.05), 40 ps
+less than at 1.5 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Budget at SS (ps)
+     - Left at 666.67 ps (ps)
+     - Left at 625 ps (ps)
+   * - 1
+     - 245 (45 + 150 + 50)
+     - 371
+     - 331
+   * - 2
+     - 390 (240 + 150)
+     - 226
+     - 186
+   * - 3
+     - 450
+     - 166
+     - 126
+   * - 4
+     - 300
+     - 316
+     - 276
+
+Cycle 3 keeps the least margin in both grades.
+
+Port budgets at 625 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+A port budget is a share of its clock's period and counts from the mean
+clock arrival at the level's registers. The share is the input or output
+delay outside the level, and the level keeps the rest of the period for its
+own path to or from the port register. At 625 ps that is 375 ps behind a
+40% port and 312.5 ps behind a 50% port. The ring and shift ports keep
+their budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Share
+     - At 666.67 ps (ps)
+     - At 625 ps (ps)
+   * - Top
+     - ``ingress_valid``, ``ingress_data`` and ``ingress_ready``
+     - 40% of ``clk``
+     - 266.67
+     - 250
+   * - Top
+     - ``result_valid``, ``result_data``, ``result_tag``, ``result_block``,
+       ``result_mask`` and ``result_ready``
+     - 50% of ``clk``
+     - 333.33
+     - 312.5
+   * - Top
+     - ``scan_in``, ``scan_out`` and ``scan_clk_out`` in ``func`` mode
+     - 50% of ``clk``
+     - 333.33
+     - 312.5
+   * - Top
+     - ``ring_in_valid``, ``ring_in_flit``, ``ring_out_valid`` and
+       ``ring_out_flit``
+     - 50% of ``ring_clk``
+     - 4,000
+     - 4,000
+   * - Top
+     - Functional ports and chains in ``shift`` mode
+     - 50% of the group's phase
+     - 5,000
+     - 5,000
+   * - Tile
+     - ``load_valid``, ``load_data``, ``load_start``, ``load_tag``,
+       ``load_count``, ``bitmap_credit`` and ``scan_in``
+     - 40% of ``clk``
+     - 266.67
+     - 250
+   * - Tile
+     - ``load_credit``, ``load_hold``, ``bitmap_valid``, ``bitmap_data``,
+       ``bitmap_block`` and ``scan_out``
+     - 40% of ``clk``
+     - 266.67
+     - 250
+   * - Tile
+     - ``ring_in_valid``, ``ring_in_flit``, ``ring_out_valid`` and
+       ``ring_out_flit``
+     - 40% of ``ring_clk``
+     - 3,200
+     - 3,200
+   * - Tile
+     - Load, bitmap, ring and scan ports in ``shift`` mode
+     - 40% of ``shift_clk``
+     - 4,000
+     - 4,000
+
+The bounds on the resets and on the crossings between ``clk`` and
+``ring_clk`` are whole core periods, so they follow the period too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bound
+     - Core periods
+     - At 666.67 ps (ps)
+     - At 625 ps (ps)
+   * - Top
+     - ``rst_n`` to ``ingress_ready`` and ``result_valid``
+     - 1
+     - 666.67
+     - 625
+   * - Top
+     - ``rst_n`` to every other register
+     - 4
+     - 2,666.67
+     - 2,500
+   * - Top
+     - Core reset release to the link inputs of tiles 2 to 5
+     - 2
+     - 1,333.33
+     - 1,250
+   * - Tile
+     - ``rst_n`` to every endpoint
+     - 1
+     - 666.67
+     - 625
+   * - Both
+     - Data of every crossing between ``clk`` and ``ring_clk``
+     - 1
+     - 666.67
+     - 625
+
+Spine hop at 625 ps
+~~~~~~~~~~~~~~~~~~~
+
+Every tile port is registered inside the tile and at the far end of its
+spine run in the top. The top's side of such a path is estimated at SS as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the top's side
+     - ps
+   * - Spine register, clock to output
+     - 55
+   * - Up to 250 um of spine wire, a repeater every 50 um
+     - 150
+   * - Clock skew between the levels
+     - 60
+   * - Total
+     - 265
+   * - Share at 666.67 ps
+     - 266.67
+   * - Share at 625 ps
+     - 250
+
+At 1.5 GHz the estimate fits with 1.7 ps to spare. At 625 ps it is 15 ps
+over the share. The tile is signed off with its full 375 ps on its side of
+the boundary, so the 15 ps must come out of the top's side. At the same
+repeater spacing that means at most about 225 um of spine wire between a
+spine register and the tile pin it drives or samples.
+
+Resets at 625 ps
+~~~~~~~~~~~~~~~~
+
+The reset lengths are fixed in ns, while the core side's steps count core
+cycles and so shorten with the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - 1.5 GHz grade
+     - 1.6 GHz grade
+   * - Ring side sees a core reset and clears its half (3 ring cycles)
+     - 24 ns
+     - 24 ns
+   * - Core side clears its half under ``rst_n`` alone (48 core cycles
+       after it sees the reset)
+     - 32 ns
+     - 30 ns
+   * - Core side sees a ring reset and clears its half (3 core cycles)
+     - 2 ns
+     - 1.9 ns
+   * - Ring side clears its half under ``ring_rst_n`` alone
+     - 8 to 16 ns
+     - 8 to 16 ns
+   * - Minimum length of either reset
+     - 64 ns (8 ring cycles, 96 core cycles)
+     - 64 ns (8 ring cycles, 103 core cycles)
+
+Under ``rst_n`` alone the core side still clears after the ring side has
+seen the reset, at 30 ns against 24 ns. The minimum of 64 ns is 102.4 core
+cycles at 625 ps, so a reset counted in core cycles must last 103. The
+interface page gives the 1.5 GHz figures, and its cycle counts hold in both
+grades.
+
+Clock targets at 625 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core clock keeps the targets of `Clocks`_: at most 650 ps of insertion
+and at most 120 ps of skew across the core registers of the flat design.
+Note that at 625 ps the insertion may be longer than one period. The port
+budgets count from the registers' mean arrival, so the insertion does not
+reduce them.
