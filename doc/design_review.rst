@@ -2,10 +2,11 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began,
-and a second review of the plan followed. Each fault below was shown with a
-concrete failing case. The table gives the case, its severity, the fix in
-the design and the test or run that covers it. Bench runs are named by
-their ``+test=`` argument.
+and a second review of the plan followed. The plan for the 1.6 GHz grade
+was reviewed in the same way before work on the grade began. Each fault
+below was shown with a concrete failing case. The tables give the case, its
+severity, the fix in the design and the test or run that covers it. Bench
+runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +212,92 @@ stalls, toggling ``result_ready`` and resets.
      - Low
      - The specification, the top and the counts are updated.
      - ``make check-chains``
+
+Review of the 1.6 GHz grade
+---------------------------
+
+The 1.6 GHz grade runs the same RTL in the same outline with ``clk`` at
+625 ps. The review of its plan found the faults below, and the plan was
+fixed before work on the grade began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - The routed tile fills 63.97% of its fixed core of 24,042 um2, 0.03
+       points under the top of its 62 +/- 2% band. Three more copies of the
+       128-bit query (384 flops of 0.3645 um2) take it to about 64.55%, and
+       even 96 flops to about 64.12%. Both grades share one RTL, so the
+       released tile would leave the band as well when it is rebuilt.
+     - High
+     - Every cell that the grade adds to the tile is paid for in the tile's
+       own area, by SLVT twins of the same size first, then fewer hold
+       buffers or area recovered in synthesis. Utilization is checked at
+       the first placement of each change.
+     - ``make check-floorplan`` (utilization) on the placed tile of both
+       grades, in CI and in the release run
+   * - R21
+     - A spine stop added on the run from stop A into tiles 1 and 6 moves
+       them one register further from the ingress port. The interface
+       gives that extra edge to tiles 2 to 5 only, and the testbench times
+       the scan start from it, so ``crossings`` fails at both grades. A
+       stop of about 514 flops also puts the top's chains about 14% above
+       the tile's, and the credit loop is already exposed (the next page
+       starts at cycle 257 or 259 against 256), so every added cycle costs
+       scan rate.
+     - High
+     - No stage is added on the ingress or spine paths. The paths from
+       stop A are closed by placement, and the ingress decisions are
+       decoded a cycle ahead from registered state instead of behind an
+       added register.
+     - ``crossings`` and ``workload`` on both grades, ``make
+       check-chains``
+   * - R22
+     - ``ingress_ready`` is ``loading_q & rst_n``, where ``rst_n`` is the
+       core reset synchronizer's output that also drives the synchronous
+       reset of every register of the top. The flat design's worst miss
+       under the crosstalk bound (-11.5 ps at 1.5 GHz) runs through it. At
+       625 ps the top keeps 375 ps instead of 400 ps behind the output, so
+       the miss grows to about -36.5 ps. ``result_valid`` is gated in the
+       same way.
+     - Medium
+     - Each handshake output gets a gate flop of its own beside the west
+       pins, of the synchronizer's kind and outside the chains. It is
+       cleared at once by the port ``rst_n``, set from the synchronizer's
+       output on the next edge, and passes the reset through in shift
+       mode. A port then opens one cycle later after a reset, which cannot
+       be seen at the ports, because neither output can rise that soon
+       after a release.
+     - ``core_reset``, ``ring_reset``, ``both_resets`` and
+       ``reset_ports``, and ``make xtalk-timing`` on the flat design
+   * - R23
+     - The plan copied the query, loaded by a commit, for each lane group.
+       ``bound_byte`` (4 x 8 flops) is loaded on every cycle from the
+       query for the column being read and never by a commit, so cycle 3
+       would still start from the single ``bound_byte`` and its four-stage
+       tree, and the tile would stay about 35 ps short under the crosstalk
+       bound.
+     - Medium
+     - ``bound_byte`` itself is copied for each 16-lane group and loaded on
+       every cycle as before (96 flops). The copies are judged at
+       placement under the bound.
+     - The tile's setup under the crosstalk bound at placement, and after
+       routing with ``make xtalk-timing``, and the testbench on the tile's
+       netlist
+   * - R24
+     - The minimum reset is given as 64 ns, 8 ring cycles or 96 core
+       cycles. At 625 ps, 96 core cycles last only 60 ns, and the core
+       side's 48-cycle clear takes 30 ns instead of 32 ns, against the
+       ring side's 24 ns to see the reset.
+     - Low
+     - The grade's documents give the minimum as 64 ns (103 core cycles at
+       625 ps) and the clear as 30 ns. The testbench already holds each
+       reset for 64 ns.
+     - ``core_reset``, ``ring_reset``, ``both_resets`` and
+       ``reset_ports`` at 625 ps (``+period_ns=0.625``)
