@@ -30,7 +30,8 @@ ifeq ($(filter $(GRADE),1g5 1g6),)
 $(error GRADE must be 1g5 or 1g6)
 endif
 G := $(if $(filter 1g6,$(GRADE)),_1g6)
-CORE_PERIOD_NS := $(shell sed -n '/name = \["clk"\]/,/period_ns/s/^period_ns *= *//p' signoff/scu_top$(G).limits.toml)
+grade_period = $(shell sed -n '/name = \["clk"\]/,/period_ns/s/^period_ns *= *//p' signoff/scu_top$(1).limits.toml)
+CORE_PERIOD_NS := $(call grade_period,$(G))
 ifeq ($(CORE_PERIOD_NS),)
 $(error signoff/scu_top$(G).limits.toml gives no period for clk)
 endif

@@ -117,3 +117,28 @@ check-xstart-cases:
 	    fi; \
 	    echo "$$case: rejected"; grep 'BENCH FAIL' $$copy/run.log | head -n 3; \
 	done
+
+# Design descriptions of the 1.6 GHz grade
+# Each is written from the released grade's with the grade's period and
+# constraints, and the committed copy must match what the script writes.
+.PHONY: grade-designs check-grade-designs check-grade-designs-cases
+grade_design = python3 scripts/grade_design.py designs/$(1).json --suffix _1g6 --period-ns $(call grade_period,_1g6)
+
+grade-designs:
+	$(foreach level,scu_tile scu_top,$(call grade_design,$(level)) > designs/$(level)_1g6.json;)
+
+check-grade-designs:
+	$(foreach level,scu_tile scu_top,$(call grade_design,$(level)) --check designs/$(level)_1g6.json;)
+
+check-grade-designs-cases:
+	@mkdir -p $(CHECKS_OUT)
+	@for case in tests/cases/grade_design_*.sed; do \
+	    sed -f $$case designs/scu_top_1g6.json > $(CHECKS_OUT)/grade_design.json; \
+	    if cmp -s designs/scu_top_1g6.json $(CHECKS_OUT)/grade_design.json; then \
+	        echo "$$case: the case changes nothing"; exit 1; \
+	    fi; \
+	    if $(call grade_design,scu_top) --check $(CHECKS_OUT)/grade_design.json; then \
+	        echo "$$case: the check passed a wrong description"; exit 1; \
+	    fi; \
+	    echo "$$case: rejected"; \
+	done

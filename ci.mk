@@ -180,6 +180,8 @@ ci-early: $(CI_EARLY_STEPS)
 .PHONY: ci-xstart ci-floorplan ci-scan-cells ci-flat ci-shift-sim ci-shift-ir
 ci-xstart: | ci-flow-scu_tile
 	@$(CI_STEP) checks/xstart $(CI_LOGS)/xstart.log 4 $(CI_MAKE) check-xstart check-xstart-cases
+	@$(CI_STEP) checks/grade_designs $(CI_LOGS)/grade_designs.log 4 \
+	    $(CI_MAKE) check-grade-designs check-grade-designs-cases
 
 ci-floorplan: ci-early-scu_tile ci-early-scu_top
 	@$(CI_STEP) checks/floorplan $(CI_LOGS)/floorplan.log 3 $(CI_READ) check-floorplan check-floorplan-cases
