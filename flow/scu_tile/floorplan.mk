@@ -1,10 +1,12 @@
 # Floorplan settings
 
-# Outline from the synthesized area, macros, taps and scan flops included
+# Outline of the 1.5 GHz grade's synthesized area at 62%, macros, taps and
+# scan flops included, which both grades keep
 # Four tiles stand side by side on the cluster's 2.5:1 die, two rows with
 # the spine between them, which makes a tile about 1.4 times as wide as tall.
 export TILE_UTILIZATION = 62
 export TILE_ASPECT      = 1.4
+export TILE_CORE_SIZE   = 183.6 131.22
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/floorplan_outline.tcl
 
 # Pins on the spine edge, in the team's order

@@ -56,6 +56,13 @@ set height_step [expr {2 * $row_height}]
 set width [expr {round($width / $width_step) * $width_step}]
 set height [expr {round($height / $height_step) * $height_step}]
 
+# Keep the outline that the chip gives the tile
+# Both grades keep the outline that the 1.5 GHz grade's synthesis gave at
+# 62%, since the top and the chip are laid out around it.
+set sized_width $width
+set sized_height $height
+lassign $::env(TILE_CORE_SIZE) width height
+
 # Set the die and core
 # Two rows of margin along the south edge keep the M5 straps clear of the
 # pins there. The other edges meet the core, since no ring is built.
@@ -63,5 +70,5 @@ set margin [expr {2 * $row_height}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width [expr {$height + $margin}]]
 set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" $margin $width [expr {$height + $margin}]]
 
-puts [format "Tile core %.3f x %.3f um from %.0f um2 of cells (%d flops at scan size), %.0f um2 of macros and about %.0f taps at %s%%" \
-    $width $height $cell_area $flops $macro_area $tap_cells $::env(TILE_UTILIZATION)]
+puts [format "Tile core %.3f x %.3f um, against %.3f x %.3f um from %.0f um2 of cells (%d flops at scan size), %.0f um2 of macros and about %.0f taps at %s%%" \
+    $width $height $sized_width $sized_height $cell_area $flops $macro_area $tap_cells $::env(TILE_UTILIZATION)]
