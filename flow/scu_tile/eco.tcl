@@ -95,6 +95,18 @@ global_route -start_incremental
 slack_line "as routed"
 puts [format "ECO utilization as routed %.2f%%" [utilization $block]]
 
+# Recover area where the routed tile is over its band
+# Cells on paths with more than 30 ps of setup slack in every scene take
+# smaller sizes of the same threshold voltage. At 1.6 GHz the tile's hold
+# repair left it 0.1 points over the band, and smaller loads on the query
+# bounds' fan-out also shortened the bound's worst path.
+set area_limit [expr {$::env(ECO_UTIL_LIMIT) - 0.02}]
+if {$round == 1 && [utilization $block] > $area_limit} {
+    repair_timing -recover_power 100 -setup_margin 30 -skip_cell_moves -skip_vt_swap
+    slack_line "after area recovery"
+    puts [format "ECO utilization after area recovery %.2f%%" [utilization $block]]
+}
+
 # Speed up the cells on paths that miss the bound
 # Paths within 5 ps of the bound count as missing it, since flat timing
 # reads the tile's paths with the top's clock tree. The tile sits at the
@@ -103,7 +115,6 @@ puts [format "ECO utilization as routed %.2f%%" [utilization $block]]
 # larger size only while the area stays under the band. A change stands
 # if it leaves more slack at the cell's output and at the drivers of its
 # inputs.
-set area_limit [expr {$::env(ECO_UTIL_LIMIT) - 0.02}]
 set setup_margin 5.0
 set used [utilization $block]
 set core_area [expr {[row_area $block] / 100.0}]
@@ -183,7 +194,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         lassign [faster_masters $own] twins larger
         foreach step [concat $twins $larger] {
             set grown [expr {([$step getWidth] - [$own getWidth]) * double([$own getHeight]) / $core_area}]
-            if {$used + $grown > $area_limit} {
+            if {$grown > 0 && $used + $grown > $area_limit} {
                 continue
             }
             $inst swapMaster $step
@@ -279,11 +290,13 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route again every net on a cell that moved or is new, and the spaced nets
+# Route again every net on a cell that moved, is new or changed its
+# footprint, and the spaced nets
 set touched [dict create]
 foreach inst [concat $added $moved] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] eq [$inst getLocation]} {
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] eq [$inst getLocation]
+        && [[[ord::get_db] findMaster [lindex [dict get $before $name] 0]] getWidth] == [[$inst getMaster] getWidth]} {
         continue
     }
     foreach iterm [$inst getITerms] {
