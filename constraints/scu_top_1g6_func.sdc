@@ -4,14 +4,18 @@
 set core_clock_mhz 1600
 source [file join [file dirname [info script]] scu_top_func.sdc]
 
-# Scan chain steps from the core clock into the ring clock
-# Each chain steps once from a core register to a ring register. Functional
-# mode holds scan_en low, so the step carries no data here. At 1.5 GHz the
-# ring period is exactly twelve core periods and the step is timed over a
-# whole core period. At 1.6 GHz it is 12.8, so the nearest edges stand
-# 125 ps apart, and the step is bounded like the crossings instead.
+# Scan chain steps between the core and ring clocks
+# Each chain steps from its core registers to its ring registers, and a
+# chain whose ring registers are all synchronizer first stages steps back to
+# one core register at its end. Functional mode holds scan_en low, so these
+# steps carry no data here. At 1.5 GHz the ring period is exactly twelve
+# core periods and a step is timed over a whole core period. At 1.6 GHz it
+# is 12.8, so the nearest edges stand 125 ps apart, and the steps are
+# bounded like the crossings instead.
 set scan_inputs [get_pins -quiet */SI]
 if {[llength $scan_inputs]} {
-    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -through $scan_inputs -to [get_clocks ring_clk]
-    set_false_path -hold -from [get_clocks clk] -through $scan_inputs -to [get_clocks ring_clk]
+    foreach {launch capture} {clk ring_clk ring_clk clk} {
+        set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -through $scan_inputs -to [get_clocks $capture]
+        set_false_path -hold -from [get_clocks $launch] -through $scan_inputs -to [get_clocks $capture]
+    }
 }

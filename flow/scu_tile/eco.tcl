@@ -101,10 +101,18 @@ puts [format "ECO utilization as routed %.2f%%" [utilization $block]]
 # repair left it 0.1 points over the band, and smaller loads on the query
 # bounds' fan-out also shortened the bound's worst path.
 set area_limit [expr {$::env(ECO_UTIL_LIMIT) - 0.02}]
+set recovered [dict create]
 if {$round == 1 && [utilization $block] > $area_limit} {
     repair_timing -recover_power 100 -setup_margin 30 -skip_cell_moves -skip_vt_swap
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            dict set recovered $name 1
+        }
+    }
     slack_line "after area recovery"
-    puts [format "ECO utilization after area recovery %.2f%%" [utilization $block]]
+    puts [format "ECO utilization after area recovery %.2f%%, %d cells smaller" \
+        [utilization $block] [dict size $recovered]]
 }
 
 # Speed up the cells on paths that miss the bound
@@ -290,13 +298,14 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route again every net on a cell that moved, is new or changed its
-# footprint, and the spaced nets
+# Route again every net on a cell that moved, is new or was made smaller,
+# and the spaced nets
+# A smaller cell keeps its place, but its pins move under the old wires.
 set touched [dict create]
 foreach inst [concat $added $moved] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] eq [$inst getLocation]
-        && [[[ord::get_db] findMaster [lindex [dict get $before $name] 0]] getWidth] == [[$inst getMaster] getWidth]} {
+        && ![dict exists $recovered $name]} {
         continue
     }
     foreach iterm [$inst getITerms] {
