@@ -348,7 +348,7 @@ proc space_long_nets {path} {
         set wire [$net getWire]
         if {$wire ne "NULL" && [ord::dbu_to_microns [$wire getLength]] > 30} {
             $net setNonDefaultRule $::spacing_rule
-            lappend ::spaced $net
+            lappend ::spaced [$net getName]
             incr count
         }
     }
@@ -735,8 +735,11 @@ foreach inst [concat $added $moved] {
         }
     }
 }
-foreach net $spaced {
-    dict set touched [$net getName] $net
+foreach name $spaced {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
+    }
 }
 foreach name $rejoined {
     set net [$block findNet $name]
