@@ -241,3 +241,23 @@ cell area without macros. Each run's record is the file of its name.
      - 14
      - 0
      - 4,582
+   * - grade_1
+     - scu_tile
+     - release_4's GDS timed at 625 ps
+     - +2.6 (sign-off)
+     - 0
+     - met
+     - +4.2 (sign-off)
+     - as release_3
+     - 0
+     - 4,043
+   * - grade_1
+     - scu_top
+     - release_4's GDS timed at 625 ps, scan steps bounded (ec538bf)
+     - -30.0 (sign-off)
+     - -3,961
+     - +1,722 (sign-off)
+     - +4.6 (sign-off)
+     - 14
+     - 0
+     - 4,582
