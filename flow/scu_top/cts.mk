@@ -25,13 +25,3 @@ export TOP_TILE_LATENCY = clk 144 ring_clk 140
 
 # Hold margin, in ps, for the repairs after the tree and after global routing
 export HOLD_SLACK_MARGIN = 5
-
-# Clock delay of the registers that ingress_valid reaches, in ps at the slow
-# corner, in the 1.6 GHz grade
-# Its 375 ps on the top's side of the ingress budget were short by up to
-# 40 ps after the routed top's repairs. The released grade meets its 400 ps
-# without the delay.
-export TOP_INGRESS_REGISTERS = $(if $(GRADE_SUFFIX),u_distributor.credits* u_distributor.count_q* \
-    u_distributor.tag_q* u_distributor.mask_q* u_distributor.loading_q* u_merge.page_info* u_merge.page_used* \
-    u_merge.page_write* u_desc_fifo.read_gray* u_desc_fifo.read_binary*)
-export TOP_INGRESS_CLOCK_DELAY = 40

@@ -221,43 +221,6 @@ foreach port {clk ring_clk} {
 }
 puts "Clock tree: $pads pad buffers at the leg taps"
 
-# Delay the clock of the registers that ingress_valid reaches
-# The input delay counts from the mean clock arrival, while the derate reads
-# these registers' clock some 55 ps earlier on the top's 560 ps of
-# insertion at SS, and ingress_valid reaches them through up to 14 levels
-# of logic. Where the grade's budget leaves too little for that, each leaf
-# net that clocks them gets buffers ahead of their clock pins alone, one
-# stage at a time, until they take the clock TOP_INGRESS_CLOCK_DELAY ps
-# later. Their own paths out keep more than that in hand.
-set delayed_pins {}
-foreach pattern $::env(TOP_INGRESS_REGISTERS) {
-    lappend delayed_pins {*}[get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "name == CLK"]
-}
-if {[llength $delayed_pins]} {
-    set loads_of [dict create]
-    foreach pin $delayed_pins {
-        dict lappend loads_of [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-    proc mean_arrival {pins corner} {
-        mean [lmap pin $pins {arrival_at $pin clk $corner}]
-    }
-    set start [mean_arrival $delayed_pins $corner]
-    set stages 0
-    while {$stages < 6 && [mean_arrival $delayed_pins $corner] < $start + $::env(TOP_INGRESS_CLOCK_DELAY) - $half_step / 2.0} {
-        dict for {net pins} $loads_of {
-            set buffer [insert_buffer -buffer_cell [$pad_master getName] -load_pins $pins \
-                -buffer_name ingress_clock_delay -net_name ingress_clock]
-            [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]] \
-                setSigType CLOCK
-            dict set loads_of $net [get_pins -of_objects $buffer -filter "direction == input"]
-        }
-        incr stages
-        estimate_parasitics -placement
-    }
-    puts [format "Clock tree: %d ingress registers on %d leaves delayed by %d stages, %.1f ps at the %s corner" \
-        [llength $delayed_pins] [dict size $loads_of] $stages [expr {[mean_arrival $delayed_pins $corner] - $start}] $corner]
-}
-
 global_connect
 
 # Report insertion and skew at each corner over every core register
