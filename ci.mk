@@ -193,7 +193,7 @@ ci-scan-cells: ci-early-scu_tile ci-early-scu_top
 	@$(CI_STEP) checks/cells_top $(CI_LOGS)/cells_top.log 1 $(CI_READ) check-cells LEVEL=scu_top STAGE=place
 
 ci-flat: ci-flow-scu_top | ci-equiv-scu_tile
-	@$(CI_STEP) checks/flat $(CI_LOGS)/flat.log 17 $(CI_READ) flat-timing-cases
+	@$(CI_STEP) checks/flat $(CI_LOGS)/flat.log 17 $(CI_READ) flat-timing-cases flat-verdict-cases
 	@$(CI_STEP) checks/xtalk $(CI_LOGS)/xtalk.log 12 $(CI_READ) xtalk-timing-cases xtalk-verdict-cases
 
 ci-shift-sim: ci-flow-scu_top | ci-layout-scu_top

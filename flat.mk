@@ -50,12 +50,17 @@ FLAT_MET_shift_fast   := hold_wns
 
 # Summary of every session
 # A session passes only with its own PASS line and every figure above met.
+# A failing session may stand in the pending list under the key
+# flat-timing-SESSION (flat-timing_1g6-SESSION for the 1.6 GHz grade), and
+# a listed session that passes fails, since its row must then go.
+# $(1) folder of the session logs, $(2) pending list
+FLAT_PENDING := signoff/pending
 define flat_summary
 	status=0; \
 	printf '%-13s %8s %10s %5s %8s %9s %5s %7s %7s %6s %7s %5s  %s\n' session setup tns fail hold tns fail \
 	    'clk min' 'clk max' skew time GB verdict; \
 	for session in $(FLAT_SESSIONS); do \
-	    log=$(FLAT_OUT)/$$session.log; \
+	    log=$(1)/$$session.log; \
 	    figure() { awk -v name=$$1 '$$1 == "figure" && $$4 == name { value = $$5 } END { print (value == "" ? "-" : value) }' $$log 2>/dev/null; }; \
 	    verdict=$$(grep -h '^PASS flat\|^FAIL flat' $$log 2>/dev/null | tail -n 1); \
 	    [ -n "$$verdict" ] || verdict="FAIL, no verdict: $$(grep -h 'Error' $$log 2>/dev/null | tail -n 1)"; \
@@ -69,9 +74,15 @@ define flat_summary
 	            case "$$verdict" in PASS*) verdict="$$verdict; $$name missed";; esac; \
 	        fi; \
 	    done; \
-	    case "$$verdict" in PASS*\;*|FAIL*) status=1;; esac; \
-	    seconds=$$(sed -n 's/.*Elapsed (wall clock) time (h:mm:ss or m:ss): //p' $(FLAT_OUT)/$$session.time 2>/dev/null); \
-	    memory=$$(awk '/Maximum resident set size/ { printf "%.1f", $$NF / 1048576 }' $(FLAT_OUT)/$$session.time 2>/dev/null); \
+	    row=$$(awk -v key="flat-timing$(G)-$$session" '$$1 == key { $$1 = ""; sub(/^ +/, ""); print; exit }' $(2) 2>/dev/null); \
+	    case "$$verdict" in \
+	        PASS*\;*|FAIL*) \
+	            if [ -n "$$row" ]; then verdict="$$verdict (pending: $$(echo "$$row" | cut -c1-60))"; else status=1; fi;; \
+	        *) \
+	            if [ -n "$$row" ]; then verdict="FAIL, passes but $(2) lists it: remove the row"; status=1; fi;; \
+	    esac; \
+	    seconds=$$(sed -n 's/.*Elapsed (wall clock) time (h:mm:ss or m:ss): //p' $(1)/$$session.time 2>/dev/null); \
+	    memory=$$(awk '/Maximum resident set size/ { printf "%.1f", $$NF / 1048576 }' $(1)/$$session.time 2>/dev/null); \
 	    printf '%-13s %8s %10s %5s %8s %9s %5s %7s %7s %6s %7s %5s  %s\n' $$session \
 	        $$(figure setup_wns) $$(figure setup_tns) $$(figure setup_failing) \
 	        $$(figure hold_wns) $$(figure hold_tns) $$(figure hold_failing) \
@@ -88,7 +99,33 @@ flat-timing:
 	jobs=1; [ "$${free_gb:-0}" -ge $(FLAT_PAIR_GB) ] && jobs=2; \
 	echo "flat: $$free_gb GB free, $$jobs sessions at a time, $(THREADS) threads each"; \
 	$(MAKE) --no-print-directory -k -j $$jobs $(addprefix flat-session-,$(FLAT_SESSIONS)) || true
-	@$(flat_summary)
+	@$(call flat_summary,$(FLAT_OUT),$(FLAT_PENDING))
+
+# Verdicts on fixed session logs
+# Each case takes release 1.3's logs, with the functional session at SS as
+# passed or missed, and a pending list, and must give the outcome named: a
+# listed miss passes, and an unlisted miss or a listed pass fails.
+FLAT_VERDICT_CASES := tests/cases/flat_verdicts
+flat_verdict_case = rm -rf $(FLAT_OUT)/verdicts; mkdir -p $(FLAT_OUT)/verdicts; \
+    cp $(addprefix $(FLAT_VERDICT_CASES)/,$(addsuffix .log,$(filter-out func_slow,$(FLAT_SESSIONS)))) $(FLAT_OUT)/verdicts/; \
+    cp $(FLAT_VERDICT_CASES)/$(1).log $(FLAT_OUT)/verdicts/func_slow.log; \
+    ( $(call flat_summary,$(FLAT_OUT)/verdicts,$(FLAT_VERDICT_CASES)/$(2)) ) > $(FLAT_OUT)/verdicts.log 2>&1; result=$$?; \
+    if [ $(3) = pass ] && [ $$result -ne 0 ] || [ $(3) = fail ] && [ $$result -eq 0 ]; then \
+        echo "flat verdicts: $(1) with $(2) should $(3)"; cat $(FLAT_OUT)/verdicts.log; exit 1; \
+    fi; \
+    if ! grep -qF "$(4)" $(FLAT_OUT)/verdicts.log; then \
+        echo "flat verdicts: $(1) with $(2) did not say '$(4)'"; cat $(FLAT_OUT)/verdicts.log; exit 1; \
+    fi; \
+    echo "flat verdicts: $(1) with $(2): $(3), as it should"
+
+.PHONY: flat-verdict-cases
+flat-verdict-cases: override G :=
+flat-verdict-cases:
+	@mkdir -p $(FLAT_OUT)
+	@$(call flat_verdict_case,func_slow,pending_none,pass,PASS flat func slow)
+	@$(call flat_verdict_case,func_slow_missed,pending_listed,pass,pending:)
+	@$(call flat_verdict_case,func_slow_missed,pending_none,fail,FAIL flat func slow: setup_wns)
+	@$(call flat_verdict_case,func_slow,pending_listed,fail,remove the row)
 
 # Cases
 # A case runs in functional mode at the typical corner, where only the core
