@@ -177,9 +177,9 @@ scu_tile-place-timing: $(BUILD)/scu_tile$(G)/place.done
 	done
 
 scu_tile-place-image: $(scu_tile_PLACED).def
-	DEF=$< LEFS="$(KIT_LEFS)" PNG=$(CURDIR)/doc/images/scu_tile_place.png QT_QPA_PLATFORM=offscreen \
+	DEF=$< LEFS="$(KIT_LEFS)" PNG=$(CURDIR)/doc/images/scu_tile$(G)_place.png QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_init -no_splash flow/common/save_image.tcl
-	magick doc/images/scu_tile_place.png -colors 16 doc/images/scu_tile_place.png
+	magick doc/images/scu_tile$(G)_place.png -colors 16 doc/images/scu_tile$(G)_place.png
 
 # The top's floorplan is held to its pin file alone
 check-floorplan: $(scu_tile_PLACED).def $(BUILD)/scu_top$(G)/results/asap7/scu_top/base/3_place.def
@@ -294,9 +294,9 @@ $(BUILD)/scu_tile$(G)/eco.done: $(BUILD)/scu_tile$(G)/eco.sum
 scu_tile_ROUTED := $(scu_tile_ECO)/6_final
 .PHONY: scu_tile-route-image
 scu_tile-route-image: $(BUILD)/scu_tile$(G)/eco.done
-	DEF=$(scu_tile_ROUTED).def LEFS="$(KIT_LEFS)" PNG=$(CURDIR)/doc/images/scu_tile_route.png \
+	DEF=$(scu_tile_ROUTED).def LEFS="$(KIT_LEFS)" PNG=$(CURDIR)/doc/images/scu_tile$(G)_route.png \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/common/save_route_image.tcl
-	magick doc/images/scu_tile_route.png -colors 32 doc/images/scu_tile_route.png
+	magick doc/images/scu_tile$(G)_route.png -colors 32 doc/images/scu_tile$(G)_route.png
 
 # Views for the top, from the finished tile, one session for each corner
 # The models are written from the functional constraints without their
@@ -421,9 +421,9 @@ scu_top-place-congestion: $(BUILD)/scu_top$(G)/place.done
 	@grep 'GRT-9011\|GRT-9012' $(BUILD)/scu_top$(G)/place_congestion.txt || true
 
 scu_top-place-image: $(scu_top_PLACED).def
-	DEF=$< LEFS="$(KIT_LEFS) $(scu_top_EXTRA_LEFS)" PNG=$(CURDIR)/doc/images/scu_top_place.png \
+	DEF=$< LEFS="$(KIT_LEFS) $(scu_top_EXTRA_LEFS)" PNG=$(CURDIR)/doc/images/scu_top$(G)_place.png \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/common/save_image.tcl
-	magick doc/images/scu_top_place.png -colors 16 doc/images/scu_top_place.png
+	magick doc/images/scu_top$(G)_place.png -colors 16 doc/images/scu_top$(G)_place.png
 
 # Top: global routes, stage figures and routed picture
 # The figures time each mode at each corner in a session of its own, as the
@@ -464,9 +464,9 @@ $(scu_top_FIGURES): scu_top-%-figures:
 	} | tee $(BUILD)/scu_top$(G)/figures_$*.txt
 
 scu_top-route-image: $(BUILD)/scu_top$(G)/eco.done
-	DEF=$(scu_top_ECO)/6_final.def LEFS="$(KIT_LEFS) $(scu_top_EXTRA_LEFS)" PNG=$(CURDIR)/doc/images/scu_top_route.png \
+	DEF=$(scu_top_ECO)/6_final.def LEFS="$(KIT_LEFS) $(scu_top_EXTRA_LEFS)" PNG=$(CURDIR)/doc/images/scu_top$(G)_route.png \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/common/save_route_image.tcl
-	magick doc/images/scu_top_route.png -resize 1600x -colors 32 doc/images/scu_top_route.png
+	magick doc/images/scu_top$(G)_route.png -resize 1600x -colors 32 doc/images/scu_top$(G)_route.png
 
 # Timing ECO of the routed top
 # The ECO session reads the finished top, repairs it and routes what it
