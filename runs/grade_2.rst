@@ -30,8 +30,9 @@ setup, ECO, func SS (ps)             n/a         +40.2       +32.2
 hold, ECO, func FF (ps)              n/a         +6.7        +6.4
 bound setup, ECO (ps)                n/a         -0.5        +6.2
 utilization after the ECO            n/a         64.10%      63.66%
-hold buffers (um2)                   n/a         214.9       see below
-sign-off slack and electrical        not run     not run     pass
+hold buffers (um2)                   n/a         214.9       202.5
+sign-off setup, func SS (ps)         not run     not run     +43.2
+sign-off hold, func FF (ps)          not run     not run     +5.6
 ===================================  ==========  ==========  ==========
 
 Attempt 1 ran the released flow at 625 ps. The tile's outline was sized

@@ -261,3 +261,23 @@ cell area without macros. Each run's record is the file of its name.
      - 14
      - 0
      - 4,582
+   * - grade_2
+     - scu_tile_1g6
+     - crosstalk ECO with area recovery, sign-off
+     - +43.2 (sign-off)
+     - 0
+     - +5,643.1 (sign-off)
+     - +5.6 (sign-off)
+     - 1
+     - 0
+     - 3,970
+   * - grade_2
+     - scu_top_1g6
+     - ECO, sign-off
+     - -36.9 (sign-off)
+     - -1,109
+     - +1,830.0 (sign-off)
+     - +2.1 (sign-off)
+     - 30
+     - 0
+     - 4,962
