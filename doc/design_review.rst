@@ -240,8 +240,8 @@ fixed before work on the grade began.
        own area, by SLVT twins of the same size first, then fewer hold
        buffers or area recovered in synthesis. Utilization is checked at
        the first placement of each change.
-     - ``make check-floorplan`` (utilization) on the placed tile of both
-       grades, in CI and in the release run
+     - ``make check-cells`` (utilization within 62 +/- 2%) on the routed
+       tile of both grades, in CI and in the release run
    * - R21
      - A spine stop added on the run from stop A into tiles 1 and 6 moves
        them one register further from the ingress port. The interface
@@ -301,3 +301,21 @@ fixed before work on the grade began.
        reset for 64 ns.
      - ``core_reset``, ``ring_reset``, ``both_resets`` and
        ``reset_ports`` at 625 ps (``+period_ns=0.625``)
+
+Release 2.0 leaves the RTL as it was, so none of the planned RTL changes
+was built. Each finding stands as follows.
+
+- R20: the grade adds no cell to the tile. Its routed tile came out at
+  64.09% all the same, through 353 more hold buffers on scan steps, and
+  the crosstalk ECO now recovers area whenever the routed tile is over
+  its band. The tile ends at 63.66% (``runs/grade_2.rst``).
+- R21: no stage was added. The spine's copies from stop A meet normal
+  timing after the top's ECO and miss only under the crosstalk bound.
+- R22: the gate flops were not built. ``ingress_ready`` meets its budget
+  in sign-off and in flat timing, and is the flat design's worst path
+  under the bound, which ``signoff/pending`` lists.
+- R23: the copies of ``bound_byte`` were not built. The ECO's area
+  recovery gave the query bounds' fan-out smaller loads, and the tile
+  meets the bound without them.
+- R24: the specification gives the grade's reset figures, and the
+  testbench's reset runs pass at 625 ps.

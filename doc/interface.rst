@@ -469,8 +469,8 @@ Resets
 ------
 
 Both resets are asynchronous and active low, and each must stay low for at
-least 64 ns (8 ring cycles, 96 core cycles). Either may be applied alone, at
-any time, with the other domain running.
+least 64 ns (8 ring cycles, 96 core cycles at 1.5 GHz and 103 at 1.6 GHz).
+Either may be applied alone, at any time, with the other domain running.
 
 .. list-table::
    :header-rows: 1
