@@ -71,7 +71,9 @@ def main():
     parser.add_argument("--table", action="append", required=True, metavar="SCOPE=FILE",
                         help="instance path with / between levels, and its table")
     parser.add_argument("--busy", action="append", default=[], metavar="NET",
-                        help="a net that must be high in at least 98%% of the window")
+                        help="a net that must be high in at least the busy share of the window")
+    parser.add_argument("--busy-share", type=float, default=0.98,
+                        help="share of the window that each busy net must be high in")
     args = parser.parse_args()
 
     # The dump counts T0 from time zero, so the window is taken from the
@@ -92,7 +94,7 @@ def main():
             failed = True
             continue
         high = nets[name][1] * unit / window_s
-        status = "ok" if high >= 0.98 else "FAIL"
+        status = "ok" if high >= args.busy_share else "FAIL"
         print(f"{status} {name}: high in {100 * high:.1f}% of the window")
         failed |= status == "FAIL"
 

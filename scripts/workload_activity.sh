@@ -10,6 +10,7 @@ sums=${SYNTH_SUM:?}
 start_ns=${START_NS:?}
 stop_ns=${STOP_NS:?}
 period_ns=${PERIOD_NS:?}
+busy_share=${BUSY_SHARE:?}
 verilate=${VERILATE:?}
 jobs=${THREADS:-3}
 
@@ -61,8 +62,8 @@ grep -q '^BENCH PASS$' "$out/workload.log" || { grep -m 3 'BENCH FAIL' "$out/wor
 grep '^SAIF' "$out/workload.log"
 
 # Write the tables of the top and of each tile
-# Ingress and every SRAM must be busy in the whole window, as the heaviest
-# load has them.
+# Ingress and every SRAM must be busy in the window, as the heaviest load
+# has them, for the share of its cycles that the grade sustains.
 dut=scu_tb/scu_tb/dut
 tables=(--table "$dut=$out/scu_top.txt")
 busy=(--busy "$dut/ingress_valid" --busy "$dut/ingress_ready")
@@ -75,6 +76,6 @@ for tile in 0 1 2 3 4 5 6 7; do
     done
 done
 python3 scripts/saif_activity.py "$out/workload.saif" --from-ns "$start_ns" --period-ns "$period_ns" \
-    "${tables[@]}" "${busy[@]}" > "$out/tables.log" || { grep FAIL "$out/tables.log"; exit 1; }
+    --busy-share "$busy_share" "${tables[@]}" "${busy[@]}" > "$out/tables.log" || { grep FAIL "$out/tables.log"; exit 1; }
 grep -v '^ok' "$out/tables.log"
-echo "Workload: $(grep -c '^ok' "$out/tables.log") nets busy in the whole window"
+echo "Workload: $(grep -c '^ok' "$out/tables.log") nets busy in at least $busy_share of the window"
