@@ -38,9 +38,9 @@ signoff-command:
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    echo "signoff: $$level"; \
-	    signoff run signoff/$$level$(G).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$$level$(G) \
-	        > $(SIGNOFF_OUT)/$$level$(G).log 2>&1 || status=1; \
-	    grep '^PASS\|^FAIL\|^OPEN\|^SIGNOFF\|^figures' $(SIGNOFF_OUT)/$$level$(G).log; \
+	    signoff run signoff/$${level}$(G).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$${level}$(G) \
+	        > $(SIGNOFF_OUT)/$${level}$(G).log 2>&1 || status=1; \
+	    grep '^PASS\|^FAIL\|^OPEN\|^SIGNOFF\|^figures' $(SIGNOFF_OUT)/$${level}$(G).log; \
 	done; \
 	exit $$status
 
