@@ -110,7 +110,15 @@ dict for {index iterms} $pairs {
     set parent [[driver_of [[$leaf findITerm A] getNet]] getInst]
     set tap [[$parent findITerm A] getNet]
 
-    set branch [add_buffer $block $master "clkbuf_sram_${index}_0" $tap [$parent getLocation]]
+    # Set the first buffer off from the leaf's driver towards the pins
+    # Without the shift two pairs' first buffers, the driver and its leaf
+    # buffer stood in four adjacent rows at a channel's end, where the
+    # 1.6 GHz tile's drop came to 0.59% against its 0.4% share.
+    lassign [$parent getLocation] parent_x parent_y
+    set span [expr {abs($x - $parent_x) + abs($y - $parent_y)}]
+    set shift [expr {$span > 0 ? min(1.0, $::env(SRAM_BRANCH_SHIFT) * $dbu / $span) : 0.0}]
+    set first [list [expr {round($parent_x + $shift * ($x - $parent_x))}] [expr {round($parent_y + $shift * ($y - $parent_y))}]]
+    set branch [add_buffer $block $master "clkbuf_sram_${index}_0" $tap $first]
     set net [add_buffer $block $master "clkbuf_sram_${index}_1" $branch \
         [list [expr {$x - [$master getWidth] / 2}] [expr {$y - round(2.0 * $dbu)}]]]
     foreach iterm $iterms {
