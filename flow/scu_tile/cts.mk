@@ -25,13 +25,7 @@ export TILE_SDC = $(PROJECT_DIR)/constraints/scu_tile$(GRADE_SUFFIX)_flow.sdc
 export HOLD_SLACK_MARGIN = 5
 
 # SRAM clock buffers
-# In the 1.6 GHz grade each pair's first buffer stands a step of
-# SRAM_BRANCH_SHIFT um up its channel from the tree's driver, and a second
-# pair of the same driver two steps. Power rises with the clock, and
-# with the buffers stacked beside the driver the tile's drop missed its
-# share there; the released tile keeps them beside it.
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
-export SRAM_BRANCH_SHIFT = $(if $(GRADE_SUFFIX),12,0)
 
 # Ring tree lead over the core tree, in ps at the slow corner
 export RING_CLOCK_LEAD = 15

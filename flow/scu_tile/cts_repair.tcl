@@ -85,7 +85,6 @@ proc add_buffer {block master name input location} {
     return $net
 }
 
-set beside [dict create]
 dict for {index iterms} $pairs {
     set xs {}
     set ys {}
@@ -111,16 +110,7 @@ dict for {index iterms} $pairs {
     set parent [[driver_of [[$leaf findITerm A] getNet]] getInst]
     set tap [[$parent findITerm A] getNet]
 
-    # Set the first buffer off from the leaf's driver, up its channel
-    # towards the pins, each pair of the same driver one step further
-    # Without the steps two pairs' first buffers, the driver and its leaf
-    # buffer stood in four adjacent rows at a channel's end, where the
-    # 1.6 GHz tile's drop came to 0.59% against its 0.4% share.
-    dict incr beside [$parent getName]
-    lassign [$parent getLocation] parent_x parent_y
-    set step [expr {$::env(SRAM_BRANCH_SHIFT) * $dbu * [dict get $beside [$parent getName]]}]
-    set first [list $parent_x [expr {round($parent_y + ($y > $parent_y ? 1 : -1) * min($step, abs($y - $parent_y) / 2))}]]
-    set branch [add_buffer $block $master "clkbuf_sram_${index}_0" $tap $first]
+    set branch [add_buffer $block $master "clkbuf_sram_${index}_0" $tap [$parent getLocation]]
     set net [add_buffer $block $master "clkbuf_sram_${index}_1" $branch \
         [list [expr {$x - [$master getWidth] / 2}] [expr {$y - round(2.0 * $dbu)}]]]
     foreach iterm $iterms {
