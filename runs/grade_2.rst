@@ -67,6 +67,40 @@ checks pass::
     PASS  electrical   13 of 13 items passed, 424 s
     PASS  slack        42 of 42 items passed, 425 s
 
+Sign-off's drop check then failed on the tile::
+
+    FAIL  ir           0 of 2 items passed, 1361 s
+          fail drop/VDD: 0.59343 % (at most 0.4), 4.15 mV at clkbuf_3_2__f_clk (64.368, 92.61)
+          fail drop/VSS: 0.43457 % (at most 0.4), 3.04 mV at clkbuf_3_2__f_clk (64.368, 92.88)
+
+The released tile reads 0.347%. The power is about the same (53.8 mW
+in sign-off), but the worst point is a cluster of the tree's large
+buffers at the end of a channel beside a macro: the level-3 driver
+``clkbuf_3_2__f_clk`` (BUFx12f), its leaf buffer ``clkbuf_leaf_23_clk``
+(BUFx24) and the first buffers of two SRAM pairs' clock branches
+(BUFx12f), which the tree's step places beside that driver, in four
+adjacent rows. The released tile has a cluster of three. The tile's own
+drop analysis of the hand-off reads the same place at 0.566%.
+
+===========================================  =========  =========
+Attempt on the drop                          VDD (own)  VSS (own)
+===========================================  =========  =========
+as routed                                    0.566%     0.394%
+SRAM pairs' first buffers stepped 12 and     0.565%     0.331%
+24 um up their channel (built)
+leaf buffer or driver moved 6 um along its   0.433%     0.392%
+row (drop analysis alone)
+both clusters' buffers moved 3 to 6 um       0.403%     0.392%
+(drop analysis alone)
+===========================================  =========  =========
+
+The stepped SRAM buffers left the driver's own drop as it was and made
+the macros' clock later, which cost the tile 26 ps of setup as routed and
+its margin under the bound, so that change was taken back. Moving buffers
+in the drop analysis alone, without routing them again, shows that every
+cluster of large tree buffers at a channel's end must be spread, which
+touches the tree of both grades. The miss stands in ``signoff/pending``.
+
 Top
 ---
 
@@ -169,6 +203,8 @@ Left open
   sign-off and in flat timing (+114.6 and +96.2 ps), but under the bound
   flat timing reads ``ingress_ready`` behind the core reset synchronizer
   39.3 ps late, its worst path.
+- The tile's static drop, 0.593% on VDD against its 0.4% share, at the
+  clusters of large tree buffers at the channels' ends.
 - The rest of the bound: the top's 105 failing endpoints are the ingress
   decisions, and flat timing adds ``result_data`` (-33.9 ps), the spine's
   copies into tiles 6 and 1 (-33.7 ps) and stop B's bitmap registers
