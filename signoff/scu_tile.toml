@@ -1,4 +1,4 @@
-include = ["signoff/scu_tile.limits.toml", "signoff/parts/scu_tile.toml"]
+include = ["signoff/scu_tile.limits.toml", "signoff/parts/scu_tile_chain_ends.toml", "signoff/parts/scu_tile.toml"]
 design = "designs/scu_tile.json"
 
 [[mode]]

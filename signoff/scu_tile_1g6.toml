@@ -1,4 +1,4 @@
-include = ["signoff/scu_tile_1g6.limits.toml", "signoff/parts/scu_tile.toml"]
+include = ["signoff/scu_tile_1g6.limits.toml", "signoff/parts/scu_tile_1g6_chain_ends.toml", "signoff/parts/scu_tile.toml"]
 design = "designs/scu_tile_1g6.json"
 
 [[mode]]

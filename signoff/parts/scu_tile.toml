@@ -62,13 +62,6 @@ reason = "status words are held from the request toggle until the acknowledge, a
 
 [[crossing]]
 scheme = "other"
-from = ["u_tile_ring.ring_out_flit"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "a scan chain ends on a ring register; scan_out carries chain data only in shift, where both clocks are one, and the top gates it with scan_en"
-
-[[crossing]]
-scheme = "other"
 from = ["ring_rst_n", "rst_n"]
 modes = ["func"]
 reason = "each reset synchronizer's output asserts at once and feeds the synchronous resets, crossing stops and port gates of its own domain; a flop that meets the assertion between edges is being cleared anyway, and the release is on the clock"
