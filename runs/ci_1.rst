@@ -246,3 +246,25 @@ lanes ended between 2,863 s (the tile's function checks) and 3,037 s
 (the own checks). With the sixth run's routing check, the same chain
 comes to about 44 minutes; it stays over the 30-minute aim for the reason
 given above.
+
+Both grades
+-----------
+
+From release 2.0, ``make ci`` runs the whole set of steps for the 1.5 GHz
+grade and then for the 1.6 GHz grade, each with its own folder and table
+of times (``build/ci`` and ``build/ci_1g6``), so a run takes about twice
+as long as before. The grade's step list adds the check of its design
+descriptions and the verdict cases of flat timing.
+
+An eighth clean-clone run, of commit 46c2b75, passed its 1.5 GHz half.
+Its 1.6 GHz half failed in the top's flow, whose ECO a stop meant for the
+development build ended, and the steps after it did not run.
+
+A ninth, of commit 91740ca with an empty HOME, ran beside the release_5
+sign-off, which kept 8 to 15 cores busy. Its 1.5 GHz half passed all 41
+steps in 4,417 s (74 minutes), the top's routing check alone taking 35
+minutes under that load. Its 1.6 GHz half was stopped after 20 minutes to
+give the release run the cores, so the whole run was neither passed nor
+timed. Each step of the 1.6 GHz half had passed on the same layouts in
+the development build or in the release run, the drop's failure cases
+after the window check of commit e82d586.

@@ -281,3 +281,23 @@ cell area without macros. Each run's record is the file of its name.
      - 30
      - 0
      - 4,962
+   * - release_5
+     - scu_tile_1g6
+     - GDS, whole sign-off: FAIL (drop, chain-end crossings)
+     - +43.2 (sign-off)
+     - 0
+     - +5,643.1 (sign-off)
+     - +5.6 (sign-off)
+     - 1
+     - 0
+     - 3,970
+   * - release_5
+     - scu_top_1g6
+     - GDS, whole sign-off: FAIL (levels), setup open
+     - -36.9 (sign-off)
+     - -1,109
+     - +1,830.0 (sign-off)
+     - +2.1 (sign-off)
+     - 30
+     - 0
+     - 4,962
