@@ -503,3 +503,73 @@ input came out 2.2 ps optimistic at SS. If you drive the ingress inputs
 with a cell weaker than BUFx4, you should time their hold from the netlist
 and its SPEF. ``port_timing.txt`` in the top's folder gives each figure
 with both slacks and the worst port.
+
+1.6 GHz grade
+-------------
+
+The 1.6 GHz grade is the same block in the same outline, with the same
+pins, pin order, supplies and bumps. Only ``clk`` changes, to 625 ps, and
+with it every budget that is a share of its period. ``make handoff
+GRADE=1g6`` writes the grade's views into ``build/handoff_1g6``, with the
+same files and checks as above. The figures below come from release_5.
+
+Neither level of the grade is signed off, and two of its misses reach the
+chip. The tile's static drop at 1.25 times the heaviest load is 0.59% of
+VDD against its 0.4% share, so the cluster's drop budget is 0.19 points
+tighter than the requirements allow for at the worst tile point. The top
+misses setup at SS by 36.9 ps behind ``ingress_valid`` (and by less behind
+``result_ready``). Until the ingress decisions are decoded a cycle ahead,
+the memory controller must deliver ``ingress_valid`` within 213 ps of the
+cluster's mean clock arrival at SS, 34% of the period instead of the 40%
+that the port budget gives. The other ingress and result ports meet their
+budgets.
+
+Core clock insertion delay and skew over every register of the flat
+design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, shortest (ps)
+     - Insertion, longest (ps)
+     - Skew (ps)
+   * - SS
+     - 520.3
+     - 572.5
+     - 52.3
+   * - TT
+     - 403.2
+     - 452.4
+     - 49.2
+   * - FF
+     - 339.8
+     - 389.6
+     - 49.8
+
+The longest insertion is 62% of a core period at FF and 92% at SS, so a
+port's budget counts from an edge most of a period after the clock pin's.
+
+Port budgets of the top at 625 ps, counted from the mean clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the cluster (ps)
+     - Inside the cluster (ps)
+   * - ``ingress_valid``, ``ingress_data``, ``ingress_ready``
+     - 250
+     - 375
+   * - ``result_*`` and ``result_ready``
+     - 312.5
+     - 312.5
+   * - ``ring_*``
+     - 4,000
+     - 4,000
+
+The grade's model leads its netlist by at most 1.5 ps in any
+port group (``port_timing.txt``). Its own drop of the top in functional
+mode is 1.50% of VDD and 1.43% of VSS, and in shift 0.26% and 0.29%, against the
+top's 2.0% share; the maps are in ``ir/`` of each level's folder as for
+the 1.5 GHz grade.

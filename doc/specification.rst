@@ -473,8 +473,8 @@ You select the grade by giving ``GRADE=1g6`` to any make target. Without it
 every target builds the 1.5 GHz grade, so ``make signoff`` still builds the
 released design. Modules and instances keep their names in both grades.
 
-This section gives budgets only, because no layout of the grade has been
-timed yet.
+The budgets below follow from the period. What the grade's layouts
+reach is in `Layout of the 1.6 GHz grade`_.
 
 Skip loop at 625 ps
 ~~~~~~~~~~~~~~~~~~~
@@ -690,3 +690,82 @@ and at most 120 ps of skew across the core registers of the flat design.
 Note that at 625 ps the insertion may be longer than one period. The port
 budgets count from the registers' mean arrival, so the insertion does not
 reduce them.
+
+Layout of the 1.6 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade runs the released RTL, so it adds no register. Its 36 chains are
+the released grade's, 1,271 and 1,272 flops in a tile and 1,321 and 1,322
+in the top, and balance within 4.0%. The changes are in the constraints
+and the layout, and the released grade's netlists and layouts are
+unchanged by them (``runs/grade_2.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Cost
+   * - Both grades keep the tile's outline of 183.6 x 131.22 um of core
+     - Sized from the grade's synthesis, the outline lost an M5 pitch and
+       shut three pins out of pin access
+     - None
+   * - The tile's crosstalk ECO makes cells with more than 30 ps of setup
+       slack smaller while the routed tile is over its utilization band
+     - The grade's routed tile carried 353 more hold buffers, on scan steps
+       inside the core tree, and stood at 64.09%
+     - 3,421 cells smaller; setup at SS in the ECO's timer from +40.3 to
+       +32.2 ps, and sign-off reads +43.2 ps
+   * - The scan steps between ``clk`` and ``ring_clk`` are bounded by one
+       core period in functional mode
+     - The ring period is 12.8 core periods, so the nearest edges of the
+       two clocks stand 125 ps apart
+     - None: ``scan_en`` is low in functional mode
+
+What the grade costs, against the released grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.5 GHz grade (release_4)
+     - 1.6 GHz grade (release_5)
+   * - Tile cells, routed
+     - 26,110
+     - 26,332
+   * - Tile utilization
+     - 63.97%
+     - 63.66%
+   * - Tile SLVT share
+     - 6.1%
+     - 8.0%
+   * - Top cells, routed
+     - 33,105
+     - 34,089
+   * - Top SLVT share
+     - 22.9%
+     - 30.7%
+   * - Power of a tile, sign-off's workload
+     - 51.2 mW
+     - 53.8 mW
+   * - Power of the top, sign-off's workload
+     - 452.9 mW
+     - 484.6 mW
+   * - Static drop of a tile at 1.25 times the load
+     - 0.35% VDD, 0.32% VSS
+     - 0.59% VDD, 0.43% VSS
+   * - Static drop of the top at 1.25 times the load
+     - 1.22% VDD, 1.23% VSS
+     - 1.29% VDD, 1.30% VSS
+   * - Codes per tile per cycle, bench ``workload``
+     - 15.91
+     - 15.24
+
+The tile's drop misses its 0.4% share at a cluster of the clock tree's
+large buffers at the end of a channel beside a macro, where the released
+tile's drop is highest too. The top misses setup at SS by 36.9 ps on the
+ingress decisions and ``result_ready``, which take up to 14 levels of
+logic behind the port while the derate reads the capturing registers'
+clock some 55 ps before the mean arrival that the budget counts from.
+Decoding those decisions a cycle ahead, as the grade's plan proposes, is
+the fix left, and it changes both grades' RTL.
