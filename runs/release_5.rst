@@ -54,10 +54,13 @@ The tile's chains 0 and 1 end on a word of the shadow query and on the
 ring reset's synchronizer in this layout, not on ``ring_out_flit`` as in
 the released tile. Commit 96b7f76 gives each grade's tile an entry for its
 own chain ends, ahead of the qualified entries, and sign-off's crossing
-check on this layout then passes (``signoff run signoff/scu_tile_1g6.toml
---only crossings``, 11 of 11 items). The drop stands in
-``signoff/pending`` (``runs/grade_2.rst``). The whole run was not made
-again with those two changes.
+check on this layout then passes, run in the same clone at 96b7f76::
+
+    signoff run signoff/scu_tile_1g6.toml --only crossings -j 4 --out build/rel5_crossings
+    PASS  crossings    11 of 11 items passed, 92 s
+
+The drop stands in ``signoff/pending`` (``runs/grade_2.rst``). The whole
+run was not made again with those two changes.
 
 Top, 1.6 GHz
 ------------
