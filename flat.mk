@@ -102,9 +102,10 @@ flat-timing:
 	@$(call flat_summary,$(FLAT_OUT),$(FLAT_PENDING))
 
 # Verdicts on fixed session logs
-# Each case takes release 1.3's logs, with the functional session at SS as
-# passed or missed, and a pending list, and must give the outcome named: a
-# listed miss passes, and an unlisted miss or a listed pass fails.
+# Each case takes the figure and verdict lines of release 1.3's logs, with
+# the functional session at SS as passed or missed, and a pending list, and
+# must give the outcome named: a listed miss passes, and an unlisted miss or
+# a listed pass fails.
 FLAT_VERDICT_CASES := tests/cases/flat_verdicts
 flat_verdict_case = rm -rf $(FLAT_OUT)/verdicts; mkdir -p $(FLAT_OUT)/verdicts; \
     cp $(addprefix $(FLAT_VERDICT_CASES)/,$(addsuffix .log,$(filter-out func_slow,$(FLAT_SESSIONS)))) $(FLAT_OUT)/verdicts/; \
