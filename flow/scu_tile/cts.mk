@@ -29,3 +29,17 @@ export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 
 # Ring tree lead over the core tree, in ps at the slow corner
 export RING_CLOCK_LEAD = 15
+
+# Spread of the tree's large buffers, in um, and the least drive spread
+# Rows reach the grid only by one-cut via stacks at the M5 straps, 2.7 um
+# apart, and a row that ends at a macro's halo is fed from one side. Tree
+# buffers of drive 12 to 24 draw 25 to 50 uW each, on every cycle. In the
+# 1.6 GHz grade's tile, four of them stood in adjacent rows at one such end
+# and read 0.593% of static drop against the tile's 0.4% share; spread a
+# strap pitch from the rows' ends and from each other, the own drop analysis
+# of that layout read 0.333% in place of 0.566%. The 1.5 GHz grade's tile
+# reads 0.347% and its layout is signed off as released, so the spread is
+# off there.
+export TREE_SPREAD_UM        = $(if $(GRADE_SUFFIX),2.7,0)
+export TREE_SPREAD_MIN_DRIVE = 12
+export TREE_SPREAD_TCL       = $(abspath $(TILE_FLOW_DIR)/cts_spread.tcl)

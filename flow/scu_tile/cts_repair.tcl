@@ -120,6 +120,14 @@ dict for {index iterms} $pairs {
         $index [$tap getName] [$parent getName] [$leaf getName] [ord::dbu_to_microns $best_distance]]
 }
 
+# Spread the tree's large buffers off the rows' ends and apart, where the
+# grade asks for it (cts.mk)
+if {$::env(TREE_SPREAD_UM) > 0} {
+    source $::env(TREE_SPREAD_TCL)
+    spread_tree_buffers $::env(TREE_SPREAD_UM) $::env(TREE_SPREAD_MIN_DRIVE)
+    detailed_placement
+}
+
 # Read the constraints again with the tree built
 # The port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
