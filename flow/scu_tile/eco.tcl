@@ -95,6 +95,36 @@ global_route -start_incremental
 slack_line "as routed"
 puts [format "ECO utilization as routed %.2f%%" [utilization $block]]
 
+# Cells of the buffer trees behind the named ports, as a dictionary of names
+proc constant_tree_cells {block ports} {
+    set cells [dict create]
+    set nets {}
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [dict exists $cells [$inst getName]]
+                || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            dict set cells [$inst getName] 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
 # Recover area where the routed tile is over its band
 # Cells on paths with more than 30 ps of setup slack in every scene take
 # smaller sizes of the same threshold voltage. At 1.6 GHz the tile's hold
@@ -104,12 +134,26 @@ set area_limit [expr {$::env(ECO_UTIL_LIMIT) - 0.02}]
 set recovered [dict create]
 if {$round == 1 && [utilization $block] > $area_limit} {
     repair_timing -recover_power 100 -setup_margin 30 -skip_cell_moves -skip_vt_swap
+    # The scan enable and test mode trees are held constant in both modes,
+    # so the timer gives their nets no slew and the recovery sizes their
+    # cells down blind: one INVx3, a CKINVDCx20 before, then drove 33 scan
+    # enable pins at 330 ps in sign-off's slew check, against 320 ps. Those
+    # cells keep their masters.
+    set held [constant_tree_cells $block {scan_en test_mode}]
+    set restored 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        if {[dict exists $held $name]} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
+            incr restored
+        } else {
             dict set recovered $name 1
         }
     }
+    puts "ECO $restored cells of the constant scan enable and test mode trees kept as they were"
     slack_line "after area recovery"
     puts [format "ECO utilization after area recovery %.2f%%, %d cells smaller" \
         [utilization $block] [dict size $recovered]]
