@@ -16,19 +16,19 @@ scu_tile,timed_endpoints,22816
 scu_tile,wire_length_um,257477
 scu_tile_1g6,bench_codes_per_cycle,15.24
 scu_tile_1g6,bench_cycles,10655
-scu_tile_1g6,cell_area_um2,3969.68
+scu_tile_1g6,cell_area_um2,3978.14
 scu_tile_1g6,core_area_um2,24042.4
 scu_tile_1g6,die_area_um2,24191.1
 scu_tile_1g6,excepted_endpoints,20252
 scu_tile_1g6,exceptions,14
-scu_tile_1g6,hold_slack_ns,0.005616
+scu_tile_1g6,hold_slack_ns,0.006059
 scu_tile_1g6,max_delays_ns,18.625
 scu_tile_1g6,period_ns,0.625
-scu_tile_1g6,power_mw,53.8232
-scu_tile_1g6,setup_slack_ns,0.043154
+scu_tile_1g6,power_mw,53.9592
+scu_tile_1g6,setup_slack_ns,0.038529
 scu_tile_1g6,synth_cells,20137
 scu_tile_1g6,timed_endpoints,22816
-scu_tile_1g6,wire_length_um,257809
+scu_tile_1g6,wire_length_um,257696
 scu_top,bench_codes_per_cycle,15.91
 scu_top,bench_cycles,10156
 scu_top,cell_area_um2,4581.46
@@ -47,17 +47,17 @@ scu_top,timed_endpoints,31940
 scu_top,wire_length_um,933041
 scu_top_1g6,bench_codes_per_cycle,15.24
 scu_top_1g6,bench_cycles,10655
-scu_top_1g6,cell_area_um2,4962.3
+scu_top_1g6,cell_area_um2,5021.94
 scu_top_1g6,core_area_um2,241623
 scu_top_1g6,die_area_um2,243957
 scu_top_1g6,excepted_endpoints,19208
 scu_top_1g6,exceptions,29
-scu_top_1g6,hold_slack_ns,0.002077
+scu_top_1g6,hold_slack_ns,0.004799
 scu_top_1g6,max_delays_ns,21.125
 scu_top_1g6,multicycles,3
 scu_top_1g6,period_ns,0.625
-scu_top_1g6,power_mw,484.581
-scu_top_1g6,setup_slack_ns,-0.036937
-scu_top_1g6,synth_cells,18514
+scu_top_1g6,power_mw,486.075
+scu_top_1g6,setup_slack_ns,-0.041983
+scu_top_1g6,synth_cells,18375
 scu_top_1g6,timed_endpoints,31941
-scu_top_1g6,wire_length_um,946746
+scu_top_1g6,wire_length_um,953510
