@@ -1,5 +1,5 @@
 grade_3: the 1.6 GHz tile's static drop
-======================================
+=======================================
 
 Release_5 left the 1.6 GHz tile 0.593% of static drop on VDD and 0.435%
 on VSS against its 0.4% share (``runs/release_5.rst``), with one built
@@ -43,20 +43,21 @@ buffers at the same place and reads 0.347%.
 Attempts
 --------
 
-=============================================  ==========  ==========  ============  ============
-Attempt                                        VDD (own)   VSS (own)   VDD (sign-   VSS (sign-
-                                                                       off)         off)
-=============================================  ==========  ==========  ============  ============
-1: release_5's layout                          0.566%      0.394%      0.593%        0.435%
-2: SRAM pairs' first buffers stepped (built,   0.565%      0.331%      not run       not run
+=============================================  =========  =========  =========  =========
+Attempt                                        VDD, own   VSS, own   VDD,       VSS,
+                                                                     sign-off   sign-off
+=============================================  =========  =========  =========  =========
+1: release_5's layout                          0.566%     0.394%     0.593%     0.435%
+2: SRAM pairs' first buffers stepped (built,   0.565%     0.331%     not run    not run
    taken back, ``runs/grade_2.rst``)
-3: large tree buffers spread in the drop       0.333%      0.311%      not run       not run
+3: large tree buffers spread in the drop       0.333%     0.311%     not run    not run
    analysis of attempt 1's layout alone
-4: the spread built in the tree step (commit   0.340%      0.326%      0.315%        0.316%
+4: the spread built in the tree step (commit   0.340%     0.326%     0.315%     0.316%
    edc3d26)
-5: attempt 4 with the ECO's recovery kept off  0.342%      0.327%      see release_6 see release_6
-   the scan enable tree (commit e464c7f)
-=============================================  ==========  ==========  ============  ============
+5: attempt 4 with the ECO's recovery kept off  0.342%     0.327%     0.315%     0.316%
+   the scan enable tree (commit e464c7f,
+   release_6)
+=============================================  =========  =========  =========  =========
 
 Attempt 3 applied to the routed layout the rule that attempt 4 builds:
 each buffer of drive 12 or more that drives a clock net, the largest
@@ -100,5 +101,9 @@ slack checks pass, setup +38.5 ps and hold +6.1 ps::
     PASS  electrical   13 of 13 items passed, 140 s
     PASS  slack        42 of 42 items passed, 140 s
 
-The drop rows came out of ``signoff/pending`` with attempt 5, and
-release_6 signs off its layout from a clean checkout.
+The drop rows came out of ``signoff/pending`` with attempt 5. Release_6
+built it again from a clean checkout, and its whole sign-off run of the
+tile gave SIGNOFF PASS with every check passed: the drop 0.315% on VDD
+and 0.316% on VSS, setup +38.5 ps and hold +6.1 ps (``runs/release_6.rst``).
+The own check of the crosstalk bound passes at the tile by +1.1 ps of
+setup, against +5.2 ps in release_5.

@@ -301,3 +301,33 @@ cell area without macros. Each run's record is the file of its name.
      - 30
      - 0
      - 4,962
+   * - grade_3
+     - scu_tile_1g6
+     - ECO, sign-off electrical and slack
+     - +38.5 (sign-off)
+     - 0
+     - +5,732.9 (sign-off)
+     - +6.1 (sign-off)
+     - 3
+     - 0
+     - 3,978
+   * - release_6
+     - scu_tile_1g6
+     - GDS, whole sign-off: PASS
+     - +38.5 (sign-off)
+     - 0
+     - +5,732.9 (sign-off)
+     - +6.1 (sign-off)
+     - 3
+     - 0
+     - 3,978
+   * - release_6
+     - scu_top_1g6
+     - GDS, whole sign-off: OPEN (setup)
+     - -42.0 (sign-off)
+     - -2,530
+     - +1,846.2 (sign-off)
+     - +4.8 (sign-off)
+     - 30
+     - 0
+     - 5,022
