@@ -308,12 +308,17 @@ was built. Each finding stands as follows.
 - R20: the grade adds no cell to the tile. Its routed tile came out at
   64.09% all the same, through 353 more hold buffers on scan steps, and
   the crosstalk ECO now recovers area whenever the routed tile is over
-  its band. The tile ends at 63.66% (``runs/grade_2.rst``).
+  its band. The tile ends at 63.66% (``runs/grade_2.rst``). The grade's
+  tile also spreads its clock tree's large buffers off the rows' ends,
+  which moves cells but adds none, and the recovery keeps the cells of
+  the scan enable and test mode trees (``runs/grade_3.rst``).
 - R21: no stage was added. The spine's copies from stop A meet normal
   timing after the top's ECO and miss only under the crosstalk bound.
 - R22: the gate flops were not built. ``ingress_ready`` meets its budget
-  in sign-off and in flat timing, and is the flat design's worst path
-  under the bound, which ``signoff/pending`` lists.
+  in sign-off and in flat timing. Under the bound it was the flat design's
+  worst path in release_5; in release_6 it keeps +64.7 ps there, and the
+  flat worst is ``result_data`` from the merge's head select
+  (``runs/release_6.rst``).
 - R23: the copies of ``bound_byte`` were not built. The ECO's area
   recovery gave the query bounds' fan-out smaller loads, and the tile
   meets the bound without them.

@@ -698,7 +698,7 @@ The grade runs the released RTL, so it adds no register. Its 36 chains are
 the released grade's, 1,271 and 1,272 flops in a tile and 1,321 and 1,322
 in the top, and balance within 4.0%. The changes are in the constraints
 and the layout, and the released grade's netlists and layouts are
-unchanged by them (``runs/grade_2.rst``).
+unchanged by them (``runs/grade_2.rst``, ``runs/grade_3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -711,11 +711,26 @@ unchanged by them (``runs/grade_2.rst``).
        shut three pins out of pin access
      - None
    * - The tile's crosstalk ECO makes cells with more than 30 ps of setup
-       slack smaller while the routed tile is over its utilization band
+       slack smaller while the routed tile is over its utilization band,
+       and leaves the cells of the scan enable and test mode trees as they
+       are
      - The grade's routed tile carried 353 more hold buffers, on scan steps
-       inside the core tree, and stood at 64.09%
-     - 3,421 cells smaller; setup at SS in the ECO's timer from +40.3 to
-       +32.2 ps, and sign-off reads +43.2 ps
+       inside the core tree, and stood at 64.09%. Both modes hold
+       ``scan_en`` and ``test_mode`` constant, so the layout's timer sees
+       no slew on their trees, and a scan enable driver sized down broke
+       the 320 ps slew limit
+     - 3,421 cells smaller in release_5; setup at SS in the ECO's timer
+       from +40.3 to +32.2 ps, and sign-off reads +43.2 ps
+   * - The tile's clock tree step moves each tree buffer of drive 12 or
+       more at least a strap pitch (2.7 um) from its row's ends and from
+       the other such buffers within two rows (1.6 GHz grade only)
+     - A row reaches the grid by one-cut via stacks at the M5 straps, and
+       a row that ends at a macro's halo is fed from one side. Four of
+       these buffers in adjacent rows at such an end read 0.593% of static
+       drop against the tile's 0.4% share. The 1.5 GHz grade's tile reads
+       0.347% and is signed off as released, so the spread is off there
+     - 32 of the 100 buffers moved; the core tree's mean arrival 0.3 ps
+       later at SS (``runs/grade_3.rst``)
    * - The scan steps between ``clk`` and ``ring_clk`` are bounded by one
        core period in functional mode
      - The ring period is 12.8 core periods, so the nearest edges of the
@@ -729,43 +744,43 @@ What the grade costs, against the released grade:
 
    * - Figure
      - 1.5 GHz grade (release_4)
-     - 1.6 GHz grade (release_5)
+     - 1.6 GHz grade (release_6)
    * - Tile cells, routed
      - 26,110
-     - 26,332
+     - 26,420
    * - Tile utilization
      - 63.97%
-     - 63.66%
+     - 63.70%
    * - Tile SLVT share
      - 6.1%
-     - 8.0%
+     - 9.2%
    * - Top cells, routed
      - 33,105
-     - 34,089
+     - 35,250
    * - Top SLVT share
      - 22.9%
-     - 30.7%
+     - 31.5%
    * - Power of a tile, sign-off's workload
      - 51.2 mW
-     - 53.8 mW
+     - 54.0 mW
    * - Power of the top, sign-off's workload
      - 452.9 mW
-     - 484.6 mW
+     - 486.1 mW
    * - Static drop of a tile at 1.25 times the load
      - 0.35% VDD, 0.32% VSS
-     - 0.59% VDD, 0.43% VSS
+     - 0.32% VDD, 0.32% VSS
    * - Static drop of the top at 1.25 times the load
      - 1.22% VDD, 1.23% VSS
-     - 1.29% VDD, 1.30% VSS
+     - 1.29% VDD, 1.31% VSS
    * - Codes per tile per cycle, bench ``workload``
      - 15.91
      - 15.24
 
-The tile's drop misses its 0.4% share at a cluster of the clock tree's
-large buffers at the end of a channel beside a macro, where the released
-tile's drop is highest too. The top misses setup at SS by 36.9 ps on the
-ingress decisions and ``result_ready``, which take up to 14 levels of
-logic behind the port while the derate reads the capturing registers'
-clock some 55 ps before the mean arrival that the budget counts from.
-Decoding those decisions a cycle ahead, as the grade's plan proposes, is
-the fix left, and it changes both grades' RTL.
+The grade's tile meets every target once its tree's large buffers are
+spread off the rows' ends (``runs/grade_3.rst``). The top misses setup at
+SS by 42.0 ps, nearly all of it on the ingress decisions and
+``result_ready``, which take up to 14 levels of logic behind the port
+while the derate reads the capturing registers' clock some 55 ps before
+the mean arrival that the budget counts from. Decoding those decisions a
+cycle ahead, as the grade's plan proposes, is the fix left, and it changes
+both grades' RTL.
