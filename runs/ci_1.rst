@@ -268,3 +268,7 @@ give the release run the cores, so the whole run was neither passed nor
 timed. Each step of the 1.6 GHz half had passed on the same layouts in
 the development build or in the release run, the drop's failure cases
 after the window check of commit e82d586.
+
+The CI run of commit fbaa259, on a clean clone with an empty HOME, passed
+both halves in 5,887 s (98 minutes), within the 180-minute limit. Its
+table of step times was not kept, so the share of each step is not known.
