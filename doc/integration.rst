@@ -523,429 +523,6 @@ meet their budgets. The tile's static drop at 1.25 times the heaviest load
 is 0.32% of each rail in sign-off, within its 0.4% share.
 
 Core clock insertion delay and skew over every register of the flat
-design (release_4):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Insertion, shortest (ps)
-     - Insertion, longest (ps)
-     - Skew (ps)
-   * - SS
-     - 470.4
-     - 507.9
-     - 37.6
-   * - TT
-     - 364.6
-     - 402.9
-     - 38.3
-   * - FF
-     - 308.8
-     - 349.6
-     - 40.8
-
-The timing models carry this insertion in their arcs, so the chip's timer
-needs no latency of its own for the cluster's clock pins.
-
-Power
------
-
-Bumps of 16 um stand on a 50 um pitch over the whole die, 90 in all, with
-VDD and VSS alternating along every row and column (``flow/scu_top/bumps.toml``).
-M9 runs vertical and M8 horizontal straps, each 1.5 um wide, in VDD and
-VSS pairs 2.5 um apart with a pair every 5 um. Each bump row and column has
-a pair centred under it, so a bump of either net lands on three straps of
-its own net. M7 straps, 0.544 um wide on a 10.88 um pitch, cross the whole
-core and drop onto the tiles' M6 straps and the spine's rows. The chip's
-bumps must keep this pattern and pitch, because the drop figures below
-assume it.
-
-Static drop at the 0.7 V supply, the worst node of each rail (release_4,
-with the analysis inputs of ir_maps_1):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level and mode
-     - Load (mW)
-     - VDD
-     - VSS
-     - Share of the limit
-   * - ``scu_tile``, functional at 1.25 x
-     - 55.6
-     - 0.350%
-     - 0.335%
-     - 0.5%
-   * - ``scu_top`` with its tiles, functional at 1.25 x
-     - 507.0
-     - 1.192%
-     - 1.353%
-     - 2.5%
-   * - ``scu_tile``, shift
-     - 8.20
-     - 0.039%
-     - 0.036%
-     - 0.4%
-   * - ``scu_top`` with its tiles, shift
-     - 76.0
-     - 0.232%
-     - 0.236%
-     - 2.0%
-
-The whole functional load is taken 1.25 times, and each level's share of
-the limit (0.4% for a tile, 2.0% for the top, given at the heaviest load)
-grows by the same factor. The shift load has every chain toggling, and it
-is held to the shares as they stand. The worst tile node and the worst top
-node together come to 1.54% on VDD and 1.69% on VSS against the 3% limit.
-
-The analysis is ``scripts/static_ir.tcl``, one session for each level and
-mode, on the routed netlist with its SPEF at TT (0.7 V, 25 C), the corner
-whose voltage is the supply's. It rests on these inputs:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Input
-     - Source
-   * - Functional activity
-     - The bench's ``workload`` test, every tile scanning random codes with
-       no skips while ingress delivers a word every cycle, dumped as SAIF
-       from 1,500 to 5,000 ns (``make ir-activity``). Ingress and all 64
-       SRAMs are busy in every cycle of that window, and the step fails if
-       they are not. Each register, data input and macro output of the
-       netlist takes the toggle rate and time high of its RTL signal, and
-       the logic between them gets what propagates. The tile takes the
-       heaviest of the eight tiles' activity (tile 5, 58.5 mW in the power
-       report before the SRAMs' figure, against 57.1 mW for the lightest).
-   * - RTL of the activity
-     - The commit whose RTL matches the top's synthesis record, with that
-       commit's bench, so that every register of the netlist has its
-       signal. An array of words that synthesis joined into one index
-       (``landing[t][k]``) is matched by the bit within the word only.
-   * - SRAMs
-     - 2.5 mW each in functional mode, in place of the macro's own view
-   * - Wire resistance
-     - Every metal, M1 to M9, from the kit's extraction rules. The vias
-       keep the platform's RC figures, since the kit has no other.
-   * - Tile at the top
-     - The tile's own power map in squares of 5 um, each square fed from
-       the nearest M6 to M7 via of each net inside the tile instance
-   * - Feed points
-     - The top at ``flow/scu_top/bumps.toml``, four points 4 um apart on
-       each of the three M9 straps under each bump, each tying a 4 um
-       square so that the points cover the straps under the pad. The tile
-       along its own M6 supply pins, 1 um apart.
-
-A tile draws 44.5 mW at that load before the factor, of which 20 mW is its
-SRAMs, and the top's own cells draw 50.2 mW. The drop of each step that
-led to these inputs is given in the run record ir_maps_1.
-
-The tile's figures are within 0.03 points of sign-off's drop check of the
-same layout (0.35% on VDD and 0.32% on VSS at the workload's load in
-release_4). Sign-off reads the top at 1.22% and 1.23% at the workload's
-load, which is 1.52% and 1.54% at 1.25 times, against 1.19% and 1.35%
-here. Its worst nodes are the points at the tiles' centres where it hangs
-each tile's whole current. In release_3 its worst cells lay where these
-figures put theirs, in the spine's top rows under stop A (7.7 mV on VSS
-at x = 97 um at the workload's load, where these figures read 6.9 mV).
-The difference between the two analyses has not been traced.
-You should plan the chip's grid with the larger figures, and note the
-band at stop A (``doc/images/scu_top_ir_func_vss.png``).
-
-Each ``MODE_regions.txt`` lists the five worst 10 um (tile) or 20 um (top)
-regions of each rail with their drop.
-
-Resets
-------
-
-``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each must stay
-low for at least 64 ns (8 ring cycles, 96 core cycles). No order is
-required: either may be applied alone at any time, with the other domain
-running. ``rst_n`` closes ``ingress_ready`` and ``result_valid`` at once, and
-``ring_rst_n`` closes ``ring_out_valid`` at once. After ``ring_rst_n`` rises,
-the ring serves flits from the third rising edge of ``ring_clk`` on. After
-``rst_n`` rises, ``ingress_ready`` stays low until a descriptor pushed after
-the release is queued. The interface page, section Resets, gives each
-port's behaviour edge by edge, for either reset and for both together, and
-what each reset clears.
-
-Register ring
--------------
-
-The ring enters on ``ring_in_valid`` and ``ring_in_flit`` and leaves on
-``ring_out_valid`` and ``ring_out_flit``, 48 bits on ``ring_clk`` with no flow
-control. Every flit leaves ``ring_out`` 17 ring cycles after it entered,
-and flits never overtake each other. You can chain several clusters, since
-a request for a node above 8 leaves with its hop count decreased by nine.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Node
-     - Block
-     - Registers
-   * - 0
-     - ``scu_top``
-     - ``ID``, ``DESC_STAGE``, ``DESC_PUSH``, ``DESC_FREE``, ``STATUS``, ``MATCH_LO[t]``, ``MATCH_HI[t]``
-   * - 1 to 8
-     - tiles 0 to 7
-     - ``LO0``, ``HI0``, ``LO1``, ``HI1``, ``CTRL``, ``COMMIT``, ``STATUS``, ``BIST``, ``PAGES``
-
-Addresses, fields and reset values are in the interface page, section Ring.
-Its section Crossing latency gives the earliest and the latest edge at
-which each handshake between ``ring_clk`` and ``clk`` takes effect and is
-seen at the ports, so you can time a commit, a BIST start or a count read
-from the ring.
-
-Scan
-----
-
-Shift mode has ``test_mode`` and ``scan_en`` high, with the tester driving
-``clk`` at 400 MHz. A two-bit Johnson counter divides it into four 100 MHz
-phases 2.5 ns apart. Group ``g`` shifts on phase ``g``: it holds tiles ``g``
-and ``7 - g``, and the top's own chains join group 0. Phase 0 leaves on
-``scan_clk_out`` as your reference for every chain. A ``scan_in`` bit is
-sampled on the rising edge of its group's phase, and ``scan_out`` changes
-after that edge.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Level
-     - Group
-     - Scan flops
-   * - 0
-     - top
-     - 0
-     - 1,321
-   * - 1 to 3
-     - top
-     - 0
-     - 1,322 each
-   * - ``4t + 4`` to ``4t + 6``
-     - tile ``t``
-     - column of tile ``t``
-     - 1,271 each
-   * - ``4t + 7``
-     - tile ``t``
-     - column of tile ``t``
-     - 1,272
-
-The lengths are traced through the layouts of release_4 (``make
-check-chains``), and ``make shift-sim`` shifts a pattern through all 36
-chains of those netlists with the stagger. A full load takes 1,322 shift
-cycles of 10 ns. The interface page, section Test, gives the counter's
-start and the chain pattern.
-
-Timing models
--------------
-
-Each model is written in a session of its own with one corner's libraries,
-the routed SPEF and propagated clocks, from the functional constraints
-without their driving cells, because your cells drive the ports. The top's
-models take the tile's models of the same corner.
-
-The models cover functional mode at SS, TT and FF. They leave out the
-following:
-
-- shift mode, which you time with ``LEVEL_shift.sdc`` on the netlist
-- path exceptions with ``-through`` or ``-to``, so the reset and crossing
-  bounds inside the cluster are not in the arcs, which makes a model
-  somewhat tight
-- wire corners, since the SPEF is the same at every corner
-- crosstalk, whose bound is given under Crosstalk below
-
-The SRAM has a typical timing view only. Every arc of a tile's model that
-passes through an SRAM, and every figure built on one, is an estimate.
-
-The port budgets of ``LEVEL_func.sdc`` count from the mean clock arrival at
-the level's registers and name one register's clock pin as the reference.
-They are the budgets the cluster was built to. Your own constraints at the
-chip should time the cluster's ports through the model.
-
-Crosstalk
----------
-
-Neither level is repaired for crosstalk by the router, whose own cures
-stay off. ``make xtalk-timing`` bounds the effect instead: it times each
-level alone and the flat design in both modes from the routed SPEF, with
-the coupling capacitance counted twice for setup at SS and not at all for
-hold at FF. Each level's ECO carries the same bound in scenes of its own.
-The tile's ECO speeds up the cells on paths within 5 ps of the bound,
-SLVT twins of the same size first, since the tile sits at the top of its
-utilization band. The top's ECO sizes up the spine's drivers, spaces out
-long nets on failing paths (port nets excepted), puts delay cells on
-ingress pins that miss hold under the bound, and gives back hold pads on
-paths that miss setup.
-
-Release_4 reads:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level and mode
-     - Setup at SS, coupling twice (ps)
-     - Hold at FF, no coupling (ps)
-   * - Tile, func
-     - +6.8
-     - +1.6
-   * - Tile, shift
-     - +5,426
-     - +1.3
-   * - Top, func
-     - -12.2 (pending)
-     - +4.7
-   * - Top, shift
-     - +1,663
-     - +3.1
-   * - Flat, func
-     - -11.5 (pending)
-     - +4.7
-   * - Flat, shift
-     - +1,603
-     - +1.1
-
-Every hold is met under the bound, and so is the tile's setup. Setup
-still misses in functional mode at the top and in the flat design. At the
-top, 72 of the 88 late endpoints are reached from ``ingress_valid``: the
-merge's page information and the distributor's counts, credits and masks,
-through up to 14 levels of logic with every cell at its fastest size, into
-registers that take the clock about 70 ps before the mean arrival from
-which the input delays count. Flat, the misses are outputs whose budget
-counts from the same mean, ``ingress_ready`` behind the core reset
-synchronizer and a few result words. Both stand in the pending list. If
-your chip's noise analysis is stricter than this bound, or your
-``ingress_valid`` arrives later than the constraints' 40% of the period,
-include the cluster's netlist and SPEF in it.
-
-Port timing of the model against the netlist
---------------------------------------------
-
-``make handoff`` times the top's ports at SS and FF, once from its own model
-in a shell and once from its netlist with its SPEF and the tile's models.
-Both take the same port constraints, with the BUFx4 driving cell on every
-input, counted from the clock edge at the port, so each slack below includes
-the whole clock insertion and only the difference between the two views
-matters. Lead is the model's slack less the netlist's, and a negative lead
-is the model's pessimism. ``make handoff`` fails if the lead of any group
-is over +2.0 ps. The figures come from ``make handoff`` in release_4.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port group
-     - Setup lead at SS (ps)
-     - Hold lead at SS (ps)
-     - Setup lead at FF (ps)
-     - Hold lead at FF (ps)
-   * - ``ingress_valid``, ``ingress_data``
-     - +1.0
-     - -1.3
-     - +1.5
-     - -1.9
-   * - ``ingress_ready``
-     - -2.1
-     - +1.2
-     - -2.3
-     - +1.2
-   * - ``result_ready``
-     - +0.7
-     - -1.6
-     - +1.3
-     - -2.1
-   * - ``result_valid``, ``result_data``, tag, block, mask
-     - -2.1
-     - +1.1
-     - -1.9
-     - +1.0
-   * - ``ring_in_valid``, ``ring_in_flit``
-     - +1.1
-     - -1.5
-     - +1.5
-     - -1.9
-   * - ``ring_out_valid``, ``ring_out_flit``
-     - -2.0
-     - +1.1
-     - -2.1
-     - +1.2
-   * - ``rst_n``, ``ring_rst_n`` (bounded, no hold check)
-     - -0.4
-     - no path
-     - -0.1
-     - no path
-   * - ``scan_in`` (idle in this mode)
-     - -0.9
-     - -0.7
-     - +0.9
-     - -1.3
-   * - ``scan_out``, ``scan_clk_out`` (held at 0, no path)
-     - no path
-     - no path
-     - no path
-     - no path
-
-The model is at most 1.5 ps optimistic in any group. Most of the small
-leads come from the clock input, whose 80 um wire the model puts on the pin
-as a lumped load. In release_3 the driving cell was 2.4 to 2.9 ps slower there than on
-the routed wire at SS, which delays the model's clock, so its input setup
-and output hold are slightly optimistic and its output setup slightly
-pessimistic.
-
-Long input wires
-~~~~~~~~~~~~~~~~
-
-In release_2's layout some ingress inputs reached their input buffer over
-up to 120 um of wire (``ingress_data[469]`` had 27 fF and 3.5 kOhm). The
-model as written puts the whole wire on the pin, so the driving cell saw
-27 fF at once and took 38.8 ps at SS, against 24.4 ps on the routed wire,
-whose resistance hides the far part. The clock input and the hold arc give back 4.2 ps of that,
-which left the ingress hold 10.2 ps optimistic at SS in release_2's
-hand-off. Port by port it was up to 16.8 ps optimistic at SS and 7.6 ps at
-FF, where the group showed -1.0 ps only because its worst ports differ
-between the two views.
-
-Each input's hold arcs in the top's models are therefore raised by the
-driving cell's delay into its lumped wire less its delay into the routed
-one, measured in the session that writes the model. On release_2's layout
-that was up to 30.9 ps at SS (``ingress_data[362]``), and port by port no
-input of the corrected model was more than 1.6 ps optimistic at either
-corner. On the longest ingress wires its hold was up to 10 ps pessimistic,
-because the lumped wire also gives the pin a sharper edge, and its setup up
-to 23 ps pessimistic at SS. Release_3's west pins stand closer to their
-buffers, and the correction there is at most 8.6 ps at SS and 7.0 ps at FF
-(``ingress_data[468]``). Setup keeps the lumped delay, which is the later
-one.
-
-The correction is measured with the BUFx4 driving cell of the constraints.
-A weaker cell loses more delay to a lumped wire, and with BUFx2 one ingress
-input came out 2.2 ps optimistic at SS. If you drive the ingress inputs
-with a cell weaker than BUFx4, you should time their hold from the netlist
-and its SPEF. ``port_timing.txt`` in the top's folder gives each figure
-with both slacks and the worst port.
-
-1.6 GHz grade
--------------
-
-The 1.6 GHz grade is the same block in the same outline, with the same
-pins, pin order, supplies and bumps. Only ``clk`` changes, to 625 ps, and
-with it every budget that is a share of its period. ``make handoff
-GRADE=1g6`` writes the grade's views into ``build/handoff_1g6``, with the
-same files and checks as above. The figures below come from release_5.
-
-Neither level of the grade is signed off, and two of its misses reach the
-chip. The tile's static drop at 1.25 times the heaviest load is 0.59% of
-VDD against its 0.4% share, so the cluster's drop budget is 0.19 points
-tighter than the requirements allow for at the worst tile point. The top
-misses setup at SS by 36.9 ps behind ``ingress_valid`` (and by less behind
-``result_ready``). Until the ingress decisions are decoded a cycle ahead,
-the memory controller must deliver ``ingress_valid`` within 213 ps of the
-cluster's mean clock arrival at SS, 34% of the period instead of the 40%
-that the port budget gives. The other ingress and result ports meet their
-budgets.
-
-Core clock insertion delay and skew over every register of the flat
 design:
 
 .. list-table::
