@@ -95,9 +95,10 @@ ci-steps: ci-function ci-flow ci-layout ci-early ci-checks ci-equivalence
 #              once the top is finished: flat timing and crosstalk (4),
 #              equivalence of the top and the cases (4)
 #   top        once the top is placed and its function checks end: the
-#              top's early checks (2), scan chains and cells (1); once the
-#              top is finished: the top's other layout checks (2), shift
-#              simulation (1) and drop (4)
+#              top's early checks (2), scan chains and the cell check's
+#              cases (1); once the top is finished: the cell mix of both
+#              finished levels (1), the top's other layout checks (2),
+#              shift simulation (1) and drop (4)
 #
 # An order-only prerequisite keeps a lane in its order.
 
@@ -148,7 +149,7 @@ ci-layout-scu_tile: ci-flow-scu_tile | ci-xstart
 	    signoff run signoff/scu_tile$(G).toml --only $(call ci_list,$(CI_LAYOUT_CHECKS)) -j $(CI_SMALL_JOBS) \
 	    --out $(CI_OUT)/scu_tile.layout
 
-ci-layout-scu_top: ci-flow-scu_top | ci-scan-cells
+ci-layout-scu_top: ci-flow-scu_top | ci-cells
 	@$(CI_STEP) layout/scu_top $(CI_LOGS)/scu_top.layout.log 20 \
 	    signoff run signoff/scu_top$(G).toml --only $(call ci_list,$(filter-out routing,$(CI_LAYOUT_CHECKS))) \
 	    -j $(CI_SMALL_JOBS) --out $(CI_OUT)/scu_top.layout
@@ -177,7 +178,7 @@ ci-early: $(CI_EARLY_STEPS)
 # The chain and cell cases edit the same copy of a layout, so they run in
 # one step. The floorplan check waits for both early steps, which write the
 # placed layouts that it reads.
-.PHONY: ci-xstart ci-floorplan ci-scan-cells ci-flat ci-shift-sim ci-shift-ir
+.PHONY: ci-xstart ci-floorplan ci-scan-cells ci-cells ci-flat ci-shift-sim ci-shift-ir
 ci-xstart: | ci-flow-scu_tile
 	@$(CI_STEP) checks/xstart $(CI_LOGS)/xstart.log 4 $(CI_MAKE) check-xstart check-xstart-cases
 	@$(CI_STEP) checks/grade_designs $(CI_LOGS)/grade_designs.log 4 \
@@ -189,8 +190,15 @@ ci-floorplan: ci-early-scu_tile ci-early-scu_top
 ci-scan-cells: ci-early-scu_tile ci-early-scu_top
 	@$(CI_STEP) checks/chains $(CI_LOGS)/chains.log 4 $(CI_READ) check-chains check-chains-cases
 	@$(CI_STEP) checks/cells $(CI_LOGS)/cells.log 8 $(CI_READ) check-cells-cases
-	@$(CI_STEP) checks/cells_tile $(CI_LOGS)/cells_tile.log 1 $(CI_READ) check-cells LEVEL=scu_tile STAGE=place
-	@$(CI_STEP) checks/cells_top $(CI_LOGS)/cells_top.log 1 $(CI_READ) check-cells LEVEL=scu_top STAGE=place
+
+# The cell mix is a target of the finished layouts, which sign-off's own
+# checks judge too. The placed top of the 1.6 GHz grade stands at 33.5%
+# SLVT and its finished top at 31.5%, since the clock tree and the hold
+# buffers that come after placement are not SLVT cells. A placed layout
+# has no hold buffers to count either.
+ci-cells: ci-flow-scu_top | ci-scan-cells
+	@$(CI_STEP) checks/cells_tile $(CI_LOGS)/cells_tile.log 1 $(CI_READ) check-cells LEVEL=scu_tile STAGE=final
+	@$(CI_STEP) checks/cells_top $(CI_LOGS)/cells_top.log 1 $(CI_READ) check-cells LEVEL=scu_top STAGE=final
 
 ci-flat: ci-flow-scu_top | ci-equiv-scu_tile
 	@$(CI_STEP) checks/flat $(CI_LOGS)/flat.log 17 $(CI_READ) flat-timing-cases flat-verdict-cases
@@ -203,7 +211,7 @@ ci-shift-ir: ci-flow-scu_top | ci-shift-sim
 	@$(CI_STEP) checks/shift_ir $(CI_LOGS)/shift_ir.log 8 $(CI_READ) shift-ir-cases
 	@$(CI_STEP) checks/ir_func $(CI_LOGS)/ir_func.log 8 $(CI_READ) ir-func-cases
 
-ci-checks: ci-xstart ci-floorplan ci-scan-cells ci-flat ci-shift-sim ci-shift-ir
+ci-checks: ci-xstart ci-floorplan ci-scan-cells ci-cells ci-flat ci-shift-sim ci-shift-ir
 	@$(CI_STEP) --end checks
 
 # Last netlist of each level against the RTL, and the check's own failure
