@@ -272,3 +272,16 @@ after the window check of commit e82d586.
 The CI run of commit fbaa259, on a clean clone with an empty HOME, passed
 both halves in 5,887 s (98 minutes), within the 180-minute limit. Its
 table of step times was not kept, so the share of each step is not known.
+
+A tenth run, of commit 5edea4f on a clean clone with an empty HOME and an
+otherwise idle machine, passed its 1.5 GHz half, 29 steps, in 2,498 s. Its
+1.6 GHz half failed one step: the cell check of the placed top read 33.5%
+SLVT against the 32% limit, on the top built again on release_6's tile.
+The finished top stands at 31.5%, and the limit is the finished layout's,
+so commit 98f1af0 moves both levels' cell checks to the finished layouts,
+where the hold buffers are counted too. In the same clone, brought forward
+to that commit, ``make ci-grade GRADE=1g6`` then passed all 28 steps of the
+1.6 GHz half in 2,417 s, its flows already built; the cell checks of both
+finished levels of both grades pass. The 1.6 GHz flows had taken 2,077 s
+in the first run, and the top's routing check, the longest step after
+them, 1,222 s, so a whole run takes about 97 minutes.
