@@ -21,8 +21,9 @@ UTILIZATION = 62.0
 # another target.
 UTILIZATION_TOLERANCE = 2.0
 
-# OpenROAD's hold repair names each buffer it inserts holdN
-HOLD_NAME = re.compile(r"hold\d+$")
+# Hold repair names each buffer it inserts holdN, and the top's ECO names
+# the delay cells that it fits for hold eco_hold_N
+HOLD_NAME = re.compile(r"(hold|eco_hold_)\d+$")
 
 
 def kind_of(master, macro):
@@ -102,10 +103,11 @@ def main():
     # Add up the hold buffers
     print("Hold buffers")
     hold = [name for name in cells if HOLD_NAME.match(name)]
+    delay = [name for name in hold if name.startswith("eco_hold_")]
     hold_area = area(hold)
     share = 100.0 * hold_area / cell_area
-    check(share < HOLD_LIMIT, f"{len(hold)} hold buffers of {hold_area:.1f} um2, {share:.2f}% of cell area "
-          f"(under {HOLD_LIMIT:.0f}%)")
+    check(share < HOLD_LIMIT, f"{len(hold)} hold buffers ({len(delay)} of them ECO delay cells) of {hold_area:.1f} um2, "
+          f"{share:.2f}% of cell area (under {HOLD_LIMIT:.0f}%)")
 
     if args.level == "tile":
         # Fill the core

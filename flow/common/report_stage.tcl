@@ -104,7 +104,8 @@ foreach clock [all_clocks] {
 
 # Count cells, flavours and hold buffers
 # Macros, taps and fill are left out of the cell area. Hold buffers are the
-# cells that hold repair names hold*.
+# cells that hold repair names holdN and the delay cells that the top's ECO
+# names eco_hold_N.
 set cells 0
 set area 0.0
 set hold_cells 0
@@ -122,7 +123,7 @@ foreach inst [$block getInsts] {
     if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} {
         dict incr flavours $flavour
     }
-    if {[string match hold* [$inst getName]]} {
+    if {[regexp {^(hold|eco_hold_)[0-9]+$} [$inst getName]]} {
         incr hold_cells
         set hold_area [expr {$hold_area + $cell_area}]
     }
