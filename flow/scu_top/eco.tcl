@@ -581,7 +581,20 @@ foreach end $late_ends {
         set setup_before [pin_slack $end max]
 
         # Take out a pad that hold repair added
+        # A pad on a net that may not be changed, such as a scan input's
+        # port net, could not be put back if taking it out cost hold, so it
+        # stays.
         if {$padding} {
+            set fixed 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+                    set fixed 1
+                }
+            }
+            if {$fixed} {
+                puts "ECO kept $name: its input net may not be changed"
+                continue
+            }
             set loads {}
             foreach iterm [[[output_iterm $inst] getNet] getITerms] {
                 if {[$iterm isInputSignal]} {
