@@ -1,8 +1,11 @@
 // Address generator and block contexts
 
 module scu_addr_gen #(
-    parameter int ROB_DEPTH = 16,
-    localparam int SlotWidth = $clog2(ROB_DEPTH)
+    parameter int LANES      = 64,
+    parameter int ROB_DEPTH  = 16,
+    localparam int SlotWidth = $clog2(ROB_DEPTH),
+    localparam int Parts     = (64 + LANES - 1) / LANES,
+    localparam int PartWidth = Parts > 1 ? $clog2(Parts) : 1
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
@@ -23,6 +26,7 @@ module scu_addr_gen #(
     output logic [3:0][3:0]      update_select,
     output logic [3:0]           update_first,
     output logic [3:0][3:0]      eval_select,
+    output logic [PartWidth-1:0] update_part [4],
     // page buffer read port
     output logic                 read_valid,
     output logic                 read_buffer,
@@ -35,6 +39,7 @@ module scu_addr_gen #(
     output logic                 eval_valid,
     output logic [SlotWidth-1:0] eval_slot,
     output logic [6:0]           eval_lanes,
+    output logic [PartWidth-1:0] eval_part,
     // page events and idle states
     output logic                 page_start,
     output logic [15:0]          page_tag,
@@ -89,7 +94,13 @@ module scu_addr_gen #(
     logic       start_block;
     logic       page_end;
     logic [6:0] count_blocks;
+    logic [6:0] block_lanes;
     logic [6:0] start_lanes;
+
+    // Parts of a block
+    logic                 first_part;
+    logic                 last_part;
+    logic [SlotWidth-1:0] start_slot;
 
     assign turn_active   = context_active[turn];
     assign turn_block    = context_block[turn];
@@ -101,27 +112,27 @@ module scu_addr_gen #(
     assign turn_continue = turn_active & turn_has_read & (turn_column != 2'd3) & ~(skip_en & group_empty);
     assign turn_done     = turn_active & ~turn_continue;
 
-    // Start a block when the scanned buffer is loaded and an entry is free
+    // Start a block, or its next part, when the scanned buffer is loaded and an entry is free
     assign buffer_ready = (buffer_state[scan_pointer] == BufferReady) | (write_last & (write_buffer == scan_pointer));
-    assign may_start    = buffer_ready & rob_space & ~march & ~(commit_waiting & (next_block == 6'd0));
+    assign may_start    = buffer_ready & (rob_space | ~first_part) & ~march & ~(commit_waiting & (next_block == 6'd0) & first_part);
     assign start_block  = (~turn_active | turn_done) & may_start;
-    assign page_end     = start_block & (next_block == 6'd63);
-    assign block_alloc  = start_block;
+    assign page_end     = start_block & (next_block == 6'd63) & last_part;
+    assign block_alloc  = start_block & first_part;
 
     // Count the valid codes of the block being started
     assign count_blocks = buffer_count[scan_pointer][12:6];
 
     always_comb begin
         if (count_blocks > {1'b0, next_block}) begin
-            start_lanes = 7'd64;
+            block_lanes = 7'd64;
         end else if (count_blocks == {1'b0, next_block}) begin
-            start_lanes = {1'b0, buffer_count[scan_pointer][5:0]};
+            block_lanes = {1'b0, buffer_count[scan_pointer][5:0]};
         end else begin
-            start_lanes = 7'd0;
+            block_lanes = 7'd0;
         end
     end
 
-    assign page_start = start_block & (next_block == 6'd0);
+    assign page_start = start_block & (next_block == 6'd0) & first_part;
     assign page_tag   = buffer_tag[scan_pointer];
 
     // Advance the round robin
@@ -152,7 +163,7 @@ module scu_addr_gen #(
             context_column[turn] <= 2'd0;
             context_buffer[turn] <= scan_pointer;
             context_lanes[turn]  <= start_lanes;
-            context_slot[turn]   <= rob_slot;
+            context_slot[turn]   <= start_slot;
         end else if (turn_done) begin
             context_active[turn] <= 1'b0;
         end
@@ -251,7 +262,7 @@ module scu_addr_gen #(
             if (write_last) begin
                 buffer_state[write_buffer] <= BufferReady;
             end
-            if (start_block) begin
+            if (start_block && last_part) begin
                 next_block <= next_block + 6'd1;
             end
             if (page_end) begin
@@ -272,6 +283,84 @@ module scu_addr_gen #(
         end
     end
 
+    // Scan each block whole, or in parts of up to LANES codes
+    if (Parts == 1) begin : g_whole
+        assign first_part  = 1'b1;
+        assign last_part   = 1'b1;
+        assign start_lanes = block_lanes;
+        assign start_slot  = rob_slot;
+        assign eval_part   = '0;
+
+        for (genvar g = 0; g < 4; g++) begin : g_group
+            assign update_part[g] = '0;
+        end
+    end else begin : g_parts
+        logic [PartWidth-1:0] context_part [4];
+        logic [PartWidth-1:0] next_part;
+        logic [PartWidth-1:0] read_part;
+        logic [PartWidth-1:0] fetch_part;
+        logic [SlotWidth-1:0] block_slot;
+        logic [6:0]           part_offset;
+
+        assign first_part = next_part == '0;
+        assign last_part  = next_part == PartWidth'(Parts - 1);
+
+        // Count the valid codes of the part being started
+        assign part_offset = 7'(LANES) * 7'(next_part);
+
+        always_comb begin
+            if (block_lanes <= part_offset) begin
+                start_lanes = 7'd0;
+            end else if (block_lanes - part_offset > 7'(LANES)) begin
+                start_lanes = 7'(LANES);
+            end else begin
+                start_lanes = block_lanes - part_offset;
+            end
+        end
+
+        // Point every part at the entry that its block's first part allocated
+        assign start_slot = first_part ? rob_slot : block_slot;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                next_part  <= '0;
+                block_slot <= '0;
+                for (int k = 0; k < 4; k++) begin
+                    context_part[k] <= '0;
+                end
+            end else if (start_block) begin
+                next_part          <= last_part ? '0 : next_part + 1'b1;
+                context_part[turn] <= next_part;
+                if (first_part) begin
+                    block_slot <= rob_slot;
+                end
+            end
+        end
+
+        // Carry the part down the read pipeline to the lanes
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                read_part  <= '0;
+                fetch_part <= '0;
+                eval_part  <= '0;
+                for (int g = 0; g < 4; g++) begin
+                    update_part[g] <= '0;
+                end
+            end else begin
+                if (turn_continue) begin
+                    read_part <= context_part[turn];
+                end else if (start_block) begin
+                    read_part <= next_part;
+                end
+                fetch_part <= read_part;
+                eval_part  <= context_part[turn];
+                for (int g = 0; g < 4; g++) begin
+                    update_part[g] <= fetch_part;
+                end
+            end
+        end
+    end
+
     // Flag buffers that still have a read to issue
     always_comb begin
         for (int b = 0; b < 2; b++) begin
@@ -284,7 +373,7 @@ module scu_addr_gen #(
         end
     end
 
-    assign scan_idle  = ~|context_active & ~eval_valid & (next_block == 6'd0);
+    assign scan_idle  = ~|context_active & ~eval_valid & (next_block == 6'd0) & first_part;
     assign drain_idle = scan_idle & (buffer_state[0] == BufferFree) & (buffer_state[1] == BufferFree) & ~load_start & ~|credit_delay & ~load_credit;
 
 endmodule

@@ -4,7 +4,9 @@ module scu_bitmap #(
     parameter int LANES          = 64,
     parameter int ROB_DEPTH      = 16,
     parameter int BITMAP_CREDITS = 2,
-    localparam int SlotWidth     = $clog2(ROB_DEPTH)
+    localparam int SlotWidth     = $clog2(ROB_DEPTH),
+    localparam int Parts         = (64 + LANES - 1) / LANES,
+    localparam int PartWidth     = Parts > 1 ? $clog2(Parts) : 1
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
@@ -19,11 +21,15 @@ module scu_bitmap #(
     input  logic                 eval_valid,
     input  logic [SlotWidth-1:0] eval_slot,
     input  logic [6:0]           eval_lanes,
+    // A 64-lane tile evaluates every block whole
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [PartWidth-1:0] eval_part,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [3:0]           final_equal [LANES],
     input  logic [3:0]           final_less  [LANES],
     // bitmap link
     output logic                 bitmap_valid,
-    output logic [LANES-1:0]     bitmap_data,
+    output logic [63:0]          bitmap_data,
     output logic [5:0]           bitmap_block,
     input  logic                 bitmap_credit_in,
     output logic                 page_sent
@@ -32,7 +38,7 @@ module scu_bitmap #(
     localparam int OccupancyWidth = $clog2(ROB_DEPTH + 1);
     localparam int CreditWidth    = $clog2(BITMAP_CREDITS + 1);
 
-    logic [LANES-1:0]          entry_data [ROB_DEPTH];
+    logic [63:0]               entry_data [ROB_DEPTH];
     logic [ROB_DEPTH-1:0]      entry_done;
     logic [SlotWidth-1:0]      send_slot;
     logic [OccupancyWidth-1:0] occupancy;
@@ -55,19 +61,53 @@ module scu_bitmap #(
     assign send = entry_done[send_slot] & (credits != '0);
 
     // Write evaluated blocks and clear sent ones
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            entry_done <= '0;
-            for (int e = 0; e < ROB_DEPTH; e++) begin
-                entry_data[e] <= '0;
+    if (Parts == 1) begin : g_whole
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                entry_done <= '0;
+                for (int e = 0; e < ROB_DEPTH; e++) begin
+                    entry_data[e] <= '0;
+                end
+            end else begin
+                for (int e = 0; e < ROB_DEPTH; e++) begin
+                    if (eval_valid && (eval_slot == SlotWidth'(e))) begin
+                        entry_data[e] <= match;
+                        entry_done[e] <= 1'b1;
+                    end else if (send && (send_slot == SlotWidth'(e))) begin
+                        entry_done[e] <= 1'b0;
+                    end
+                end
             end
-        end else begin
-            for (int e = 0; e < ROB_DEPTH; e++) begin
-                if (eval_valid && (eval_slot == SlotWidth'(e))) begin
-                    entry_data[e] <= match;
-                    entry_done[e] <= 1'b1;
-                end else if (send && (send_slot == SlotWidth'(e))) begin
-                    entry_done[e] <= 1'b0;
+        end
+    end else begin : g_parts
+        logic [Parts-1:0] entry_parts [ROB_DEPTH];
+        logic [Parts-1:0] part_bit;
+        logic [63:0]      part_mask;
+        logic [63:0]      part_match;
+
+        // Place the part's bits at its codes of the block
+        assign part_bit   = Parts'(1) << eval_part;
+        assign part_mask  = 64'({LANES{1'b1}}) << (LANES * eval_part);
+        assign part_match = 64'(match) << (LANES * eval_part);
+
+        // Mark an entry done once its last part is in, in whatever order the parts end
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                entry_done <= '0;
+                for (int e = 0; e < ROB_DEPTH; e++) begin
+                    entry_data[e]  <= '0;
+                    entry_parts[e] <= '0;
+                end
+            end else begin
+                for (int e = 0; e < ROB_DEPTH; e++) begin
+                    if (eval_valid && (eval_slot == SlotWidth'(e))) begin
+                        entry_data[e]  <= (entry_data[e] & ~part_mask) | part_match;
+                        entry_parts[e] <= entry_parts[e] | part_bit;
+                        entry_done[e]  <= &(entry_parts[e] | part_bit);
+                    end else if (send && (send_slot == SlotWidth'(e))) begin
+                        entry_parts[e] <= '0;
+                        entry_done[e]  <= 1'b0;
+                    end
                 end
             end
         end

@@ -37,6 +37,8 @@ module scu_tile #(
 );
 
     localparam int SlotWidth = $clog2(ROB_DEPTH);
+    localparam int Parts     = (64 + LANES - 1) / LANES;
+    localparam int PartWidth = Parts > 1 ? $clog2(Parts) : 1;
 
     logic core_rst_n;
     logic ring_core_rst_n;
@@ -64,6 +66,10 @@ module scu_tile #(
     logic [3:0]      group_equal;
     logic [3:0]      final_equal [LANES];
     logic [3:0]      final_less  [LANES];
+
+    // Block parts
+    logic [PartWidth-1:0] update_part [4];
+    logic [PartWidth-1:0] eval_part;
 
     // Reorder buffer
     logic                 rob_space;
@@ -148,6 +154,7 @@ module scu_tile #(
     );
 
     scu_addr_gen #(
+        .LANES     (LANES),
         .ROB_DEPTH (ROB_DEPTH)
     ) u_addr_gen (
         .clk            (clk),
@@ -166,6 +173,7 @@ module scu_tile #(
         .update_select  (update_select),
         .update_first   (update_first),
         .eval_select    (eval_select),
+        .update_part    (update_part),
         .read_valid     (read_valid),
         .read_buffer    (read_buffer),
         .read_row       (read_row),
@@ -176,6 +184,7 @@ module scu_tile #(
         .eval_valid     (eval_valid),
         .eval_slot      (eval_slot),
         .eval_lanes     (eval_lanes),
+        .eval_part      (eval_part),
         .page_start     (page_start),
         .page_tag       (page_tag),
         .scan_idle      (scan_idle),
@@ -189,7 +198,8 @@ module scu_tile #(
         .clk            (clk),
         .rst_n          (core_rst_n),
         .scan_en        (scan_en),
-        .read_data      (read_data[LANES*8-1:0]),
+        .read_data      (read_data),
+        .update_part    (update_part),
         .read_column    (read_column),
         .update_gate    (update_gate),
         .update_select  (update_select),
@@ -222,6 +232,7 @@ module scu_tile #(
         .eval_valid       (eval_valid),
         .eval_slot        (eval_slot),
         .eval_lanes       (eval_lanes),
+        .eval_part        (eval_part),
         .final_equal      (final_equal),
         .final_less       (final_less),
         .bitmap_valid     (bitmap_valid_q),

@@ -1,6 +1,8 @@
 // Namchilo-SCU cluster top
 
-module scu_top (
+module scu_top #(
+    parameter int LANES = 64
+) (
     input  logic         clk,
     input  logic         ring_clk,
     // Each reset also reaches the other domain's crossing units through their own synchronizers
@@ -248,7 +250,9 @@ module scu_top (
     );
 
     // Tile 0, column 0, from stop A
-    scu_tile u_tile_0 (
+    scu_tile #(
+        .LANES (LANES)
+    ) u_tile_0 (
         .clk            (group_clk[0]),
         .ring_clk       (group_ring_clk[0]),
         .rst_n          (rst_n),
@@ -275,7 +279,9 @@ module scu_top (
     );
 
     // Tile 1, column 1, from stop A
-    scu_tile u_tile_1 (
+    scu_tile #(
+        .LANES (LANES)
+    ) u_tile_1 (
         .clk            (group_clk[1]),
         .ring_clk       (group_ring_clk[1]),
         .rst_n          (rst_n),
@@ -302,7 +308,9 @@ module scu_top (
     );
 
     // Tile 2, column 2, through stop B
-    scu_tile u_tile_2 (
+    scu_tile #(
+        .LANES (LANES)
+    ) u_tile_2 (
         .clk            (group_clk[2]),
         .ring_clk       (group_ring_clk[2]),
         .rst_n          (rst_n),
@@ -329,7 +337,9 @@ module scu_top (
     );
 
     // Tile 3, column 3, through stop B
-    scu_tile u_tile_3 (
+    scu_tile #(
+        .LANES (LANES)
+    ) u_tile_3 (
         .clk            (group_clk[3]),
         .ring_clk       (group_ring_clk[3]),
         .rst_n          (rst_n),
@@ -356,7 +366,9 @@ module scu_top (
     );
 
     // Tile 4, column 3, through stop B
-    scu_tile u_tile_4 (
+    scu_tile #(
+        .LANES (LANES)
+    ) u_tile_4 (
         .clk            (group_clk[3]),
         .ring_clk       (group_ring_clk[3]),
         .rst_n          (rst_n),
@@ -383,7 +395,9 @@ module scu_top (
     );
 
     // Tile 5, column 2, through stop B
-    scu_tile u_tile_5 (
+    scu_tile #(
+        .LANES (LANES)
+    ) u_tile_5 (
         .clk            (group_clk[2]),
         .ring_clk       (group_ring_clk[2]),
         .rst_n          (rst_n),
@@ -410,7 +424,9 @@ module scu_top (
     );
 
     // Tile 6, column 1, from stop A
-    scu_tile u_tile_6 (
+    scu_tile #(
+        .LANES (LANES)
+    ) u_tile_6 (
         .clk            (group_clk[1]),
         .ring_clk       (group_ring_clk[1]),
         .rst_n          (rst_n),
@@ -437,7 +453,9 @@ module scu_top (
     );
 
     // Tile 7, column 0, from stop A
-    scu_tile u_tile_7 (
+    scu_tile #(
+        .LANES (LANES)
+    ) u_tile_7 (
         .clk            (group_clk[0]),
         .ring_clk       (group_ring_clk[0]),
         .rst_n          (rst_n),
