@@ -75,6 +75,7 @@ module scu_tile_ring (
     logic                     bist_seen;
     logic                     bist_ack;
     logic                     bist_owed;
+    logic                     bist_failed_hold;
     logic                     tag_armed;
     logic [15:0]              status_tag;
     logic [31:0]              pages;
@@ -245,7 +246,7 @@ module scu_tile_ring (
             bist_failed_flag <= 1'b0;
         end else if (!ring_stop && (bist_ack_ring != bist_ack_seen)) begin
             bist_done_flag   <= 1'b1;
-            bist_failed_flag <= bist_failed;
+            bist_failed_flag <= bist_failed_hold;
         end
     end
 
@@ -317,19 +318,24 @@ module scu_tile_ring (
     end
 
     // Start BIST and acknowledge it when the march ends
+    // The outcome is kept with the acknowledge until the crossing clears. A core
+    // reset clears the march's own flag at once, and the ring side can still take
+    // the toggle for a few ring cycles after that.
     assign bist_start = ~core_stop & (bist_request_core != bist_seen) & bist_idle;
 
     always_ff @(posedge clk) begin
         if (core_clear) begin
-            bist_seen <= 1'b0;
-            bist_ack  <= 1'b0;
-            bist_owed <= 1'b0;
+            bist_seen        <= 1'b0;
+            bist_ack         <= 1'b0;
+            bist_owed        <= 1'b0;
+            bist_failed_hold <= 1'b0;
         end else if (bist_start) begin
             bist_seen <= bist_request_core;
             bist_owed <= 1'b1;
         end else if (bist_done && bist_owed && !core_stop) begin
-            bist_ack  <= bist_seen;
-            bist_owed <= 1'b0;
+            bist_ack         <= bist_seen;
+            bist_owed        <= 1'b0;
+            bist_failed_hold <= bist_failed;
         end
     end
 

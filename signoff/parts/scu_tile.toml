@@ -57,8 +57,8 @@ reason = "the shadow query is held while a commit is pending, and the core takes
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_tile_ring.snapshot_hold", "u_bist.failed"]
-reason = "status words are held from the request toggle until the acknowledge, and the ring side takes them on the synchronized toggle"
+from = ["u_tile_ring.snapshot_hold", "u_tile_ring.bist_failed_hold"]
+reason = "each status word is written with the toggle that offers it and held until the next one, or through a core reset until the crossing clears, and the ring side takes it on the synchronized toggle"
 
 [[crossing]]
 scheme = "other"
