@@ -109,10 +109,12 @@ module scu_page_buffer (
         end
 
         // A single-port macro takes either a read or a write in one cycle
-        assert property (@(posedge clk) disable iff (!rst_n) !(read_enable[b] && write_enable[b]));
+        // Both checks are off during shift, in which every register holds chain
+        // data and the macros are held idle.
+        assert property (@(posedge clk) disable iff (!rst_n || scan_en) !(read_enable[b] && write_enable[b]));
 
         // A page must never be overwritten while it still has a read to issue
-        assert property (@(posedge clk) disable iff (!rst_n) !(load_write[b] && read_pending[b]));
+        assert property (@(posedge clk) disable iff (!rst_n || scan_en) !(load_write[b] && read_pending[b]));
     end
 
     // Capture the row in the cycle after its read

@@ -3,6 +3,7 @@
 module scu_spine_stop (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_mode,
     // load links from stop A
     input  logic [3:0]       load_valid_in,
     input  logic [3:0]       load_start_in,
@@ -92,8 +93,9 @@ module scu_spine_stop (
 
     // Check the two-cycle release: in the cycle after the synchronizer lets go,
     // the gates' register inputs are still low
+    // It holds in functional mode only, as in the distributor.
     always_ff @(posedge clk) begin
-        if (rst_n && !rst_n_q) begin
+        if (rst_n && !rst_n_q && !test_mode) begin
             assert ((load_valid_q | load_start_q | bitmap_credit_q) == 4'b0000);
         end
     end

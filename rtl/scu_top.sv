@@ -197,6 +197,7 @@ module scu_top #(
     scu_spine_stop u_stop_b (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
+        .test_mode        (test_mode),
         .load_valid_in    (near_load_valid[5:2]),
         .load_start_in    (near_load_start[5:2]),
         .load_data_in     (near_load_data),
