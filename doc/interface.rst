@@ -12,10 +12,10 @@ Data format
 -----------
 
 A page is 4,096 unsigned 32-bit codes. Code ``n`` belongs to block
-``n / 64`` and lane ``n % 64``. A page arrives as exactly 256 ingress
+``n / 64`` and to position ``n % 64`` in it. A page arrives as exactly 256 ingress
 words. Word ``w`` (0 to 255, in order) holds byte column ``w / 64`` of
 block ``w % 64``. Byte column 0 is bits 31:24 of each code, column 3 is
-bits 7:0. Byte ``i`` of the word (bits ``8i+7:8i``) belongs to lane ``i``.
+bits 7:0. Byte ``i`` of the word (bits ``8i+7:8i``) belongs to position ``i``.
 
 A query is two range predicates over the code ``c``::
 
@@ -174,7 +174,9 @@ current one. Every masked tile scans the page with its own query.
 A page starts on the ``clk`` edge after which ``ingress_ready`` is high for
 its first word. A queued page can start when every tile in its mask has a
 free buffer and ``load_hold`` low and fewer than four earlier pages still
-owe result words. If it can start on the edge that takes the last word of
+owe result words. A page no longer counts once its last result word is in
+the result word slots, that is, offered on the port or next behind the word
+offered. If it can start on the edge that takes the last word of
 the page before it, it starts on that edge, so ``ingress_ready`` stays high
 from one page to the next. A tile that holds no other page starts to scan a
 page on the second ``clk`` edge after the page's last word is taken.
@@ -185,9 +187,11 @@ takes one ``clk`` edge more, so the scan above starts on the third edge.
 
 A tile returns a page buffer to the distributor once every block of the
 page has been handed to the scan engine, and the next page into that
-buffer is written only after the last read of the old page. With skips
-disabled and ``result_ready`` high, each tile scans 16 codes per core cycle
-in steady state, which matches one ingress word per cycle.
+buffer is written only after the last read of the old page. Without skips
+a tile scans ``LANES`` / 4 codes per core cycle, 16 at 64 lanes, which
+matches one ingress word per cycle while ``result_ready`` stays high. A
+tile whose ``LANES`` does not divide 64 scans 8. No scan rate is promised
+with skips.
 
 Result words
 ------------
@@ -255,13 +259,16 @@ leaves ``ring_out`` as a request with its ``hop`` decreased by nine.
 
 A request is sampled on ``ring_in`` on one ``ring_clk`` edge, and node 0
 serves it on that same edge. Tile ``t`` serves it ``2t + 2`` ring cycles
-later. Every flit leaves ``ring_out`` 17 ring cycles after it entered, so
-flits never overtake each other.
+later. A flit sampled on ``ring_in`` on edge S is driven on ``ring_out``
+after edge S + 17, so the next node samples it on S + 18. Flits never
+overtake each other.
 
 A read response carries the register's value, with unused bits 0. A write
 response carries 1 in bit 0 if the write took effect and 0 if it was
-refused, with the other bits 0. Reads of unlisted addresses return 0.
-Writes to read-only or unlisted addresses are refused.
+refused, with the other bits 0. Reads of unlisted addresses return 0, and
+so do reads of ``DESC_PUSH``, ``COMMIT`` and ``BIST``. Writes to read-only
+or unlisted addresses are refused. A write ignores the bits outside the
+register's fields.
 
 Node 0 (top) registers:
 
@@ -358,7 +365,7 @@ Nodes 1 to 8 (tiles) registers:
      - ``BIST``
      - W
      -
-     - Writing 1 to bit 0 starts BIST. Refused while BIST runs or while a start is on its way.
+     - Writing 1 to bit 0 starts BIST. A write with bit 0 clear is refused. Refused while BIST runs or while a start is on its way.
    * - 0x20
      - ``PAGES``
      - R
@@ -396,7 +403,9 @@ drops ``load_hold``. Result words of the pages scanned before the march are
 complete and correct. ``STATUS`` shows BIST running until the march ends,
 and then BIST done with the outcome. The march leaves the buffers' contents
 undefined, which no later page can see. Pages whose masks do not name the
-tile go on during the march.
+tile go on during the march, up to the first queued page that names it.
+A start accepted while a march from before a ``ring_rst_n`` still runs
+begins when that march ends, and only the new march is reported.
 
 Crossing latency
 ----------------
@@ -435,7 +444,7 @@ edge more where a row says so.
    * - Descriptor push
      - S, the edge after the one on which node 0 serves the push. S writes the FIFO entry.
      - The distributor sees the entry, C2 to C3.
-     - With no page loading and every masked tile ready, the page starts (``ingress_ready`` rises) on C3 to C4.
+     - With no page loading and every masked tile ready, the page starts (``ingress_ready`` rises) on C3 to C4. A push counts as a used entry in ``DESC_FREE`` and ``DESC_PUSH`` from the ring edge after the one that serves it.
    * - Descriptor pop
      - K, the edge on which the page starts
      - Node 0 counts the entry free, Q2 to Q3.
@@ -447,7 +456,7 @@ edge more where a row says so.
    * - BIST start
      - S, the edge on which the tile serves the write
      - ``load_hold`` rises, C3 to C4. The distributor holds back pages for the tile from C5 to C6, or from C6 to C7 for tiles 2 to 5.
-     - A page naming the tile that can start on C4 or earlier still starts, and none starts on C6 or later. For tiles 2 to 5 these edges are C5 and C7. Node 0 ``STATUS`` shows the hold from S + 3 to S + 4, and the tile's ``STATUS`` from S + 4 to S + 9.
+     - A page naming the tile that can start on C4 or earlier still starts, and none starts on C6 or later. For tiles 2 to 5 these edges are C5 and C7. Node 0 ``STATUS`` shows the hold from S + 3 to S + 4, and the tile's ``STATUS`` from S + 4 to S + 9. The tile's ``STATUS`` shows BIST running from S + 1.
    * - BIST outcome
      - K, the edge after ``load_hold`` falls at the end of the march. A page held by the march starts on K + 1, or on K + 2 for tiles 2 to 5.
      - The ring side takes the outcome, Q3 to Q4.
@@ -479,11 +488,15 @@ Either may be applied alone, at any time, with the other domain running.
      - Clears
      - Keeps
    * - ``rst_n``
-     - Pages in flight and their result words, tile buffers and credits, active queries (to the reset query), match counts, BIST in progress, the descriptor FIFO, every pending commit and BIST start
+     - Pages in flight and their result words, tile buffers and credits, active queries (to the reset query), match counts, ``PAGES``, the tile ``STATUS`` tag, BIST in progress, the descriptor FIFO, every pending commit and BIST start
      - Shadow queries, ``DESC_STAGE``, flits on the ring
    * - ``ring_rst_n``
      - Flits on the ring, shadow queries, ``DESC_STAGE``, the descriptor FIFO, every pending commit and BIST start, BIST status, the ring copies of the match counts, the latched high halves
      - Pages in flight and their result words, active queries, match counts, a running march (it completes, but its outcome is not reported)
+
+A march that ``rst_n`` stops is never reported, and from R3 of the fall the
+tile's ``STATUS`` shows it neither running nor done. A march that has ended
+when ``rst_n`` falls is reported with its outcome, or not at all.
 
 The cycles below count rising edges from the moment a reset changes. R1 is
 the first rising edge of ``ring_clk`` that samples the reset's new level, R2
@@ -557,6 +570,9 @@ When a reset rises:
    * - ``MATCH_LO`` and ``MATCH_HI`` reads
      - The counts restart from 0 and are copied as in normal operation.
      - A ``MATCH_LO`` read from R3 up to Q3 returns the cleared copy (0), and from Q4 on it returns the counts. Q1 is the first ``ring_clk`` edge after C3, on which the core raises its copy request, so the counts return from R4 or R5.
+   * - Tile ``STATUS`` and ``PAGES`` reads
+     - Not affected
+     - The tile's ``STATUS`` tag and ``load_hold`` bit and ``PAGES`` read 0 after the release until the first status snapshot after it, and then the kept values. A read that the tile serves from R3 up to Q3 returns 0 for them, and from Q4 on the kept values. Q1 is the first ``ring_clk`` edge after the third ``clk`` edge after R2, on which the tile's core side raises its snapshot request, so the kept values return from R6. Node 0 ``STATUS`` is not cleared.
 
 When both resets are applied, each row of the first table takes effect at
 the earlier of its two entries, so if both fall together the ring column
@@ -580,8 +596,8 @@ Test
 In shift mode (``test_mode`` and ``scan_en`` high) the tester drives
 ``clk`` at 400 MHz. A two-bit Johnson counter divides it into four 100 MHz
 phases, 2.5 ns apart. Phase ``g`` rises on the rising ``clk`` edges
-``4m + g`` counted from the first edge after ``rst_n`` is released with
-``test_mode`` high. Phase 0 is driven on ``scan_clk_out``. Group ``g`` is
+``4m + g``, counted from 0 at the first edge after ``rst_n`` is released
+with ``test_mode`` high. Phase 0 is driven on ``scan_clk_out``. Group ``g`` is
 tile column ``g`` (tiles ``g`` and ``7 - g``), and the top's own registers
 join group 0. Every register of a group, core and ring alike, is clocked by
 that group's phase. The counter is held at zero while ``rst_n`` is low and
@@ -593,3 +609,133 @@ of its group's phase. A ``scan_in`` bit is sampled by its chain's first
 flop on that edge, and ``scan_out`` changes after it. Chain lengths are
 in the specification. A chain's flops hold inverted and non-inverted
 data in a fixed pattern, which the chain flush test shows.
+
+Tile ports
+----------
+
+The tile (``scu_tile``) is hardened on its own, with its own netlist,
+timing models and sign-off, and the top connects to it only through these
+ports. Every port but the clocks and resets is registered inside the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock. In shift mode the tile column's shift phase.
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Ring clock. In shift mode the same phase as ``clk``.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core-domain reset, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - Ring-domain reset, active low
+   * - ``load_start``
+     - in
+     - 1
+     - ``clk``
+     - Start of a page, a one-cycle pulse with ``load_tag`` and ``load_count``
+   * - ``load_tag``
+     - in
+     - 16
+     - ``clk``
+     - Tag of the page
+   * - ``load_count``
+     - in
+     - 13
+     - ``clk``
+     - Valid codes of the page, 1 to 4,096
+   * - ``load_valid``
+     - in
+     - 1
+     - ``clk``
+     - One page word on ``load_data``
+   * - ``load_data``
+     - in
+     - 512
+     - ``clk``
+     - Page word, in the ingress word's format
+   * - ``load_credit``
+     - out
+     - 1
+     - ``clk``
+     - Returns one page buffer credit, a one-cycle pulse
+   * - ``load_hold``
+     - out
+     - 1
+     - ``clk``
+     - Level, high from a BIST start to the end of the march
+   * - ``bitmap_valid``
+     - out
+     - 1
+     - ``clk``
+     - One bitmap on ``bitmap_data`` and ``bitmap_block``
+   * - ``bitmap_data``
+     - out
+     - 64
+     - ``clk``
+     - Match of codes 0 to 63 of the block, bit ``i`` for code ``64b + i``
+   * - ``bitmap_block``
+     - out
+     - 6
+     - ``clk``
+     - Block ``b`` of the bitmap
+   * - ``bitmap_credit``
+     - in
+     - 1
+     - ``clk``
+     - Returns one bitmap credit, a one-cycle pulse
+   * - ``ring_in_valid``, ``ring_in_flit``
+     - in
+     - 1, 48
+     - ``ring_clk``
+     - Flit from the previous node
+   * - ``ring_out_valid``, ``ring_out_flit``
+     - out
+     - 1, 48
+     - ``ring_clk``
+     - Flit to the next node
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - static
+     - Test controls, as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - shift
+     - The tile's four chains
+
+Pages and bitmaps follow these rules:
+
+- ``load_start`` comes once for each page, before the page's first
+  ``load_valid`` or on the cycle of the previous page's last one.
+- The page's 256 words follow on ``load_valid`` with ``load_data``, in
+  order and at any pace.
+- After ``rst_n`` the top holds two buffer credits. Each ``load_start``
+  spends one, and each ``load_credit`` pulse returns one. The first
+  ``load_valid`` of a page comes at least 3 cycles after the credit that the
+  page spends.
+- A ``load_start`` sampled on any ``clk`` edge up to the 16th edge after the
+  one on which ``load_hold`` rises is still loaded and scanned before the
+  march. None may come later while ``load_hold`` is high.
+- Bitmaps leave in block order on ``bitmap_valid``. After ``rst_n`` the tile
+  holds two bitmap credits, each bitmap spends one, and each
+  ``bitmap_credit`` pulse returns one.
+- The ring node serves a request on the ring edge after the one that
+  samples it, and the next node samples the flit one edge after that.

@@ -64,6 +64,17 @@ ends after column 3 or after a skip, and its match bitmap is evaluated from
 the final masks. Blocks end out of order, so a 16-entry reorder buffer
 restores block order before the bitmap link to the top.
 
+A tile built with fewer than 64 lanes scans each block in two parts: codes
+0 to ``LANES`` - 1, and the rest. Each part is a scan unit of its own in the
+round robin, with its own four column reads and its own skip decision. It
+reads the block's rows, and its lanes take the part's bytes of each row.
+The lanes of the second part that hold no code are left out of its skip
+test. The first part takes the block's reorder entry, each part writes its
+own bits of the 64-bit bitmap, and the entry is sent once both parts are
+in. The skip loop keeps its four cycles. The part's byte select lies in
+cycle 3, and timing of the unplaced 32-lane netlist at SS gives it about
+30 ps of that cycle's slack. Only the 64-lane tile is laid out.
+
 The merge lands each tile's bitmaps in a two-entry FIFO, returns a bitmap
 credit for each one it consumes, and assembles one result word per block
 from every masked tile. Result words wait in two word slots that take turns
@@ -118,10 +129,14 @@ placement showed no gain from it.
 Throughput
 ----------
 
-Without skips, every slot issues and a tile reads one row per cycle, which
-is 64 codes per four cycles for each context, or 16 codes per cycle. The
-ingress bus delivers one word, 16 codes of every tile's page, per cycle, so
-the two rates match.
+Without skips a tile scans ``LANES`` / 4 codes per core cycle, 16 at 64
+lanes. Every slot issues and a tile reads one row per cycle, which at 64
+lanes is 64 codes per four cycles for each context. The ingress bus
+delivers one word, 16 codes of every tile's page, per cycle, so the two
+rates match. A tile of 32 lanes reads each row twice, once for each part,
+and scans 8 codes per cycle. At a ``LANES`` that does not divide 64 the
+second part is short, and the tile still scans 8. No scan rate is promised
+with skips.
 
 Both page buffers are busy every cycle at that rate, so the buffer credit
 loop must be hidden. A tile returns a buffer's credit once every block of
@@ -145,8 +160,8 @@ A context may start block ``b + ROB_DEPTH`` only after block ``b``'s bitmap
 has left the reorder buffer, so a slow bitmap link stalls the scan instead of
 overwriting a bitmap. Eight entries cover the four contexts in flight and
 four more blocks that can end early by skipping, which is enough for a tile
-that skips after column 0 to keep one block per cycle while the link keeps
-up. The tile has 16. The other eight let a tile that skips fast run further
+that skips after column 0 to keep the bitmap link busy. The link's two
+credits carry at most one bitmap every two core cycles. The tile has 16. The other eight let a tile that skips fast run further
 ahead of a slower tile in the same mask, or of a held result bus, before its
 scan stalls, and they bring the tile's flop count to the top's (see Scan).
 
@@ -330,6 +345,11 @@ the corrected planned size is the measured one:
 Routed counts are standard cells without taps, fill and decap, from the
 release_4 run of commit 36b3145. The whole design is eight tiles and the
 top, with 64 SRAM macros on top of the cells.
+
+A tile built with fewer than 64 lanes keeps the eight 256x128 macros and
+their 64-byte rows, which its two parts read in turn. The plan's sizing at
+32 lanes assumed sixteen 256x64 macros instead. Only the 64-lane tile is
+synthesized and laid out by the flow.
 
 Synthesis with the modules kept (``make scu_tile-units`` and
 ``make scu_top-units``) splits the counts by unit. A tile holds about four
