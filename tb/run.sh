@@ -29,6 +29,14 @@ runs=(
     "+test=reset_ports"
     "+test=reset_tiles"
     "+test=bist_fault +seed=8"
+    "+test=bist_reset"
+    "+test=shift_start +seed=1 +period_ns=2.5 +verilator+rand+reset+2 +verilator+seed+1"
+    "+test=shift_start +seed=2 +period_ns=2.5 +verilator+rand+reset+2 +verilator+seed+2"
+    "+test=shift_start +seed=10 +period_ns=2.5 +verilator+rand+reset+2 +verilator+seed+10"
+    "+test=shift_start +seed=5 +period_ns=2.5 +verilator+rand+reset+2 +verilator+seed+5"
+    "+lanes=32 +test=reset_query"
+    "+lanes=32 +test=random +seed=1"
+    "+lanes=32 +test=workload"
 )
 
 # Pick the runs named on the command line, if any
@@ -36,16 +44,31 @@ if [ $# -gt 0 ]; then
     runs=("$@")
 fi
 
+# Tile width of a run (+lanes=N, else 64) and the suffix of its build
+lanes_of() {
+    echo "$1" | sed -n 's/.*+lanes=\([0-9]*\).*/\1/p' | grep . || echo 64
+}
+suffix_of() {
+    if [ "$1" -ne 64 ]; then
+        echo "_lanes$1"
+    fi
+}
+
+# Build one binary for each tile width that the runs name
 mkdir -p "$build"
-echo "building the testbench in $build"
-if ! verilator --binary --timing -j "$jobs" --threads 1 -Wno-fatal -Wno-lint -Wno-style \
-        --timescale 1ns/1ps --top-module scu_tb -Mdir "$build/obj" -o scu_tb \
-        tb/models/*.sv rtl/*.sv model/scu_model_pkg.sv tb/scu_tb.sv > "$build/build.log" 2>&1; then
-    grep -m 20 "%Error" "$build/build.log"
-    echo "build failed, see $build/build.log"
-    echo "0 passed, ${#runs[@]} failed"
-    exit 1
-fi
+for lanes in $(for args in "${runs[@]}"; do lanes_of "$args"; done | sort -rnu); do
+    obj="$build/obj$(suffix_of "$lanes")"
+    build_log="$build/build$(suffix_of "$lanes").log"
+    echo "building the testbench with $lanes-lane tiles in $obj"
+    if ! verilator --binary --timing -j "$jobs" --threads 1 --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+            --timescale 1ns/1ps --top-module scu_tb -GLANES="$lanes" -Mdir "$obj" -o scu_tb \
+            tb/models/*.sv rtl/*.sv model/scu_model_pkg.sv tb/scu_tb.sv > "$build_log" 2>&1; then
+        grep -m 20 "%Error" "$build_log"
+        echo "build failed, see $build_log"
+        echo "0 passed, ${#runs[@]} failed"
+        exit 1
+    fi
+done
 
 passed=0
 failed=0
@@ -55,7 +78,7 @@ for args in "${runs[@]}"; do
     log="$build/$name.log"
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
-    "$build/obj/scu_tb" $args "+period_ns=$period" > "$log" 2>&1
+    "$build/obj$(suffix_of "$(lanes_of "$args")")/scu_tb" $args "+period_ns=$period" > "$log" 2>&1
     status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     last=$(grep -v '^- ' "$log" | tail -n 1)

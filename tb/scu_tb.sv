@@ -1,6 +1,8 @@
 // Top-level testbench of the scan cluster
 
-module scu_tb;
+module scu_tb #(
+    parameter int LANES = 64
+);
 
     import scu_model_pkg::*;
 
@@ -28,7 +30,9 @@ module scu_tb;
     logic [35:0]  scan_out;
     logic         scan_clk_out;
 
-    scu_top dut (
+    scu_top #(
+        .LANES (LANES)
+    ) dut (
         .clk            (clk),
         .ring_clk       (ring_clk),
         .rst_n          (rst_n),
@@ -59,6 +63,9 @@ module scu_tb;
     localparam real RESET_NS       = 64.0;
     localparam int  MAX_ERRORS     = 20;
     localparam int  SKIP_GAIN_CYCLES = 64;
+
+    // Byte lanes of a page word, 64 at every tile width
+    localparam int  PAGE_LANES = scu_model_pkg::LANES;
 
     string        test_name = "workload";
     int           seed = 1;
@@ -1042,7 +1049,7 @@ module scu_tb;
             int planted;
             depth   = gen.below(5);
             planted = depth == 0 ? 0 : gen.between(1, 3);
-            for (int i = 0; i < LANES; i++) begin
+            for (int i = 0; i < PAGE_LANES; i++) begin
                 bit [31:0] c;
                 if (profile == 0) begin
                     c = gen.word32();
@@ -1065,7 +1072,7 @@ module scu_tb;
                         c[31 - 8 * depth -: 8] = a[31 - 8 * depth -: 8] ^ 8'h5A;
                     end
                 end
-                p.set_code(b * LANES + i, c);
+                p.set_code(b * PAGE_LANES + i, c);
             end
         end
         // Shuffle the planted codes across lanes
@@ -1074,8 +1081,8 @@ module scu_tb;
                 int i;
                 int j;
                 bit [31:0] ci;
-                i  = b * LANES + gen.below(LANES);
-                j  = b * LANES + gen.below(LANES);
+                i  = b * PAGE_LANES + gen.below(PAGE_LANES);
+                j  = b * PAGE_LANES + gen.below(PAGE_LANES);
                 ci = p.code(i);
                 p.set_code(i, p.code(j));
                 p.set_code(j, ci);
@@ -1583,10 +1590,45 @@ module scu_tb;
 
     // Test: workload
 
+    // Post a page's stage and push without waiting for their responses
+    function automatic ring_request push_posted(descriptor template);
+        ring_request rs;
+        ring_request rp;
+        rs = ring_post(1'b1, 0, TOP_DESC_STAGE, {8'd0, template.mask, template.tag});
+        rs.check = 2;
+        rs.expected = 32'd1;
+        rs.what = "DESC_STAGE ahead of the data";
+        rp = ring_post(1'b1, 0, TOP_DESC_PUSH, 32'(template.count));
+        rp.check = 2;
+        rp.expected = 32'd1;
+        rp.what = "push into an entry counted free";
+        rp.is_push = 1'b1;
+        rp.desc = new(next_id, template.tag, template.mask, template.count, template.image);
+        next_id++;
+        push_attempts++;
+        model.desc_stage = {template.mask, template.tag};
+        return rp;
+    endfunction
+
+    // Pages whose descriptor entries node 0 already counts free
+    // The pop reaches node 0 up to four ring edges after the page starts, so a
+    // page counts only from four ring periods after its first word is taken.
+    function automatic int pages_popped();
+        int n;
+        n = 0;
+        while (slot_first_word.exists(n) && $realtime - slot_first_word[n] >= 4.0 * ring_period_ns) begin
+            n++;
+        end
+        return n;
+    endfunction
+
     task automatic test_workload();
-        int  pages;
-        real cycles;
-        real codes_per_cycle;
+        int          pages;
+        real         cycles;
+        real         codes_per_cycle;
+        real         goal;
+        page_words   images[$];
+        ring_request pushes[$];
         pages = 24;
         bring_up();
         new_anchors();
@@ -1594,20 +1636,85 @@ module scu_tb;
         ready_pct = 100;
         ingress_gap_pct = 0;
         for (int i = 0; i < pages; i++) begin
-            queue_page(8'hFF, 4096, make_image(0));
+            images.push_back(make_image(0));
         end
+
+        // Keep the descriptor FIFO full ahead of the data
+        // A push is posted only into an entry known to be free, so none is
+        // refused and several can be on the ring at once without reordering.
+        for (int i = 0; i < pages; i++) begin
+            descriptor d;
+            while (i - pages_popped() >= FIFO_DEPTH) begin
+                @(posedge ring_clk);
+            end
+            d = new(-1, 16'(next_tag), 8'hFF, CODES, images[i]);
+            next_tag = (next_tag + 1) % 65536;
+            pushes.push_back(push_posted(d));
+        end
+        note($sformatf("all %0d pushes posted, %0d pages started", pages, (words_taken + WORDS - 1) / WORDS));
+        ring_wait(pushes[pages - 1]);
         drain(4000);
+
+        // Check that every page could start on the last word of the one before
+        for (int i = 1; i < pages; i++) begin
+            if (slot_loaded.exists(i - 1) && pushes[i].entered
+                && pushes[i].entry_time + ring_period_ns + 4.0 * period_ns > slot_loaded[i - 1]) begin
+                fail($sformatf("push of page %0d entered the ring at %0.3f ns, too late for the last word of page %0d at %0.3f ns",
+                               i, pushes[i].entry_time, i - 1, slot_loaded[i - 1]));
+            end
+        end
+
+        // Measure the steady-state rate against 95% of one code per four lanes
+        goal = 0.95 * real'(LANES) / 4.0;
         if (!block0_time.exists(4) || !block0_time.exists(pages - 4)) begin
             fail("workload pages did not all give results");
         end else begin
             cycles = (block0_time[pages - 4] - block0_time[4]) / period_ns;
             codes_per_cycle = real'((pages - 8) * CODES) / cycles;
             $display("FIGURE codes_per_cycle %0.2f", codes_per_cycle);
-            if (codes_per_cycle < 15.2) begin
-                fail($sformatf("steady-state rate %0.2f codes per tile per cycle is below 15.2", codes_per_cycle));
+            if (codes_per_cycle < goal) begin
+                fail($sformatf("steady-state rate %0.2f codes per tile per cycle is below %0.2f", codes_per_cycle, goal));
             end
         end
         check_quiet("after the workload");
+    endtask
+
+    // Test: reset query on one page
+
+    task automatic test_reset_query();
+        descriptor d;
+        page_words image;
+        int        words;
+        longint    start;
+        bring_up();
+        ready_pct = 100;
+        ingress_gap_pct = 0;
+
+        // Build the image first, since the simulator drops a call made inside new()
+        image = make_image(0);
+        d = new(-1, 16'h0001, 8'hFF, CODES, image);
+        to_push.push_back(d);
+
+        // Take the page's 64 result words, every slot all ones
+        words = 0;
+        start = ccyc;
+        while (words < BLOCKS && ccyc - start < 20000) begin
+            @(posedge clk);
+            if (rst_n === 1'b1 && result_valid === 1'b1 && result_ready === 1'b1) begin
+                for (int t = 0; t < TILES; t++) begin
+                    if (result_data[64 * t +: 64] !== {64{1'b1}}) begin
+                        fail($sformatf("block %0d of tag %04h: tile %0d bitmap %016h under the reset query, expected all ones",
+                                       result_block, result_tag, t, result_data[64 * t +: 64]));
+                    end
+                end
+                words++;
+            end
+        end
+        if (words < BLOCKS) begin
+            fail($sformatf("only %0d of %0d result words came for the reset query's page", words, BLOCKS));
+        end
+        drain(4000);
+        check_quiet("after the reset query's page");
     endtask
 
     // Test: random queries with skips
@@ -3020,6 +3127,145 @@ module scu_tb;
         check_quiet("after the stuck bits");
     endtask
 
+    // Test: BIST outcome across a core reset
+
+    // Step past Q4, which comes at most 48 clk cycles after K
+    localparam int  BIST_RESET_STEPS = 52;
+    localparam real BIST_RESET_NS    = 100.0;
+
+    function automatic bit has_text(string text, string part);
+        for (int i = 0; i + part.len() <= text.len(); i++) begin
+            if (text.substr(i, i + part.len() - 1) == part) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    // Return K of a march, the clk edge after the tile's load_hold falls
+    task automatic wait_march_end(int t, output realtime k);
+        if (t == 0) begin
+            @(negedge dut.u_tile_0.load_hold);
+        end else begin
+            @(negedge dut.u_tile_1.load_hold);
+        end
+        @(posedge clk);
+        k = $realtime;
+    endtask
+
+    // Tile 0 marches with bit 0 of a buffer 0 macro stuck at 0 and tile 1
+    // with no fault. Both starts are served on one ring edge, so both marches
+    // end on one clk edge. Step d drops rst_n for 100 ns a quarter period
+    // after clk edge K + d, and each tile's STATUS must then hold its own
+    // outcome or none. A reset after Q4 must leave the outcome.
+    task automatic test_bist_reset();
+        int         macro;
+        int         row;
+        int         kept[2];
+        int         cleared[2];
+        int         late_steps;
+        logic [31:0] outcome[2];
+        bring_up();
+        ready_pct = 100;
+        outcome[0] = 32'h0000_000C;
+        outcome[1] = 32'h0000_0004;
+        kept = '{0, 0};
+        cleared = '{0, 0};
+        late_steps = 0;
+
+        // Pick a macro of buffer 0
+        macro = -1;
+        for (int m = 0; m < fakeram_fault_pkg::enrolled[0]; m++) begin
+            if (macro < 0 && has_text(fakeram_fault_pkg::macro_name[0][m], "g_buffer[0]")) begin
+                macro = m;
+            end
+        end
+        if (macro < 0) begin
+            fail("no SRAM macro of buffer 0 in tile 0 took part in the fault hook");
+            return;
+        end
+        row = gen.below(256);
+        place_fault(0, macro, row, 128'd1, '0);
+        note($sformatf("bit 0 of row %0d stuck at 0 in %s", row, fakeram_fault_pkg::macro_name[0][macro]));
+
+        for (int d = 0; d < BIST_RESET_STEPS; d++) begin
+            ring_request start[2];
+            ring_request status[2];
+            realtime     k[2];
+            realtime     q4;
+            realtime     fall;
+
+            // Start both marches, tile 1 two ring cycles ahead of tile 0
+            start[1] = ring_post(1'b1, 2, TILE_BIST, 32'd1);
+            void'(ring_post(1'b0, 0, TOP_ID, 32'd0));
+            start[0] = ring_post(1'b1, 1, TILE_BIST, 32'd1);
+            ring_wait(start[0]);
+            ring_wait(start[1]);
+            if (!start[0].answered || !start[1].answered || start[0].response.data[0] !== 1'b1 ||
+                start[1].response.data[0] !== 1'b1) begin
+                fail($sformatf("step %0d: BIST starts on tiles 0 and 1 were not both accepted", d));
+                return;
+            end
+
+            // Drop rst_n d clk edges after tile 0's K
+            k[1] = 0;
+            q4 = 0;
+            fork
+                wait_march_end(1, k[1]);
+            join_none
+            wait_march_end(0, k[0]);
+            fork
+                begin
+                    repeat (4) @(posedge ring_clk);
+                    q4 = $realtime;
+                end
+            join_none
+            repeat (d) @(posedge clk);
+            #(period_ns / 4.0);
+            fall = $realtime;
+            pulse_resets(1'b1, 1'b0, BIST_RESET_NS, 0.0, 0.0);
+            if (k[1] != k[0]) begin
+                fail($sformatf("step %0d: the march on tile 1 ended at %0.3f ns and the one on tile 0 at %0.3f ns",
+                               d, k[1], k[0]));
+            end
+            if (q4 > 0 && fall > q4) begin
+                late_steps++;
+            end
+
+            // Read both outcomes once the core side is out of reset
+            wait_ring(8);
+            status[0] = ring_post(1'b0, 1, TILE_STATUS, 32'd0);
+            status[1] = ring_post(1'b0, 2, TILE_STATUS, 32'd0);
+            for (int t = 0; t < 2; t++) begin
+                logic [31:0] v;
+                ring_wait(status[t]);
+                v = status[t].response.data;
+                if (!status[t].answered) begin
+                    fail($sformatf("step %0d: STATUS read of tile %0d was not answered", d, t));
+                end else if (v !== outcome[t] && v !== 32'd0) begin
+                    fail($sformatf("rst_n %0.3f ns after K: tile %0d STATUS %08h, expected %08h or 00000000 after a march that %s",
+                                   fall - k[0], t, v, outcome[t], t == 0 ? "failed" : "passed"));
+                end else if (q4 > 0 && fall > q4 && v !== outcome[t]) begin
+                    fail($sformatf("rst_n %0.3f ns after K, after Q4: tile %0d STATUS %08h, expected %08h",
+                                   fall - k[0], t, v, outcome[t]));
+                end else if (v === outcome[t]) begin
+                    kept[t]++;
+                end else begin
+                    cleared[t]++;
+                end
+            end
+            wait_ring(4);
+        end
+        remove_fault();
+
+        // The last steps must fall after Q4
+        if (late_steps == 0) begin
+            fail($sformatf("no step dropped rst_n after Q4 of its march in %0d steps", BIST_RESET_STEPS));
+        end
+        note($sformatf("%0d steps, %0d of them after Q4: tile 0 kept its failed outcome %0d times and showed none %0d times, tile 1 kept its pass %0d times and showed none %0d times",
+                       BIST_RESET_STEPS, late_steps, kept[0], cleared[0], kept[1], cleared[1]));
+    endtask
+
     // Test: reset cycles at the ports
 
     // Edge times and the ingress_ready seen at each clk edge. The counters
@@ -4403,11 +4649,84 @@ module scu_tb;
         ring_period_ns = RING_PERIOD_NS;
     endtask
 
+    // Test: assertions in shift mode from a random start state
+
+    localparam real SHIFT_PERIOD_NS = 2.5;
+    localparam int  SHIFT_RESET_CYCLES = 30;
+    localparam int  SHIFT_CYCLES = 600;
+
+    // The run powers up in shift mode with no functional reset, so the
+    // registers start from the simulator's random state, and the phases
+    // hold them while the resets are low. An assertion that fires ends the run.
+    task automatic test_shift_start();
+        bit asserts_on;
+        bit previous;
+        int rises;
+
+        // Check that the run starts at power-up from a random state
+        if ($realtime > 0.0) begin
+            fail("shift_start must be the first test of a run");
+            return;
+        end
+        if (ring_out_flit === 48'd0) begin
+            fail("ring_out_flit starts at 0, so the registers did not start from a random state");
+        end
+
+        // Check that a firing assertion can be seen
+        asserts_on = 1'b0;
+        assert (1'b0) else asserts_on = 1'b1;
+        if (!asserts_on) begin
+            fail("assertions are off in this build");
+        end
+
+        // Enter shift mode with both resets low
+        // test_mode is raised last because the clock muxes switch with it, and a
+        // phase that is high at power-up then gives its group an edge.
+        note($sformatf("shift mode from power-up, both resets low for %0d clk cycles", SHIFT_RESET_CYCLES));
+        ingress_enable = 1'b0;
+        scan_en = 1'b1;
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        test_mode = 1'b1;
+        repeat (SHIFT_RESET_CYCLES) @(posedge clk);
+        if (period_ns != SHIFT_PERIOD_NS) begin
+            fail($sformatf("clk period is %0.4f ns, but shift runs at %0.1f ns (+period_ns ahead of the default)",
+                           period_ns, SHIFT_PERIOD_NS));
+            return;
+        end
+
+        // Release both resets half a period ahead of a rising clk edge
+        #(period_ns / 2.0);
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        note($sformatf("resets released, %0d clk cycles of shift with random scan_in", SHIFT_CYCLES));
+
+        // Shift random chain data
+        previous = 1'b0;
+        rises = 0;
+        for (int n = 0; n < SHIFT_CYCLES; n++) begin
+            @(posedge clk);
+            #(period_ns / 4.0);
+            if (scan_clk_out === 1'b1 && !previous) begin
+                rises++;
+            end
+            previous = scan_clk_out === 1'b1;
+            #(period_ns / 4.0);
+            scan_in = {noise.word32(), noise.word32()};
+        end
+        if (rises != SHIFT_CYCLES / 4) begin
+            fail($sformatf("phase 0 rose %0d times in %0d clk cycles of shift, expected %0d",
+                           rises, SHIFT_CYCLES, SHIFT_CYCLES / 4));
+        end
+        note($sformatf("shift done: phase 0 rose %0d times and no assertion fired", rises));
+    endtask
+
     function automatic real test_watchdog_ns(string name);
         case (name)
             "workload":                 return 40000.0;
             "core_reset", "ring_reset": return 400000.0;
             "crossings":                return 250000.0;
+            "bist_reset":               return 400000.0;
             default:                    return 150000.0;
         endcase
     endfunction
@@ -4430,6 +4749,9 @@ module scu_tb;
             "reset_ports": test_reset_ports();
             "reset_tiles": test_reset_tiles();
             "crossings":   test_crossings();
+            "bist_reset":  test_bist_reset();
+            "shift_start": test_shift_start();
+            "reset_query": test_reset_query();
             default:       fail($sformatf("unknown test %s", name));
         endcase
     endtask
@@ -4447,6 +4769,15 @@ module scu_tb;
         note($sformatf("both resets, then test %s", name));
         pulse_resets(1'b1, 1'b1, RESET_NS, RESET_NS, 0.0);
     endtask
+
+    // Refuse a run meant for another tile width
+    initial begin : width_check
+        int lanes;
+        note($sformatf("tiles built with %0d lanes", LANES));
+        if ($value$plusargs("lanes=%d", lanes) && lanes != LANES) begin
+            fail($sformatf("run asks for %0d lanes, but the tiles are built with %0d", lanes, LANES));
+        end
+    end
 
     // A run may name several tests, +test=A,B, which then run in turn
     initial begin : main
@@ -4470,13 +4801,16 @@ module scu_tb;
 
         // Power-up: both resets at their minimum length, falling after time 0
         // but before the first clock edge, so every asynchronous reset sees
-        // an edge and no clocked check runs on the start state
-        #0.1;
-        rst_n = 1'b0;
-        ring_rst_n = 1'b0;
-        #(RESET_NS);
-        rst_n = 1'b1;
-        ring_rst_n = 1'b1;
+        // an edge and no clocked check runs on the start state. A shift start
+        // powers up in shift mode instead.
+        if (names[0] != "shift_start") begin
+            #0.1;
+            rst_n = 1'b0;
+            ring_rst_n = 1'b0;
+            #(RESET_NS);
+            rst_n = 1'b1;
+            ring_rst_n = 1'b1;
+        end
 
         foreach (names[i]) begin
             if (i > 0) begin
