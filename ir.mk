@@ -27,17 +27,15 @@ shift_ir_limit = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(1)$(G).limits
 
 # Workload activity of the functional drop
 # The bench's workload test is dumped from 1,500 to 5,000 ns at its own core
-# period. At 1.5 GHz ingress and every SRAM are busy in every cycle of that
-# window, and the script fails if any is idle in more than 2% of it. At
-# 1.6 GHz the cluster sustains 15.24 codes per tile per cycle against 16,
-# and ingress_ready and the SRAMs are high in 95.0 to 95.4% of the window,
-# so the grade's window is held to 94%. The tables are made again when the
-# top's synthesis record, the bench or these scripts change.
+# period. Ingress and every SRAM are busy in every cycle of that window at
+# both grades, and the script fails if any is idle in more than 2% of it. The
+# tables are made again when the top's synthesis record, the bench or these
+# scripts change.
 IR_ACTIVITY := $(BUILD)/ir_activity$(G)
 ir_WINDOW_START_NS := 1500
 ir_WINDOW_STOP_NS  := 5000
 ir_BENCH_PERIOD_NS := $(CORE_PERIOD_NS)
-ir_BUSY_SHARE      := $(if $(G),0.94,0.98)
+ir_BUSY_SHARE      := 0.98
 ir_ACTIVITY_scu_tile := $(foreach tile,0 1 2 3 4 5 6 7,$(IR_ACTIVITY)/scu_tile_$(tile).txt)
 ir_ACTIVITY_scu_top  := $(IR_ACTIVITY)/scu_top.txt
 
