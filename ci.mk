@@ -99,6 +99,7 @@ ci-steps: ci-function ci-flow ci-layout ci-early ci-checks ci-equivalence
 #              cases (1); once the top is finished: the cell mix of both
 #              finished levels (1), the top's other layout checks (2),
 #              shift simulation (1) and drop (4)
+#   bench      the testbench's own run list, from the start (2)
 #
 # An order-only prerequisite keeps a lane in its order.
 
@@ -178,7 +179,7 @@ ci-early: $(CI_EARLY_STEPS)
 # The chain and cell cases edit the same copy of a layout, so they run in
 # one step. The floorplan check waits for both early steps, which write the
 # placed layouts that it reads.
-.PHONY: ci-xstart ci-floorplan ci-scan-cells ci-cells ci-flat ci-shift-sim ci-shift-ir
+.PHONY: ci-xstart ci-floorplan ci-scan-cells ci-cells ci-flat ci-shift-sim ci-shift-ir ci-bench-runs
 ci-xstart: | ci-flow-scu_tile
 	@$(CI_STEP) checks/xstart $(CI_LOGS)/xstart.log 4 $(CI_MAKE) check-xstart check-xstart-cases
 	@$(CI_STEP) checks/grade_designs $(CI_LOGS)/grade_designs.log 4 \
@@ -211,7 +212,15 @@ ci-shift-ir: ci-flow-scu_top | ci-shift-sim
 	@$(CI_STEP) checks/shift_ir $(CI_LOGS)/shift_ir.log 8 $(CI_READ) shift-ir-cases
 	@$(CI_STEP) checks/ir_func $(CI_LOGS)/ir_func.log 8 $(CI_READ) ir-func-cases
 
-ci-checks: ci-xstart ci-floorplan ci-scan-cells ci-cells ci-flat ci-shift-sim ci-shift-ir
+# The testbench's own run list, at 64 and 32 lanes and at the grade's core
+# period. Its two builds take most of the step and compile on about one core
+# each, so it runs beside the flow lane from the start. Both grades share the
+# build folder.
+ci-bench-runs:
+	@$(CI_STEP) checks/bench_runs $(CI_LOGS)/bench_runs.log 0 \
+	    env BUILD_DIR=$(BUILD)/bench JOBS=2 PERIOD_NS=$(CORE_PERIOD_NS) tb/run.sh
+
+ci-checks: ci-xstart ci-floorplan ci-scan-cells ci-cells ci-flat ci-shift-sim ci-shift-ir ci-bench-runs
 	@$(CI_STEP) --end checks
 
 # Last netlist of each level against the RTL, and the check's own failure
