@@ -1,8 +1,6 @@
 // Namchilo-SCU cluster top
 
-module scu_top #(
-    parameter int LANES = 64
-) (
+module scu_top (
     input  logic         clk,
     input  logic         ring_clk,
     // Each reset also reaches the other domain's crossing units through their own synchronizers
@@ -251,9 +249,7 @@ module scu_top #(
     );
 
     // Tile 0, column 0, from stop A
-    scu_tile #(
-        .LANES (LANES)
-    ) u_tile_0 (
+    scu_tile u_tile_0 (
         .clk            (group_clk[0]),
         .ring_clk       (group_ring_clk[0]),
         .rst_n          (rst_n),
@@ -280,9 +276,7 @@ module scu_top #(
     );
 
     // Tile 1, column 1, from stop A
-    scu_tile #(
-        .LANES (LANES)
-    ) u_tile_1 (
+    scu_tile u_tile_1 (
         .clk            (group_clk[1]),
         .ring_clk       (group_ring_clk[1]),
         .rst_n          (rst_n),
@@ -309,9 +303,7 @@ module scu_top #(
     );
 
     // Tile 2, column 2, through stop B
-    scu_tile #(
-        .LANES (LANES)
-    ) u_tile_2 (
+    scu_tile u_tile_2 (
         .clk            (group_clk[2]),
         .ring_clk       (group_ring_clk[2]),
         .rst_n          (rst_n),
@@ -338,9 +330,7 @@ module scu_top #(
     );
 
     // Tile 3, column 3, through stop B
-    scu_tile #(
-        .LANES (LANES)
-    ) u_tile_3 (
+    scu_tile u_tile_3 (
         .clk            (group_clk[3]),
         .ring_clk       (group_ring_clk[3]),
         .rst_n          (rst_n),
@@ -367,9 +357,7 @@ module scu_top #(
     );
 
     // Tile 4, column 3, through stop B
-    scu_tile #(
-        .LANES (LANES)
-    ) u_tile_4 (
+    scu_tile u_tile_4 (
         .clk            (group_clk[3]),
         .ring_clk       (group_ring_clk[3]),
         .rst_n          (rst_n),
@@ -396,9 +384,7 @@ module scu_top #(
     );
 
     // Tile 5, column 2, through stop B
-    scu_tile #(
-        .LANES (LANES)
-    ) u_tile_5 (
+    scu_tile u_tile_5 (
         .clk            (group_clk[2]),
         .ring_clk       (group_ring_clk[2]),
         .rst_n          (rst_n),
@@ -425,9 +411,7 @@ module scu_top #(
     );
 
     // Tile 6, column 1, from stop A
-    scu_tile #(
-        .LANES (LANES)
-    ) u_tile_6 (
+    scu_tile u_tile_6 (
         .clk            (group_clk[1]),
         .ring_clk       (group_ring_clk[1]),
         .rst_n          (rst_n),
@@ -454,9 +438,7 @@ module scu_top #(
     );
 
     // Tile 7, column 0, from stop A
-    scu_tile #(
-        .LANES (LANES)
-    ) u_tile_7 (
+    scu_tile u_tile_7 (
         .clk            (group_clk[0]),
         .ring_clk       (group_ring_clk[0]),
         .rst_n          (rst_n),

@@ -60,9 +60,26 @@ for lanes in $(for args in "${runs[@]}"; do lanes_of "$args"; done | sort -rnu);
     obj="$build/obj$(suffix_of "$lanes")"
     build_log="$build/build$(suffix_of "$lanes").log"
     echo "building the testbench with $lanes-lane tiles in $obj"
+
+    # Give the tiles another width in a copy of the top
+    # The top sets no parameter of its hardened tiles, so a copy of it with
+    # the width on each tile instance stands in for it.
+    sources=(rtl/*.sv)
+    if [ "$lanes" -ne 64 ]; then
+        mkdir -p "$obj"
+        top_copy="$obj/scu_top_lanes$lanes.sv"
+        sed "s/^\( *\)scu_tile \(u_tile_[0-7]\) (/\1scu_tile #(.LANES($lanes)) \2 (/" rtl/scu_top.sv > "$top_copy"
+        if [ "$(grep -c "scu_tile #(.LANES($lanes)) u_tile_" "$top_copy")" -ne 8 ]; then
+            echo "the copy of the top does not set the width of all eight tiles"
+            echo "0 passed, ${#runs[@]} failed"
+            exit 1
+        fi
+        sources=($(ls rtl/*.sv | grep -v '^rtl/scu_top.sv$') "$top_copy")
+    fi
+
     if ! verilator --binary --timing -j "$jobs" --threads 1 --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
             --timescale 1ns/1ps --top-module scu_tb -GLANES="$lanes" -Mdir "$obj" -o scu_tb \
-            tb/models/*.sv rtl/*.sv model/scu_model_pkg.sv tb/scu_tb.sv > "$build_log" 2>&1; then
+            tb/models/*.sv "${sources[@]}" model/scu_model_pkg.sv tb/scu_tb.sv > "$build_log" 2>&1; then
         grep -m 20 "%Error" "$build_log"
         echo "build failed, see $build_log"
         echo "0 passed, ${#runs[@]} failed"

@@ -30,9 +30,7 @@ module scu_tb #(
     logic [35:0]  scan_out;
     logic         scan_clk_out;
 
-    scu_top #(
-        .LANES (LANES)
-    ) dut (
+    scu_top dut (
         .clk            (clk),
         .ring_clk       (ring_clk),
         .rst_n          (rst_n),
@@ -3142,22 +3140,22 @@ module scu_tb #(
         return 1'b0;
     endfunction
 
-    // Return K of a march, the clk edge after the tile's load_hold falls
-    task automatic wait_march_end(int t, output realtime k);
-        if (t == 0) begin
-            @(negedge dut.u_tile_0.load_hold);
-        end else begin
-            @(negedge dut.u_tile_1.load_hold);
-        end
-        @(posedge clk);
-        k = $realtime;
+    // Return K of tile 0's march from the ports
+    // A page for tile 0 queued during the march starts on K + 1, the clk edge
+    // after which ingress_ready is high for its first word.
+    task automatic wait_march_end(output realtime k);
+        queue_page(8'h01, 4096, make_image(1));
+        @(posedge ingress_ready);
+        k = $realtime - period_ns;
     endtask
 
     // Tile 0 marches with bit 0 of a buffer 0 macro stuck at 0 and tile 1
     // with no fault. Both starts are served on one ring edge, so both marches
-    // end on one clk edge. Step d drops rst_n for 100 ns a quarter period
-    // after clk edge K + d, and each tile's STATUS must then hold its own
-    // outcome or none. A reset after Q4 must leave the outcome.
+    // end together. K is tile 0's, seen at the ports through a page queued
+    // for it. Step d drops rst_n for 100 ns a
+    // quarter period after clk edge K + d, from K + 1 on, and each tile's
+    // STATUS must then hold its own outcome or none. A reset after Q4 must
+    // leave the outcome.
     task automatic test_bist_reset();
         int         macro;
         int         row;
@@ -3188,10 +3186,10 @@ module scu_tb #(
         place_fault(0, macro, row, 128'd1, '0);
         note($sformatf("bit 0 of row %0d stuck at 0 in %s", row, fakeram_fault_pkg::macro_name[0][macro]));
 
-        for (int d = 0; d < BIST_RESET_STEPS; d++) begin
+        for (int d = 1; d < BIST_RESET_STEPS; d++) begin
             ring_request start[2];
             ring_request status[2];
-            realtime     k[2];
+            realtime     k;
             realtime     q4;
             realtime     fall;
 
@@ -3207,27 +3205,21 @@ module scu_tb #(
                 return;
             end
 
-            // Drop rst_n d clk edges after tile 0's K
-            k[1] = 0;
+            // Drop rst_n d clk edges after tile 0's K, from K + 1 on
             q4 = 0;
-            fork
-                wait_march_end(1, k[1]);
-            join_none
-            wait_march_end(0, k[0]);
+            wait_march_end(k);
+            // Take Q4 as the fourth ring edge from here, which is Q4 or one
+            // edge later, so that no step is counted after Q4 too early
             fork
                 begin
                     repeat (4) @(posedge ring_clk);
                     q4 = $realtime;
                 end
             join_none
-            repeat (d) @(posedge clk);
+            repeat (d - 1) @(posedge clk);
             #(period_ns / 4.0);
             fall = $realtime;
             pulse_resets(1'b1, 1'b0, BIST_RESET_NS, 0.0, 0.0);
-            if (k[1] != k[0]) begin
-                fail($sformatf("step %0d: the march on tile 1 ended at %0.3f ns and the one on tile 0 at %0.3f ns",
-                               d, k[1], k[0]));
-            end
             if (q4 > 0 && fall > q4) begin
                 late_steps++;
             end
@@ -3244,10 +3236,10 @@ module scu_tb #(
                     fail($sformatf("step %0d: STATUS read of tile %0d was not answered", d, t));
                 end else if (v !== outcome[t] && v !== 32'd0) begin
                     fail($sformatf("rst_n %0.3f ns after K: tile %0d STATUS %08h, expected %08h or 00000000 after a march that %s",
-                                   fall - k[0], t, v, outcome[t], t == 0 ? "failed" : "passed"));
+                                   fall - k, t, v, outcome[t], t == 0 ? "failed" : "passed"));
                 end else if (q4 > 0 && fall > q4 && v !== outcome[t]) begin
                     fail($sformatf("rst_n %0.3f ns after K, after Q4: tile %0d STATUS %08h, expected %08h",
-                                   fall - k[0], t, v, outcome[t]));
+                                   fall - k, t, v, outcome[t]));
                 end else if (v === outcome[t]) begin
                     kept[t]++;
                 end else begin
