@@ -331,3 +331,23 @@ cell area without macros. Each run's record is the file of its name.
      - 30
      - 0
      - 5,022
+   * - release_7
+     - scu_tile
+     - GDS, whole sign-off: FAIL (drop on VDD)
+     - +34.1 (sign-off)
+     - 0
+     - +5,744.2 (sign-off)
+     - +5.6 (sign-off)
+     - 5
+     - 0
+     - 4,016
+   * - release_7
+     - scu_top
+     - GDS, whole sign-off: FAIL (setup, tile)
+     - -0.4 (sign-off)
+     - -0.4
+     - +1,702.2 (sign-off)
+     - +6.7 (sign-off)
+     - 32
+     - 0
+     - 4,771
