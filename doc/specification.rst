@@ -345,6 +345,9 @@ the corrected planned size is the measured one:
 Routed counts are standard cells without taps, fill and decap, from the
 release_4 run of commit 36b3145. The whole design is eight tiles and the
 top, with 64 SRAM macros on top of the cells.
+With the mended RTL of release 2.1 (the release_7 run of commit 3a598bd,
+1.5 GHz grade) the tile synthesizes to 20,400 cells and routes to 25,801,
+and the top without its tiles to 19,038 and 34,493.
 
 A tile built with fewer than 64 lanes keeps the eight 256x128 macros and
 their 64-byte rows, which its two parts read in turn. The plan's sizing at
