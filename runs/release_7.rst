@@ -162,7 +162,26 @@ as the 1.5 GHz one does. The top's model leads its netlist by at most
 1.6 GHz grade
 -------------
 
-``make signoff GRADE=1g6 SIGNOFF_ARGS=--record`` started at 14:32 in the
-same clone on the layouts above, one run at a time; the clone was brought
-forward to 0da74b5 (``signoff/pending`` only) while it ran. It had not
-ended when this record was written.
+``make signoff GRADE=1g6 SIGNOFF_ARGS=--record`` ran from 14:32 in the
+same clone on the layouts above, after the 1.5 GHz run; the clone was
+brought forward to 0da74b5 (``signoff/pending`` only) while it ran.
+
+Tile (``SIGNOFF PASS``)::
+
+    PASS  slack        42 of 42 items passed, 101 s
+    PASS  drc          3 of 3 items passed, 2456 s
+    PASS  gatesim      24 of 24 items passed, 3088 s
+    PASS  mutants      2 of 2 items passed, 3129 s
+    PASS  power        4 of 4 items passed, 3365 s
+    PASS  ir           2 of 2 items passed, 3450 s
+    figures: bench_codes_per_cycle=15.91 bench_cycles=10386 synth_cells=20156 cell_area_um2=4045.5
+             power_mw=54.206 period_ns=0.625 setup_slack_ns=0.039529 hold_slack_ns=1e-05
+    SIGNOFF PASS scu_tile_1g6: 28 passed
+
+Setup is +39.5 ps at SS and hold +0.01 ps at FF, against +6.1 ps in
+release_6, on a scan step from the page buffer's load data into a lane's
+mask bank (``u_page_buffer.load_data[350]`` to
+``u_lane_array.g_lane[34].u_lane.g_bank[3].equal_mask[0]``, scan input).
+The drop reads 0.304% on VDD and 0.318% on VSS, at the SRAM clock buffers.
+The bench reaches 15.91 codes per tile per cycle at 625 ps, where release_6
+read 15.24.
