@@ -88,7 +88,7 @@ VSS reads 0.366% at the same buffer. Release_4's tile read 0.35% and 0.32%.
 The worst node is a buffer of the core clock tree; the 1.6 GHz grade's tree
 step spreads such buffers off the rows' ends and from each other
 (``runs/grade_3.rst``) and is off at 1.5 GHz. In a trial, a clone of
-commit 1370ed2 with that spread turned on at 1.5 GHz rebuilt the tile from
+commit 23cc27a with that spread turned on at 1.5 GHz rebuilt the tile from
 its clock tree step (27 buffers moved, 5 left in place) and ran ``signoff
 run signoff/scu_tile.toml --only slack,ir``: the drop read 0.283% on VDD
 and 0.371% on VSS, setup +23.5 ps and hold +4.3 ps at FF, with 25,898 cells
