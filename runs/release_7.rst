@@ -169,9 +169,10 @@ as the 1.5 GHz one does. The top's model leads its netlist by at most
 1.6 GHz grade
 -------------
 
-``make signoff GRADE=1g6 SIGNOFF_ARGS=--record`` ran from 14:32 in the
-same clone on the layouts above, after the 1.5 GHz run; the clone was
-brought forward to 0da74b5 (``signoff/pending`` only) while it ran.
+``make signoff GRADE=1g6 SIGNOFF_ARGS=--record`` ran from 14:32 to 16:41
+in the same clone on the layouts above, after the 1.5 GHz run; the clone
+was brought forward to 0da74b5 (``signoff/pending`` only) while it ran.
+The tile's sign-off took 58 minutes and the top's 68.
 
 Tile (``SIGNOFF PASS``)::
 
@@ -192,3 +193,34 @@ mask bank (``u_page_buffer.load_data[350]`` to
 The drop reads 0.304% on VDD and 0.318% on VSS, at the SRAM clock buffers.
 The bench reaches 15.91 codes per tile per cycle at 625 ps, where release_6
 read 15.24.
+
+Top (``SIGNOFF OPEN``: setup)::
+
+    OPEN  slack        41 of 42 items passed, 259 s
+          fail setup/func/SS: -0.038064 ns (at least 0), ingress_valid to
+               u_distributor.credits[1][1]$_SDFF_PP1_/D; 142 of 15341 endpoints miss, by 2.573 ns in all
+    PASS  ir           2 of 2 items passed, 2631 s
+    PASS  gatesim      24 of 24 items passed, 3029 s
+    PASS  drc          3 of 3 items passed, 4018 s
+    PASS  mutants      3 of 3 items passed, 4072 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: bench_codes_per_cycle=15.91 bench_cycles=10386 synth_cells=18567 cell_area_um2=4956.3
+             power_mw=485.05 period_ns=0.625 setup_slack_ns=-0.038064 hold_slack_ns=0.005625
+    SIGNOFF OPEN scu_top_1g6 (not signed off): 28 passed; open: slack
+
+The setup miss is the one of release_6, behind ``ingress_valid``: -38.1 ps
+on 142 endpoints where release_6 read -42.0 ps on 162. Hold is +5.6 ps at
+FF and the drop 1.41% on VDD and 1.34% on VSS. Mutants: the wide draw
+caught 26 of 30 with 2 equivalents, the control draw 18 of 20 with one
+hang and one survivor; at the tile the draws came out as at 1.5 GHz.
+
+The own checks passed, or failed only under their rows, and ``make
+signoff`` exited 0. Flat timing: setup -22.8 ps at SS on 95 endpoints
+(pending; -26.6 ps in release_6), hold +0.5 ps in functional mode and
++0.1 ps in shift, insertion 527.2 to 578.7 ps at SS and skew 51.5 ps. The
+crosstalk bound meets at the tile (setup +2.9 ps, hold +1.7 ps) and for
+hold everywhere, and misses setup at the top alone by 52.0 ps and flat by
+37.2 ps (pending; -62.6 and -42.9 ps in release_6). The commit that adds
+this section gives the four 1.6 GHz rows of ``signoff/pending`` these
+figures; it changes no stage's input, and the checks were not run again
+with it.

@@ -351,3 +351,23 @@ cell area without macros. Each run's record is the file of its name.
      - 32
      - 0
      - 4,771
+   * - release_7
+     - scu_tile_1g6
+     - GDS, whole sign-off: PASS
+     - +39.5 (sign-off)
+     - 0
+     - +5,745.2 (sign-off)
+     - +0.01 (sign-off)
+     - 5
+     - 0
+     - 4,046
+   * - release_7
+     - scu_top_1g6
+     - GDS, whole sign-off: OPEN (setup)
+     - -38.1 (sign-off)
+     - -2,573
+     - +1,843.4 (sign-off)
+     - +5.6 (sign-off)
+     - 22
+     - 0
+     - 4,956

@@ -14,21 +14,21 @@ scu_tile,setup_slack_ns,0.034121
 scu_tile,synth_cells,20400
 scu_tile,timed_endpoints,22820
 scu_tile,wire_length_um,258629
-scu_tile_1g6,bench_codes_per_cycle,15.24
-scu_tile_1g6,bench_cycles,10655
-scu_tile_1g6,cell_area_um2,3978.14
+scu_tile_1g6,bench_codes_per_cycle,15.91
+scu_tile_1g6,bench_cycles,10386
+scu_tile_1g6,cell_area_um2,4045.54
 scu_tile_1g6,core_area_um2,24042.4
 scu_tile_1g6,die_area_um2,24191.1
-scu_tile_1g6,excepted_endpoints,20252
+scu_tile_1g6,excepted_endpoints,20728
 scu_tile_1g6,exceptions,14
-scu_tile_1g6,hold_slack_ns,0.006059
+scu_tile_1g6,hold_slack_ns,1e-05
 scu_tile_1g6,max_delays_ns,18.625
 scu_tile_1g6,period_ns,0.625
-scu_tile_1g6,power_mw,53.9592
-scu_tile_1g6,setup_slack_ns,0.038529
-scu_tile_1g6,synth_cells,20137
-scu_tile_1g6,timed_endpoints,22816
-scu_tile_1g6,wire_length_um,257696
+scu_tile_1g6,power_mw,54.2057
+scu_tile_1g6,setup_slack_ns,0.039529
+scu_tile_1g6,synth_cells,20156
+scu_tile_1g6,timed_endpoints,22820
+scu_tile_1g6,wire_length_um,258546
 scu_top,bench_codes_per_cycle,15.91
 scu_top,bench_cycles,10144
 scu_top,cell_area_um2,4770.68
@@ -45,19 +45,19 @@ scu_top,setup_slack_ns,-0.000408
 scu_top,synth_cells,19038
 scu_top,timed_endpoints,31941
 scu_top,wire_length_um,939831
-scu_top_1g6,bench_codes_per_cycle,15.24
-scu_top_1g6,bench_cycles,10655
-scu_top_1g6,cell_area_um2,5021.94
+scu_top_1g6,bench_codes_per_cycle,15.91
+scu_top_1g6,bench_cycles,10386
+scu_top_1g6,cell_area_um2,4956.31
 scu_top_1g6,core_area_um2,241623
 scu_top_1g6,die_area_um2,243957
-scu_top_1g6,excepted_endpoints,19208
+scu_top_1g6,excepted_endpoints,19210
 scu_top_1g6,exceptions,29
-scu_top_1g6,hold_slack_ns,0.004799
+scu_top_1g6,hold_slack_ns,0.005625
 scu_top_1g6,max_delays_ns,21.125
 scu_top_1g6,multicycles,3
 scu_top_1g6,period_ns,0.625
-scu_top_1g6,power_mw,486.075
-scu_top_1g6,setup_slack_ns,-0.041983
-scu_top_1g6,synth_cells,18375
+scu_top_1g6,power_mw,485.051
+scu_top_1g6,setup_slack_ns,-0.038064
+scu_top_1g6,synth_cells,18567
 scu_top_1g6,timed_endpoints,31941
-scu_top_1g6,wire_length_um,953510
+scu_top_1g6,wire_length_um,945070
