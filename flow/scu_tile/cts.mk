@@ -37,9 +37,8 @@ export RING_CLOCK_LEAD = 15
 # 1.6 GHz grade's tile, four of them stood in adjacent rows at one such end
 # and read 0.593% of static drop against the tile's 0.4% share; spread a
 # strap pitch from the rows' ends and from each other, the own drop analysis
-# of that layout read 0.333% in place of 0.566%. The 1.5 GHz grade's tile
-# reads 0.347% and its layout is signed off as released, so the spread is
-# off there.
-export TREE_SPREAD_UM        = $(if $(GRADE_SUFFIX),2.7,0)
+# of that layout read 0.333% in place of 0.566%. Without the spread, the
+# 1.5 GHz grade's tile read 0.424% on VDD at such a buffer; with it, 0.283%.
+export TREE_SPREAD_UM        = 2.7
 export TREE_SPREAD_MIN_DRIVE = 12
 export TREE_SPREAD_TCL       = $(abspath $(TILE_FLOW_DIR)/cts_spread.tcl)
