@@ -213,8 +213,8 @@ ci-shift-ir: ci-flow-scu_top | ci-shift-sim
 	@$(CI_STEP) checks/ir_func $(CI_LOGS)/ir_func.log 8 $(CI_READ) ir-func-cases
 
 # The testbench's own run list, at 64 and 32 lanes and at the grade's core
-# period. Its two unoptimized builds and 28 runs took 575 s on an idle
-# machine, on about one core, so it runs beside the flow lane from the start.
+# period. Its two builds and 28 runs took 138 s on an idle machine, on about
+# one core, so it runs beside the flow lane from the start.
 # Both grades share the build folder, and the second finds it built.
 ci-bench-runs:
 	@$(CI_STEP) checks/bench_runs $(CI_LOGS)/bench_runs.log 0 \

@@ -77,12 +77,7 @@ for lanes in $(for args in "${runs[@]}"; do lanes_of "$args"; done | sort -rnu);
         sources=($(ls rtl/*.sv | grep -v '^rtl/scu_top.sv$') "$top_copy")
     fi
 
-    # The bench's own module becomes one C++ file of about 13 MB, which the
-    # compiler takes about 25 minutes to optimize on an idle core and far
-    # longer under load, and about 90 s to compile unoptimized. The runs are
-    # short, so the build is unoptimized.
     if ! verilator --binary --timing -j "$jobs" --threads 1 --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
-            -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
             --timescale 1ns/1ps --top-module scu_tb -GLANES="$lanes" -Mdir "$obj" -o scu_tb \
             tb/models/*.sv "${sources[@]}" model/scu_model_pkg.sv tb/scu_tb.sv > "$build_log" 2>&1; then
         grep -m 20 "%Error" "$build_log"

@@ -1,5 +1,12 @@
 // Top-level testbench of the scan cluster
 
+// Keep the tasks out of line
+// Inlined into the main process, the tasks made one C++ function of about
+// 164,000 lines, which the compiler took about 25 minutes to optimize. Out of
+// line they read and drive the bench's own variables, which the simulator
+// reports as IMPURE. The runs' logs and cycle counts match the inlined bench's.
+/* verilator lint_off IMPURE */
+
 module scu_tb #(
     parameter int LANES = 64
 );
@@ -134,6 +141,7 @@ module scu_tb #(
 
     // Pulse either reset or both; a positive delay starts ring_rst_n later
     task automatic pulse_resets(bit core, bit ring, real core_ns, real ring_ns, real ring_delay_ns);
+        /*verilator no_inline_task*/
         real core_start;
         real ring_start;
         core_start = ring_delay_ns < 0.0 ? -ring_delay_ns : 0.0;
@@ -855,26 +863,31 @@ module scu_tb #(
     endfunction
 
     task automatic ring_wait(ring_request r);
+        /*verilator no_inline_task*/
         while (!r.done) begin
             @(posedge ring_clk);
         end
     endtask
 
     task automatic wait_ring_usable();
+        /*verilator no_inline_task*/
         while (ring_rst_n !== 1'b1 || since_ring_rise < 4) begin
             @(posedge ring_clk);
         end
     endtask
 
     task automatic wait_core(int n);
+        /*verilator no_inline_task*/
         repeat (n) @(posedge clk);
     endtask
 
     task automatic wait_ring(int n);
+        /*verilator no_inline_task*/
         repeat (n) @(posedge ring_clk);
     endtask
 
     task automatic read_reg(int hop, logic [7:0] address, output logic [31:0] value, output bit ok);
+        /*verilator no_inline_task*/
         ring_request r;
         r = ring_post(1'b0, hop, address, 32'd0);
         ring_wait(r);
@@ -883,6 +896,7 @@ module scu_tb #(
     endtask
 
     task automatic write_reg(int hop, logic [7:0] address, logic [31:0] data, output bit accepted, output bit ok);
+        /*verilator no_inline_task*/
         ring_request r;
         r = ring_post(1'b1, hop, address, data);
         ring_wait(r);
@@ -912,6 +926,7 @@ module scu_tb #(
     endfunction
 
     task automatic ring_sync();
+        /*verilator no_inline_task*/
         if (last_posted != null) begin
             ring_wait(last_posted);
         end
@@ -921,6 +936,7 @@ module scu_tb #(
 
     // Write the shadow registers of several tiles at once
     task automatic write_shadows(logic [7:0] tiles, query_t q[TILES]);
+        /*verilator no_inline_task*/
         ring_request r[$];
         for (int t = 0; t < TILES; t++) begin
             if (tiles[t]) begin
@@ -943,6 +959,7 @@ module scu_tb #(
     endtask
 
     task automatic read_status(int t, output logic [31:0] v, output bit ok);
+        /*verilator no_inline_task*/
         read_reg(t + 1, TILE_STATUS, v, ok);
         if (ok && v[15:5] !== 11'd0) begin
             fail($sformatf("tile %0d STATUS %08h has unused bits set", t, v));
@@ -954,6 +971,7 @@ module scu_tb #(
 
     // Commit on tiles that hold no page; the next page of each uses the query
     task automatic commit_idle(logic [7:0] tiles);
+        /*verilator no_inline_task*/
         ring_request r[TILES];
         bit          waiting;
         int          polls;
@@ -1000,6 +1018,7 @@ module scu_tb #(
     endtask
 
     task automatic set_queries_idle(logic [7:0] tiles, query_t q[TILES]);
+        /*verilator no_inline_task*/
         write_shadows(tiles, q);
         commit_idle(tiles);
     endtask
@@ -1147,6 +1166,7 @@ module scu_tb #(
 
     // One push attempt: stage then push; returns the push request
     task automatic push_once(descriptor template, output ring_request rp);
+        /*verilator no_inline_task*/
         ring_request rs;
         descriptor d;
         d = new(next_id, template.tag, template.mask, template.count, template.image);
@@ -1229,6 +1249,7 @@ module scu_tb #(
 
     // Wait until every pushed page has given all its result words
     task automatic drain(int stall_limit);
+        /*verilator no_inline_task*/
         longint start;
         start = ccyc;
         last_progress_cycle = ccyc;
@@ -1270,6 +1291,7 @@ module scu_tb #(
     int count_reads = 0;
 
     task automatic check_count_pair(ring_request rlo, ring_request rhi, int t);
+        /*verilator no_inline_task*/
         longint unsigned v;
         realtime lo;
         ring_wait(rlo);
@@ -1331,6 +1353,7 @@ module scu_tb #(
 
     // Read every count once traffic has been quiet for a while
     task automatic check_counts_quiet();
+        /*verilator no_inline_task*/
         ring_request rlo[TILES];
         ring_request rhi[TILES];
         for (int t = 0; t < TILES; t++) begin
@@ -1350,6 +1373,7 @@ module scu_tb #(
     int          pages_base_resets = -1;
 
     task automatic check_quiet(string where);
+        /*verilator no_inline_task*/
         logic [31:0] v;
         bit ok;
         ring_request r[TILES];
@@ -1409,6 +1433,7 @@ module scu_tb #(
     // Run control
 
     task automatic end_run();
+        /*verilator no_inline_task*/
         if (stopping) begin
             return;
         end
@@ -1490,6 +1515,7 @@ module scu_tb #(
     end
 
     task automatic bring_up();
+        /*verilator no_inline_task*/
         wait_ring_usable();
         expect_read(0, TOP_ID, ID_VALUE, "identification");
         ring_sync();
@@ -1499,6 +1525,7 @@ module scu_tb #(
     endtask
 
     task automatic random_queries(logic [7:0] tiles, int skip_pct);
+        /*verilator no_inline_task*/
         query_t q[TILES];
         for (int t = 0; t < TILES; t++) begin
             q[t] = random_query(skip_pct);
@@ -1507,18 +1534,21 @@ module scu_tb #(
     endtask
 
     task automatic wait_words(int target);
+        /*verilator no_inline_task*/
         while (words_taken < target) begin
             @(posedge clk);
         end
     endtask
 
     task automatic random_phase();
+        /*verilator no_inline_task*/
         @(posedge clk);
         #(period_ns * (0.05 + 0.9 * real'(noise.below(1000)) / 1000.0));
     endtask
 
     // Register map seen from the ring
     task automatic ring_register_checks();
+        /*verilator no_inline_task*/
         logic [31:0] v;
         bit ok;
         query_t q;
@@ -1576,6 +1606,7 @@ module scu_tb #(
     endtask
 
     task automatic check_shadows(logic [7:0] tiles, string where);
+        /*verilator no_inline_task*/
         for (int t = 0; t < TILES; t++) begin
             if (tiles[t]) begin
                 for (int k = 0; k < 5; k++) begin
@@ -1621,6 +1652,7 @@ module scu_tb #(
     endfunction
 
     task automatic test_workload();
+        /*verilator no_inline_task*/
         int          pages;
         real         cycles;
         real         codes_per_cycle;
@@ -1680,6 +1712,7 @@ module scu_tb #(
     // Test: reset query on one page
 
     task automatic test_reset_query();
+        /*verilator no_inline_task*/
         descriptor d;
         page_words image;
         int        words;
@@ -1718,6 +1751,7 @@ module scu_tb #(
     // Test: random queries with skips
 
     task automatic test_random();
+        /*verilator no_inline_task*/
         bring_up();
         ring_register_checks();
         check_quiet("before traffic");
@@ -1741,6 +1775,7 @@ module scu_tb #(
     // Test: result bus held with skips on
 
     task automatic test_hold();
+        /*verilator no_inline_task*/
         int hold_cycles[4];
         hold_cycles[0] = 4000;
         hold_cycles[1] = 1200;
@@ -1805,6 +1840,7 @@ module scu_tb #(
 
     // Cycles from each page's last ingress word to its last result word, over six pages
     task automatic page_latency(logic [7:0] mask, output int worst, output int best);
+        /*verilator no_inline_task*/
         int first_slot;
         first_slot = words_taken / WORDS;
         for (int i = 0; i < 6; i++) begin
@@ -1829,6 +1865,7 @@ module scu_tb #(
     endtask
 
     task automatic test_skew();
+        /*verilator no_inline_task*/
         query_t q[TILES];
         query_t fast;
         query_t slow;
@@ -1910,6 +1947,7 @@ module scu_tb #(
     endfunction
 
     task automatic push_expect(descriptor template, int expected, string what);
+        /*verilator no_inline_task*/
         ring_request rp;
         push_once(template, rp);
         if (rp.answered && expected >= 0 && rp.response.data[0] !== expected[0]) begin
@@ -1926,6 +1964,7 @@ module scu_tb #(
     endfunction
 
     task automatic test_desc_fifo();
+        /*verilator no_inline_task*/
         logic [31:0] free_entries;
         bit ok;
         int accepted;
@@ -2015,6 +2054,7 @@ module scu_tb #(
     // Test: match counts under traffic
 
     task automatic test_counts();
+        /*verilator no_inline_task*/
         query_t q[TILES];
         bring_up();
         new_anchors();
@@ -2047,6 +2087,7 @@ module scu_tb #(
     // Test: BIST
 
     task automatic bist_start(int t, bit expected, output realtime entry);
+        /*verilator no_inline_task*/
         ring_request r;
         r = ring_post(1'b1, t + 1, TILE_BIST, 32'd1);
         ring_wait(r);
@@ -2059,10 +2100,12 @@ module scu_tb #(
     // Poll until the march is done; returns when the last running state was
     // seen and whether the top showed the hold
     task automatic bist_wait(int t, output realtime last_running, output bit hold_seen);
+        /*verilator no_inline_task*/
         bist_finish(t, 1'b0, last_running, hold_seen);
     endtask
 
     task automatic bist_finish(int t, bit expect_failed, output realtime last_running, output bit hold_seen);
+        /*verilator no_inline_task*/
         logic [31:0] v;
         logic [31:0] top;
         bit ok;
@@ -2124,6 +2167,7 @@ module scu_tb #(
     endfunction
 
     task automatic test_bist();
+        /*verilator no_inline_task*/
         realtime entry;
         realtime last_running;
         bit hold_seen;
@@ -2207,6 +2251,7 @@ module scu_tb #(
     // Test: query commit mid-traffic
 
     task automatic test_commit();
+        /*verilator no_inline_task*/
         int refusals;
         bring_up();
         new_anchors();
@@ -2344,6 +2389,7 @@ module scu_tb #(
 
     // Checks once a reset has ended and the ring serves again
     task automatic after_reset_checks(bit core, bit ring, string where);
+        /*verilator no_inline_task*/
         wait_ring_usable();
         wait_ring(8);
         if (ring) begin
@@ -2370,6 +2416,7 @@ module scu_tb #(
 
     // Traffic that a reset will cut into
     task automatic start_traffic(int pages);
+        /*verilator no_inline_task*/
         ready_pct = 80;
         ingress_gap_pct = 5;
         for (int i = 0; i < pages; i++) begin
@@ -2378,6 +2425,7 @@ module scu_tb #(
     endtask
 
     task automatic stop_traffic();
+        /*verilator no_inline_task*/
         to_push.delete();
     endtask
 
@@ -2385,6 +2433,7 @@ module scu_tb #(
     // the first page taken after it. Pushes run from early in the reset, so
     // those answered before it ends must have been refused.
     task automatic push_storm_over_reset(bit core, bit ring, real length_ns);
+        /*verilator no_inline_task*/
         int first_accept;
         storm_pushes.delete();
         storm_template = new_template(8'hFF, 4096, make_image(1));
@@ -2426,6 +2475,7 @@ module scu_tb #(
 
     // Reset at a chosen core cycle after a request enters the ring
     task automatic reset_after_entry(ring_request r, int cycles, bit core, bit ring);
+        /*verilator no_inline_task*/
         while (!r.entered) begin
             @(posedge ring_clk);
         end
@@ -2436,6 +2486,7 @@ module scu_tb #(
 
     // Sweep a reset across a descriptor push
     task automatic sweep_push(bit core, bit ring, int steps, int stride);
+        /*verilator no_inline_task*/
         for (int k = 0; k < steps; k++) begin
             descriptor   tmpl;
             ring_request rs;
@@ -2473,6 +2524,7 @@ module scu_tb #(
     int commits_after_reset = 0;
 
     task automatic sweep_commit(bit core, bit ring, int t, int steps, int stride);
+        /*verilator no_inline_task*/
         for (int k = 0; k < steps; k++) begin
             query_t      q[TILES];
             ring_request rc;
@@ -2550,6 +2602,7 @@ module scu_tb #(
     endtask
 
     task automatic test_core_reset();
+        /*verilator no_inline_task*/
         realtime entry;
         realtime last_running;
         bit      hold_seen;
@@ -2623,6 +2676,7 @@ module scu_tb #(
     endtask
 
     task automatic test_ring_reset();
+        /*verilator no_inline_task*/
         realtime entry;
         bring_up();
         new_anchors();
@@ -2681,6 +2735,7 @@ module scu_tb #(
     endtask
 
     task automatic test_both_resets();
+        /*verilator no_inline_task*/
         bring_up();
         for (int iteration = 0; iteration < 6; iteration++) begin
             real delay;
@@ -2727,6 +2782,7 @@ module scu_tb #(
     // Phase 0 of the shift clocks rises on clk edges 4m, counted from the
     // first edge after rst_n rises with test_mode high
     task automatic scan_clock_check();
+        /*verilator no_inline_task*/
         int rises;
         bit previous;
         note("shift mode: phase 0 on scan_clk_out");
@@ -2805,6 +2861,7 @@ module scu_tb #(
     // Test: result_ready patterns
 
     task automatic ready_pages(int pages);
+        /*verilator no_inline_task*/
         for (int i = 0; i < pages; i++) begin
             queue_page(gen.chance(30) ? 8'(1 << gen.below(TILES)) : random_mask(), random_count(), make_image(1));
         end
@@ -2812,6 +2869,7 @@ module scu_tb #(
 
     // Every queued page left as exactly 64 words, checked in order
     task automatic ready_settle(string what, int pages_before, int fired_before, int queued);
+        /*verilator no_inline_task*/
         drain(20000);
         if (pages_total - pages_before != queued || results_fired - fired_before != BLOCKS * queued) begin
             fail($sformatf("%s: %0d pages queued, but %0d pages and %0d result words left", what, queued,
@@ -2822,6 +2880,7 @@ module scu_tb #(
     endtask
 
     task automatic expect_nothing_offered(int cycles, string what);
+        /*verilator no_inline_task*/
         for (int i = 0; i < cycles; i++) begin
             @(posedge clk);
             if (result_valid !== 1'b0) begin
@@ -2842,6 +2901,7 @@ module scu_tb #(
 
     // Counts read once traffic is quiet equal the ones of the words taken
     task automatic check_counts_taken(string where);
+        /*verilator no_inline_task*/
         ring_request rlo[TILES];
         ring_request rhi[TILES];
         for (int t = 0; t < TILES; t++) begin
@@ -2865,6 +2925,7 @@ module scu_tb #(
     endtask
 
     task automatic test_ready();
+        /*verilator no_inline_task*/
         int densities[5];
         int queued;
         int pages_before;
@@ -3014,6 +3075,7 @@ module scu_tb #(
 
     // Every tile's BIST flags against the marches run on it
     task automatic check_bist_flags(logic [7:0] ran, logic [7:0] failed, string where);
+        /*verilator no_inline_task*/
         ring_request r[TILES];
         for (int t = 0; t < TILES; t++) begin
             r[t] = ring_post(1'b0, t + 1, TILE_STATUS, 32'd0);
@@ -3037,6 +3099,7 @@ module scu_tb #(
 
     // The tile is the seed modulo 8; the macro, row and bit come from the seed
     task automatic test_bist_fault();
+        /*verilator no_inline_task*/
         int          tile;
         int          other;
         int          macro;
@@ -3144,6 +3207,7 @@ module scu_tb #(
     // A page for tile 0 queued during the march starts on K + 1, the clk edge
     // after which ingress_ready is high for its first word.
     task automatic wait_march_end(output realtime k);
+        /*verilator no_inline_task*/
         queue_page(8'h01, 4096, make_image(1));
         @(posedge ingress_ready);
         k = $realtime - period_ns;
@@ -3157,6 +3221,7 @@ module scu_tb #(
     // STATUS must then hold its own outcome or none. A reset after Q4 must
     // leave the outcome.
     task automatic test_bist_reset();
+        /*verilator no_inline_task*/
         int         macro;
         int         row;
         int         kept[2];
@@ -3332,6 +3397,7 @@ module scu_tb #(
     // R0. Returns R1 and C1 as edge counts.
     task automatic probe_change(int kmin, int kmax, real x, bit set_core, bit set_ring, bit level,
                                 output longint r1, output longint c1);
+        /*verilator no_inline_task*/
         while (ring_queue.size() > 0 || ring_driving != null) begin
             @(posedge ring_clk);
         end
@@ -3360,6 +3426,7 @@ module scu_tb #(
     endtask
 
     task automatic probes_done(longint r1, string where);
+        /*verilator no_inline_task*/
         foreach (probe_at[k]) begin
             ring_wait(probe_at[k]);
             if (probe_at[k].entry_cycle != r1 + k - 1) begin
@@ -3415,6 +3482,7 @@ module scu_tb #(
     // ingress_ready low from C1 of the release, and high from the third clk
     // edge after ring edge P + 1 for the first push accepted on edge P
     task automatic check_ready_rise(longint c1, longint p, string where);
+        /*verilator no_inline_task*/
         realtime after;
         longint  first;
         longint  third;
@@ -3467,6 +3535,7 @@ module scu_tb #(
 
     // rst_n alone: variant v moves the pushes and count reads, x sets the phase
     task automatic reset_core_alone(int v, real x);
+        /*verilator no_inline_task*/
         logic [47:0] held_counts[TILES];
         longint      r1;
         longint      c1;
@@ -3617,6 +3686,7 @@ module scu_tb #(
     int ring_fall_stopped = 0;
 
     task automatic reset_ring_fall(int delta);
+        /*verilator no_inline_task*/
         int      a_start;
         int      w_mid;
         longint  edge_mid;
@@ -3682,6 +3752,7 @@ module scu_tb #(
     // ring_rst_n alone, release: ring_in ignored on R1 and R2, DESC_STAGE
     // cleared, commits from R3, and the counts back from Q4
     task automatic reset_ring_rise(int v, real x);
+        /*verilator no_inline_task*/
         logic [47:0] counts[TILES];
         longint      r1;
         longint      c1;
@@ -3764,6 +3835,7 @@ module scu_tb #(
     // Both resets; stagger is how many ring cycles ring_rst_n rises before
     // rst_n (negative: after)
     task automatic reset_both(int stagger, real x);
+        /*verilator no_inline_task*/
         longint r1;
         longint c1;
         longint q1;
@@ -3855,6 +3927,7 @@ module scu_tb #(
     endtask
 
     task automatic test_reset_ports();
+        /*verilator no_inline_task*/
         bring_up();
         new_anchors();
         random_queries(8'hFF, 70);
@@ -3898,6 +3971,7 @@ module scu_tb #(
     // Every tile has marched once, then rst_n alone. Each tile is sent a BIST
     // start served on Q2 and one served on Q3 of the release.
     task automatic reset_core_bist(real x);
+        /*verilator no_inline_task*/
         longint  r1;
         longint  c1;
         longint  q1;
@@ -3949,6 +4023,7 @@ module scu_tb #(
 
     // Give every tile a count and let the copies settle
     task automatic count_page();
+        /*verilator no_inline_task*/
         ingress_enable = 1'b1;
         ready_pct = 100;
         queue_page(8'hFF, 4096, make_image(1));
@@ -3958,6 +4033,7 @@ module scu_tb #(
 
     // rst_n alone: tile t's MATCH_LO holds its copy up to R3 and reads 0 from R4
     task automatic reset_core_counts(int t, real x);
+        /*verilator no_inline_task*/
         logic [47:0] held;
         longint      r1;
         longint      c1;
@@ -3985,6 +4061,7 @@ module scu_tb #(
     // ring_rst_n alone: tile t's MATCH_LO reads 0 from R3 up to Q3 and its
     // count from Q4, with Q1 the first ring edge after C3
     task automatic reset_ring_counts(int t, real x);
+        /*verilator no_inline_task*/
         logic [47:0] counts;
         longint      r1;
         longint      c1;
@@ -4014,6 +4091,7 @@ module scu_tb #(
     endtask
 
     task automatic test_reset_tiles();
+        /*verilator no_inline_task*/
         bring_up();
         new_anchors();
         ready_pct = 100;
@@ -4105,6 +4183,7 @@ module scu_tb #(
     // by tile t on an edge S whose first clk edge falls in the given sixteenth
     // of the clk period. Returns that clk edge, C1, as predicted.
     task automatic aim_launch(int t, int bin, output longint c1);
+        /*verilator no_inline_task*/
         real    clk_ps;
         real    served_ps;
         real    last_ps;
@@ -4150,6 +4229,7 @@ module scu_tb #(
     // edge that writes the entry, and the entry reads free again from Q3 or
     // Q4 after the start.
     task automatic push_watched(descriptor template, string where);
+        /*verilator no_inline_task*/
         ring_request rs;
         ring_request rp;
         ring_request reads[$];
@@ -4219,6 +4299,7 @@ module scu_tb #(
     // last word is taken so that its scan starts on C2 (late = 0) or C4
     // (late = 1) after S, the edge on which the tile serves the commit.
     task automatic commit_trial(int t, bit late, int bin);
+        /*verilator no_inline_task*/
         int          f;
         int          slot;
         int          index;
@@ -4358,6 +4439,7 @@ module scu_tb #(
     // pages for tile t queued behind it. The first of them can start on C4
     // (late = 0) or C6 (late = 1) after S, one edge later behind stop B.
     task automatic bist_trial(int t, bit late, int bin);
+        /*verilator no_inline_task*/
         int          f;
         int          u;
         int          slot;
@@ -4557,6 +4639,7 @@ module scu_tb #(
     endfunction
 
     task automatic check_count_window(ring_request rlo, ring_request rhi, int t);
+        /*verilator no_inline_task*/
         realtime         lo;
         realtime         hi;
         longint unsigned v;
@@ -4578,6 +4661,7 @@ module scu_tb #(
 
     // Count pairs of every tile in turn while pages flow with result_ready random
     task automatic count_windows();
+        /*verilator no_inline_task*/
         ring_request lo_q[$];
         ring_request hi_q[$];
         int          tile_q[$];
@@ -4605,6 +4689,7 @@ module scu_tb #(
     endtask
 
     task automatic test_crossings();
+        /*verilator no_inline_task*/
         int covered;
         ring_period_ns = CROSSING_RING_PERIOD_NS;
         bring_up();
@@ -4651,6 +4736,7 @@ module scu_tb #(
     // registers start from the simulator's random state, and the phases
     // hold them while the resets are low. An assertion that fires ends the run.
     task automatic test_shift_start();
+        /*verilator no_inline_task*/
         bit asserts_on;
         bit previous;
         int rises;
@@ -4724,6 +4810,7 @@ module scu_tb #(
     endfunction
 
     task automatic run_test(string name);
+        /*verilator no_inline_task*/
         case (name)
             "workload":    test_workload();
             "random":      test_random();
@@ -4750,6 +4837,7 @@ module scu_tb #(
 
     // Start the next test of a run from the state after power-up
     task automatic restart_between_tests(string name);
+        /*verilator no_inline_task*/
         count_reader_on = 1'b0;
         ready_mode = READY_RANDOM;
         ready_pct = 100;
