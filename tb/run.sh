@@ -30,6 +30,7 @@ runs=(
     "+test=reset_tiles"
     "+test=bist_fault +seed=8"
     "+test=bist_reset"
+    "+test=bist_restart"
     "+test=shift_start +seed=1 +period_ns=2.5 +verilator+rand+reset+2 +verilator+seed+1"
     "+test=shift_start +seed=2 +period_ns=2.5 +verilator+rand+reset+2 +verilator+seed+2"
     "+test=shift_start +seed=10 +period_ns=2.5 +verilator+rand+reset+2 +verilator+seed+10"

@@ -3323,6 +3323,103 @@ module scu_tb #(
                        BIST_RESET_STEPS, late_steps, kept[0], cleared[0], kept[1], cleared[1]));
     endtask
 
+    // Test: BIST start behind a march from before ring_rst_n
+
+    // Poll a tile's STATUS until BIST shows done, or fail after the limit
+    task automatic poll_bist_done(int t, realtime from, real limit_ns, output realtime seen, output logic [31:0] v);
+        bit ok;
+        seen = 0;
+        forever begin
+            realtime asked;
+            asked = $realtime;
+            read_status(t, v, ok);
+            if (ok && v[ST_BIST_DONE]) begin
+                seen = asked;
+                break;
+            end
+            if ($realtime > from + limit_ns) begin
+                fail($sformatf("BIST on tile %0d not done %0.0f ns after its start (STATUS %08h)",
+                               t, $realtime - from, v));
+                break;
+            end
+            wait_ring(4);
+        end
+    endtask
+
+    // A start accepted after ring_rst_n, while the march from before it still
+    // runs, must run its own march once that one ends, and only its own march
+    // may be reported. A march is timed first on the idle tile, and the done
+    // of the second start may not come before the first march could end plus
+    // half a march.
+    task automatic test_bist_restart();
+        realtime     entry;
+        realtime     restart;
+        realtime     done_seen;
+        realtime     march;
+        logic [31:0] v;
+        logic [31:0] top;
+        bit          ok;
+        bring_up();
+        ready_pct = 100;
+
+        // Time one march on idle tile 0
+        note("reference march on idle tile 0");
+        bist_start(0, 1'b1, entry);
+        poll_bist_done(0, entry, 40000.0, done_seen, v);
+        march = done_seen - entry;
+        if (done_seen == 0 || v[ST_BIST_FAILED] !== 1'b0) begin
+            fail($sformatf("reference march on tile 0 did not pass (STATUS %08h)", v));
+            return;
+        end
+        note($sformatf("reference march reported %0.1f ns after its start", march));
+
+        // Cut the ring side away from a running march
+        note("march on tile 0, ring_rst_n, and a new start while it still runs");
+        bist_start(0, 1'b1, entry);
+        wait_ring(6);
+        pulse_resets(1'b0, 1'b1, 0.0, RESET_NS, 0.0);
+        wait_ring_usable();
+
+        // Start again, with the first march still holding the tile
+        bist_start(0, 1'b1, restart);
+        wait_ring(8);
+        read_status(0, v, ok);
+        if (ok && (v[ST_BIST_RUNNING] !== 1'b1 || v[ST_LOAD_HOLD] !== 1'b1)) begin
+            fail($sformatf("tile 0 STATUS %08h after the second start, expected BIST running and load_hold", v));
+        end
+        if (restart - entry > march / 2.0) begin
+            fail($sformatf("second start served %0.1f ns after the first, too late to meet its march", restart - entry));
+        end
+
+        // Wait for the second march to be reported
+        poll_bist_done(0, entry, 4.0 * march + 5000.0, done_seen, v);
+        if (done_seen == 0) begin
+            return;
+        end
+        note($sformatf("second start reported done %0.1f ns after the first start", done_seen - entry));
+        if (done_seen - entry < 1.5 * march) begin
+            fail($sformatf("BIST done %0.1f ns after the first start: the march from before ring_rst_n was reported (one march takes %0.1f ns)",
+                           done_seen - entry, march));
+        end
+        if (v[ST_BIST_FAILED] !== 1'b0) begin
+            fail($sformatf("second march on tile 0 failed (STATUS %08h)", v));
+        end
+
+        // Check the tile is released and takes pages again
+        wait_ring(10);
+        read_status(0, v, ok);
+        if (ok && (v[ST_BIST_DONE] !== 1'b1 || v[ST_BIST_RUNNING] !== 1'b0 || v[ST_LOAD_HOLD] !== 1'b0)) begin
+            fail($sformatf("tile 0 STATUS %08h after the second march", v));
+        end
+        read_reg(0, TOP_STATUS, top, ok);
+        if (ok && top[0] !== 1'b0) begin
+            fail($sformatf("top STATUS %08h still shows tile 0's hold after the second march", top));
+        end
+        queue_page(8'h01, 4096, make_image(1));
+        drain(20000);
+        check_quiet("after the second march");
+    endtask
+
     // Test: reset cycles at the ports
 
     // Edge times and the ingress_ready seen at each clk edge. The counters
@@ -4831,6 +4928,7 @@ module scu_tb #(
             "bist_reset":  test_bist_reset();
             "shift_start": test_shift_start();
             "reset_query": test_reset_query();
+            "bist_restart": test_bist_restart();
             default:       fail($sformatf("unknown test %s", name));
         endcase
     endtask
