@@ -3327,6 +3327,7 @@ module scu_tb #(
 
     // Poll a tile's STATUS until BIST shows done, or fail after the limit
     task automatic poll_bist_done(int t, realtime from, real limit_ns, output realtime seen, output logic [31:0] v);
+        /*verilator no_inline_task*/
         bit ok;
         seen = 0;
         forever begin
@@ -3352,6 +3353,7 @@ module scu_tb #(
     // of the second start may not come before the first march could end plus
     // half a march.
     task automatic test_bist_restart();
+        /*verilator no_inline_task*/
         realtime     entry;
         realtime     restart;
         realtime     done_seen;
