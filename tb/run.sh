@@ -31,6 +31,7 @@ runs=(
     "+test=bist_fault +seed=8"
     "+test=bist_reset"
     "+test=bist_restart"
+    "+test=ring_release"
     "+test=shift_start +seed=1 +period_ns=2.5 +verilator+rand+reset+2 +verilator+seed+1"
     "+test=shift_start +seed=2 +period_ns=2.5 +verilator+rand+reset+2 +verilator+seed+2"
     "+test=shift_start +seed=10 +period_ns=2.5 +verilator+rand+reset+2 +verilator+seed+10"

@@ -4216,6 +4216,74 @@ module scu_tb #(
         check_quiet("after the reset cycles of every tile");
     endtask
 
+    // Test: tile 0's STATUS and PAGES as ring_rst_n rises
+
+    // Drop ring_rst_n, then read tile 0's address on R3 and R4 of the
+    // release. Tile 0 serves them on R5 and R6, which are Q3 and Q4 here,
+    // because Q1 is the first ring edge after the third clk edge after R2.
+    task automatic ring_release_read(logic [7:0] address, logic [31:0] kept, real x);
+        /*verilator no_inline_task*/
+        longint r1;
+        longint c1;
+        string  where;
+        where = $sformatf("ring_rst_n release %0.1f ns after R0, tile 0 address %02h", x, address);
+        ring_rst_n = 1'b0;
+        #(RESET_NS);
+
+        probe_at.delete();
+        void'(probe(3, 1'b0, 1, address, 32'd0));
+        void'(probe(4, 1'b0, 1, address, 32'd0));
+        probe_change(1, 4, x, 1'b0, 1'b1, 1'b1, r1, c1);
+        probes_done(r1, where);
+
+        expect_served(1, 1'b0, {where, ", ring_in on R1"});
+        expect_served(2, 1'b0, {where, ", ring_in on R2"});
+        expect_value(3, 32'd0, {where, ", read served on R5, before the first snapshot"});
+        expect_value(4, kept, {where, ", read served on R6, after the first snapshot"});
+        wait_ring(8);
+    endtask
+
+    task automatic test_ring_release();
+        /*verilator no_inline_task*/
+        logic [31:0] status;
+        logic [31:0] pages;
+        bit          ok;
+        real         phases[3];
+        bring_up();
+        new_anchors();
+        ready_pct = 100;
+
+        // Give tile 0 a tag and a page count to keep
+        next_tag = 16'h5C00 + gen.below(256);
+        queue_page(8'h01, 4096, make_image(1));
+        queue_page(8'hFF, 4096, make_image(1));
+        drain(20000);
+        wait_core(400);
+        read_reg(1, TILE_STATUS, status, ok);
+        if (!ok || status[31:16] === 16'd0) begin
+            fail($sformatf("tile 0 STATUS reads %08h after its first pages", status));
+            return;
+        end
+        read_reg(1, TILE_PAGES, pages, ok);
+        if (!ok || pages !== 32'd2) begin
+            fail($sformatf("tile 0 PAGES reads %0d after two pages", pages));
+            return;
+        end
+
+        // Keep the tag and load_hold, the rest is ring state
+        status = status & 32'hFFFF_0010;
+        note($sformatf("tile 0 keeps STATUS %08h and PAGES %0d over each ring reset", status, pages));
+
+        phases = '{1.3, 4.6, 7.7};
+        foreach (phases[i]) begin
+            ring_release_read(TILE_STATUS, status, phases[i]);
+            ring_release_read(TILE_PAGES, pages, phases[i]);
+        end
+
+        note($sformatf("%0d reads of tile 0 checked on exact release cycles", probe_checks));
+        check_quiet("after the ring resets");
+    endtask
+
     // Test: crossing latency
 
     // The ring period is 0.5% long in this test, so each ring edge lands about
@@ -4931,6 +4999,7 @@ module scu_tb #(
             "shift_start": test_shift_start();
             "reset_query": test_reset_query();
             "bist_restart": test_bist_restart();
+            "ring_release": test_ring_release();
             default:       fail($sformatf("unknown test %s", name));
         endcase
     endtask
