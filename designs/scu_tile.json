@@ -65,10 +65,10 @@
       "+test=skew",
       "+test=desc_fifo",
       "+test=counts",
-      "+test=bist,bist_fault +seed=8",
+      "+test=bist,bist_fault,bist_restart +seed=8",
       "+test=commit,crossings",
       "+test=core_reset",
-      "+test=ring_reset,reset_tiles",
+      "+test=ring_reset,reset_tiles,ring_release",
       "+test=both_resets,reset_ports"
     ],
     "instance": "dut.u_tile_0"

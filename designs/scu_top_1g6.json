@@ -65,10 +65,10 @@
       "+test=skew",
       "+test=desc_fifo",
       "+test=counts",
-      "+test=bist,bist_fault +seed=3",
+      "+test=bist,bist_fault,bist_restart +seed=3",
       "+test=commit,crossings",
       "+test=core_reset",
-      "+test=ring_reset,reset_tiles",
+      "+test=ring_reset,reset_tiles,ring_release",
       "+test=both_resets,reset_ports"
     ]
   },
