@@ -2839,9 +2839,14 @@ module scu_tb #(
 
         // Leave shift mode under both resets, since shifting leaves every
         // register of a netlist with chain data
+        // The mode changes a quarter period after a clk edge. On an edge, the
+        // port checks there can run before a netlist's gated scan outputs
+        // follow scan_en.
         rst_n = 1'b0;
         ring_rst_n = 1'b0;
         #(10.0);
+        @(posedge clk);
+        #(period_ns / 4.0);
         test_mode = 1'b0;
         scan_en = 1'b0;
         #(RESET_NS);
