@@ -37,11 +37,35 @@ module scu_tb #(
     logic [35:0]  scan_out;
     logic         scan_clk_out;
 
+    // Copy the inputs that tasks drive
+    // The tasks run out of line, and the simulator orders no logic behind a
+    // variable that such a task writes, so a path from one of these inputs
+    // to an output could keep its old value until a clock edge. A copy made
+    // on each edge of the input is ordered, and the logic behind it follows
+    // every write at once.
+    logic         rst_n_port = 1'b1;
+    logic         ring_rst_n_port = 1'b1;
+    logic         test_mode_port = 1'b0;
+    logic         scan_en_port = 1'b0;
+    logic [35:0]  scan_in_port = '0;
+
+    always @(posedge rst_n or negedge rst_n or posedge ring_rst_n or negedge ring_rst_n or
+             posedge test_mode or negedge test_mode or posedge scan_en or negedge scan_en) begin
+        rst_n_port = rst_n;
+        ring_rst_n_port = ring_rst_n;
+        test_mode_port = test_mode;
+        scan_en_port = scan_en;
+    end
+
+    for (genvar b = 0; b < 36; b++) begin : g_scan_in_port
+        always @(posedge scan_in[b] or negedge scan_in[b]) scan_in_port[b] = scan_in[b];
+    end
+
     scu_top dut (
         .clk            (clk),
         .ring_clk       (ring_clk),
-        .rst_n          (rst_n),
-        .ring_rst_n     (ring_rst_n),
+        .rst_n          (rst_n_port),
+        .ring_rst_n     (ring_rst_n_port),
         .ingress_valid  (ingress_valid),
         .ingress_ready  (ingress_ready),
         .ingress_data   (ingress_data),
@@ -55,9 +79,9 @@ module scu_tb #(
         .ring_in_flit   (ring_in_flit),
         .ring_out_valid (ring_out_valid),
         .ring_out_flit  (ring_out_flit),
-        .test_mode      (test_mode),
-        .scan_en        (scan_en),
-        .scan_in        (scan_in),
+        .test_mode      (test_mode_port),
+        .scan_en        (scan_en_port),
+        .scan_in        (scan_in_port),
         .scan_out       (scan_out),
         .scan_clk_out   (scan_clk_out)
     );
