@@ -285,3 +285,28 @@ to that commit, ``make ci-grade GRADE=1g6`` then passed all 28 steps of the
 finished levels of both grades pass. The 1.6 GHz flows had taken 2,077 s
 in the first run, and the top's routing check, the longest step after
 them, 1,222 s, so a whole run takes about 97 minutes.
+
+The CI run of commit cee18e5, the first with the testbench's run list as a
+step, did not end within the 180-minute limit. It was stopped in its
+1.6 GHz half at 10,800 s, after that half's routing check of the top had
+passed at 10,286 s. Its 1.5 GHz half had taken about 8,100 s, where the
+tenth run's took 2,498 s. Only the lines from 3,708 s on were seen, so its
+table of step times is not known.
+
+The new step and sign-off's bench, coverage, mutation and gate-level
+checks each build the top bench in the simulator. Every task of the bench
+was inlined into its main process, which became one C++ function of about
+164,000 lines. The compiler took about 25 minutes to optimize it on an
+idle core, and longer beside the flows. The new step builds it twice, for
+64-lane and 32-lane tiles, and in release_7's sign-off on an otherwise idle
+machine the tile's bench check ended at 1,959 s.
+
+Commit 1beac99 keeps the bench's tasks out of line. Both builds and the 28
+runs then took 138 s, and every run's log matched the inlined bench's. The
+tile's bench check in sign-off ended at 113 s in release_8, its mutation
+check at 802 s where release_7's ended at 3,193 s. Out of line, a task's
+writes are not ordered ahead of the logic that reads them. The routed top's
+gate-level run then kept chain data on a scan output after ``scan_en``
+fell, so commit 743519a drives the five inputs that tasks write into the
+DUT through copies made on their edges. The logs of all 30 runs are
+unchanged by it.
