@@ -405,7 +405,9 @@ and then BIST done with the outcome. The march leaves the buffers' contents
 undefined, which no later page can see. Pages whose masks do not name the
 tile go on during the march, up to the first queued page that names it.
 A start accepted while a march from before a ``ring_rst_n`` still runs
-begins when that march ends, and only the new march is reported.
+takes effect when that march ends, as a start served then would, so a page
+that the old march held back still starts and is scanned first. Only the
+new march is reported.
 
 Crossing latency
 ----------------
