@@ -8,6 +8,7 @@
 #   make check-chains-cases                 the chain check on bad layouts, which must fail
 #   make check-xstart                       control outputs after both resets, from an unknown start
 #   make check-xstart-cases                 the same on RTL with a register left unreset, which must fail
+#   make bench-misses                       the bench runs that the RTL fails, kept as listed misses
 #
 # Each case file names on an "# expect:" line the failure it must cause.
 
@@ -142,3 +143,13 @@ check-grade-designs-cases:
 	    fi; \
 	    echo "$$case: rejected"; \
 	done
+
+# Listed misses of the bench
+# A tile whose LANES does not divide 64 scans 8 codes a cycle, short of one
+# code per four lanes, and the workload run fails on its rate at such a
+# width. The runs stay here as they are, outside CI, and fail until the
+# RTL meets the rate.
+BENCH_MISSES := "+lanes=48 +test=workload" "+lanes=37 +test=workload"
+.PHONY: bench-misses
+bench-misses:
+	env BUILD_DIR=$(BUILD)/bench_misses JOBS=$(THREADS) PERIOD_NS=$(CORE_PERIOD_NS) tb/run.sh $(BENCH_MISSES)

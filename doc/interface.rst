@@ -188,10 +188,11 @@ takes one ``clk`` edge more, so the scan above starts on the third edge.
 A tile returns a page buffer to the distributor once every block of the
 page has been handed to the scan engine, and the next page into that
 buffer is written only after the last read of the old page. Without skips
-a tile scans ``LANES`` / 4 codes per core cycle, 16 at 64 lanes, which
-matches one ingress word per cycle while ``result_ready`` stays high. A
-tile whose ``LANES`` does not divide 64 scans 8. No scan rate is promised
-with skips.
+a tile of 64 lanes scans 16 codes per core cycle, which matches one
+ingress word per cycle while ``result_ready`` stays high, and a tile of 32
+lanes scans 8. A tile whose ``LANES`` does not divide 64 also scans 8, short
+of one code per four lanes (12 at 48 lanes): this is a listed miss. No scan
+rate is promised with skips.
 
 Result words
 ------------

@@ -129,14 +129,17 @@ placement showed no gain from it.
 Throughput
 ----------
 
-Without skips a tile scans ``LANES`` / 4 codes per core cycle, 16 at 64
-lanes. Every slot issues and a tile reads one row per cycle, which at 64
-lanes is 64 codes per four cycles for each context. The ingress bus
+Without skips a tile of 64 lanes scans 16 codes per core cycle, one code
+per four lanes. Every slot issues and a tile reads one row per cycle, which
+at 64 lanes is 64 codes per four cycles for each context. The ingress bus
 delivers one word, 16 codes of every tile's page, per cycle, so the two
 rates match. A tile of 32 lanes reads each row twice, once for each part,
-and scans 8 codes per cycle. At a ``LANES`` that does not divide 64 the
-second part is short, and the tile still scans 8. No scan rate is promised
-with skips.
+and scans 8 codes per cycle, again one per four lanes. At a ``LANES`` that
+does not divide 64 the second part is short, but the tile still reads each
+row twice and scans 8 codes per cycle, short of one code per four lanes:
+12 at 48 lanes and 9.25 at 37. This is a miss against the requirements,
+listed with the bench runs that show it (``make bench-misses``). No scan
+rate is promised with skips.
 
 Both page buffers are busy every cycle at that rate, so the buffer credit
 loop must be hidden. A tile returns a buffer's credit once every block of
