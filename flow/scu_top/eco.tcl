@@ -192,6 +192,150 @@ slack_line "after slew repair"
 add_bound_scenes
 slack_line "under the bound"
 
+# Slack of one endpoint over every scene, and the endpoints that a cell
+# drives, for the edits below that judge each change where it lands
+set every_scene [lmap scene [sta::scenes] {$scene name}]
+set delay_margin 2.0
+
+proc pin_slack {pin side} {
+    set worst 1e30
+    foreach path [find_timing_paths -to $pin -path_delay $side -group_path_count 1 -scenes $::every_scene] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc fanout_endpoints {inst} {
+    set ends {}
+    set front [list $inst]
+    set seen [dict create]
+    for {set level 0} {$level < 8 && [llength $front]} {incr level} {
+        set next {}
+        foreach cell $front {
+            set out [output_iterm $cell]
+            if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+                continue
+            }
+            foreach bterm [[$out getNet] getBTerms] {
+                lappend ends [get_ports [$bterm getName]]
+            }
+            foreach iterm [[$out getNet] getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram)} [[$load getMaster] getName]] || [[$load getMaster] isBlock]} {
+                    lappend ends [sta::db_to_sta_pin $iterm]
+                } elseif {![dict exists $seen [$load getName]]} {
+                    dict set seen [$load getName] 1
+                    lappend next $load
+                }
+            }
+        }
+        set front $next
+    }
+    if {[llength $front] || [llength $ends] > 64} {
+        return {}
+    }
+    return $ends
+}
+
+proc holds_kept {pins before} {
+    foreach pin $pins old $before {
+        if {[pin_slack $pin min] < min($old, $::delay_margin)} {
+            return 0
+        }
+    }
+    return 1
+}
+
+
+# Buffer far input pins beside the pin
+# The flow placed result_ready's buffer by the merge, 74 um from its pin,
+# so the port's wire is driven from outside the block. The bound counts its
+# coupling twice at SS and not at all at FF, and the port and its buffer
+# took 75 ps at SS against 20 at FF, which left the head selects short of
+# setup and of hold at once. An input pin whose buffer stands more than
+# 50 um away and whose paths keep less than 50 ps of setup in some scene
+# gets a buffer beside it, of the size below that leaves those paths the
+# most setup, so that the long wire is driven from inside. It stands only
+# if that setup gains; the hold that it costs, a quarter or less of what
+# it gains, is mended below with the rest.
+proc worst_from {port} {
+    set worst 1e30
+    foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1 -scenes $::every_scene] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+set pin_buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"
+        || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set load [lindex [$net getITerms] 0]
+    if {![regexp {^BUF} [[[$load getInst] getMaster] getName]]} {
+        continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lassign [[$load getInst] getLocation] load_x load_y
+    set far [expr {abs([ord::dbu_to_microns $load_x] - $x) + abs([ord::dbu_to_microns $load_y] - $y)}]
+    set port [get_ports [$bterm getName]]
+    if {$far <= 50} {
+        continue
+    }
+    set setup_before [worst_from $port]
+    if {$setup_before >= 50} {
+        continue
+    }
+    set name [regsub -all {[][]} eco_pin_[$bterm getName] _]
+    $net setDoNotTouch 0
+    set made [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [$net getName] -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net]
+    set inst [$block findInst $made]
+    if {$inst eq "NULL"} {
+        set inst [sta::sta_to_db_inst $made]
+    }
+    set best [$inst getMaster]
+    set best_setup [worst_from $port]
+    foreach cell {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        set setup [worst_from $port]
+        if {$setup > $best_setup} {
+            set best [$inst getMaster]
+            set best_setup $setup
+        }
+    }
+    $inst swapMaster $best
+    if {$best_setup > $setup_before + 0.5} {
+        incr pin_buffered
+        puts [format "ECO %s beside pin %s, %.0f um from its buffer: setup %.1f to %.1f ps" [$best getName] \
+            [$bterm getName] $far $setup_before $best_setup]
+    } else {
+        set inst_name [$inst getName]
+        remove_buffers [list $inst_name]
+        if {[$block findInst $inst_name] ne "NULL"} {
+            error "ECO could not take out $inst_name beside pin [$bterm getName]"
+        }
+        puts [format "ECO no buffer helps pin %s: setup %.1f ps" [$bterm getName] $setup_before]
+    }
+    [$bterm getNet] setDoNotTouch 1
+}
+slack_line "after $pin_buffered pin buffers"
+
 # Repair setup by sizing alone
 # Only resized cells move, so that the rest of the routing stands. With
 # buffering allowed, the repair timed its new wires worse than the routed
@@ -312,6 +456,83 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 slack_line "after bound sizing"
 
+# Buffer the tile outputs of paths that still miss setup under the bound
+# A tile drives each output port from a BUFx2 of its own. Where the top's
+# first cell stands tens of microns from the pin, that buffer drives the
+# long wire, whose coupling the bound counts twice: in release_8's layout a
+# bitmap output of tile 4 drove 26 fF, and its path to stop B missed by
+# 20 ps after every cell on it had been sized. Each such output gets a
+# buffer beside its pin, which then drives the wire, of the size below that
+# leaves the endpoint the most setup. It stands only if the endpoint gains
+# setup and every endpoint behind the pin keeps 2 ps of hold in every
+# scene, or what it had if that was less.
+set pin_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set tile_buffered 0
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1 \
+        -sort_by_slack -scenes $every_scene] {
+    set end [get_property $path endpoint]
+    set source {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"
+            && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            set source $pin
+        }
+    }
+    if {$source eq ""} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $source]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} {
+        continue
+    }
+    set setup_before [pin_slack $end max]
+    if {$setup_before >= 0} {
+        continue
+    }
+    set box [$iterm getBBox]
+    set place [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads [sta::db_to_sta_pin $load]
+        }
+    }
+    set ends {}
+    foreach load $loads {
+        lappend ends {*}[fanout_endpoints [sta::sta_to_db_inst [$load instance]]]
+    }
+    if {![llength $ends]} {
+        continue
+    }
+    set holds [lmap end_pin $ends {pin_slack $end_pin min}]
+    set name eco_tile_out_$tile_buffered
+    set best {}
+    set best_setup [expr {$setup_before + 0.5}]
+    foreach cell $pin_buffers {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $place -buffer_name $name \
+            -net_name ${name}_net]
+        set setup [pin_slack $end max]
+        if {$setup > $best_setup && [holds_kept $ends $holds]} {
+            set best $cell
+            set best_setup $setup
+        }
+        remove_buffers [list $buffer]
+    }
+    if {$best eq ""} {
+        puts [format "ECO no buffer helps %s ahead of %s: setup %.1f ps" [get_full_name $source] \
+            [get_full_name $end] $setup_before]
+        continue
+    }
+    insert_buffer -buffer_cell $best -load_pins $loads -location $place -buffer_name $name -net_name ${name}_net
+    incr tile_buffered
+    puts [format "ECO %s beside %s ahead of %s: setup %.1f to %.1f ps" $best [get_full_name $source] \
+        [get_full_name $end] $setup_before [pin_slack $end max]]
+}
+slack_line "after $tile_buffered tile output buffers"
+
 # Space out the long nets that still miss the bound, in the first round
 # What sizing leaves is delay in the wires themselves, such as the ingress
 # pins' 120 um nets to their input buffers. Each net of a failing path with
@@ -362,14 +583,6 @@ if {$first_round} {
 }
 puts "ECO [llength $spaced] long nets of failing paths spaced out"
 
-# Repair hold in both modes
-# The shift constraints time the scan ports against their group's phase,
-# which the flow's own constraints relax, so the flow leaves these to here.
-# The repair pads every endpoint within its margin in the bound's FF scenes
-# too. With 5 ps it took normal setup from +3.4 to -3.7 ps and the bound's
-# from -9.2 to -15.8 ps in the second round, so 2 ps is kept in hand.
-repair_timing -hold -hold_margin 2 -skip_cell_moves
-slack_line "after hold repair"
 
 # Mend the hold misses that the repair leaves, one delay cell at a time
 # The repair gives up where a delay cell would cost the same pin its setup
@@ -385,17 +598,6 @@ slack_line "after hold repair"
 # every scene, the bound's too. Where still none fits in the first round,
 # the long nets of that path are spaced out as above, so that the second
 # round finds more setup on the pin and no less hold.
-set every_scene [lmap scene [sta::scenes] {$scene name}]
-set delay_margin 2.0
-
-proc pin_slack {pin side} {
-    set worst 1e30
-    foreach path [find_timing_paths -to $pin -path_delay $side -group_path_count 1 -scenes $::every_scene] {
-        set worst [expr {min($worst, [get_property $path slack])}]
-    }
-    return $worst
-}
-
 proc try_delay_cells {pin name} {
     foreach cell $::delay_cells {
         set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net]
@@ -405,6 +607,61 @@ proc try_delay_cells {pin name} {
             return [list $cell $hold $setup]
         }
         remove_buffers [list $buffer]
+    }
+    return {}
+}
+
+# Where no delay cell fits ahead of the pin, one may fit further up its
+# earliest path, on the input of a cell whose other inputs carry the late
+# paths. result_ready reaches each head select of the merge twice, through
+# the take signal into one input of its AND-OR cell and through the
+# inverted take into another, and the latest path takes the second, so a
+# delay cell on the first input leaves the pin's setup alone. The pins of
+# the earliest path are tried from the endpoint back, and a cell stands
+# only if the missed pin keeps 2 ps of hold and every endpoint that the
+# delayed cell drives keeps 2 ps of setup in every scene, or what it had
+# if that was less.
+proc try_branch_delay_cells {end_pin name} {
+    set path [lindex [find_timing_paths -to $end_pin -path_delay min -group_path_count 1 -sort_by_slack \
+        -scenes $::every_scene] 0]
+    if {$path eq ""} {
+        return {}
+    }
+    set end_name [get_full_name $end_pin]
+    foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "input"
+            || [get_full_name $pin] eq $end_name} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || $net eq "NULL" || [$net isDoNotTouch]} {
+            continue
+        }
+        set ends [fanout_endpoints $inst]
+        if {![llength $ends]} {
+            continue
+        }
+        set setups [lmap end $ends {pin_slack $end max}]
+        foreach cell $::delay_cells {
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net]
+            set hold [pin_slack $end_pin min]
+            set kept 1
+            foreach end $ends before $setups {
+                if {[pin_slack $end max] < min($before, $::delay_margin)} {
+                    set kept 0
+                    break
+                }
+            }
+            if {$hold >= $::delay_margin && $kept} {
+                return [list $cell [get_full_name $pin] $hold [pin_slack $end_pin max]]
+            }
+            remove_buffers [list $buffer]
+            if {!$kept} {
+                break
+            }
+        }
     }
     return {}
 }
@@ -447,41 +704,75 @@ proc speed_up_latest_path {pin} {
 }
 
 set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# One pass over the pins that miss hold
+# Before the repair, a pass takes only the delay cells that fit as they
+# stand, so that pins whose early and late paths part take a cell on the
+# early branch before the repair pads a pin they share: in the second round
+# of one run the repair padded result_ready's buffer, ahead of both
+# branches, and the bound then read 22 ps short of setup on the head
+# selects. The pass after the repair also sizes the latest path and spaces
+# its long nets where no cell fits.
 set mended 0
 set path_sized 0
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1 \
-        -scenes $every_scene] {
-    set pin [get_property $path endpoint]
-    set pin_name [get_full_name $pin]
-    if {[pin_slack $pin min] >= 0} {
-        continue
-    }
-    set fit [try_delay_cells $pin eco_hold_$mended]
-    if {![llength $fit]} {
-        set sized [speed_up_latest_path $pin]
-        set fit [try_delay_cells $pin eco_hold_$mended]
+proc mend_hold_pins {after_repair} {
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1 \
+            -scenes $::every_scene] {
+        set pin [get_property $path endpoint]
+        set pin_name [get_full_name $pin]
+        if {[pin_slack $pin min] >= 0} {
+            continue
+        }
+        set fit [try_delay_cells $pin eco_hold_$::mended]
+        if {![llength $fit]} {
+            set branch [try_branch_delay_cells $pin eco_hold_$::mended]
+            if {[llength $branch]} {
+                lassign $branch cell branch_pin hold setup
+                puts [format "ECO delay cell %s ahead of %s for %s: hold %.1f ps, setup %.1f ps" $cell $branch_pin \
+                    $pin_name $hold $setup]
+                incr ::mended
+                continue
+            }
+        }
+        if {![llength $fit] && $after_repair} {
+            set sized [speed_up_latest_path $pin]
+            set fit [try_delay_cells $pin eco_hold_$::mended]
+            if {[llength $fit]} {
+                incr ::path_sized [llength $sized]
+            } else {
+                foreach change [lreverse $sized] {
+                    [lindex $change 0] swapMaster [lindex $change 1]
+                }
+            }
+        }
         if {[llength $fit]} {
-            incr path_sized [llength $sized]
-        } else {
-            foreach change [lreverse $sized] {
-                [lindex $change 0] swapMaster [lindex $change 1]
+            lassign $fit cell hold setup
+            puts [format "ECO delay cell %s ahead of %s: hold %.1f ps, setup %.1f ps" $cell $pin_name $hold $setup]
+            incr ::mended
+        } elseif {$after_repair} {
+            puts [format "ECO no delay cell fits ahead of %s: hold %.1f ps, setup %.1f ps" $pin_name \
+                [pin_slack $pin min] [pin_slack $pin max]]
+            if {$::first_round} {
+                set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1 -sort_by_slack \
+                    -scenes $::every_scene] 0]
+                puts "ECO [space_long_nets $path] long nets on its latest path spaced out"
             }
         }
     }
-    if {[llength $fit]} {
-        lassign $fit cell hold setup
-        puts [format "ECO delay cell %s ahead of %s: hold %.1f ps, setup %.1f ps" $cell $pin_name $hold $setup]
-        incr mended
-    } else {
-        puts [format "ECO no delay cell fits ahead of %s: hold %.1f ps, setup %.1f ps" $pin_name \
-            [pin_slack $pin min] [pin_slack $pin max]]
-        if {$first_round} {
-            set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1 -sort_by_slack \
-                -scenes $every_scene] 0]
-            puts "ECO [space_long_nets $path] long nets on its latest path spaced out"
-        }
-    }
 }
+
+mend_hold_pins 0
+slack_line "after $mended delay cells ahead of the repair"
+
+# Repair hold in both modes
+# The shift constraints time the scan ports against their group's phase,
+# which the flow's own constraints relax, so the flow leaves these to here.
+# The repair pads every endpoint within its margin in the bound's FF scenes
+# too. With 5 ps it took normal setup from +3.4 to -3.7 ps and the bound's
+# from -9.2 to -15.8 ps in the second round, so 2 ps is kept in hand.
+repair_timing -hold -hold_margin 2 -skip_cell_moves
+slack_line "after hold repair"
+
+mend_hold_pins 1
 puts "ECO $path_sized cells sized on the latest paths of delayed pins"
 slack_line "after $mended delay cells"
 
@@ -494,59 +785,6 @@ slack_line "after $mended delay cells"
 # change stands only if the path's endpoint gains setup and every endpoint
 # that the cell drives keeps 2 ps of hold in every scene, or what it had
 # if that was less.
-proc output_iterm {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc fanout_endpoints {inst} {
-    set ends {}
-    set front [list $inst]
-    set seen [dict create]
-    for {set level 0} {$level < 8 && [llength $front]} {incr level} {
-        set next {}
-        foreach cell $front {
-            set out [output_iterm $cell]
-            if {$out eq "NULL" || [$out getNet] eq "NULL"} {
-                continue
-            }
-            foreach bterm [[$out getNet] getBTerms] {
-                lappend ends [get_ports [$bterm getName]]
-            }
-            foreach iterm [[$out getNet] getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set load [$iterm getInst]
-                if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram)} [[$load getMaster] getName]] || [[$load getMaster] isBlock]} {
-                    lappend ends [sta::db_to_sta_pin $iterm]
-                } elseif {![dict exists $seen [$load getName]]} {
-                    dict set seen [$load getName] 1
-                    lappend next $load
-                }
-            }
-        }
-        set front $next
-    }
-    if {[llength $front] || [llength $ends] > 64} {
-        return {}
-    }
-    return $ends
-}
-
-proc holds_kept {pins before} {
-    foreach pin $pins old $before {
-        if {[pin_slack $pin min] < min($old, $::delay_margin)} {
-            return 0
-        }
-    }
-    return 1
-}
-
 # Each endpoint's path is found again when its turn comes, since a cell
 # taken out for one endpoint leaves the paths found before it stale.
 set plain_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
