@@ -478,7 +478,8 @@ scu_top-eco: $(BUILD)/scu_top$(G)/eco.done
 
 $(BUILD)/scu_top$(G)/eco.sum: $(BUILD)/scu_top$(G)/final.done FORCE
 	$(call write_sum,$(BUILD)/scu_top$(G)/final.sum flow/scu_top/eco.tcl constraints/scu_top$(G)_func.sdc \
-	    constraints/scu_top$(G)_shift.sdc $(scu_top_MODELS)/scu_tile_slow.lib $(scu_top_MODELS)/scu_tile_fast.lib,)
+	    constraints/scu_top$(G)_shift.sdc $(scu_top_MODELS)/scu_tile_slow.lib $(scu_top_MODELS)/scu_tile_fast.lib \
+	    $(scu_top_MODELS)/scu_tile_latency_fast.txt $(scu_tile_FINAL)/6_final.v,)
 
 $(BUILD)/scu_top$(G)/eco.done: $(BUILD)/scu_top$(G)/eco.sum
 	@mkdir -p $(scu_top_ECO) $(BUILD)/scu_top$(G)/logs/asap7/scu_top/eco
@@ -488,6 +489,7 @@ $(BUILD)/scu_top$(G)/eco.done: $(BUILD)/scu_top$(G)/eco.sum
 	    ECO_OUT=$(scu_top_ECO)/$(if $(filter 1,$(round)),6_0_eco1.odb,6_1_fill.odb) ECO_RESULTS=$(scu_top_ECO) \
 	    ECO_SLOW_LIBS="$(scu_top_LIBS_slow)" ECO_FAST_LIBS="$(scu_top_LIBS_fast)" \
 	    ECO_FUNC_SDC=constraints/scu_top$(G)_func.sdc ECO_SHIFT_SDC=constraints/scu_top$(G)_shift.sdc \
+	    ECO_TILE_NETLIST=$(scu_tile_FINAL)/6_final.v \
 	    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
 	    $(LAYOUT_SHELL) flow/scu_top/eco.tcl > $(BUILD)/scu_top$(G)/logs/asap7/scu_top/eco/6_0_eco$(round).log 2>&1 \
 	    || { tail -n 20 $(BUILD)/scu_top$(G)/logs/asap7/scu_top/eco/6_0_eco$(round).log; exit 1; };)

@@ -355,9 +355,12 @@ hold at FF. Each level's ECO carries the same bound in scenes of its own.
 The tile's ECO speeds up the cells on paths within 5 ps of the bound,
 SLVT twins of the same size first, since the tile sits at the top of its
 utilization band. The top's ECO sizes up the spine's drivers, spaces out
-long nets on failing paths (port nets excepted), puts delay cells on
-ingress pins that miss hold under the bound, and gives back hold pads on
-paths that miss setup.
+long nets on failing paths (port nets excepted), buffers an input pin
+beside the pin where its buffer stands far inside and its paths have
+little setup, buffers a tile output beside its pin where it drives a long
+wire on a failing path, puts delay cells on pins that miss hold under the
+bound, on the early branch of the path where none fits at the pin, and
+gives back hold pads on paths that miss setup.
 
 Release_4 reads:
 

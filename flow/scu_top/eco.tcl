@@ -61,12 +61,114 @@ proc add_bound_scenes {} {
 # Flat timing counts their half period from the mean clock arrival over
 # every register, most of them in the tiles, whose clock shares only the
 # trunk with stop A's registers. It read these outputs 33 to 41 ps later
-# than the top with its tile models does, while the inputs read alike in
-# both. The repairs below keep that much more on the outputs alone;
-# sign-off's own constraints stay as they are.
+# than the top with its tile models does. The repairs below keep that much
+# more on the outputs alone; sign-off's own constraints stay as they are.
+# The inputs' hold is counted from the cluster's mean below.
 set_mode func
 set result_ports [get_ports {result_valid result_data[*] result_tag[*] result_block[*] result_mask[*]}]
 set_output_delay {*}[at_mean_arrival clk] -max [expr {333.33 + 45}] $result_ports
+
+# Count the inputs' hold from the cluster's mean clock arrival
+# Flat timing counts each input's minimum delay from the mean clock
+# arrival over every register of the cluster, nine in ten of them inside
+# the tiles, while this session's constraints count it from the mean over
+# the top's own registers. In the 1.6 GHz grade's functional mode at FF the
+# cluster's mean came 12.5 ps before the top's, so a scan input that kept
+# 10.6 ps of hold here missed by 1.9 ps flat. In each mode, for each clock
+# that reaches the tiles' clock pins, the cluster's mean at FF is counted
+# with each tile's registers at its clock pin's arrival plus the tile's mean
+# register latency, and where it comes before the top's reference, each
+# input that starts on that clock takes the difference as its minimum
+# delay from that reference. The ring's inputs keep their own, since the
+# tile's ring registers arrive through a pin of their own.
+proc tile_register_count {netlist} {
+    set count 0
+    set file [open $netlist]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*(SDF|DFF)\w*_ASAP7_75t_\w+\s} $line]} {
+            incr count
+        }
+    }
+    close $file
+    if {!$count} {
+        error "ECO: no registers in $netlist"
+    }
+    return $count
+}
+
+proc clock_arrival_at {pin scene clock} {
+    set head "([get_name $clock] ^) r "
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        return {}
+    }
+    expr {($early + $late) / 2 - [sta::time_sta_ui [lindex [$clock waveform] 0]]}
+}
+
+set tile_registers [tile_register_count $::env(ECO_TILE_NETLIST)]
+set file [open $::env(TILE_MODELS)/scu_tile_latency_fast.txt]
+set tile_latency [dict get [read $file] clk]
+close $file
+set tile_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend tile_clock_pins [get_pins [$inst getName]/clk]
+    }
+}
+set clock_ports {}
+foreach mode {func shift} {
+    set_mode $mode
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+}
+foreach mode {func shift} {
+    set_mode $mode
+    set scene ${mode}_fast
+    foreach clock [all_clocks] {
+        set found [::clock_arrival::sinks [get_name $clock]]
+        if {![dict exists $found $scene]} {
+            continue
+        }
+        set pins [dict get $found $scene]
+        set total [tcl::mathop::+ {*}[dict values $pins]]
+        set count [dict size $pins]
+        foreach pin $tile_clock_pins {
+            set arrival [clock_arrival_at $pin $scene $clock]
+            if {$arrival ne ""} {
+                set total [expr {$total + $tile_registers * ($arrival + $tile_latency)}]
+                incr count $tile_registers
+            }
+        }
+        set reference [at_mean_arrival [get_name $clock]]
+        if {[llength $reference] < 4 || $count == [dict size $pins]} {
+            continue
+        }
+        set offset [expr {$total / $count - [dict get $pins [lindex $reference 3]]}]
+        puts [format "ECO %s %s: the cluster's mean at FF lies %.1f ps from the top's reference" $mode \
+            [get_name $clock] $offset]
+        if {$offset >= 0} {
+            continue
+        }
+        set moved 0
+        foreach port [all_inputs] {
+            if {[get_full_name $port] in $clock_ports} {
+                continue
+            }
+            set path [lindex [find_timing_paths -from $port -path_delay min -scenes $scene] 0]
+            if {$path eq "" || [get_name [get_property $path startpoint_clock]] ne [get_name $clock]} {
+                continue
+            }
+            set_input_delay -min [format %.2f $offset] {*}$reference $port
+            incr moved
+        }
+        puts "ECO $moved inputs on [get_name $clock] count their hold from the cluster's mean"
+    }
+}
+set_mode func
 
 proc worst {scene side} {
     expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $side]}
@@ -260,16 +362,17 @@ proc holds_kept {pins before} {
 
 
 # Buffer far input pins beside the pin
-# The flow placed result_ready's buffer by the merge, 74 um from its pin,
-# so the port's wire is driven from outside the block. The bound counts its
-# coupling twice at SS and not at all at FF, and the port and its buffer
-# took 75 ps at SS against 20 at FF, which left the head selects short of
-# setup and of hold at once. An input pin whose buffer stands more than
-# 50 um away and whose paths keep less than 50 ps of setup in some scene
-# gets a buffer beside it, of the size below that leaves those paths the
-# most setup, so that the long wire is driven from inside. It stands only
-# if that setup gains; the hold that it costs, a quarter or less of what
-# it gains, is mended below with the rest.
+# Where the flow places an input's buffer far inside, by the logic it
+# feeds, the port's long wire is driven from outside the block. The bound
+# counts that wire's coupling twice at SS and not at all at FF, so the
+# wire is slow for setup and fast for hold at once: result_ready's 77 um
+# took 75 ps at SS against 20 at FF into the merge's head selects. An input
+# pin whose buffer stands more than 50 um away and whose paths keep less
+# than 50 ps of setup in some scene gets a buffer beside it, of the size
+# below that leaves those paths the most setup, so that the long wire is
+# driven from inside. It stands only if that setup gains; the hold that it
+# costs, a quarter or less of what it gains, is mended below with the
+# rest.
 proc worst_from {port} {
     set worst 1e30
     foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1 -scenes $::every_scene] {
@@ -459,18 +562,27 @@ slack_line "after bound sizing"
 # Buffer the tile outputs of paths that still miss setup under the bound
 # A tile drives each output port from a BUFx2 of its own. Where the top's
 # first cell stands tens of microns from the pin, that buffer drives the
-# long wire, whose coupling the bound counts twice: in release_8's layout a
-# bitmap output of tile 4 drove 26 fF, and its path to stop B missed by
-# 20 ps after every cell on it had been sized. Each such output gets a
-# buffer beside its pin, which then drives the wire, of the size below that
-# leaves the endpoint the most setup. It stands only if the endpoint gains
-# setup and every endpoint behind the pin keeps 2 ps of hold in every
-# scene, or what it had if that was less.
+# long wire, whose coupling the bound counts twice, and sizing the top's
+# cells cannot speed it: a bitmap output of tile 4 into stop B drove
+# 26 fF and missed by 20 ps with every cell on it sized. Each such output
+# gets a buffer beside its pin, which then drives the wire, of the size
+# below that leaves the endpoint the most setup. It stands only if the
+# endpoint gains setup and every endpoint behind the pin keeps 2 ps of hold
+# in every scene, or what it had if that was less.
 set pin_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set tile_buffered 0
-foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1 \
-        -sort_by_slack -scenes $every_scene] {
-    set end [get_property $path endpoint]
+set late_names [lmap path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1 \
+    -sort_by_slack -scenes $every_scene] {get_full_name [get_property $path endpoint]}]
+foreach end_name $late_names {
+    set end [get_pins -quiet $end_name]
+    if {![llength $end]} {
+        set end [get_ports $end_name]
+    }
+    set path [lindex [find_timing_paths -to $end -path_delay max -group_path_count 1 -sort_by_slack \
+        -scenes $every_scene] 0]
+    if {$path eq ""} {
+        continue
+    }
     set source {}
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
@@ -707,18 +819,22 @@ set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp
 # One pass over the pins that miss hold
 # Before the repair, a pass takes only the delay cells that fit as they
 # stand, so that pins whose early and late paths part take a cell on the
-# early branch before the repair pads a pin they share: in the second round
-# of one run the repair padded result_ready's buffer, ahead of both
-# branches, and the bound then read 22 ps short of setup on the head
-# selects. The pass after the repair also sizes the latest path and spaces
-# its long nets where no cell fits.
+# early branch before the repair pads a net that both branches share, such
+# as the output of result_ready's buffer, which costs the late branch its
+# setup under the bound. The pass after the repair also sizes the latest
+# path and spaces its long nets where no cell fits.
 set mended 0
 set path_sized 0
 proc mend_hold_pins {after_repair} {
-    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1 \
-            -scenes $::every_scene] {
-        set pin [get_property $path endpoint]
-        set pin_name [get_full_name $pin]
+    # The endpoints are taken by name and found again in turn, since each
+    # edit leaves the paths found before it stale.
+    set names [lmap path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1 \
+            -scenes $::every_scene] {get_full_name [get_property $path endpoint]}]
+    foreach pin_name $names {
+        set pin [get_pins -quiet $pin_name]
+        if {![llength $pin]} {
+            set pin [get_ports $pin_name]
+        }
         if {[pin_slack $pin min] >= 0} {
             continue
         }
