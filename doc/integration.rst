@@ -8,10 +8,11 @@ timing models, and the tile's views beside it for reference. What the ports
 and registers do is given in the interface page, and the reasons behind
 the sizes in the specification.
 
-The figures on this page come from release_4, a clean checkout of
-commit 36b3145 that ran ``make signoff`` and ``make handoff``: clock figures
-from its flat timing, port timing and drop figures from its hand-off, and
-chain lengths from its chain check.
+The figures on this page come from release_9, a clean checkout of
+commit fd57abe that ran ``make signoff`` and ``make handoff`` at each grade
+(``runs/release_9.rst``): clock figures from its flat timing, port timing
+and drop figures from its hand-off, and chain lengths from its chain
+check.
 
 Hand-off views
 --------------
@@ -19,8 +20,8 @@ Hand-off views
 ``make handoff`` writes each level into ``build/handoff/scu_top`` and
 ``build/handoff/scu_tile`` from the level's finished layout, checks every
 view and lists each file with its SHA-256 in ``MANIFEST``. It fails if any
-view cannot be written or fails its check. It took 195 s for both levels
-(release_4).
+view cannot be written or fails its check. It took 221 s for both levels
+(release_9).
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +103,7 @@ included. You must drive both pins from the chip's clock trees with the
 insertion below in mind. In shift mode the tester drives ``clk`` at 400 MHz.
 
 Core clock insertion delay and skew over every register of the flat
-design (release_4):
+design (release_9):
 
 .. list-table::
    :header-rows: 1
@@ -112,17 +113,17 @@ design (release_4):
      - Insertion, longest (ps)
      - Skew (ps)
    * - SS
-     - 470.4
-     - 507.9
-     - 37.6
+     - 502.2
+     - 533.8
+     - 31.6
    * - TT
-     - 364.6
-     - 402.9
-     - 38.3
+     - 390.2
+     - 418.9
+     - 28.8
    * - FF
-     - 308.8
-     - 349.6
-     - 40.8
+     - 329.7
+     - 358.2
+     - 28.5
 
 The timing models carry this insertion in their arcs, so the chip's timer
 needs no latency of its own for the cluster's clock pins.
@@ -140,7 +141,7 @@ core and drop onto the tiles' M6 straps and the spine's rows. The chip's
 bumps must keep this pattern and pitch, because the drop figures below
 assume it.
 
-Static drop at the 0.7 V supply, the worst node of each rail (release_4,
+Static drop at the 0.7 V supply, the worst node of each rail (release_9,
 with the analysis inputs of ir_maps_1):
 
 .. list-table::
@@ -152,23 +153,23 @@ with the analysis inputs of ir_maps_1):
      - VSS
      - Share of the limit
    * - ``scu_tile``, functional at 1.25 x
-     - 55.6
-     - 0.350%
-     - 0.335%
+     - 55.1
+     - 0.326%
+     - 0.420%
      - 0.5%
    * - ``scu_top`` with its tiles, functional at 1.25 x
-     - 507.0
-     - 1.192%
-     - 1.353%
+     - 506.0
+     - 1.269%
+     - 1.221%
      - 2.5%
    * - ``scu_tile``, shift
-     - 8.20
-     - 0.039%
-     - 0.036%
+     - 8.14
+     - 0.052%
+     - 0.044%
      - 0.4%
    * - ``scu_top`` with its tiles, shift
-     - 76.0
-     - 0.232%
+     - 75.7
+     - 0.236%
      - 0.236%
      - 2.0%
 
@@ -176,7 +177,7 @@ The whole functional load is taken 1.25 times, and each level's share of
 the limit (0.4% for a tile, 2.0% for the top, given at the heaviest load)
 grows by the same factor. The shift load has every chain toggling, and it
 is held to the shares as they stand. The worst tile node and the worst top
-node together come to 1.54% on VDD and 1.69% on VSS against the 3% limit.
+node together come to 1.60% on VDD and 1.64% on VSS against the 3% limit.
 
 The analysis is ``scripts/static_ir.tcl``, one session for each level and
 mode, on the routed netlist with its SPEF at TT (0.7 V, 25 C), the corner
@@ -195,8 +196,8 @@ whose voltage is the supply's. It rests on these inputs:
        they are not. Each register, data input and macro output of the
        netlist takes the toggle rate and time high of its RTL signal, and
        the logic between them gets what propagates. The tile takes the
-       heaviest of the eight tiles' activity (tile 5, 58.5 mW in the power
-       report before the SRAMs' figure, against 57.1 mW for the lightest).
+       heaviest of the eight tiles' activity (tile 5, 58.0 mW in the power
+       report before the SRAMs' figure).
    * - RTL of the activity
      - The commit whose RTL matches the top's synthesis record, with that
        commit's bench, so that every register of the netlist has its
@@ -216,19 +217,17 @@ whose voltage is the supply's. It rests on these inputs:
        square so that the points cover the straps under the pad. The tile
        along its own M6 supply pins, 1 um apart.
 
-A tile draws 44.5 mW at that load before the factor, of which 20 mW is its
-SRAMs, and the top's own cells draw 50.2 mW. The drop of each step that
+A tile draws 44.1 mW at that load before the factor, of which 20 mW is its
+SRAMs, and the top's own cells draw 51.6 mW. The drop of each step that
 led to these inputs is given in the run record ir_maps_1.
 
-The tile's figures are within 0.03 points of sign-off's drop check of the
-same layout (0.35% on VDD and 0.32% on VSS at the workload's load in
-release_4). Sign-off reads the top at 1.22% and 1.23% at the workload's
-load, which is 1.52% and 1.54% at 1.25 times, against 1.19% and 1.35%
-here. Its worst nodes are the points at the tiles' centres where it hangs
-each tile's whole current. In release_3 its worst cells lay where these
-figures put theirs, in the spine's top rows under stop A (7.7 mV on VSS
-at x = 97 um at the workload's load, where these figures read 6.9 mV).
-The difference between the two analyses has not been traced.
+Sign-off's drop check of the same layouts reads the tile at 0.283% on VDD
+and 0.371% on VSS, within 0.05 points of these figures, and the top at
+1.209% and 1.225%, against 1.269% and 1.221% here (release_9). Its worst
+top nodes are the points at the tiles' centres where it hangs each tile's
+whole current, while these figures put the top's worst cells in the
+spine's top rows under stop A. The difference between the two analyses
+has not been traced.
 You should plan the chip's grid with the larger figures, and note the
 band at stop A (``doc/images/scu_top_ir_func_vss.png``).
 
@@ -312,7 +311,7 @@ after that edge.
      - column of tile ``t``
      - 1,272
 
-The lengths are traced through the layouts of release_4 (``make
+The lengths are traced through the layouts of release_9 (``make
 check-chains``), and ``make shift-sim`` shifts a pattern through all 36
 chains of those netlists with the stagger. A full load takes 1,322 shift
 cycles of 10 ns. The interface page, section Test, gives the counter's
@@ -362,7 +361,7 @@ wire on a failing path, puts delay cells on pins that miss hold under the
 bound, on the early branch of the path where none fits at the pin, and
 gives back hold pads on paths that miss setup.
 
-Release_4 reads:
+Release_9 reads:
 
 .. list-table::
    :header-rows: 1
@@ -371,33 +370,30 @@ Release_4 reads:
      - Setup at SS, coupling twice (ps)
      - Hold at FF, no coupling (ps)
    * - Tile, func
-     - +6.8
-     - +1.6
+     - +5.1
+     - +0.8
    * - Tile, shift
-     - +5,426
-     - +1.3
+     - +5,342
+     - +0.8
    * - Top, func
-     - -12.2 (pending)
-     - +4.7
+     - -7.6 (pending)
+     - +5.8
    * - Top, shift
-     - +1,663
-     - +3.1
+     - +1,674
+     - +4.2
    * - Flat, func
-     - -11.5 (pending)
-     - +4.7
+     - -5.9 (pending)
+     - +5.8
    * - Flat, shift
      - +1,603
-     - +1.1
+     - +2.6
 
 Every hold is met under the bound, and so is the tile's setup. Setup
 still misses in functional mode at the top and in the flat design. At the
-top, 72 of the 88 late endpoints are reached from ``ingress_valid``: the
-merge's page information and the distributor's counts, credits and masks,
-through up to 14 levels of logic with every cell at its fastest size, into
-registers that take the clock about 70 ps before the mean arrival from
-which the input delays count. Flat, the misses are outputs whose budget
-counts from the same mean, ``ingress_ready`` behind the core reset
-synchronizer and a few result words. Both stand in the pending list. If
+top, the misses are the distributor's data registers into the tiles' load
+inputs, whose long spine wires couple for most of their capacitance. Flat,
+they are result words, whose output budget counts from the mean arrival
+over every register. Both stand in the pending list. If
 your chip's noise analysis is stricter than this bound, or your
 ``ingress_valid`` arrives later than the constraints' 40% of the period,
 include the cluster's netlist and SPEF in it.
@@ -412,7 +408,7 @@ input, counted from the clock edge at the port, so each slack below includes
 the whole clock insertion and only the difference between the two views
 matters. Lead is the model's slack less the netlist's, and a negative lead
 is the model's pessimism. ``make handoff`` fails if the lead of any group
-is over +2.0 ps. The figures come from ``make handoff`` in release_4.
+is over +2.0 ps. The figures come from ``make handoff`` in release_9.
 
 .. list-table::
    :header-rows: 1
@@ -424,51 +420,51 @@ is over +2.0 ps. The figures come from ``make handoff`` in release_4.
      - Hold lead at FF (ps)
    * - ``ingress_valid``, ``ingress_data``
      - +1.0
-     - -1.3
-     - +1.5
-     - -1.9
+     - -1.8
+     - +0.9
+     - -1.8
    * - ``ingress_ready``
+     - -2.4
+     - +1.1
      - -2.1
-     - +1.2
-     - -2.3
      - +1.2
    * - ``result_ready``
-     - +0.7
-     - -1.6
-     - +1.3
-     - -2.1
-   * - ``result_valid``, ``result_data``, tag, block, mask
-     - -2.1
      - +1.1
-     - -1.9
-     - +1.0
-   * - ``ring_in_valid``, ``ring_in_flit``
-     - +1.1
-     - -1.5
+     - -1.4
      - +1.5
+     - -1.8
+   * - ``result_valid``, ``result_data``, tag, block, mask
+     - -2.0
+     - +0.9
      - -1.9
+     - +1.2
+   * - ``ring_in_valid``, ``ring_in_flit``
+     - -1.2
+     - -1.5
+     - -0.5
+     - -2.0
    * - ``ring_out_valid``, ``ring_out_flit``
      - -2.0
      - +1.1
-     - -2.1
-     - +1.2
+     - -2.2
+     - +1.0
    * - ``rst_n``, ``ring_rst_n`` (bounded, no hold check)
-     - -0.4
+     - -1.1
      - no path
-     - -0.1
+     - -1.4
      - no path
    * - ``scan_in`` (idle in this mode)
-     - -0.9
-     - -0.7
-     - +0.9
+     - +1.0
      - -1.3
+     - +1.4
+     - -1.9
    * - ``scan_out``, ``scan_clk_out`` (held at 0, no path)
      - no path
      - no path
      - no path
      - no path
 
-The model is at most 1.5 ps optimistic in any group. Most of the small
+The model is at most 1.5 ps optimistic in any group (``result_ready``, setup at FF). Most of the small
 leads come from the clock input, whose 80 um wire the model puts on the pin
 as a lumped load. In release_3 the driving cell was 2.4 to 2.9 ps slower there than on
 the routed wire at SS, which delays the model's clock, so its input setup
@@ -495,9 +491,8 @@ that was up to 30.9 ps at SS (``ingress_data[362]``), and port by port no
 input of the corrected model was more than 1.6 ps optimistic at either
 corner. On the longest ingress wires its hold was up to 10 ps pessimistic,
 because the lumped wire also gives the pin a sharper edge, and its setup up
-to 23 ps pessimistic at SS. Release_3's west pins stand closer to their
-buffers, and the correction there is at most 8.6 ps at SS and 7.0 ps at FF
-(``ingress_data[468]``). Setup keeps the lumped delay, which is the later
+to 23 ps pessimistic at SS. In release_9's layout the correction is at
+most 1.9 ps at SS and at FF (``ring_in_flit[30]``). Setup keeps the lumped delay, which is the later
 one.
 
 The correction is measured with the BUFx4 driving cell of the constraints.
@@ -514,16 +509,16 @@ The 1.6 GHz grade is the same block in the same outline, with the same
 pins, pin order, supplies and bumps. Only ``clk`` changes, to 625 ps, and
 with it every budget that is a share of its period. ``make handoff
 GRADE=1g6`` writes the grade's views into ``build/handoff_1g6``, with the
-same files and checks as above. The figures below come from release_6.
+same files and checks as above. The figures below come from release_9.
 
 The grade's tile is signed off; its top is not, and one miss reaches the
-chip. The top misses setup at SS by 42.0 ps behind ``ingress_valid`` (and
+chip. The top misses setup at SS by 41.3 ps behind ``ingress_valid`` (and
 by less behind ``result_ready``). Until the ingress decisions are decoded
 a cycle ahead, the memory controller must deliver ``ingress_valid`` within
 208 ps of the cluster's mean clock arrival at SS, 33% of the period instead
 of the 40% that the port budget gives. The other ingress and result ports
 meet their budgets. The tile's static drop at 1.25 times the heaviest load
-is 0.32% of each rail in sign-off, within its 0.4% share.
+is 0.30% of VDD and 0.32% of VSS in sign-off, within its 0.4% share.
 
 Core clock insertion delay and skew over every register of the flat
 design:
@@ -536,19 +531,19 @@ design:
      - Insertion, longest (ps)
      - Skew (ps)
    * - SS
-     - 524.4
-     - 576.7
-     - 52.3
+     - 527.6
+     - 577.7
+     - 50.1
    * - TT
-     - 406.0
-     - 453.5
-     - 47.4
+     - 410.3
+     - 456.0
+     - 45.7
    * - FF
-     - 342.2
-     - 388.8
-     - 46.6
+     - 346.8
+     - 391.7
+     - 44.9
 
-The longest insertion is 62% of a core period at FF and 92% at SS, so a
+The longest insertion is 63% of a core period at FF and 92% at SS, so a
 port's budget counts from an edge most of a period after the clock pin's.
 
 Port budgets of the top at 625 ps, counted from the mean clock arrival:
@@ -569,9 +564,10 @@ Port budgets of the top at 625 ps, counted from the mean clock arrival:
      - 4,000
      - 4,000
 
-The grade's model leads its netlist by at most 1.4 ps in any
+The grade's model leads its netlist by at most 1.5 ps in any
 port group (``port_timing.txt``). Its own drop of the top in functional
-mode is 1.46% of VDD and 1.46% of VSS, and in shift 0.26% and 0.29%, against
-the top's 2.0% share; of the tile, 0.34% and 0.33% in functional mode and
-0.04% of each rail in shift, against its 0.4% share. The maps are in
+mode at 1.25 times the load is 1.64% of VDD and 1.30% of VSS, against the
+top's 2.5% share, and in shift 0.26% and 0.27%, against its 2.0%; of the
+tile, 0.33% and 0.31% in functional mode, against 0.5%, and 0.05% and
+0.04% in shift, against 0.4%. The maps are in
 ``ir/`` of each level's folder as for the 1.5 GHz grade.

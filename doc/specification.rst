@@ -804,7 +804,7 @@ What the grade costs, against the released grade:
 
 The grade's tile meets every target once its tree's large buffers are
 spread off the rows' ends (``runs/grade_3.rst``). The top misses setup at
-SS by 42.0 ps, nearly all of it on the ingress decisions and
+SS by 41.3 ps in release_9, nearly all of it on the ingress decisions and
 ``result_ready``, which take up to 14 levels of logic behind the port
 while the derate reads the capturing registers' clock some 55 ps before
 the mean arrival that the budget counts from. Decoding those decisions a

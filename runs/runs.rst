@@ -371,3 +371,33 @@ cell area without macros. Each run's record is the file of its name.
      - 22
      - 0
      - 4,956
+   * - release_8
+     - scu_tile
+     - GDS, whole sign-off: PASS
+     - +23.5 (sign-off)
+     - 0
+     - +5,436.9 (sign-off)
+     - +4.3 (sign-off)
+     - 9 edges
+     - 0
+     - 4,035
+   * - release_8
+     - scu_top
+     - GDS, whole sign-off: PASS
+     - +14.0 (sign-off)
+     - 0
+     - not kept
+     - +5.9 (sign-off)
+     - 29 edges
+     - 0
+     - 4,682
+   * - release_9
+     - scu_top
+     - GDS, whole sign-off: PASS
+     - +13.3 (sign-off)
+     - 0
+     - +1,681.8 (sign-off)
+     - +5.8 (sign-off)
+     - 29 edges
+     - 0
+     - 4,686

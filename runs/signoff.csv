@@ -31,20 +31,20 @@ scu_tile_1g6,timed_endpoints,22820
 scu_tile_1g6,wire_length_um,258546
 scu_top,bench_codes_per_cycle,15.91
 scu_top,bench_cycles,10144
-scu_top,cell_area_um2,4682.32
+scu_top,cell_area_um2,4686.08
 scu_top,core_area_um2,241623
 scu_top,die_area_um2,243957
 scu_top,excepted_endpoints,19198
 scu_top,exceptions,27
-scu_top,hold_slack_ns,0.005874
+scu_top,hold_slack_ns,0.005824
 scu_top,max_delays_ns,21.3333
 scu_top,multicycles,3
 scu_top,period_ns,0.66667
-scu_top,power_mw,451.29
-scu_top,setup_slack_ns,0.013982
+scu_top,power_mw,451.337
+scu_top,setup_slack_ns,0.013298
 scu_top,synth_cells,19172
 scu_top,timed_endpoints,31940
-scu_top,wire_length_um,937108
+scu_top,wire_length_um,937298
 scu_top_1g6,bench_codes_per_cycle,15.91
 scu_top_1g6,bench_cycles,10386
 scu_top_1g6,cell_area_um2,4956.31
