@@ -9,7 +9,7 @@ and registers do is given in the interface page, and the reasons behind
 the sizes in the specification.
 
 The figures on this page come from release_9, a clean checkout of
-commit fd57abe that ran ``make signoff`` and ``make handoff`` at each grade
+commit ea047e3 that ran ``make signoff`` and ``make handoff`` at each grade
 (``runs/release_9.rst``): clock figures from its flat timing, port timing
 and drop figures from its hand-off, and chain lengths from its chain
 check.

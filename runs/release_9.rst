@@ -49,10 +49,10 @@ Changes
   stop B: -20.7 to +36.1 ps and -4.9 to +60.2 ps); delay cells on the early
   branch of a path where none fits at the pin, in a pass ahead of the
   repair too.
-- fd57abe: the inputs' minimum delays in the ECO counted from the
+- ea047e3: the inputs' minimum delays in the ECO counted from the
   cluster's mean at FF, with each tile's registers at its clock pin plus
   the tile's mean register latency; endpoints found again by name between
-  edits (the 1.6 GHz ECO had stopped on STA-3230 with stale paths).
+  edits (the 1.6 GHz ECO had stopped on a path found before an edit).
 
 Two development runs are not part of the release: one, whose pin step
 reused a variable of the whole script, routed every net again (36,517 nets
@@ -63,7 +63,8 @@ repair padded ``result_ready``'s buffer ahead of both branches, read
 Runs
 ----
 
-A clean clone of commit fd57abe, placed beside the project's locked limits
+A clean clone of commit ea047e3 (then named fd57abe, with the same
+tree and a commit message since reworded), placed beside the project's locked limits
 with an empty build folder, ran ``make signoff GRADE=1g5
 SIGNOFF_ARGS=--record`` from 05:40 to 06:59 and exited 0, with ``make
 signoff-layouts GRADE=1g6`` beside it (done by 06:32). ``make handoff``
