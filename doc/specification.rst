@@ -723,8 +723,9 @@ Layout of the 1.6 GHz grade
 The grade runs the released RTL, so it adds no register. Its 36 chains are
 the released grade's, 1,271 and 1,272 flops in a tile and 1,321 and 1,322
 in the top, and balance within 4.0%. The changes are in the constraints
-and the layout, and the released grade's netlists and layouts are
-unchanged by them (``runs/grade_2.rst``, ``runs/grade_3.rst``).
+and the layout, and the released grade's netlists are unchanged by them;
+the tree buffer spread below applies to both grades (``runs/grade_2.rst``,
+``runs/grade_3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -749,12 +750,12 @@ unchanged by them (``runs/grade_2.rst``, ``runs/grade_3.rst``).
        from +40.3 to +32.2 ps, and sign-off reads +43.2 ps
    * - The tile's clock tree step moves each tree buffer of drive 12 or
        more at least a strap pitch (2.7 um) from its row's ends and from
-       the other such buffers within two rows (1.6 GHz grade only)
+       the other such buffers within two rows (both grades)
      - A row reaches the grid by one-cut via stacks at the M5 straps, and
        a row that ends at a macro's halo is fed from one side. Four of
        these buffers in adjacent rows at such an end read 0.593% of static
-       drop against the tile's 0.4% share. The 1.5 GHz grade's tile reads
-       0.347% and is signed off as released, so the spread is off there
+       drop against the tile's 0.4% share. Without it the 1.5 GHz grade's
+       tile read 0.424% on VDD
      - 32 of the 100 buffers moved; the core tree's mean arrival 0.3 ps
        later at SS (``runs/grade_3.rst``)
    * - The scan steps between ``clk`` and ``ring_clk`` are bounded by one
@@ -763,44 +764,9 @@ unchanged by them (``runs/grade_2.rst``, ``runs/grade_3.rst``).
        two clocks stand 125 ps apart
      - None: ``scan_en`` is low in functional mode
 
-What the grade costs, against the released grade:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - 1.5 GHz grade (release_4)
-     - 1.6 GHz grade (release_6)
-   * - Tile cells, routed
-     - 26,110
-     - 26,420
-   * - Tile utilization
-     - 63.97%
-     - 63.70%
-   * - Tile SLVT share
-     - 6.1%
-     - 9.2%
-   * - Top cells, routed
-     - 33,105
-     - 35,250
-   * - Top SLVT share
-     - 22.9%
-     - 31.5%
-   * - Power of a tile, sign-off's workload
-     - 51.2 mW
-     - 54.0 mW
-   * - Power of the top, sign-off's workload
-     - 452.9 mW
-     - 486.1 mW
-   * - Static drop of a tile at 1.25 times the load
-     - 0.35% VDD, 0.32% VSS
-     - 0.32% VDD, 0.32% VSS
-   * - Static drop of the top at 1.25 times the load
-     - 1.22% VDD, 1.23% VSS
-     - 1.29% VDD, 1.31% VSS
-   * - Codes per tile per cycle, bench ``workload``
-     - 15.91
-     - 15.24
+What the grade costs against the released grade, in cells, SLVT share,
+drop and scan rate, is in the README's table of targets, which gives both
+grades' figures from the layouts that are handed over.
 
 The grade's tile meets every target once its tree's large buffers are
 spread off the rows' ends (``runs/grade_3.rst``). The top misses setup at
