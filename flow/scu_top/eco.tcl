@@ -106,6 +106,7 @@ proc clock_arrival_at {pin scene clock} {
     expr {($early + $late) / 2 - [sta::time_sta_ui [lindex [$clock waveform] 0]]}
 }
 
+set cluster_mean_holds {}
 set tile_registers [tile_register_count $::env(ECO_TILE_NETLIST)]
 set file [open $::env(TILE_MODELS)/scu_tile_latency_fast.txt]
 set tile_latency [dict get [read $file] clk]
@@ -153,7 +154,7 @@ foreach mode {func shift} {
         if {$offset >= 0} {
             continue
         }
-        set moved 0
+        set ports {}
         foreach port [all_inputs] {
             if {[get_full_name $port] in $clock_ports} {
                 continue
@@ -162,13 +163,30 @@ foreach mode {func shift} {
             if {$path eq "" || [get_name [get_property $path startpoint_clock]] ne [get_name $clock]} {
                 continue
             }
-            set_input_delay -min [format %.2f $offset] {*}$reference $port
-            incr moved
+            lappend ports $port
         }
-        puts "ECO $moved inputs on [get_name $clock] count their hold from the cluster's mean"
+        lappend cluster_mean_holds [list $mode [format %.2f $offset] $reference $ports [get_name $clock]]
     }
 }
 set_mode func
+
+# The setup steps keep the top's own reference for the inputs' hold, and
+# only the hold steps below count it from the cluster's mean. The setup
+# repair mends the hold misses that it finds before it sizes, and takes
+# back its whole round where that ends worse: with the cluster's mean in
+# view, the 1.6 GHz grade's second round found the merge's head selects
+# short of hold and kept no sizing.
+proc count_hold_from_cluster_mean {} {
+    foreach entry $::cluster_mean_holds {
+        lassign $entry mode offset reference ports clock
+        set_mode $mode
+        foreach port $ports {
+            set_input_delay -min $offset {*}$reference $port
+        }
+        puts "ECO [llength $ports] inputs on $clock count their hold from the cluster's mean"
+    }
+    set_mode func
+}
 
 proc worst {scene side} {
     expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $side]}
@@ -876,6 +894,8 @@ proc mend_hold_pins {after_repair} {
     }
 }
 
+count_hold_from_cluster_mean
+slack_line "on the cluster's mean"
 mend_hold_pins 0
 slack_line "after $mended delay cells ahead of the repair"
 
