@@ -401,3 +401,33 @@ cell area without macros. Each run's record is the file of its name.
      - 29 edges
      - 0
      - 4,686
+   * - release_10
+     - scu_top
+     - GDS, whole sign-off: PASS
+     - +12.8 (sign-off)
+     - 0
+     - +1,681.8 (sign-off)
+     - +5.8 (sign-off)
+     - 29 edges
+     - 0
+     - 4,684
+   * - release_10
+     - scu_tile_1g6
+     - whole sign-off: PASS (release_7's layout)
+     - +39.5 (sign-off)
+     - 0
+     - +5,583.0 (sign-off)
+     - +0.01 (sign-off)
+     - 5
+     - 0
+     - 4,046
+   * - release_10
+     - scu_top_1g6
+     - GDS, whole sign-off: OPEN (setup)
+     - -34.3 (sign-off)
+     - -2,774
+     - +1,834.9 (sign-off)
+     - +5.9 (sign-off)
+     - 22
+     - 0
+     - 4,961
