@@ -8,9 +8,9 @@ timing models, and the tile's views beside it for reference. What the ports
 and registers do is given in the interface page, and the reasons behind
 the sizes in the specification.
 
-The figures on this page come from release_9, a clean checkout of
-commit ea047e3 that ran ``make signoff`` and ``make handoff`` at each grade
-(``runs/release_9.rst``): clock figures from its flat timing, port timing
+The figures on this page come from release_10, a clean checkout of
+commit 97f9dfa that ran ``make signoff`` and ``make handoff`` at each grade
+(``runs/release_10.rst``): clock figures from its flat timing, port timing
 and drop figures from its hand-off, and chain lengths from its chain
 check.
 
@@ -20,8 +20,8 @@ Hand-off views
 ``make handoff`` writes each level into ``build/handoff/scu_top`` and
 ``build/handoff/scu_tile`` from the level's finished layout, checks every
 view and lists each file with its SHA-256 in ``MANIFEST``. It fails if any
-view cannot be written or fails its check. It took 221 s for both levels
-(release_9).
+view cannot be written or fails its check. It took 135 s for both levels
+(release_10).
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +103,7 @@ included. You must drive both pins from the chip's clock trees with the
 insertion below in mind. In shift mode the tester drives ``clk`` at 400 MHz.
 
 Core clock insertion delay and skew over every register of the flat
-design (release_9):
+design (release_10):
 
 .. list-table::
    :header-rows: 1
@@ -113,16 +113,16 @@ design (release_9):
      - Insertion, longest (ps)
      - Skew (ps)
    * - SS
-     - 502.2
-     - 533.8
-     - 31.6
+     - 502.5
+     - 533.7
+     - 31.2
    * - TT
-     - 390.2
-     - 418.9
-     - 28.8
+     - 390.4
+     - 418.4
+     - 28.0
    * - FF
-     - 329.7
-     - 358.2
+     - 329.9
+     - 358.4
      - 28.5
 
 The timing models carry this insertion in their arcs, so the chip's timer
@@ -141,7 +141,7 @@ core and drop onto the tiles' M6 straps and the spine's rows. The chip's
 bumps must keep this pattern and pitch, because the drop figures below
 assume it.
 
-Static drop at the 0.7 V supply, the worst node of each rail (release_9,
+Static drop at the 0.7 V supply, the worst node of each rail (release_10,
 with the analysis inputs of ir_maps_1):
 
 .. list-table::
@@ -158,9 +158,9 @@ with the analysis inputs of ir_maps_1):
      - 0.420%
      - 0.5%
    * - ``scu_top`` with its tiles, functional at 1.25 x
-     - 506.0
-     - 1.269%
-     - 1.221%
+     - 505.5
+     - 1.267%
+     - 1.219%
      - 2.5%
    * - ``scu_tile``, shift
      - 8.14
@@ -169,7 +169,7 @@ with the analysis inputs of ir_maps_1):
      - 0.4%
    * - ``scu_top`` with its tiles, shift
      - 75.7
-     - 0.236%
+     - 0.239%
      - 0.236%
      - 2.0%
 
@@ -177,7 +177,7 @@ The whole functional load is taken 1.25 times, and each level's share of
 the limit (0.4% for a tile, 2.0% for the top, given at the heaviest load)
 grows by the same factor. The shift load has every chain toggling, and it
 is held to the shares as they stand. The worst tile node and the worst top
-node together come to 1.60% on VDD and 1.64% on VSS against the 3% limit.
+node together come to 1.59% on VDD and 1.64% on VSS against the 3% limit.
 
 The analysis is ``scripts/static_ir.tcl``, one session for each level and
 mode, on the routed netlist with its SPEF at TT (0.7 V, 25 C), the corner
@@ -223,7 +223,7 @@ led to these inputs is given in the run record ir_maps_1.
 
 Sign-off's drop check of the same layouts reads the tile at 0.283% on VDD
 and 0.371% on VSS, within 0.05 points of these figures, and the top at
-1.209% and 1.225%, against 1.269% and 1.221% here (release_9). Its worst
+1.209% and 1.225%, against 1.267% and 1.219% here (release_10). Its worst
 top nodes are the points at the tiles' centres where it hangs each tile's
 whole current, while these figures put the top's worst cells in the
 spine's top rows under stop A. The difference between the two analyses
@@ -311,7 +311,7 @@ after that edge.
      - column of tile ``t``
      - 1,272
 
-The lengths are traced through the layouts of release_9 (``make
+The lengths are traced through the layouts of release_10 (``make
 check-chains``), and ``make shift-sim`` shifts a pattern through all 36
 chains of those netlists with the stagger. A full load takes 1,322 shift
 cycles of 10 ns. The interface page, section Test, gives the counter's
@@ -361,7 +361,7 @@ wire on a failing path, puts delay cells on pins that miss hold under the
 bound, on the early branch of the path where none fits at the pin, and
 gives back hold pads on paths that miss setup.
 
-Release_9 reads:
+Release_10 reads:
 
 .. list-table::
    :header-rows: 1
@@ -376,24 +376,26 @@ Release_9 reads:
      - +5,342
      - +0.8
    * - Top, func
-     - -7.6 (pending)
-     - +5.8
+     - -5.5 (pending)
+     - +5.9
    * - Top, shift
      - +1,674
-     - +4.2
+     - +4.3
    * - Flat, func
-     - -5.9 (pending)
-     - +5.8
+     - -19.2 (pending)
+     - +5.9
    * - Flat, shift
      - +1,603
-     - +2.6
+     - +2.8
 
 Every hold is met under the bound, and so is the tile's setup. Setup
 still misses in functional mode at the top and in the flat design. At the
 top, the misses are the distributor's data registers into the tiles' load
 inputs, whose long spine wires couple for most of their capacitance. Flat,
 they are result words, whose output budget counts from the mean arrival
-over every register. Both stand in the pending list. If
+over every register; the worst by far, ``result_data[281]`` at -19.2 ps
+(the next -4.1 ps), is driven by an OAI21x1 over 57 um of wire into its
+output buffer. Both stand in the pending list. If
 your chip's noise analysis is stricter than this bound, or your
 ``ingress_valid`` arrives later than the constraints' 40% of the period,
 include the cluster's netlist and SPEF in it.
@@ -408,7 +410,7 @@ input, counted from the clock edge at the port, so each slack below includes
 the whole clock insertion and only the difference between the two views
 matters. Lead is the model's slack less the netlist's, and a negative lead
 is the model's pessimism. ``make handoff`` fails if the lead of any group
-is over +2.0 ps. The figures come from ``make handoff`` in release_9.
+is over +2.0 ps. The figures come from ``make handoff`` in release_10.
 
 .. list-table::
    :header-rows: 1
@@ -419,52 +421,52 @@ is over +2.0 ps. The figures come from ``make handoff`` in release_9.
      - Setup lead at FF (ps)
      - Hold lead at FF (ps)
    * - ``ingress_valid``, ``ingress_data``
-     - +1.0
-     - -1.8
-     - +0.9
-     - -1.8
+     - +1.1
+     - -1.6
+     - +1.3
+     - -2.0
    * - ``ingress_ready``
      - -2.4
      - +1.1
-     - -2.1
+     - -2.2
      - +1.2
    * - ``result_ready``
      - +1.1
-     - -1.4
+     - -1.3
      - +1.5
      - -1.8
    * - ``result_valid``, ``result_data``, tag, block, mask
      - -2.0
-     - +0.9
-     - -1.9
-     - +1.2
+     - +0.8
+     - -1.8
+     - +1.1
    * - ``ring_in_valid``, ``ring_in_flit``
      - -1.2
      - -1.5
-     - -0.5
-     - -2.0
+     - -0.6
+     - -1.9
    * - ``ring_out_valid``, ``ring_out_flit``
      - -2.0
-     - +1.1
-     - -2.2
      - +1.0
+     - -2.1
+     - +1.1
    * - ``rst_n``, ``ring_rst_n`` (bounded, no hold check)
-     - -1.1
+     - -1.2
      - no path
-     - -1.4
+     - -1.3
      - no path
    * - ``scan_in`` (idle in this mode)
-     - +1.0
+     - +1.1
      - -1.3
-     - +1.4
-     - -1.9
+     - +1.5
+     - -1.8
    * - ``scan_out``, ``scan_clk_out`` (held at 0, no path)
      - no path
      - no path
      - no path
      - no path
 
-The model is at most 1.5 ps optimistic in any group (``result_ready``, setup at FF). Most of the small
+The model is at most 1.5 ps optimistic in any group (``result_ready`` and ``scan_in``, setup at FF). Most of the small
 leads come from the clock input, whose 80 um wire the model puts on the pin
 as a lumped load. In release_3 the driving cell was 2.4 to 2.9 ps slower there than on
 the routed wire at SS, which delays the model's clock, so its input setup
@@ -491,8 +493,8 @@ that was up to 30.9 ps at SS (``ingress_data[362]``), and port by port no
 input of the corrected model was more than 1.6 ps optimistic at either
 corner. On the longest ingress wires its hold was up to 10 ps pessimistic,
 because the lumped wire also gives the pin a sharper edge, and its setup up
-to 23 ps pessimistic at SS. In release_9's layout the correction is at
-most 1.9 ps at SS and at FF (``ring_in_flit[30]``). Setup keeps the lumped delay, which is the later
+to 23 ps pessimistic at SS. In release_10's layout the correction is at
+most 2.0 ps at SS and at FF (``ring_in_flit[30]``). Setup keeps the lumped delay, which is the later
 one.
 
 The correction is measured with the BUFx4 driving cell of the constraints.
@@ -509,13 +511,13 @@ The 1.6 GHz grade is the same block in the same outline, with the same
 pins, pin order, supplies and bumps. Only ``clk`` changes, to 625 ps, and
 with it every budget that is a share of its period. ``make handoff
 GRADE=1g6`` writes the grade's views into ``build/handoff_1g6``, with the
-same files and checks as above. The figures below come from release_9.
+same files and checks as above. The figures below come from release_10.
 
 The grade's tile is signed off; its top is not, and one miss reaches the
-chip. The top misses setup at SS by 41.3 ps behind ``ingress_valid`` (and
-by less behind ``result_ready``). Until the ingress decisions are decoded
+chip. The top misses setup at SS by 34.3 ps behind ``ingress_valid``.
+Until the ingress decisions are decoded
 a cycle ahead, the memory controller must deliver ``ingress_valid`` within
-208 ps of the cluster's mean clock arrival at SS, 33% of the period instead
+215 ps of the cluster's mean clock arrival at SS, 34% of the period instead
 of the 40% that the port budget gives. The other ingress and result ports
 meet their budgets. The tile's static drop at 1.25 times the heaviest load
 is 0.30% of VDD and 0.32% of VSS in sign-off, within its 0.4% share.
@@ -531,19 +533,19 @@ design:
      - Insertion, longest (ps)
      - Skew (ps)
    * - SS
-     - 527.6
-     - 577.7
-     - 50.1
+     - 527.4
+     - 580.5
+     - 53.1
    * - TT
-     - 410.3
-     - 456.0
-     - 45.7
+     - 410.0
+     - 459.1
+     - 49.1
    * - FF
-     - 346.8
-     - 391.7
-     - 44.9
+     - 346.5
+     - 395.2
+     - 48.7
 
-The longest insertion is 63% of a core period at FF and 92% at SS, so a
+The longest insertion is 63% of a core period at FF and 93% at SS, so a
 port's budget counts from an edge most of a period after the clock pin's.
 
 Port budgets of the top at 625 ps, counted from the mean clock arrival:
@@ -564,9 +566,10 @@ Port budgets of the top at 625 ps, counted from the mean clock arrival:
      - 4,000
      - 4,000
 
-The grade's model leads its netlist by at most 1.5 ps in any
-port group (``port_timing.txt``). Its own drop of the top in functional
-mode at 1.25 times the load is 1.64% of VDD and 1.30% of VSS, against the
+The grade's model leads its netlist by at most 1.4 ps in any
+port group (``port_timing.txt``), and its hold correction for long input
+wires is at most 2.6 ps (``ring_in_flit[14]``). Its own drop of the top in functional
+mode at 1.25 times the load is 1.66% of VDD and 1.30% of VSS, against the
 top's 2.5% share, and in shift 0.26% and 0.27%, against its 2.0%; of the
 tile, 0.33% and 0.31% in functional mode, against 0.5%, and 0.05% and
 0.04% in shift, against 0.4%. The maps are in

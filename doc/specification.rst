@@ -770,8 +770,8 @@ grades' figures from the layouts that are handed over.
 
 The grade's tile meets every target once its tree's large buffers are
 spread off the rows' ends (``runs/grade_3.rst``). The top misses setup at
-SS by 41.3 ps in release_9, nearly all of it on the ingress decisions and
-``result_ready``, which take up to 14 levels of logic behind the port
+SS by 34.3 ps in release_10, nearly all of it on the ingress decisions,
+which take up to 14 levels of logic behind the port
 while the derate reads the capturing registers' clock some 55 ps before
 the mean arrival that the budget counts from. Decoding those decisions a
 cycle ahead, as the grade's plan proposes, is the fix left, and it changes
